@@ -1,0 +1,28 @@
+// =============================================================================
+// fakeram_256x128.sv
+// Simulation model of the fakeram_256x128 macro
+// =============================================================================
+
+// A cycle with ce_in high reads the addressed row onto rd_out at the clock
+// edge, before any write of that cycle; rd_out holds while ce_in is low.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [255:0];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule

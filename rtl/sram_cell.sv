@@ -1,0 +1,24 @@
+// =============================================================================
+// sram_cell.sv
+// Wrapper of the fakeram7_256x256 single-port macro
+// =============================================================================
+
+module sram_cell (
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0]    addr,
+  input  logic [255:0]  wdata,
+  output logic [255:0]  rdata
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,64 @@
+# =============================================================================
+# reasm.toml
+# Sign-off configuration of the reassembly block
+# =============================================================================
+
+include = "signoff/reasm.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/reasm/synth/reasm.v"
+def   = "build/reasm/final/reasm.def"
+gds   = "build/reasm/final/reasm.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/reasm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/reasm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros, with the project's own simulation models
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan, added after synthesis
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "both resets pass through two-flop synchronizers in each domain that uses them"
