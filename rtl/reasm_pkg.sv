@@ -157,7 +157,7 @@ package reasm_pkg;
 
   // Writes into the link table. mask_next alone leaves first and end_lane.
   typedef struct packed {
-    logic [CELL_W-1:0]    cell;
+    logic [CELL_W-1:0]    cell_number;   // "cell" is a reserved word
     logic                 next_only;     // write the next field alone (splice)
     link_t                link;
   } link_write_t;

@@ -1,0 +1,165 @@
+// =============================================================================
+// reasm_update_splice_queue.sv
+// Splice write jobs with ordering marks
+// =============================================================================
+
+// A job holds the one or two link writes of a merge and leaves once its last
+// write is taken. A mark on a job tells the send or reclaim queue that one of
+// its entries waits for that job, because the chain it names is only whole
+// once the splice is written.
+module reasm_update_splice_queue
+  import reasm_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // New job
+  input  logic              push,
+  input  logic              push_first_valid,
+  input  logic [CELL_W-1:0] push_first_cell,
+  input  logic [CELL_W-1:0] push_first_next,
+  input  logic              push_second_valid,
+  input  logic [CELL_W-1:0] push_second_cell,
+  input  logic [CELL_W-1:0] push_second_next,
+  input  logic              push_send_mark,
+  input  logic              push_reclaim_mark,
+
+  // Marks on the youngest job
+  input  logic              mark_send,
+  input  logic              mark_reclaim,
+  output logic              youngest_stays,
+  output logic              youngest_send_mark,
+  output logic              youngest_reclaim_mark,
+
+  // A marked job has left
+  output logic              send_pass,
+  output logic              reclaim_pass,
+
+  // Link writes out
+  output link_write_t       splice_write,
+  output logic              splice_write_valid,
+  input  logic              splice_write_ready,
+  output logic              pop
+);
+
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W   = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic              first_valid;
+    logic [CELL_W-1:0] first_cell;
+    logic [CELL_W-1:0] first_next;
+    logic              second_valid;
+    logic [CELL_W-1:0] second_cell;
+    logic [CELL_W-1:0] second_next;
+  } splice_job_t;
+
+  splice_job_t          jobs         [DEPTH];
+  logic [DEPTH-1:0]     send_marks;
+  logic [DEPTH-1:0]     reclaim_marks;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] youngest_pointer;
+  logic [COUNT_W-1:0]   count;
+  logic                 not_empty;
+  logic                 first_done;
+  splice_job_t          head;
+  logic                 on_first;
+  logic                 taken;
+
+  // Head job, first write then second
+  assign head     = jobs[read_pointer];
+  assign on_first = head.first_valid && !first_done;
+  assign taken    = splice_write_valid && splice_write_ready;
+  assign pop      = taken && !(on_first && head.second_valid);
+
+  assign splice_write_valid          = not_empty;
+  assign splice_write.cell_number    = on_first ? head.first_cell : head.second_cell;
+  assign splice_write.next_only      = 1'b1;
+  assign splice_write.link.first     = 1'b0;
+  assign splice_write.link.end_lane  = 4'd0;
+  assign splice_write.link.spare     = 1'b0;
+  assign splice_write.link.next      = on_first ? head.first_next : head.second_next;
+
+  // Marks
+  assign youngest_pointer      = write_pointer - 1'b1;
+  assign youngest_stays        = (count > COUNT_W'(1)) || (count == COUNT_W'(1) && !pop);
+  assign youngest_send_mark    = send_marks[youngest_pointer];
+  assign youngest_reclaim_mark = reclaim_marks[youngest_pointer];
+  assign send_pass             = pop && send_marks[read_pointer];
+  assign reclaim_pass          = pop && reclaim_marks[read_pointer];
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      not_empty     <= 1'b0;
+      first_done    <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count     <= count + 1'b1;
+        not_empty <= 1'b1;
+      end
+      if (pop && !push) begin
+        count     <= count - 1'b1;
+        not_empty <= count != COUNT_W'(1);
+      end
+      if (pop) begin
+        first_done <= 1'b0;
+      end else if (taken) begin
+        first_done <= 1'b1;
+      end
+    end
+  end
+
+  // Job storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      jobs[write_pointer].first_valid  <= push_first_valid;
+      jobs[write_pointer].first_cell   <= push_first_cell;
+      jobs[write_pointer].first_next   <= push_first_next;
+      jobs[write_pointer].second_valid <= push_second_valid;
+      jobs[write_pointer].second_cell  <= push_second_cell;
+      jobs[write_pointer].second_next  <= push_second_next;
+    end
+  end
+
+  // Mark storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      send_marks[write_pointer]    <= push_send_mark;
+      reclaim_marks[write_pointer] <= push_reclaim_mark;
+    end
+    if (mark_send) begin
+      send_marks[youngest_pointer] <= 1'b1;
+    end
+    if (mark_reclaim) begin
+      reclaim_marks[youngest_pointer] <= 1'b1;
+    end
+  end
+
+  // Protocol
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!push || count != COUNT_W'(DEPTH))
+        else $error("splice queue overflow");
+      assert (!push || push_first_valid || push_second_valid)
+        else $error("empty splice job");
+      assert (!(push && (mark_send || mark_reclaim)))
+        else $error("mark on the youngest job while a job is pushed");
+      assert (!(mark_send || mark_reclaim) || youngest_stays)
+        else $error("mark on a job that leaves");
+    end
+  end
+
+endmodule
