@@ -1,0 +1,729 @@
+// =============================================================================
+// reasm_lookup.sv
+// In-order context lookup, key table and reference copies
+// =============================================================================
+
+// Pipeline, one operation per stage (a request, a header read or a key
+// update):
+//   s1  request taken in seq order, set hash
+//   s2  key table read
+//   s3  key compare per way and against the four requests ahead, set state
+//   s4  hit or allocation, key update check, reference copy read or write
+//   s5  reference compare, change of the way state
+//   s6  result queued
+//   s7  key table write of an allocation
+//   s8  allocation kept for the bypass
+// An allocation in s5 closes the intake for that cycle, which leaves s2 empty
+// two cycles later for its key write in s7. A request that read the key table
+// before that write finds the allocation through its key compare against the
+// requests ahead of it.
+module reasm_lookup
+  import reasm_pkg::*;
+#(
+  parameter int NUM_ENGINES = 6
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  output logic                   init_done,
+  input  logic [31:0]            hash_seed,
+  input  logic                   below_reserve,
+
+  // Engine requests
+  input  lookup_req_t            req        [NUM_ENGINES],
+  input  logic [NUM_ENGINES-1:0] req_valid,
+  output logic [NUM_ENGINES-1:0] req_ready,
+
+  // Results in seq order
+  output frag_result_t           result,
+  output logic                   result_valid,
+  input  logic                   result_ready,
+
+  // Key maintenance
+  input  key_update_t            key_update,
+  input  logic                   key_update_valid,
+  output logic                   key_update_ready,
+
+  // Header image for the gather
+  input  header_read_t           header_read,
+  input  logic                   header_read_valid,
+  output logic                   header_read_ready,
+  output header_data_t           header_data,
+  output logic                   header_data_valid
+);
+
+  localparam int KEY_W       = 288;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int SIDE_WAIT   = 2;
+
+  // Request fields that pass to the result unchanged
+  typedef struct packed {
+    logic [SEQ_W-1:0]   seq;
+    logic               drop;
+    event_t             cause;
+    logic               atomic;
+    logic [12:0]        offset;
+    logic               more;
+    logic [15:0]        payload_len;
+    logic [2:0]         ext_len;
+    logic [2:0]         last_hdr;
+    logic [7:0]         hop_limit;
+    logic [7:0]         frag_nh;
+  } fields_t;
+
+  // Kind of operation in a stage
+  typedef struct packed {
+    logic               request;         // carries a result
+    logic               lookup;          // request that needs the key table
+    logic               header;          // header read
+    logic               update;          // key update
+  } kind_t;
+
+  function automatic logic [1:0] lowest_way(input logic [WAYS-1:0] ways);
+    logic [1:0] way;
+    way = 2'd0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (ways[w]) begin
+        way = 2'(w);
+      end
+    end
+    return way;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stage registers
+  // ---------------------------------------------------------------------------
+  logic                          s1_valid;
+  kind_t                         s1_kind;
+  logic [CTX_W-1:0]              s1_ctx;
+  logic                          s1_free;
+  logic [GEN_W-1:0]              s1_update_gen;
+  fields_t                       s1_fields;
+  logic [KEY_W-1:0]              s1_key;
+  logic [BEAT_BITS-1:0]          s1_unfrag;
+
+  logic                          s2_valid;
+  kind_t                         s2_kind;
+  logic [5:0]                    s2_set;
+  logic [1:0]                    s2_way;
+  logic                          s2_free;
+  logic [GEN_W-1:0]              s2_update_gen;
+  fields_t                       s2_fields;
+  logic [KEY_W-1:0]              s2_key;
+  logic [BEAT_BITS-1:0]          s2_unfrag;
+
+  logic                          s3_valid;
+  kind_t                         s3_kind;
+  logic [5:0]                    s3_set;
+  logic [SETS-1:0]               s3_select;
+  logic [1:0]                    s3_way;
+  logic                          s3_free;
+  logic [GEN_W-1:0]              s3_update_gen;
+  fields_t                       s3_fields;
+  logic [KEY_W-1:0]              s3_key;
+  logic [BEAT_BITS-1:0]          s3_unfrag;
+
+  logic                          s4_valid;
+  kind_t                         s4_kind;
+  logic [5:0]                    s4_set;
+  logic [1:0]                    s4_way;
+  logic                          s4_free;
+  logic [GEN_W-1:0]              s4_update_gen;
+  fields_t                       s4_fields;
+  logic [KEY_W-1:0]              s4_key;
+  logic [BEAT_BITS-1:0]          s4_unfrag;
+  logic [WAYS-1:0]               s4_equal;
+  logic [3:0]                    s4_same_key;
+  logic [3:0]                    s4_same_set;
+  logic [WAYS-1:0]               s4_way_valid;
+  logic [WAYS-1:0]               s4_way_discarding;
+  logic [WAYS-1:0][GEN_W-1:0]    s4_way_gen;
+
+  logic                          s5_valid;
+  logic                          s5_request;
+  logic                          s5_header;
+  logic                          s5_alloc;
+  logic                          s5_free;
+  logic                          s5_mark;
+  logic                          s5_check;
+  logic [CTX_W-1:0]              s5_ctx;
+  logic [GEN_W-1:0]              s5_gen;
+  logic [LANES-1:0]              s5_lanes;
+  fields_t                       s5_fields;
+  logic [KEY_W-1:0]              s5_key;
+  logic [BEAT_BITS-1:0]          s5_unfrag;
+
+  logic                          s6_valid;
+  logic                          s6_request;
+  logic                          s6_header;
+  logic                          s6_alloc;
+  logic                          s6_check;
+  logic                          s6_mismatch;
+  logic [CTX_W-1:0]              s6_ctx;
+  logic [GEN_W-1:0]              s6_gen;
+  fields_t                       s6_fields;
+  logic [KEY_W-1:0]              s6_key;
+  logic [BEAT_BITS-1:0]          s6_header_unfrag;
+
+  logic                          s7_valid;
+  logic                          s7_alloc;
+  logic [CTX_W-1:0]              s7_ctx;
+  logic [KEY_W-1:0]              s7_key;
+
+  logic                          s8_valid;
+  logic                          s8_alloc;
+  logic [1:0]                    s8_way;
+
+  // ---------------------------------------------------------------------------
+  // Intake in seq order
+  // ---------------------------------------------------------------------------
+  logic [SEQ_W-1:0]              expected_seq;
+  logic [NUM_ENGINES-1:0]        match;
+  logic                          any_match;
+  lookup_req_t                   picked;
+  logic [3:0]                    pending;
+  logic                          credit;
+  logic                          allocating;
+  logic                          intake_open;
+  logic                          take;
+  logic                          header_take;
+  logic                          update_take;
+  logic                          header_slot;
+  logic                          update_slot;
+  logic                          header_claim;
+  logic                          update_claim;
+  logic [1:0]                    header_wait;
+  logic [1:0]                    update_wait;
+  logic                          result_pop;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      match[e] = req_valid[e] && req[e].seq == expected_seq;
+    end
+  end
+
+  assign any_match = |match;
+
+  always_comb begin
+    picked = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (match[e]) begin
+        picked = picked | req[e];
+      end
+    end
+  end
+
+  assign credit            = pending < 4'(QUEUE_DEPTH);
+  assign intake_open       = init_done && !allocating;
+  assign header_take       = intake_open && header_slot;
+  assign update_take       = intake_open && update_slot;
+  assign take              = intake_open && credit && any_match && !header_slot && !update_slot;
+  assign req_ready         = match & {NUM_ENGINES{take}};
+  assign header_read_ready = header_take;
+  assign key_update_ready  = update_take;
+  assign result_pop        = result_valid && result_ready;
+
+  // A waiting header read or key update gets the slot after a cycle without
+  // a request, or after a short wait. The slot is chosen a cycle ahead from
+  // registers, since a waiting operation holds its valid.
+  assign update_claim = key_update_valid && !update_take
+                        && (!any_match || update_wait == 2'(SIDE_WAIT));
+  assign header_claim = header_read_valid && !header_take && !update_claim
+                        && (!any_match || header_wait == 2'(SIDE_WAIT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expected_seq <= '0;
+      pending      <= '0;
+      header_slot  <= 1'b0;
+      update_slot  <= 1'b0;
+      header_wait  <= '0;
+      update_wait  <= '0;
+    end else begin
+      if (take) begin
+        expected_seq <= expected_seq + 1'b1;
+      end
+      pending     <= pending + 4'(take) - 4'(result_pop);
+      header_slot <= header_claim;
+      update_slot <= update_claim;
+      if (header_take || !header_read_valid) begin
+        header_wait <= '0;
+      end else if (header_wait != 2'(SIDE_WAIT)) begin
+        header_wait <= header_wait + 1'b1;
+      end
+      if (update_take || !key_update_valid) begin
+        update_wait <= '0;
+      end else if (update_wait != 2'(SIDE_WAIT)) begin
+        update_wait <= update_wait + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+    end else begin
+      init_done <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // s1: set hash
+  // ---------------------------------------------------------------------------
+  logic [5:0]                    hash_set;
+  logic [31:0]                   seed;
+
+  // The seed is only changed while the block is idle
+  always_ff @(posedge clk) begin
+    seed <= hash_seed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= take || header_take || update_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_kind.request       <= take;
+    s1_kind.lookup        <= take && !picked.drop && !picked.atomic;
+    s1_kind.header        <= header_take;
+    s1_kind.update        <= update_take;
+    s1_ctx                <= header_slot ? header_read.ctx : key_update.ctx;
+    s1_free               <= key_update.op == KEY_RELEASE;
+    s1_update_gen         <= key_update.gen;
+    s1_fields.seq         <= picked.seq;
+    s1_fields.drop        <= picked.drop;
+    s1_fields.cause       <= picked.cause;
+    s1_fields.atomic      <= picked.atomic && !picked.drop;
+    s1_fields.offset      <= picked.offset;
+    s1_fields.more        <= picked.more;
+    s1_fields.payload_len <= picked.payload_len;
+    s1_fields.ext_len     <= picked.ext_len;
+    s1_fields.last_hdr    <= picked.last_hdr;
+    s1_fields.hop_limit   <= picked.hop_limit;
+    s1_fields.frag_nh     <= picked.frag_nh;
+    s1_key                <= {picked.ident, picked.dst, picked.src};
+    s1_unfrag             <= picked.unfrag;
+  end
+
+  reasm_lookup_hash u_hash (
+    .key  (s1_key),
+    .seed (seed),
+    .set  (hash_set)
+  );
+
+  // ---------------------------------------------------------------------------
+  // s2: key table read
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_kind       <= s1_kind;
+    s2_set        <= s1_kind.lookup ? hash_set : s1_ctx[7:2];
+    s2_way        <= s1_ctx[1:0];
+    s2_free       <= s1_free;
+    s2_update_gen <= s1_update_gen;
+    s2_fields     <= s1_fields;
+    s2_key        <= s1_key;
+    s2_unfrag     <= s1_unfrag;
+  end
+
+  logic                          key_read;
+  logic                          key_write;
+  logic [5:0]                    key_row;
+  logic [WAYS-1:0][255:0]        address_rdata;
+  logic [WAYS-1:0][27:0]         tag_low_rdata;
+  logic [WAYS-1:0][27:0]         tag_high_rdata;
+
+  // One access a cycle: reads from s2, writes from s7
+  assign key_read  = s2_valid && (s2_kind.lookup || s2_kind.header);
+  assign key_write = s7_valid && s7_alloc;
+  assign key_row   = key_write ? s7_ctx[7:2] : s2_set;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_key
+    logic way_write;
+    logic address_enable;
+    logic tag_enable;
+
+    assign way_write      = key_write && s7_ctx[1:0] == 2'(w);
+    assign address_enable = way_write || (s2_valid && (s2_kind.lookup || (s2_kind.header && s2_way == 2'(w))));
+    assign tag_enable     = way_write || (s2_valid && s2_kind.lookup);
+
+    sram_key_addr u_address (
+      .clk    (clk),
+      .enable (address_enable),
+      .write  (way_write),
+      .addr   (key_row),
+      .wdata  (s7_key[255:0]),
+      .rdata  (address_rdata[w])
+    );
+
+    sram_key_tag u_tag_low (
+      .clk    (clk),
+      .enable (tag_enable),
+      .write  (way_write),
+      .addr   (key_row),
+      .wdata  (s7_key[283:256]),
+      .rdata  (tag_low_rdata[w])
+    );
+
+    sram_key_tag u_tag_high (
+      .clk    (clk),
+      .enable (tag_enable),
+      .write  (way_write),
+      .addr   (key_row),
+      .wdata  ({24'd0, s7_key[287:284]}),
+      .rdata  (tag_high_rdata[w])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // s3: key compare and set state
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_kind       <= s2_kind;
+    s3_set        <= s2_set;
+    s3_select     <= SETS'(1) << s2_set;
+    s3_way        <= s2_way;
+    s3_free       <= s2_free;
+    s3_update_gen <= s2_update_gen;
+    s3_fields     <= s2_fields;
+    s3_key        <= s2_key;
+    s3_unfrag     <= s2_unfrag;
+  end
+
+  logic [WAYS-1:0]               way_equal;
+  logic [3:0]                    same_key;
+  logic [3:0]                    same_set;
+  logic [WAYS-1:0]               query_valid;
+  logic [WAYS-1:0]               query_discarding;
+  logic [WAYS-1:0][GEN_W-1:0]    query_gen;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_equal[w] = address_rdata[w] == s3_key[255:0] && tag_low_rdata[w] == s3_key[283:256]
+                     && tag_high_rdata[w][3:0] == s3_key[287:284];
+    end
+  end
+
+  // Keys and sets of the four operations ahead
+  assign same_key[0] = s3_key == s4_key;
+  assign same_key[1] = s3_key == s5_key;
+  assign same_key[2] = s3_key == s6_key;
+  assign same_key[3] = s3_key == s7_key;
+  assign same_set[0] = s3_set == s4_set;
+  assign same_set[1] = s3_set == s5_ctx[7:2];
+  assign same_set[2] = s3_set == s6_ctx[7:2];
+  assign same_set[3] = s3_set == s7_ctx[7:2];
+
+  reasm_lookup_ways u_ways (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .change_alloc     (s5_valid && s5_alloc),
+    .change_free      (s5_valid && s5_free),
+    .change_mark      (s5_valid && s5_mark),
+    .change_ctx       (s5_ctx),
+    .change_gen       (s5_gen),
+    .query_set        (s3_set),
+    .query_select     (s3_select),
+    .query_valid      (query_valid),
+    .query_discarding (query_discarding),
+    .query_gen        (query_gen)
+  );
+
+  logic                          unused_tag_bits;
+
+  assign unused_tag_bits = ^tag_high_rdata[0][27:4] ^ ^tag_high_rdata[1][27:4]
+                           ^ ^tag_high_rdata[2][27:4] ^ ^tag_high_rdata[3][27:4];
+
+  // ---------------------------------------------------------------------------
+  // s4: hit or allocation, key update check
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  // A header read carries its way's addresses on in place of the key
+  always_ff @(posedge clk) begin
+    s4_kind           <= s3_kind;
+    s4_set            <= s3_set;
+    s4_way            <= s3_way;
+    s4_free           <= s3_free;
+    s4_update_gen     <= s3_update_gen;
+    s4_fields         <= s3_fields;
+    s4_key            <= s3_kind.header ? {32'd0, address_rdata[s3_way]} : s3_key;
+    s4_unfrag         <= s3_unfrag;
+    s4_equal          <= way_equal;
+    s4_same_key       <= same_key;
+    s4_same_set       <= same_set;
+    s4_way_valid      <= query_valid;
+    s4_way_discarding <= query_discarding;
+    s4_way_gen        <= query_gen;
+  end
+
+  logic [WAYS-1:0]               equal;
+  logic [WAYS-1:0]               way_valid;
+  logic [WAYS-1:0]               way_discarding;
+  logic [WAYS-1:0][GEN_W-1:0]    way_gen;
+  logic [WAYS-1:0]               hit_ways;
+  logic [WAYS-1:0]               free_ways;
+  logic [WAYS-1:0]               discarding_ways;
+  logic                          lookup;
+  logic                          hit;
+  logic                          room;
+  logic                          no_context;
+  logic                          current;
+  logic [1:0]                    hit_way;
+  logic [1:0]                    alloc_way;
+  logic [1:0]                    way;
+  logic                          decide_alloc;
+  logic                          decide_free;
+  logic                          decide_mark;
+  logic [CTX_W-1:0]              decide_ctx;
+  logic [GEN_W-1:0]              decide_gen;
+  fields_t                       decide_fields;
+  logic [LANES-1:0]              lanes;
+
+  // Allocations that s4 read past in the key table, youngest last
+  always_comb begin
+    equal = s4_equal;
+    if (s8_valid && s8_alloc && s4_same_set[3]) begin
+      equal[s8_way] = s4_same_key[3];
+    end
+    if (s7_valid && s7_alloc && s4_same_set[2]) begin
+      equal[s7_ctx[1:0]] = s4_same_key[2];
+    end
+    if (s6_valid && s6_alloc && s4_same_set[1]) begin
+      equal[s6_ctx[1:0]] = s4_same_key[1];
+    end
+    if (s5_valid && s5_alloc && s4_same_set[0]) begin
+      equal[s5_ctx[1:0]] = s4_same_key[0];
+    end
+  end
+
+  // The change in s5 reaches the way state only at the end of this cycle
+  always_comb begin
+    way_valid      = s4_way_valid;
+    way_discarding = s4_way_discarding;
+    way_gen        = s4_way_gen;
+    if (s5_valid && s4_same_set[0]) begin
+      if (s5_alloc) begin
+        way_valid[s5_ctx[1:0]]      = 1'b1;
+        way_discarding[s5_ctx[1:0]] = 1'b0;
+        way_gen[s5_ctx[1:0]]        = s5_gen;
+      end else if (s5_free) begin
+        way_valid[s5_ctx[1:0]]      = 1'b0;
+        way_discarding[s5_ctx[1:0]] = 1'b0;
+      end else if (s5_mark) begin
+        way_discarding[s5_ctx[1:0]] = 1'b1;
+      end
+    end
+  end
+
+  assign lookup          = s4_valid && s4_kind.lookup;
+  assign hit_ways        = way_valid & equal;
+  assign free_ways       = ~way_valid;
+  assign discarding_ways = way_valid & way_discarding;
+  assign hit             = lookup && |hit_ways;
+  assign room            = |free_ways || |discarding_ways;
+  assign decide_alloc    = lookup && !(|hit_ways) && room && !below_reserve;
+  assign no_context      = lookup && !(|hit_ways) && !decide_alloc;
+  assign hit_way         = lowest_way(hit_ways);
+  assign alloc_way       = |free_ways ? lowest_way(free_ways) : lowest_way(discarding_ways);
+  assign way             = s4_kind.lookup ? (|hit_ways ? hit_way : alloc_way) : s4_way;
+  assign decide_ctx      = {s4_set, way};
+  assign decide_gen      = |hit_ways ? way_gen[hit_way] : way_gen[alloc_way] + 1'b1;
+
+  // A key update acts only on the generation that it names
+  assign current         = s4_valid && s4_kind.update && way_gen[s4_way] == s4_update_gen;
+  assign decide_free     = current && s4_free;
+  assign decide_mark     = current && !s4_free;
+
+  always_comb begin
+    decide_fields = s4_fields;
+    if (no_context) begin
+      decide_fields.drop  = 1'b1;
+      decide_fields.cause = EV_NO_CONTEXT;
+    end
+  end
+
+  // Compared lanes: fixed header, then the extension headers before the
+  // Fragment header
+  always_comb begin
+    lanes[0] = 1'b1;
+    for (int k = 1; k < LANES; k++) begin
+      lanes[k] = 3'(k) <= s4_fields.ext_len;
+    end
+  end
+
+  logic                          ref_enable;
+  logic [BEAT_BITS-1:0]          ref_rdata;
+
+  assign ref_enable = s4_valid && (s4_kind.header || hit || decide_alloc);
+
+  for (genvar k = 0; k < 4; k++) begin : g_reference
+    sram_ref u_reference (
+      .clk    (clk),
+      .enable (ref_enable),
+      .write  (decide_alloc),
+      .addr   (decide_ctx),
+      .wdata  (s4_unfrag[128*k +: 128]),
+      .rdata  (ref_rdata[128*k +: 128])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // s5: reference compare, way state change
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_request <= s4_kind.request;
+    s5_header  <= s4_kind.header;
+    s5_alloc  <= decide_alloc;
+    s5_free   <= decide_free;
+    s5_mark   <= decide_mark;
+    s5_check  <= hit;
+    s5_ctx    <= (hit || decide_alloc || s4_kind.update) ? decide_ctx : '0;
+    s5_gen    <= (hit || decide_alloc) ? decide_gen : '0;
+    s5_lanes  <= lanes;
+    s5_fields <= decide_fields;
+    s5_key    <= s4_key;
+    s5_unfrag <= s4_unfrag;
+  end
+
+  logic [BEAT_BITS-1:0]          difference;
+  logic [LANES-1:0]              lane_differs;
+  logic                          mismatch;
+
+  // Payload Length (bytes 4 and 5) and Hop Limit (byte 7) are not compared
+  always_comb begin
+    difference      = ref_rdata ^ s5_unfrag;
+    lane_differs[0] = |difference[31:0] || |difference[55:48];
+    for (int k = 1; k < LANES; k++) begin
+      lane_differs[k] = |difference[64*k +: 64];
+    end
+  end
+
+  assign mismatch   = |(lane_differs & s5_lanes);
+  assign allocating = s5_valid && s5_alloc;
+
+  // ---------------------------------------------------------------------------
+  // s6: result
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s6_request       <= s5_request;
+    s6_header        <= s5_header;
+    s6_alloc         <= s5_alloc;
+    s6_check         <= s5_check;
+    s6_mismatch      <= mismatch;
+    s6_ctx           <= s5_ctx;
+    s6_gen           <= s5_gen;
+    s6_fields        <= s5_fields;
+    s6_key           <= s5_key;
+    s6_header_unfrag <= ref_rdata;
+  end
+
+  frag_result_t                  finished;
+  logic                          rejected;
+
+  assign rejected = s6_check && s6_mismatch;
+
+  always_comb begin
+    finished.seq         = s6_fields.seq;
+    finished.drop        = s6_fields.drop || rejected;
+    finished.cause       = s6_fields.drop ? s6_fields.cause : (rejected ? EV_MISMATCH : EV_NONE);
+    finished.atomic      = s6_fields.atomic;
+    finished.opened      = s6_alloc;
+    finished.ctx         = s6_ctx;
+    finished.gen         = s6_gen;
+    finished.offset      = s6_fields.offset;
+    finished.more        = s6_fields.more;
+    finished.payload_len = s6_fields.payload_len;
+    finished.ext_len     = s6_fields.ext_len;
+    finished.last_hdr    = s6_fields.last_hdr;
+    finished.hop_limit   = s6_fields.hop_limit;
+    finished.frag_nh     = s6_fields.frag_nh;
+  end
+
+  reasm_lookup_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (s6_valid && s6_request),
+    .push_data  (finished),
+    .head       (result),
+    .head_valid (result_valid),
+    .pop        (result_pop)
+  );
+
+  assign header_data_valid     = s6_valid && s6_header;
+  assign header_data.addresses = s6_key[255:0];
+  assign header_data.unfrag    = s6_header_unfrag;
+
+  // ---------------------------------------------------------------------------
+  // s7: key table write; s8: allocation kept for the bypass
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s7_valid <= 1'b0;
+      s8_valid <= 1'b0;
+    end else begin
+      s7_valid <= s6_valid;
+      s8_valid <= s7_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s7_alloc <= s6_alloc;
+    s7_ctx   <= s6_ctx;
+    s7_key   <= s6_key;
+    s8_alloc <= s7_alloc;
+    s8_way   <= s7_ctx[1:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
+  assert property (@(posedge clk) disable iff (!rst_n) !(key_read && key_write));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({take, header_take, update_take}));
+  assert property (@(posedge clk) disable iff (!rst_n) header_slot |-> header_read_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) update_slot |-> key_update_valid);
+
+endmodule
