@@ -1,0 +1,70 @@
+// =============================================================================
+// reasm_ingress_fifo.sv
+// Shift-register queue with its head in a register
+// =============================================================================
+
+module reasm_ingress_fifo #(
+  parameter type ENTRY   = logic,
+  parameter int  DEPTH   = 2,
+  parameter int  COUNT_W = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               push,
+  input  ENTRY               push_data,
+  input  logic               pop,
+  output ENTRY               head,
+  output logic [COUNT_W-1:0] count
+);
+
+  ENTRY entry [DEPTH];
+
+  // Storage
+  // A pop moves every entry one place towards the head, so the head is always
+  // a register and the consumer sees no read multiplexer.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load_new;
+
+    assign load_new = push & (pop ? (count == COUNT_W'(i + 1)) : (count == COUNT_W'(i)));
+
+    if (i < DEPTH - 1) begin : g_inner
+      always_ff @(posedge clk) begin
+        if (load_new) begin
+          entry[i] <= push_data;
+        end else if (pop) begin
+          entry[i] <= entry[i+1];
+        end
+      end
+    end else begin : g_last
+      always_ff @(posedge clk) begin
+        if (load_new) begin
+          entry[i] <= push_data;
+        end
+      end
+    end
+  end
+
+  assign head = entry[0];
+
+  // Occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (push & ~pop) begin
+      count <= count + 1'b1;
+    end else if (pop & ~push) begin
+      count <= count - 1'b1;
+    end
+  end
+
+  // Protocol
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pop && count == '0))
+        else $error("pop from an empty queue");
+      assert (!(push && !pop && count == COUNT_W'(DEPTH)))
+        else $error("push into a full queue");
+    end
+  end
+
+endmodule
