@@ -1,0 +1,145 @@
+// =============================================================================
+// reasm_cellbuf.sv
+// Cell buffer: eight banks, write steering, read return
+// =============================================================================
+
+module reasm_cellbuf
+  import reasm_pkg::*;
+(
+  input  logic                 clk,
+
+  // Ingress writes
+  input  logic                 write_valid,
+  input  logic [CELL_W-1:0]    write_cell,
+  input  logic                 write_beat,
+  input  logic [BEAT_BITS-1:0] write_data,
+
+  // Gather reads
+  input  logic                 read_valid,
+  output logic                 read_ready,
+  input  logic [CELL_W-1:0]    read_cell,
+  input  logic                 read_beat,
+
+  // Read return
+  output logic                 data_valid,
+  output logic [BEAT_BITS-1:0] data
+);
+
+  localparam int ROW_BANKS = BANKS / 2;
+
+  // The control flip-flops have no reset: they follow the ports, whose
+  // drivers are held in reset for longer than the pipeline is deep.
+
+  // ---------------------------------------------------------------------------
+  // Write request register
+  // ---------------------------------------------------------------------------
+  // Every write is registered here first, so read_ready compares the bank of
+  // a flip-flop with the gather's address and nothing else.
+  logic                 write_request;
+  logic [2:0]           write_bank;
+  logic [7:0]           write_row;
+  logic [BEAT_BITS-1:0] write_request_data;
+
+  always_ff @(posedge clk) begin
+    write_request      <= write_valid;
+    write_bank         <= write_cell[9:7];
+    write_row          <= {write_cell[6:0], write_beat};
+    write_request_data <= write_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank steering
+  // ---------------------------------------------------------------------------
+  logic             read_accept;
+  logic [2:0]       read_bank;
+  logic [7:0]       read_row;
+  logic [BANKS-1:0] write_hit;
+  logic [BANKS-1:0] read_hit;
+
+  assign read_bank   = read_cell[9:7];
+  assign read_row    = {read_cell[6:0], read_beat};
+  assign read_ready  = !(write_request && (write_bank == read_bank));
+  assign read_accept = read_valid && read_ready;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      write_hit[b] = write_request && (write_bank == 3'(b));
+      read_hit[b]  = read_accept && (read_bank == 3'(b));
+    end
+  end
+
+  // Registered per bank, next to its macros
+  logic [BANKS-1:0]     bank_enable;
+  logic [BANKS-1:0]     bank_write;
+  logic [7:0]           bank_row [BANKS];
+  logic [BEAT_BITS-1:0] bank_data;
+  logic [BANKS-1:0]     bank_read;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_enable[b] <= write_hit[b] || read_hit[b];
+      bank_write[b]  <= write_hit[b];
+      bank_row[b]    <= write_hit[b] ? write_row : read_row;
+      bank_read[b]   <= read_hit[b];
+    end
+    bank_data <= write_request_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Macros
+  // ---------------------------------------------------------------------------
+  logic [BEAT_BITS-1:0] macro_data [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    sram_cell u_low (
+      .clk   (clk),
+      .enable(bank_enable[b]),
+      .write (bank_write[b]),
+      .addr  (bank_row[b]),
+      .wdata (bank_data[255:0]),
+      .rdata (macro_data[b][255:0])
+    );
+
+    sram_cell u_high (
+      .clk   (clk),
+      .enable(bank_enable[b]),
+      .write (bank_write[b]),
+      .addr  (bank_row[b]),
+      .wdata (bank_data[511:256]),
+      .rdata (macro_data[b][511:256])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read return
+  // ---------------------------------------------------------------------------
+  // The macro output passes one AND-OR level into its row's register; a
+  // row that was not read registers zero, so the two rows join with an OR.
+  logic [BANKS-1:0]     return_select;
+  logic                 row_valid;
+  logic [BEAT_BITS-1:0] row_data      [2];
+  logic [BEAT_BITS-1:0] row_data_next [2];
+
+  always_ff @(posedge clk) begin
+    return_select <= bank_read;
+    row_valid     <= |return_select;
+  end
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      row_data_next[r] = '0;
+      for (int k = 0; k < ROW_BANKS; k++) begin
+        row_data_next[r] = row_data_next[r]
+                         | (macro_data[r * ROW_BANKS + k] & {BEAT_BITS{return_select[r * ROW_BANKS + k]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_data[0] <= row_data_next[0];
+    row_data[1] <= row_data_next[1];
+    data_valid  <= row_valid;
+    data        <= row_data[0] | row_data[1];
+  end
+
+endmodule
