@@ -1,0 +1,181 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the plan and their coverage
+.. ============================================================================
+
+============================
+kayagum-reasm Design Review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work and once more by a second reading.
+Every finding below was shown with a concrete failing case worked through the
+plan, and the plan and design were changed for each. A serious finding loses
+or corrupts data, stalls a port or misses a stated goal, and a minor one
+breaks a rule or a budget without that. Testbench runs are named by their
+``+test`` value, and a run record that does not exist yet is marked planned
+with the record that will cover it. Later work that changes the architecture
+is reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back 192-byte fragments (3 beats, 2 cells) need 4 gather cycles
+       per 3 ingress cycles with a two-cycle link turn, so the buffer fills
+       after about 6,100 cycles and the ingress stalls
+     - serious
+     - The link read gives the next cell address in one cycle, the gather reads
+       one beat a cycle, and the egress goal is counted per buffer beat
+     - ``workload``, with its 192-byte stretch, on both figures
+   * - DR-2
+     - The context of a 1,500-byte fragment is written before its last cell
+       exists, the reclaim walker follows unwritten links of a dropped long
+       fragment, and a truncated fragment is credited with its Payload Length
+     - serious
+     - End record posted at ``tlast`` and joined in U1, reclaim only after
+       ``tlast``, and a ``LENGTH`` drop
+     - ``long`` (in order, with ``s_axis_tvalid`` gaps, dropped long
+       fragments), ``drops`` (truncated opener)
+   * - DR-3
+     - A complete datagram waiting behind a long one loses its context, key and
+       reference copy to a new datagram of its set, and a duplicate last
+       fragment discards it and frees its cells twice
+     - serious
+     - A complete state whose later fragments are dropped alone, release by the
+       gather after it has read the context, a sweep that skips complete
+       contexts, and timeouts as U1 requests
+     - ``context`` (held egress, timeout during held egress), ``spacing``
+       (late duplicates)
+   * - DR-4
+     - A fragment three cycles behind another of its datagram reads the
+       context on the edge that writes it, and the macro has no write-through,
+       so the datagram never completes
+     - serious
+     - Forwarding into U3 from U5 and from a U6 register
+     - ``spacing`` (spacings of 1, 2, 3 and 4 cycles)
+   * - DR-5
+     - Two interleaved maximum datagrams need 1,088 of the 1,024 cells, so
+       neither completes and the ingress stalls or drops every fragment
+     - serious
+     - No stall for cells, a reserve of 16 cells below which new contexts are
+       refused, and a fragment out of cells discards its datagram, all counted
+     - ``full``
+   * - DR-6
+     - 46 fragments of 1,448 bytes end at byte 66,608, nothing drops the
+       datagram, and its Payload Length wraps to 1,072
+     - serious
+     - ``TOO_LONG`` discard on ``O + D + E`` over 65,535 with 17-bit sums
+     - ``long`` (65,535 bytes, one byte more, 46 fragments of 1,448)
+   * - DR-7
+     - The east-west buses need 1,050 to 2,600 wires over a bank row, where
+       M6 has about 900 to 1,100 free tracks in 84 um
+     - serious
+     - Both buses in the middle band, each bank fed over its own two macros on
+       M5 and M7, read data merged bank by bank
+     - planned, the global-route congestion record of the first routed run
+   * - DR-8
+     - The offset-0 fragment arrives second with another Hop Limit, and the
+       rebuilt header takes the first-arriving one against RFC 8200,
+       section 4.5
+     - minor
+     - The context keeps the offset-0 fragment's Hop Limit and Fragment Next
+       Header, and the gather uses them
+     - ``drops`` (offset-0 fragment second)
+   * - DR-9
+     - ``rst_n`` falls while a write's acknowledge is crossing, ``reg_ack``
+       still rises after the configuration is cleared, and ``s_axis_tready``
+       stays high for the edge after assertion
+     - minor
+     - Each port closes on the edge at which its logic enters reset, ``rst_n``
+       is also synchronized into ``reg_clk``, and the configuration is reset
+       only after ``reg_ack`` has closed
+     - ``reset_transfer``, ``resets``
+   * - DR-10
+     - The ``reg_clk`` domain has about 77 flip-flops, so a chain of its own is
+       93% shorter than the others
+     - minor
+     - The ``reg_clk`` flip-flops lead one chain behind a lockup latch
+     - planned, the scan shift simulation through every chain and the CI
+       floorplan and scan check once the chains are stitched
+   * - DR-11
+     - Four overlapping datagrams in one set hold all four ways until the
+       timeout, so every later datagram of that set is refused
+     - minor
+     - A full set may take a discarding way, and the hash takes a configured
+       seed
+     - ``context`` (discarding set, fifth datagram, way reuse)
+   * - DR-12
+     - The 7,880 macro input pins with 50 ps hold from typical-only views need
+       8,000 to 16,000 hold buffers at the fast corner
+     - minor
+     - Macro clock pins reached about 25 ps ahead of the registers, and the
+       hold buffers that remain counted in the cell plan
+     - planned, the clock-tree record (macro and register arrivals, hold buffer
+       count)
+   * - DR-13
+     - With 69 to 86 ps of scan flip-flop clock to output at the slow corner,
+       the register-to-register budget is about 575 ps, not 610 ps
+     - minor
+     - Budgets of 575 ps register to register and 430 ps after a macro
+     - planned, the first placed timing record
+   * - SR-1
+     - A duplicate for a complete datagram is looked up before the gather
+       releases the context and reaches the update after a new datagram has
+       reopened it, so its bytes would be merged into the new datagram. A
+       timeout, or the reuse of a discarding way, opens the same hole
+     - serious
+     - A 5-bit generation per way, carried by each fragment and checked in U4,
+       so such a fragment is dropped alone as ``LATE``
+     - ``context`` (duplicates around release, discarding way reuse)
+   * - SR-2
+     - An opening fragment dropped for its length leaves its way valid and its
+       context free, so neither a release nor a timeout ever frees the way,
+       and about 256 truncated fragments block every set until reset
+     - serious
+     - An opening fragment writes its context open and empty with a time stamp
+       even when it is dropped, so the way times out
+     - ``context`` (truncated openers)
+   * - SR-3
+     - A registered ``m_axis_tready`` is known one cycle too late for the
+       output register, so a beat is repeated or lost whenever ``tready``
+       changes
+     - serious
+     - ``m_axis_tready`` drives the output register's load enable directly,
+       with the skid buffer behind it, and its enable tree (about 310 ps) is
+       budgeted along the east edge
+     - ``egress`` (``tready`` toggling, short holds)
+   * - SR-4
+     - A fragment with a short chain overtakes the first-arriving fragment of
+       its datagram in the engines, opens the context and sets the reference
+       copy, so the first one fails the compare. A timeout could also make U1
+       reorder two results
+     - serious
+     - Sequence numbers from the ingress, and the lookup and U1 served
+       strictly in packet order, with timeouts and releases interleaved freely
+       because the generation makes their order safe
+     - ``drops`` (first-arriving fragment sets the reference)
+   * - SR-5
+     - A reset gate that acts between clock edges pulls ``reg_ack``,
+       ``m_axis_tvalid`` or ``s_axis_tready`` inside the setup window of a
+       neighbour that is not reset, which can make it metastable
+     - minor
+     - Both edges of each reset synchronized in the port's own clock domain,
+       so a port output changes only on its own clock
+     - ``resets``, ``reset_transfer``
+   * - SR-6
+     - A non-final fragment with 13 data bytes is stored, a valid fragment
+       then overlaps it and the whole datagram is discarded, where RFC 8200,
+       section 4.5, discards that fragment alone
+     - minor
+     - ``NOT_MULT8`` drop of the fragment alone when M is set and its data
+       length is not a multiple of 8 (or is 0)
+     - ``drops`` (short non-final fragment)
