@@ -1,0 +1,133 @@
+// =============================================================================
+// reasm_gather_egress.sv
+// Egress output register and two-entry skid buffer
+// =============================================================================
+
+module reasm_gather_egress
+  import reasm_pkg::*;
+(
+  input  logic           clk,             // output register, ungated
+  input  logic           gated_clk,       // skid buffer
+  input  logic           rst_n,
+
+  // From the packer
+  input  logic           push,
+  input  logic [511:0]   push_data,
+  input  logic [63:0]    push_keep,
+  input  logic           push_last,
+  input  logic           push_atomic,
+  output logic           push_ready,      // registered
+
+  // Egress stream
+  output logic [511:0]   m_axis_tdata,
+  output logic [63:0]    m_axis_tkeep,
+  output logic           m_axis_tlast,
+  output logic           m_axis_tvalid,
+  input  logic           m_axis_tready,
+
+  output logic           event_valid,
+  output event_t         event_code,
+
+  output logic           busy
+);
+
+  typedef struct packed {
+    logic [511:0] data;
+    logic [63:0]  keep;
+    logic         last;
+    logic         atomic;
+  } beat_t;
+
+  beat_t       skid [2];
+  logic [1:0]  skid_count;
+  logic        skid_read;
+  logic        skid_write;
+  beat_t       incoming;
+  beat_t       out_beat;
+  logic        out_valid;
+  logic        load;
+  logic        skid_nonempty;
+  logic        to_skid;
+  logic        from_skid;
+  logic [1:0]  skid_count_next;
+
+  assign incoming = '{data: push_data, keep: push_keep, last: push_last, atomic: push_atomic};
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+  // m_axis_tready is used directly as the load enable; a registered copy
+  // would lose or repeat a beat when it changes.
+  assign m_axis_tvalid = out_valid && rst_n;
+  assign load          = !m_axis_tvalid || m_axis_tready;
+  assign skid_nonempty = (skid_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= skid_nonempty || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_beat <= skid_nonempty ? skid[skid_read] : incoming;
+    end
+  end
+
+  assign m_axis_tdata = out_beat.data;
+  assign m_axis_tkeep = out_beat.keep;
+  assign m_axis_tlast = out_beat.last;
+
+  // ---------------------------------------------------------------------------
+  // Skid buffer
+  // ---------------------------------------------------------------------------
+  assign to_skid         = push && (skid_nonempty || !load);
+  assign from_skid       = load && skid_nonempty;
+  assign skid_count_next = skid_count + 2'(to_skid) - 2'(from_skid);
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      skid_read  <= 1'b0;
+      skid_write <= 1'b0;
+      push_ready <= 1'b1;
+    end else begin
+      skid_count <= skid_count_next;
+      skid_read  <= skid_read ^ from_skid;
+      skid_write <= skid_write ^ to_skid;
+      push_ready <= (skid_count_next != 2'd2);
+    end
+  end
+
+  // The free entry takes every offered beat; it only counts once pushed
+  always_ff @(posedge gated_clk) begin
+    if (skid_count != 2'd2) begin
+      skid[skid_write] <= incoming;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Datagram events at the tlast transfer
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      event_code  <= EV_NONE;
+    end else begin
+      event_valid <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      event_code  <= out_beat.atomic ? EV_ATOMIC_OUT : EV_DGRAM_OUT;
+    end
+  end
+
+  assign busy = out_valid || skid_nonempty;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst_n) begin
+      assert (!(push && !push_ready))
+        else $error("reasm_gather_egress: push while not ready");
+    end
+  end
+
+endmodule
