@@ -228,7 +228,9 @@ the fragment carries that way's context and generation. On a miss a context
 is allocated by the first rule that applies:
 
 1. when the free cells are below the reserve of 16, none is allocated and the
-   fragment is dropped alone (``NO_CONTEXT``),
+   fragment is dropped alone (``NO_CONTEXT``). The free cells are those in the
+   free lists, as ``STATUS`` reports them. The ingress always holds two more
+   cells for its next packet, so an idle block reports 1,022,
 2. else the lowest-numbered invalid way is taken,
 3. else the lowest-numbered discarding way is taken,
 4. else none is allocated and the fragment is dropped alone (``NO_CONTEXT``).
@@ -564,6 +566,7 @@ Address     Name               Access  Reset        Content
                                                     values below 4,096 act as 4,096
 0x03        ``TIMEOUT_TICKS``  RW      0x0000_00C8  bits 7:0 timeout in ticks, bits 31:8 read zero
 0x04        ``STATUS``         RO      \-           bit 0 initialisation done, bits 26:16 free cells
+                                                    (section 5.2)
 0x11..0x23  ``COUNT_n``        RO      0x0000_0000  counter of outcome code ``n = address - 0x10``,
                                                     32 bits, wraps
 ==========  =================  ======  ===========  ================================================
@@ -668,8 +671,9 @@ that edge ``s_axis_tready`` and ``m_axis_tvalid`` fall and the datapath enters
 reset, so no beat is transferred while it is in reset. A packet in progress
 on the ingress is lost, and one in progress on the egress is cut without
 ``tlast``. Within 3 rising edges of ``reg_clk`` the reset reaches the
-register port, and on the next edge the handshake returns to idle and
-``reg_ack`` falls. The configuration, the counters and the ``clk`` side of
+register port. ``reg_ack`` falls on that edge, because it is gated after its
+flip-flop by the synchronized resets of its own domain, and the handshake
+returns to idle on the next edge. The configuration, the counters and the ``clk`` side of
 the handshake are reset within 3 ``clk`` edges after the reset reaches the
 register port, when ``reg_ack`` can no longer rise. So ``reg_ack`` never rises
 for an access whose register the reset has already cleared, and a write that
@@ -677,7 +681,8 @@ was acknowledged has been made before the reset clears it. ``reg_rdata``
 keeps its value.
 
 After ``rst_n`` rises, every context is free, every way invalid with
-generation 0, all 1,024 cells free, the counters zero, the configuration at
+generation 0, all 1,024 cells free (``STATUS`` reads 1,022, because the ingress
+holds two for its next packet), the counters zero, the configuration at
 its reset values, the time stamp zero and the sweep at context 0.
 ``s_axis_tready`` rises when the initialisation is done, at most 300 ``clk``
 cycles after ``rst_n`` rises (about 130 cycles after the core reset is

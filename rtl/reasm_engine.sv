@@ -290,8 +290,17 @@ module reasm_engine
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(first_load && !free))
         else $error("engine loaded while it holds a fragment");
       assert (!(second_load && (free || tail_loaded || single_beat)))

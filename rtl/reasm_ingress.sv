@@ -516,8 +516,17 @@ module reasm_ingress
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(go && even_stored && !spare_ready))
         else $error("cell written without a prefetched cell");
       assert (!(pin_valid && skid_count == 2'(SKID_DEPTH) && !go))

@@ -58,8 +58,17 @@ module reasm_ingress_fifo #(
   end
 
   // Protocol
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(pop && count == '0))
         else $error("pop from an empty queue");
       assert (!(push && !pop && count == COUNT_W'(DEPTH)))

@@ -720,10 +720,19 @@ module reasm_lookup
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
-  assert property (@(posedge clk) disable iff (!rst_n) !(key_read && key_write));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({take, header_take, update_take}));
-  assert property (@(posedge clk) disable iff (!rst_n) header_slot |-> header_read_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) update_slot |-> key_update_valid);
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(match));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(key_read && key_write));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({take, header_take, update_take}));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) header_slot |-> header_read_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) update_slot |-> key_update_valid);
 
 endmodule

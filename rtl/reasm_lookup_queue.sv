@@ -75,8 +75,16 @@ module reasm_lookup_queue
     end
   end
 
-  // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(store && stored == (INDEX_W+1)'(STORE) && !refill));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(store && stored == (INDEX_W+1)'(STORE) && !refill));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pop && !head_valid));
 
 endmodule

@@ -107,8 +107,16 @@ module reasm_lookup_ways
     end
   end
 
-  // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) query_select == SETS'(1) << query_set);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({change_alloc, change_free, change_mark}));
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) query_select == SETS'(1) << query_set);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({change_alloc, change_free, change_mark}));
 
 endmodule

@@ -88,13 +88,22 @@ module reasm_regs_counters
   // ---------------------------------------------------------------------------
   // Source checks
   // ---------------------------------------------------------------------------
-  ingress_source : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  ingress_source : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     ingress_event_valid |-> FROM_INGRESS[ingress_event]);
 
-  update_source : assert property (@(posedge clk) disable iff (!rst_n)
+  update_source : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     update_event_valid |-> FROM_UPDATE[update_event]);
 
-  gather_source : assert property (@(posedge clk) disable iff (!rst_n)
+  gather_source : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     gather_event_valid |-> FROM_GATHER[gather_event]);
 
 endmodule

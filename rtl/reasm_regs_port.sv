@@ -140,13 +140,18 @@ module reasm_regs_port (
   // ---------------------------------------------------------------------------
   // Port outputs
   // ---------------------------------------------------------------------------
-  // port_rst_n closes the acknowledge register on the edge after either reset
-  // is seen here, before the core side of the handshake is reset.
+  // The acknowledge is gated after its register by the synchronized resets,
+  // which are flip-flops of this domain, so it falls on the very edge that a
+  // reset reaches the port and before the core side of the handshake is reset.
+  logic ack_q;
+
+  assign reg_ack = ack_q & port_rst_n;
+
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
-      reg_ack <= 1'b0;
+      ack_q <= 1'b0;
     end else begin
-      reg_ack <= (state_next == PORT_ACK);
+      ack_q <= (state_next == PORT_ACK);
     end
   end
 

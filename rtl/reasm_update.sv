@@ -1215,8 +1215,17 @@ module reasm_update
   // ===========================================================================
   // Checks
   // ===========================================================================
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!grant_fragment || result_head.seq == end_head.seq)
         else $error("fragment result and end record out of step");
       assert (!send_push || send_not_full)

@@ -101,8 +101,17 @@ module reasm_update_reclaim_queue
   end
 
   // Protocol
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!push || not_full)
         else $error("reclaim queue overflow");
       assert (!push || push_mask != '0)

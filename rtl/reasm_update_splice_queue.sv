@@ -149,8 +149,17 @@ module reasm_update_splice_queue
   end
 
   // Protocol
+  // Checks start after the first reset, since the state before it is random
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!push || count != COUNT_W'(DEPTH))
         else $error("splice queue overflow");
       assert (!push || push_first_valid || push_second_valid)
