@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# equivalence.sh
+# eqcheck of a netlist against the RTL
+# ==============================================================================
+# Settings from tools.mk: TOP, SOURCES, NETLIST, STAGES, OUT, THREADS,
+# PLATFORM_DIR. eqcheck refuses paths through links and inputs in its working
+# folder, so it runs in the real folder with the inputs one folder below.
+set -euo pipefail
+
+libs=$PLATFORM_DIR/lib/NLDM
+mkdir -p "$OUT"
+out=$(realpath "$OUT")
+rm -rf "$out/in"
+mkdir -p "$out/in"
+
+liberty=()
+for vt in LVT RVT SLVT; do
+  liberty+=("$libs/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz"
+            "$libs/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz"
+            "$libs/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz"
+            "$libs/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
+            "$libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+done
+for macro in fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64; do
+  liberty+=("$libs/$macro.lib")
+done
+
+# Reference of the RTL, the netlist and the synthesis stages as hints
+lib_words=()
+for file in "${liberty[@]}"; do
+  lib_words+=(--lib "$file")
+done
+# shellcheck disable=SC2086
+gatesyn ref --top "$TOP" "${lib_words[@]}" -o "$out/in/reference.v" \
+  --findings "$out/in/reference.found" $SOURCES > "$out/reference.log" 2>&1
+cp "$NETLIST" "$out/in/netlist.v"
+cp -r "$STAGES" "$out/in/stages"
+
+# Scan enable held low: the scan flip-flops then load D as the RTL's registers
+# do. Both resets are held for four clocks, which passes their synchronizers.
+{
+  echo "input_paths:"
+  echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
+  echo "verilog_design1_top: '$TOP'"
+  echo "verilog_design2_top: '$TOP'"
+  printf "liberty_files: ["
+  printf "'%s', " "${liberty[@]}" | sed 's/, $//'
+  echo "]"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: ['clk', 'reg_clk']"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0}"
+  echo "reset: {rst_n: 0, reg_rst_n: 0}"
+  echo "reset_cycles: 4"
+  echo "unset_registers: chosen_after_reset"
+  echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"
+  echo "hints: ['in/stages']"
+  echo "threads: $THREADS"
+  echo "budget_wall_s: 3600"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$out/job.yaml"
+
+cd "$out"
+status=0
+eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+tail -5 eqcheck.out
+echo "eqcheck exit status $status"
+exit $status

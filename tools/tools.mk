@@ -1,0 +1,36 @@
+# ==============================================================================
+# tools.mk
+# Tool commands and options for the flow
+# ==============================================================================
+# flow.mk reads these names: PNR_EXE, TOOL_THREADS, run_synthesis,
+# run_equivalence.
+
+TOOL_THREADS ?= 6
+
+# ------------------------------------------------------------------------------
+# Synthesis: gatesyn
+# ------------------------------------------------------------------------------
+SYNTH_EXE ?= gatesyn
+
+# $(call run_synthesis,TOP,SOURCES,SDC,OUT)
+define run_synthesis
+	mkdir -p $(4)
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	$(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; false)
+	grep -E "FLOW-040|PROOF-001" $(4)/synth.log
+endef
+
+# ------------------------------------------------------------------------------
+# Place and route: laypnr, on the stock flow's command line and Tcl
+# ------------------------------------------------------------------------------
+PNR_EXE ?= $(shell command -v laypnr)
+
+# ------------------------------------------------------------------------------
+# Equivalence: eqcheck against gatesyn's reference of the RTL
+# ------------------------------------------------------------------------------
+# $(call run_equivalence,TOP,SOURCES,NETLIST,STAGES,OUT)
+define run_equivalence
+	TOP=$(1) SOURCES="$(2)" NETLIST=$(3) STAGES=$(4) OUT=$(5) THREADS=$(TOOL_THREADS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 bash tools/equivalence.sh
+endef
