@@ -1,0 +1,41 @@
+# ==============================================================================
+# floorplan.mk
+# Floorplan, pin and power grid settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline and keep-out
+# ------------------------------------------------------------------------------
+# The outline comes from the netlist's area at 62% utilisation
+export REASM_UTILISATION    = 0.62
+export REASM_KEEPOUT        = 40.0
+export REASM_CORE_MARGIN    = 2.16
+
+export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan_outline.tcl
+export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Macros and rows
+# ------------------------------------------------------------------------------
+export MACRO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/macro_place.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# The sides are set at the floorplan and again before the pins are placed
+export IO_CONSTRAINTS       = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# ------------------------------------------------------------------------------
+# Routing layers and power grid
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export PDN_TCL              = $(PROJECT_DIR)/flow/pdn.tcl

@@ -1,0 +1,110 @@
+# ==============================================================================
+# flow.mk
+# Synthesis, floorplan and placement of the reassembly block
+# ==============================================================================
+# Each stage keeps its database and DEF under build/reasm/ and runs again only
+# when its own inputs change. Run from the project's root.
+
+PROJECT_DIR  := $(CURDIR)
+FLOW_THREADS ?= 6
+TOOL_THREADS := $(FLOW_THREADS)
+
+ifeq ($(origin run_synthesis),undefined)
+include $(PROJECT_DIR)/tools/tools.mk
+endif
+
+REASM_BUILD  := build/reasm
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC     := constraints/reasm_func.sdc
+
+SYNTH_DIR     := $(REASM_BUILD)/synth
+SYNTH_NETLIST := $(PROJECT_DIR)/$(SYNTH_DIR)/reasm.v
+
+# ------------------------------------------------------------------------------
+# Stock flow
+# ------------------------------------------------------------------------------
+# The platform sets DONT_USE_CELLS, so the list goes on make's command line:
+# thin cells, scan cells and clock gates (placed only by the floorplan and the
+# RTL), DFFHQx4, falling-edge flip-flops and latches.
+ORFS_WORK    := $(PROJECT_DIR)/$(REASM_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/reasm/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/reasm/base
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+ORFS = mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+       PROJECT_DIR=$(PROJECT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) NUM_CORES=$(FLOW_THREADS) \
+       OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# $(call pnr_run,SETTINGS,SCRIPT): a script of our own in the router's session
+pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+          $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/$(2)
+
+.PHONY: synth floorplan place early check-floorplan equivalence
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(SYNTH_DIR)/reasm.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json
+	$(call run_synthesis,reasm,$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR))
+
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/reasm.v flow/config.mk
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/reasm.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline, keep-out, scan flip-flops, macros, pins, power grid
+# ------------------------------------------------------------------------------
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/floorplan_outline.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+                    flow/macro_place.tcl flow/pins.tcl flow/pdn.tcl
+
+$(REASM_BUILD)/floorplan/reasm.def: $(ORFS_RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) do-floorplan
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/2_floorplan.odb $(@D)/reasm.odb
+	cp $(ORFS_REPORTS)/outline.txt $(@D)/outline.txt
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb DEF=$(PROJECT_DIR)/$@,write_def.tcl)
+
+floorplan: $(REASM_BUILD)/floorplan/reasm.def
+
+# ------------------------------------------------------------------------------
+# Placement, its timing at the slow corner and a picture
+# ------------------------------------------------------------------------------
+# Timing-driven global placement, design repair, detailed placement, then the
+# stock flow's setup repair on the placement.
+PLACE_INPUTS := flow/place.mk flow/report_place.tcl flow/save_image.tcl flow/flow.mk
+
+$(REASM_BUILD)/place/reasm.def: $(REASM_BUILD)/floorplan/reasm.def $(PLACE_INPUTS)
+	$(ORFS) do-place do-3_6_place_repair_timing
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(@D)/reasm.odb
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb DEF=$(PROJECT_DIR)/$@,write_def.tcl)
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC),report_place.tcl) \
+	  > $(PROJECT_DIR)/$(@D)/report_place.log 2>&1
+	DEF=$(PROJECT_DIR)/$@ IMAGE=$(PROJECT_DIR)/$(@D)/reasm.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PROJECT_DIR)/flow/save_image.tcl > $(@D)/save_image.log 2>&1
+
+place: $(REASM_BUILD)/place/reasm.def
+
+# ------------------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------------------
+early: $(REASM_BUILD)/place/reasm.def
+	signoff run signoff/reasm.toml --early $< --out $(REASM_BUILD)/early -j $(FLOW_THREADS)
+
+check-floorplan: $(REASM_BUILD)/place/reasm.def
+	python3 scripts/check_floorplan.py --placed $< --floorplan $(REASM_BUILD)/floorplan/reasm.def \
+	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+
+# Proof of the placed netlist against the RTL
+equivalence: $(REASM_BUILD)/place/reasm.v
+	$(call run_equivalence,reasm,$(RTL_FILES),$(PROJECT_DIR)/$<,$(PROJECT_DIR)/$(SYNTH_DIR)/stages,$(PROJECT_DIR)/$(REASM_BUILD)/equivalence)
+
+$(REASM_BUILD)/place/reasm.v: $(REASM_BUILD)/place/reasm.def
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(REASM_BUILD)/place/reasm.odb VERILOG=$(PROJECT_DIR)/$@,write_verilog.tcl)
