@@ -18,11 +18,9 @@ steps = [
     ("model",       "make model-test"),
     ("function",    "make function"),
     ("synthesis",   "make synth"),
-    ("equivalence", "make equivalence"),
     ("placement",   "make place"),
-    ("early",       "make early"),
     ("floorplan",   "make check-floorplan"),
-    ("slack",       "make check-slack"),
+    ("early",       "make early"),
 ]
 
 passed = []

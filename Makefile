@@ -1,0 +1,42 @@
+# =============================================================================
+# Makefile
+# Build, test and sign-off targets of the reassembly block
+# =============================================================================
+
+SHELL       := /bin/bash
+CONFIG      := signoff/reasm.toml
+BUILD       := build
+THREADS     ?= 8
+PYTHON      ?= python3
+
+.PHONY: all ci function model-test lint signoff clean
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Tool bindings and the layout flow
+# -----------------------------------------------------------------------------
+include tools/tools.mk
+include flow/flow.mk
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  --top-module reasm $(shell $(PYTHON) scripts/design_files.py) macros/*.sv
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+ci:
+	$(PYTHON) scripts/ci_steps.py
+
+clean:
+	rm -rf $(BUILD)/*

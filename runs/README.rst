@@ -1,0 +1,51 @@
+=====
+Runs
+=====
+
+Each row below is one run of the flow or the bench that decided
+something. Figures are those printed by the run named in the row.
+
+==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
+Run         Stage reached        WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC       Area       Cells
+==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
+place-1     placement            +15.6       0         +1.0 (FF)   not run   not run   62.6 %     105,663 synthesized, 130,651 placed
+==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
+
+place-1
+=======
+
+The first full-size run of the RTL through synthesis and placement, at
+740.7 ps with scan flip-flops, clock gates, 5% derates and uncertainty, at
+the slow corner. Its figures come from ``build/reasm/place/timing.txt`` and
+the floorplan check. NUM_ENGINES is 6.
+
+- Synthesis gave 105,663 cells with 34,489 flip-flops. Placement with design
+  repair gave 124,974 cells, taps aside, and 17,526 tap cells. The floorplan
+  check counted 130,651 cells, including taps, at 62.60% utilisation.
+- The worst setup slack was +15.6 ps (``u_update.u5_state`` to
+  ``u_update.event_code``), so the placement gate of -37 ps is met with
+  margin. Hold at the fast corner was +1.0 ps before any clock tree.
+- The core is 370.49 x 358.56 um, the macros keep N, S, FN and FS, the pins
+  sit 579 west, 579 east and 113 south, signals stay on M1 to M7, and SLVT
+  is 7.1% of the cells.
+- The size misses the specification's 85,000 cells as placed by about 47%.
+  The flip-flops are twice the plan's 17,000: the lookup (8,173), the gather
+  (7,787), the six engines (5,574) and the context update (5,249) hold most of
+  them, mainly in 512-bit reference images carried through the lookup
+  pipeline, the way state in flip-flops and the update's queues. Lowering
+  NUM_ENGINES would save about 2,400 cells an engine; five engines still
+  cover the 9-cycle longest hold at one fragment every two cycles. This stays
+  open in the pending list.
+
+bench-1
+=======
+
+``signoff run signoff/reasm.toml --only design,bench`` on commit b85f327
+passed 16 of 16 items in 212 s of bench time. The sustained run printed
+``FIGURE ingress_stall_cycles 1354`` (goal 0) and
+``FIGURE egress_cycles_per_beat 0.9589`` (goal at most 1.0). On an earlier
+gather revision, an instrumented bench build traced the stalls to the
+end-record queue filling while the context update waited for room in its
+send queue, a wait taken for every fragment, including those that complete
+nothing. The stalls on the current revision have not been traced again.
+The miss stays open in the pending list.
