@@ -49,3 +49,11 @@ end-record queue filling while the context update waited for room in its
 send queue, a wait taken for every fragment, including those that complete
 nothing. The stalls on the current revision have not been traced again.
 The miss stays open in the pending list.
+
+early-1
+=======
+
+``signoff run signoff/reasm.toml --early`` on the place-1 DEF passed lock,
+placement (taps), sdc (21 items), constrained (19) and exceptions (3) in both
+modes and every corner, with 157,800 timed endpoints and 14 exceptions, in
+about ten minutes.
