@@ -671,11 +671,12 @@ that edge ``s_axis_tready`` and ``m_axis_tvalid`` fall and the datapath enters
 reset, so no beat is transferred while it is in reset. A packet in progress
 on the ingress is lost, and one in progress on the egress is cut without
 ``tlast``. Within 3 rising edges of ``reg_clk`` the reset reaches the
-register port. ``reg_ack`` falls on that edge, because it is gated after its
-flip-flop by the synchronized resets of its own domain, and the handshake
-returns to idle on the next edge. The configuration, the counters and the ``clk`` side of
-the handshake are reset within 3 ``clk`` edges after the reset reaches the
-register port, when ``reg_ack`` can no longer rise. So ``reg_ack`` never rises
+register port, and on the next edge the handshake returns to idle and
+``reg_ack`` falls. The configuration takes its reset from a ``reg_clk``
+flip-flop that falls on that same edge, through a synchronizer into ``clk``,
+so the configuration, the counters and the ``clk`` side of the handshake
+enter reset within 3 ``clk`` edges after ``reg_ack`` has fallen, when it can
+no longer rise. So ``reg_ack`` never rises
 for an access whose register the reset has already cleared, and a write that
 was acknowledged has been made before the reset clears it. ``reg_rdata``
 keeps its value.

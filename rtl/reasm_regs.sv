@@ -62,9 +62,11 @@ module reasm_regs
   // before its register is cleared. core_rst_n is not combined in here,
   // because it falls several register clock periods earlier and would clear
   // a write whose acknowledge is still crossing to the port.
+  logic ack_closed_n;
+
   sync_2ff u_config_reset (
     .clk (clk),
-    .d   (core_rst_in_reg_n),
+    .d   (ack_closed_n),
     .q   (config_rst_n)
   );
 
@@ -83,6 +85,7 @@ module reasm_regs
     .reg_clk           (reg_clk),
     .reg_side_rst_n    (reg_side_rst_n),
     .core_rst_in_reg_n (core_rst_in_reg_n),
+    .ack_closed_n      (ack_closed_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

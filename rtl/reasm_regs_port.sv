@@ -14,6 +14,7 @@ module reasm_regs_port (
   input  logic [7:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
+  output logic        ack_closed_n,
   output logic [31:0] reg_rdata,
 
   // Crossing to the core clock
@@ -140,18 +141,19 @@ module reasm_regs_port (
   // ---------------------------------------------------------------------------
   // Port outputs
   // ---------------------------------------------------------------------------
-  // The acknowledge is gated after its register by the synchronized resets,
-  // which are flip-flops of this domain, so it falls on the very edge that a
-  // reset reaches the port and before the core side of the handshake is reset.
-  logic ack_q;
-
-  assign reg_ack = ack_q & port_rst_n;
+  // port_rst_n clears the acknowledge register on the edge after either reset
+  // is seen here. ack_closed_n falls on that same edge for the core reset, and
+  // the configuration takes its reset from it, so the configuration is never
+  // cleared while reg_ack can still rise for an access to it.
+  always_ff @(posedge reg_clk) begin
+    ack_closed_n <= core_rst_in_reg_n;
+  end
 
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
-      ack_q <= 1'b0;
+      reg_ack <= 1'b0;
     end else begin
-      ack_q <= (state_next == PORT_ACK);
+      reg_ack <= (state_next == PORT_ACK);
     end
   end
 

@@ -9,6 +9,7 @@ something. Figures are those printed by the run named in the row.
 Run         Stage reached        WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC       Area       Cells
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 place-1     placement            +15.6       0         +1.0 (FF)   not run   not run   62.6 %     105,663 synthesized, 130,651 placed
+place-2     placement            -1850.7     -1.87     +0.1 (FF)   not run   not run   62.6 %     see record
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -57,3 +58,17 @@ early-1
 placement (taps), sdc (21 items), constrained (19) and exceptions (3) in both
 modes and every corner, with 157,800 timed endpoints and 14 exceptions, in
 about ten minutes.
+
+place-2
+=======
+
+The CI flow on a clean checkout of commit 580a842, whose RTL gates
+``reg_ack`` after its flip-flop with the synchronized resets. The worst path
+ran from ``rst_n`` to ``reg_ack``, -1850.7 ps against the one-period bound on
+the reset pins and the port's 2.5 ns outside budget: the hazard-free scan
+bypass of the reset synchronizer joins the pin to the gate even with
+``scan_mode`` low. The next paths, in the update's event logic, missed by
+7.8 ps and less, inside the -37 ps placement gate. The following commit puts
+``reg_ack`` back on a plain flip-flop and instead delays the configuration's
+reset until ``reg_ack`` has fallen; the bench passes on it (16 of 16 items,
+same figures). The flow has not yet been run on that commit.

@@ -14,7 +14,9 @@ register behaviour in [doc/interface.rst](doc/interface.rst), and the review fin
 
 The RTL is complete at full size and passes every testbench run. The flow reaches placement; clock tree, routing, GDS
 and a whole sign-off run are the next milestone. The design is **not signed off**. Figures below come from commit
-b85f327 (bench) and the placement run `place-1` of the flow committed with it (see [runs/](runs/README.rst)).
+b85f327 (bench) and the placement run `place-1` on the RTL just before it (see [runs/](runs/README.rst)); the
+CI run on 580a842 (`place-2`) met the placement gate on every functional path but showed a reset-pin path to
+`reg_ack` that the last commit removes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
