@@ -38,7 +38,12 @@ cp "$NETLIST" "$out/in/netlist.v"
 cp -r "$STAGES" "$out/in/stages"
 
 # Scan enable held low: the scan flip-flops then load D as the RTL's registers
-# do. Both resets are held for four clocks, which passes their synchronizers.
+# do. Where the reference holds an x (an unset value of the RTL), the netlist
+# may take any value there.
+golden_x=free
+if grep -qE "^(x|undriven|full_case|parallel_case)[[:space:]]" "$out/in/reference.found"; then
+  golden_x=dont_care
+fi
 {
   echo "input_paths:"
   echo "  - ['in/reference.v', 'in/reference.v.boxes']"
@@ -49,14 +54,11 @@ cp -r "$STAGES" "$out/in/stages"
   printf "'%s', " "${liberty[@]}" | sed 's/, $//'
   echo "]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'reg_clk']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
-  echo "reset: {rst_n: 0, reg_rst_n: 0}"
-  echo "reset_cycles: 4"
-  echo "unset_registers: chosen_after_reset"
   echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"
   echo "hints: ['in/stages']"
   echo "threads: $THREADS"
