@@ -208,11 +208,9 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Walk requests
   // ---------------------------------------------------------------------------
-  job_t walk_fields;
   logic walk_load;
 
-  assign walk_fields = jobs[walk_job[JOB_W-2:0]];
-  assign walk_load   = (!walk_req_valid || walk_req_ready) && (walk_job != job_write);
+  assign walk_load = (!walk_req_valid || walk_req_ready) && (walk_job != job_write);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -228,21 +226,23 @@ module reasm_gather
 
   always_ff @(posedge gated_clk) begin
     if (walk_load) begin
-      walk_req.head <= walk_fields.head;
-      walk_req.tail <= walk_fields.tail;
+      walk_req.head <= jobs[walk_job[JOB_W-2:0]].head;
+      walk_req.tail <= jobs[walk_job[JOB_W-2:0]].tail;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Walked cells
   // ---------------------------------------------------------------------------
-  // The walk returns link-table read data, so it is registered before any
-  // decoding.
+  // Walked cells are registered before any decoding, so the cell manager's
+  // outputs drive nothing but flip-flops here.
   logic                    walk_take;
   logic                    walk_in_valid;
   logic [CELL_W-1:0]       walk_in_cell;
   link_t                   walk_in_link;
-  job_t                    push_fields;
+  logic                    push_atomic;
+  logic [2:0]              push_ext_len;
+  logic [CELL_W-1:0]       push_tail;
   cell_entry_t             walk_entry;
   logic                    expect_first;
   logic [2:0]              low_end;
@@ -278,20 +278,22 @@ module reasm_gather
   assign unused_link_bits = ^{walk_in_link.spare, walk_in_link.next};
 
   // Beats and lanes of the cell
-  assign push_fields = jobs[push_job[JOB_W-2:0]];
-  assign low_end     = walk_in_link.end_lane[3] ? 3'd7 : walk_in_link.end_lane[2:0];
-  assign low_count   = {1'b0, low_end} + 4'd1;
-  assign high_count  = {1'b0, walk_in_link.end_lane[2:0]} + 4'd1;
-  assign push_narrow = (push_fields.ext_len <= 3'd2);
+  assign push_atomic  = jobs[push_job[JOB_W-2:0]].atomic;
+  assign push_ext_len = jobs[push_job[JOB_W-2:0]].ext_len;
+  assign push_tail    = jobs[push_job[JOB_W-2:0]].tail;
+  assign low_end      = walk_in_link.end_lane[3] ? 3'd7 : walk_in_link.end_lane[2:0];
+  assign low_count    = {1'b0, low_end} + 4'd1;
+  assign high_count   = {1'b0, walk_in_link.end_lane[2:0]} + 4'd1;
+  assign push_narrow  = (push_ext_len <= 3'd2);
 
   always_comb begin
     walk_entry                = '0;
     walk_entry.cell_number    = walk_in_cell;
     walk_entry.datagram_first = expect_first;
-    walk_entry.datagram_last  = (walk_in_cell == push_fields.tail);
-    walk_entry.atomic_head    = push_fields.atomic && walk_in_link.first;
+    walk_entry.datagram_last  = (walk_in_cell == push_tail);
+    walk_entry.atomic_head    = push_atomic && walk_in_link.first;
     walk_entry.need_high      = walk_in_link.end_lane[3];
-    if (push_fields.atomic && walk_in_link.first) begin
+    if (push_atomic && walk_in_link.first) begin
       // Own header kept, the Fragment header lane (5 + E/8) removed
       walk_entry.need_low   = 1'b1;
       walk_entry.low_start  = 3'd0;
@@ -300,10 +302,10 @@ module reasm_gather
       walk_entry.high_lanes = high_count - 4'(!push_narrow);
     end else if (walk_in_link.first) begin
       // Fragment headers skipped; beat 0 only holds them when E >= 16
-      walk_entry.need_low   = (push_fields.ext_len <= 3'd1);
-      walk_entry.low_start  = 3'd6 + push_fields.ext_len;
+      walk_entry.need_low   = (push_ext_len <= 3'd1);
+      walk_entry.low_start  = 3'd6 + push_ext_len;
       walk_entry.low_lanes  = low_count - 4'(walk_entry.low_start);
-      walk_entry.high_start = (push_fields.ext_len >= 3'd2) ? push_fields.ext_len - 3'd2 : 3'd0;
+      walk_entry.high_start = (push_ext_len >= 3'd2) ? push_ext_len - 3'd2 : 3'd0;
       walk_entry.high_lanes = high_count - 4'(walk_entry.high_start);
     end else begin
       walk_entry.need_low   = 1'b1;
@@ -356,7 +358,8 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Header reads
   // ---------------------------------------------------------------------------
-  job_t   header_fields;
+  logic         header_atomic;
+  logic [CTX_W-1:0] header_ctx;
   logic   header_pending;
   logic   header_skip;
   logic   header_load;
@@ -367,10 +370,11 @@ module reasm_gather
   logic [511:0] slot_low;
   logic [255:0] slot_high;
 
-  assign header_fields  = jobs[header_job[JOB_W-2:0]];
+  assign header_atomic  = jobs[header_job[JOB_W-2:0]].atomic;
+  assign header_ctx     = jobs[header_job[JOB_W-2:0]].ctx;
   assign header_pending = (header_job != job_write);
-  assign header_skip    = header_pending && header_fields.atomic;
-  assign header_load    = header_pending && !header_fields.atomic && slot_available
+  assign header_skip    = header_pending && header_atomic;
+  assign header_load    = header_pending && !header_atomic && slot_available
                           && (!header_read_valid || header_read_ready);
 
   always_ff @(posedge gated_clk) begin
@@ -387,7 +391,7 @@ module reasm_gather
 
   always_ff @(posedge gated_clk) begin
     if (header_load) begin
-      header_read.ctx <= header_fields.ctx;
+      header_read.ctx <= header_ctx;
     end
   end
 
@@ -397,10 +401,10 @@ module reasm_gather
     .clk               (gated_clk),
     .rst_n             (rst_n),
     .alloc             (header_load),
-    .alloc_payload_len (header_fields.payload_len),
-    .alloc_hop_limit   (header_fields.hop_limit),
-    .alloc_last_hdr    (header_fields.last_hdr),
-    .alloc_frag_nh     (header_fields.frag_nh),
+    .alloc_payload_len (jobs[header_job[JOB_W-2:0]].payload_len),
+    .alloc_hop_limit   (jobs[header_job[JOB_W-2:0]].hop_limit),
+    .alloc_last_hdr    (jobs[header_job[JOB_W-2:0]].last_hdr),
+    .alloc_frag_nh     (jobs[header_job[JOB_W-2:0]].frag_nh),
     .slot_available    (slot_available),
     .header_data       (header_data),
     .header_data_valid (header_data_valid),
@@ -415,6 +419,8 @@ module reasm_gather
   // Read issue
   // ---------------------------------------------------------------------------
   job_t                    issue_fields;
+  logic                    unused_issue_fields;
+  logic                    unused_cell_fields;
   read_desc_t              issue_desc;
   read_desc_t              read_desc;
   logic                    read_pending;      // read_desc waits for the buffer
@@ -444,12 +450,16 @@ module reasm_gather
   logic                    free_pop;
   logic [1:0]              release_count;
   logic                    release_push;
-  logic                    release_second_valid;
-  release_req_t            release_second;
-  logic                    free_second_valid;
-  logic [CELL_W-1:0]       free_second;
+  logic                    unused_release_second_valid;
+  release_req_t            unused_release_second;
+  logic                    unused_free_second_valid;
+  logic [CELL_W-1:0]       unused_free_second;
+  logic [FREE_COUNT_W-1:0] unused_free_count;
 
   assign issue_fields   = jobs[issue_job[JOB_W-2:0]];
+
+  // Head, tail and Hop Limit serve the walk and header requests alone
+  assign unused_issue_fields = ^{issue_fields.head, issue_fields.tail, issue_fields.hop_limit};
   assign issue_narrow   = (issue_fields.ext_len <= 3'd2);
   assign is_low         = !phase && cell_head.need_low;
   assign cell_done      = !is_low || !cell_head.need_high;
@@ -549,8 +559,8 @@ module reasm_gather
     .pop          (release_req_valid && release_req_ready),
     .head_valid   (release_req_valid),
     .head_data    (release_req),
-    .second_valid (release_second_valid),
-    .second_data  (release_second),
+    .second_valid (unused_release_second_valid),
+    .second_data  (unused_release_second),
     .count        (release_count)
   );
 
@@ -559,9 +569,9 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   read_desc_t              return_desc;
   logic                    return_desc_valid;
-  read_desc_t              return_second;
-  logic                    return_second_valid;
-  logic [DATA_COUNT_W-1:0] return_count;
+  read_desc_t              unused_return_second;
+  logic                    unused_return_second_valid;
+  logic [DATA_COUNT_W-1:0] unused_return_count;
   logic [63:0]             return_lane  [8];
   logic [63:0]             compact_lane [8];
   logic [63:0]             rotated_lane [8];
@@ -586,9 +596,9 @@ module reasm_gather
     .pop          (buf_data_valid),
     .head_valid   (return_desc_valid),
     .head_data    (return_desc),
-    .second_valid (return_second_valid),
-    .second_data  (return_second),
-    .count        (return_count)
+    .second_valid (unused_return_second_valid),
+    .second_data  (unused_return_second),
+    .count        (unused_return_count)
   );
 
   // Lane 0 fields of an atomic fragment
@@ -680,9 +690,9 @@ module reasm_gather
     .pop          (free_pop),
     .head_valid   (free_valid),
     .head_data    (free_cell),
-    .second_valid (free_second_valid),
-    .second_data  (free_second),
-    .count        ()
+    .second_valid (unused_free_second_valid),
+    .second_data  (unused_free_second),
+    .count        (unused_free_count)
   );
 
   // ---------------------------------------------------------------------------
@@ -690,9 +700,9 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   packed_item_t            item;
   logic                    item_valid;
-  packed_item_t            item_second;
-  logic                    item_second_valid;
-  logic [DATA_COUNT_W-1:0] item_count;
+  logic                    unused_item_second_valid;
+  packed_item_t            unused_item_second;
+  logic [DATA_COUNT_W-1:0] unused_item_count;
   logic [63:0]             item_lane     [8];
   logic [BEAT_BITS-1:0]    residual;
   logic [63:0]             residual_lane [8];
@@ -737,9 +747,9 @@ module reasm_gather
     .pop          (data_pop),
     .head_valid   (item_valid),
     .head_data    (item),
-    .second_valid (item_second_valid),
-    .second_data  (item_second),
-    .count        (item_count)
+    .second_valid (unused_item_second_valid),
+    .second_data  (unused_item_second),
+    .count        (unused_item_count)
   );
 
   // Next Header replaced on the way out of the queue
@@ -907,18 +917,38 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Banks read soon, activity
   // ---------------------------------------------------------------------------
+  // The ingress writes a cell several cycles after it was allocated (it
+  // keeps spare cells), so the forecast covers every walked cell waiting to
+  // be read and not just the next three reads. Three reads ahead left one
+  // read in eight waiting for a write on the sustained run.
+  logic [2:0]       forecast_bank [WALK_DEPTH];
   logic [BANKS-1:0] banks_next;
+
+  assign unused_cell_fields = ^{cell_second, cell_second_valid};
+
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < WALK_DEPTH; i++) begin
+      if (cell_pop) begin
+        if (walk_in_valid && WALK_COUNT_W'(i + 1) == cell_count) begin
+          forecast_bank[i] <= walk_in_cell[CELL_W-1 -: 3];
+        end else if (i < WALK_DEPTH - 1) begin
+          forecast_bank[i] <= forecast_bank[i+1];
+        end
+      end else if (walk_in_valid && WALK_COUNT_W'(i) == cell_count) begin
+        forecast_bank[i] <= walk_in_cell[CELL_W-1 -: 3];
+      end
+    end
+  end
 
   always_comb begin
     banks_next = '0;
     if (read_pending) begin
       banks_next[buf_read_cell[CELL_W-1 -: 3]] = 1'b1;
     end
-    if (cell_head_valid) begin
-      banks_next[cell_head.cell_number[CELL_W-1 -: 3]] = 1'b1;
-    end
-    if (cell_second_valid) begin
-      banks_next[cell_second.cell_number[CELL_W-1 -: 3]] = 1'b1;
+    for (int i = 0; i < WALK_DEPTH; i++) begin
+      if (WALK_COUNT_W'(i) < cell_count) begin
+        banks_next[forecast_bank[i]] = 1'b1;
+      end
     end
     if (walk_in_valid) begin
       banks_next[walk_in_cell[CELL_W-1 -: 3]] = 1'b1;

@@ -73,11 +73,13 @@ module reasm_gather_header
   end
 
   always_ff @(posedge clk) begin
-    if (alloc) begin
-      payload_len[alloc_point] <= alloc_payload_len;
-      hop_limit[alloc_point]   <= alloc_hop_limit;
-      last_hdr[alloc_point]    <= alloc_last_hdr;
-      frag_nh[alloc_point]     <= alloc_frag_nh;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (alloc && alloc_point == POINT_W'(s)) begin
+        payload_len[s] <= alloc_payload_len;
+        hop_limit[s]   <= alloc_hop_limit;
+        last_hdr[s]    <= alloc_last_hdr;
+        frag_nh[s]     <= alloc_frag_nh;
+      end
     end
   end
 
@@ -89,14 +91,33 @@ module reasm_gather_header
   // ---------------------------------------------------------------------------
   logic [63:0]  fixed_lane;
   logic [767:0] fill_image;
+  logic [15:0]  fill_payload_len;
+  logic [7:0]   fill_hop_limit;
+  logic [2:0]   fill_last_hdr;
+  logic [7:0]   fill_frag_nh;
+
+  always_comb begin
+    fill_payload_len = payload_len[0];
+    fill_hop_limit   = hop_limit[0];
+    fill_last_hdr    = last_hdr[0];
+    fill_frag_nh     = frag_nh[0];
+    for (int s = 1; s < SLOTS; s++) begin
+      if (fill_point == POINT_W'(s)) begin
+        fill_payload_len = payload_len[s];
+        fill_hop_limit   = hop_limit[s];
+        fill_last_hdr    = last_hdr[s];
+        fill_frag_nh     = frag_nh[s];
+      end
+    end
+  end
 
   always_comb begin
     fixed_lane        = header_data.unfrag[63:0];
-    fixed_lane[39:32] = payload_len[fill_point][15:8];
-    fixed_lane[47:40] = payload_len[fill_point][7:0];
-    fixed_lane[63:56] = hop_limit[fill_point];
-    if (last_hdr[fill_point] == 3'd0) begin
-      fixed_lane[55:48] = frag_nh[fill_point];
+    fixed_lane[39:32] = fill_payload_len[15:8];
+    fixed_lane[47:40] = fill_payload_len[7:0];
+    fixed_lane[63:56] = fill_hop_limit;
+    if (fill_last_hdr == 3'd0) begin
+      fixed_lane[55:48] = fill_frag_nh;
     end
   end
 
@@ -119,7 +140,7 @@ module reasm_gather_header
   logic [2:0]         walk_start;
   logic               walk_start_valid;
   logic [1:0]         walk_headers;
-  logic [767:0]       walk_image;
+  logic [7:0]         walk_length [4];
   logic [2:0]         low_hit;
   logic [2:0]         low_next;
   logic               low_next_valid;
@@ -132,24 +153,40 @@ module reasm_gather_header
     .length_0   (header_data.unfrag[1*64+15:1*64+8]),
     .length_1   (header_data.unfrag[2*64+15:2*64+8]),
     .length_2   (header_data.unfrag[3*64+15:3*64+8]),
-    .last_hdr   (last_hdr[fill_point]),
+    .last_hdr   (fill_last_hdr),
     .hit        (low_hit),
     .next_start (low_next),
     .next_valid (low_next_valid),
     .headers    (low_headers)
   );
 
-  assign walk_image = image[walk_slot];
+  logic [2:0] walk_last_hdr;
+
+  // Byte 1 of lanes 8 to 11
+  always_comb begin
+    walk_last_hdr = last_hdr[0];
+    for (int i = 0; i < 4; i++) begin
+      walk_length[i] = image[0][(8+i)*64+8 +: 8];
+    end
+    for (int s = 1; s < SLOTS; s++) begin
+      if (walk_slot == POINT_W'(s)) begin
+        walk_last_hdr = last_hdr[s];
+        for (int i = 0; i < 4; i++) begin
+          walk_length[i] = image[s][(8+i)*64+8 +: 8];
+        end
+      end
+    end
+  end
 
   reasm_gather_chain_high u_chain_high (
-    .length_3    (walk_image[8*64+15:8*64+8]),
-    .length_4    (walk_image[9*64+15:9*64+8]),
-    .length_5    (walk_image[10*64+15:10*64+8]),
-    .length_6    (walk_image[11*64+15:11*64+8]),
+    .length_3    (walk_length[0]),
+    .length_4    (walk_length[1]),
+    .length_5    (walk_length[2]),
+    .length_6    (walk_length[3]),
     .start       (walk_start),
     .start_valid (walk_start_valid),
     .headers     (walk_headers),
-    .last_hdr    (last_hdr[walk_slot]),
+    .last_hdr    (walk_last_hdr),
     .hit         (high_hit)
   );
 
@@ -199,16 +236,28 @@ module reasm_gather_header
   // ---------------------------------------------------------------------------
   // Oldest slot
   // ---------------------------------------------------------------------------
-  assign head_ready = ready[read_point];
-  assign head_low   = image[read_point][511:0];
-  assign head_high  = image[read_point][767:512];
+  logic [767:0] head_image;
+
+  always_comb begin
+    head_ready = ready[0];
+    head_image = image[0];
+    for (int s = 1; s < SLOTS; s++) begin
+      if (read_point == POINT_W'(s)) begin
+        head_ready = ready[s];
+        head_image = image[s];
+      end
+    end
+  end
+
+  assign head_low  = head_image[511:0];
+  assign head_high = head_image[767:512];
 
   assign busy = (used != '0) || walk_valid;
 
   // A slot is consumed only once its walk is done
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!consume || ready[read_point])
+      assert (!consume || head_ready)
         else $error("reasm_gather_header: slot consumed before it is ready");
     end
   end

@@ -30,10 +30,9 @@ module reasm_gather_queue #(
   logic [POINT_W-1:0] read_point;
   logic [POINT_W-1:0] write_point;
   logic [COUNT_W-1:0] store_count;
-  logic               head_free;
-  logic               take_store;
-  logic               take_push;
   logic               store_push;
+  logic               store_pop;
+  logic [WIDTH-1:0]   read_data;
 
   function automatic logic [POINT_W-1:0] advance(input logic [POINT_W-1:0] point);
     if (point == POINT_W'(STORE - 1)) begin
@@ -43,54 +42,81 @@ module reasm_gather_queue #(
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Head refill
+  // Circular store
   // ---------------------------------------------------------------------------
-  assign head_free  = !head_valid || pop;
-  assign take_store = head_free && (store_count != '0);
-  assign take_push  = head_free && (store_count == '0) && push;
-  assign store_push = push && !take_push;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid  <= 1'b0;
       read_point  <= '0;
       write_point <= '0;
       store_count <= '0;
     end else begin
-      if (head_free) begin
-        head_valid <= take_store || take_push;
-      end
-      if (take_store) begin
+      if (store_pop) begin
         read_point <= advance(read_point);
       end
       if (store_push) begin
         write_point <= advance(write_point);
       end
-      store_count <= store_count + COUNT_W'(store_push) - COUNT_W'(take_store);
+      store_count <= store_count + COUNT_W'(store_push) - COUNT_W'(store_pop);
     end
   end
 
   // Data registers, no reset
   always_ff @(posedge clk) begin
-    if (take_store) begin
-      head_data <= store[read_point];
+    for (int i = 0; i < STORE; i++) begin
+      if (store_push && write_point == POINT_W'(i)) begin
+        store[i] <= push_data;
+      end
+    end
+  end
+
+  // Oldest stored entry
+  always_comb begin
+    read_data = store[0];
+    for (int i = 1; i < STORE; i++) begin
+      if (read_point == POINT_W'(i)) begin
+        read_data = store[i];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head
+  // ---------------------------------------------------------------------------
+  logic head_free;
+  logic take_push;
+
+  assign head_free  = !head_valid || pop;
+  assign store_pop  = head_free && (store_count != '0);
+  assign take_push  = head_free && (store_count == '0) && push;
+  assign store_push = push && !take_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= store_pop || take_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_pop) begin
+      head_data <= read_data;
     end else if (take_push) begin
       head_data <= push_data;
-    end
-    if (store_push) begin
-      store[write_point] <= push_data;
     end
   end
 
   assign second_valid = (store_count != '0);
-  assign second_data  = store[read_point];
+  assign second_data  = read_data;
   assign count        = store_count + COUNT_W'(head_valid);
 
-  // Overflow
+  // Overflow and underflow
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(store_push && !take_store && store_count == COUNT_W'(STORE)))
+      assert (!(store_push && !store_pop && store_count == COUNT_W'(STORE)))
         else $error("reasm_gather_queue: push into a full queue");
+      assert (!(pop && !head_valid))
+        else $error("reasm_gather_queue: pop from an empty queue");
     end
   end
 
