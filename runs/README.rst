@@ -72,3 +72,50 @@ bypass of the reset synchronizer joins the pin to the gate even with
 ``reg_ack`` back on a plain flip-flop and instead delays the configuration's
 reset until ``reg_ack`` has fallen; the bench passes on it (16 of 16 items,
 same figures). The flow has not yet been run on that commit.
+
+bench-2
+=======
+
+``signoff run signoff/reasm.toml --only lock,design,bench`` on commit
+7c25780, whose gather counts every cell it has walked and not yet read as
+busy in its bank forecast (the ingress writes a cell several cycles after
+taking it, so the allocator could give a new cell a bank that the gather
+was about to read). It passed 16 of 16 items:
+
+=====================================  =========  =========
+Figure (sustained run)                 bench-1    bench-2
+=====================================  =========  =========
+``ingress_stall_cycles`` (goal 0)      1,354      5
+``egress_cycles_per_beat`` (max 1.0)   0.9589     0.9589
+=====================================  =========  =========
+
+The five remaining stall cycles are not yet traced, and the goal stays open
+in the pending list.
+
+cycle-match-0
+=============
+
+The cycle-match script (``scripts/cycle_match.py``) builds the bench on two
+revisions and compares the sustained run's output trace signature (every
+output in every clk cycle), egress signature, cycle count and figures. It
+was run twice on its first day:
+
+- ``--base HEAD --new HEAD`` on 7c25780: MATCH, 24,518 cycles.
+- ``--base ca5c610 --new 7c25780``: MISMATCH, as it must be, since the
+  gather change above moves the stalls. The output signature over 26,106
+  cycles became one over 24,518, and the stall figure fell from 1,354 to 5.
+
+The gather change is functional, not a restructuring, so it has no
+cycle-match record of its own. Restructured revisions are compared against
+their predecessors from here on.
+
+engines-5
+=========
+
+``NUM_ENGINES`` set to 5 on 7c25780 (a scratch branch, not merged), with
+the bench as above: 16 of 16 items passed, but the sustained run stalled
+the ingress for 270 cycles against 5 with six engines (egress 0.9589
+either way). The engines hold a fragment for up to 12 cycles while
+fragments of 128 to 192 bytes arrive every two or three cycles, so five do
+not keep up at the sustained mix. ``NUM_ENGINES`` stays at 6, and the size
+is taken out of the units' own logic instead.
