@@ -115,7 +115,7 @@ engines-5
 ``NUM_ENGINES`` set to 5 on 7c25780 (a scratch branch, not merged), with
 the bench as above: 16 of 16 items passed, but the sustained run stalled
 the ingress for 270 cycles against 5 with six engines (egress 0.9589
-either way). The engines hold a fragment for up to 12 cycles while
-fragments of 128 to 192 bytes arrive every two or three cycles, so five do
-not keep up at the sustained mix. ``NUM_ENGINES`` stays at 6, and the size
-is taken out of the units' own logic instead.
+either way). The cause was not traced further than the figure: with one
+engine fewer, the ingress waits for a free engine more often on that run.
+``NUM_ENGINES`` stays at 6, and the size is taken out of the units' own
+logic instead.
