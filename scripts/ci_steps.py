@@ -21,6 +21,7 @@ steps = [
     ("placement",   "make place"),
     ("floorplan",   "make check-floorplan"),
     ("early",       "make early"),
+    ("equivalence", "make equivalence"),
 ]
 
 passed = []
