@@ -62,8 +62,8 @@ define sim_verdict
 	status=$$?; \
 	grep -E "^(ERROR|error)|: error" $(1) | sort | uniq -c | sort -rn | head -20; \
 	grep -E "^(FIGURE|FOUR-STATE|SCAN)" $(1) | tail -40; \
-	if [ $$status -ne 0 ]; then echo "simulation exited with $$status (log $(1))"; exit 1; fi; \
-	tail -1 $(1) | grep -qx "$(2)" || { echo "no '$(2)' at the end of $(1)"; exit 1; }
+	if [ $$status -ne 0 ]; then echo "CHECK FAIL: the simulation exited with $$status (log $(1))"; exit 1; fi; \
+	tail -1 $(1) | grep -qx "$(2)" || { echo "CHECK FAIL: no '$(2)' at the end of $(1)"; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
