@@ -213,6 +213,12 @@ module reasm_four_state_tb;
     end
   end
 
+  // A core reset cuts the packet in flight and loses those queued
+  always @(negedge rst_n) begin
+    receiving.delete();
+    expected.delete();
+  end
+
   always @(posedge clk) begin
     if (rst_n === 1'b1 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       beats_out++;
@@ -273,6 +279,8 @@ module reasm_four_state_tb;
     bytes_t    first;
     bytes_t    second;
     bytes_t    atomic;
+    bytes_t    long_atomic;
+    longint    beats_before;
     int        waited;
 
     // Minimum reset of both domains; checks begin once it has passed the
@@ -323,6 +331,49 @@ module reasm_four_state_tb;
 
     reg_access(1'b0, 8'h12, 32'h0, data);
     if (data !== 32'd1) fail($sformatf("reassembled datagram counter reads %h", data));
+
+    // Core reset alone, three beats into a 16-beat packet on egress
+    long_atomic = fragment(32'h0000_0303, 0, 960, 1'b0, 8'd40, 11);
+    expected.push_back(datagram(long_atomic, 960, 11));
+    beats_before = beats_out;
+    send(long_atomic);
+    waited = 0;
+    while (beats_out < beats_before + 3 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (beats_out < beats_before + 3) fail("the long packet never left");
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+
+    waited = 0;
+    while (s_axis_tready !== 1'b1) begin
+      @(negedge clk);
+      if (++waited > 1000) begin
+        fail("s_axis_tready never rose after the core reset");
+        break;
+      end
+    end
+    expected.push_back(datagram(second, 200, 3));
+    expected[0][7] = 8'd64;
+    send(second);
+    send(first);
+    waited = 0;
+    while (expected.size() > 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (expected.size() != 0) fail("the datagram sent after the core reset never left");
+
+    // Register port reset alone, then an access at once
+    reg_rst_n = 1'b0;
+    #(RESET_NS);
+    reg_rst_n = 1'b1;
+    reg_access(1'b0, 8'h00, 32'h0, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %h after the register port reset", data));
+    reg_access(1'b0, 8'h12, 32'h0, data);
+    if (data !== 32'd1) fail($sformatf("reassembled datagram counter reads %h after the core reset", data));
 
     $display("FIGURE four_state_clk_samples %0d", clk_samples);
     $display("FIGURE four_state_reg_samples %0d", reg_samples);
