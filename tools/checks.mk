@@ -25,7 +25,16 @@ SCAN_SHIFT      ?= --clock clk --clock reg_clk --hold scan_en=1 --hold scan_mode
                    --hold rst_n=1 --hold reg_rst_n=1
 PLACED_DEF      ?= build/reasm/final/reasm.def
 SLVT_LIMIT_PCT  ?= 28
+
+STA_EXE         ?= sta
 SDC_FILES       ?= constraints/reasm_func.sdc constraints/reasm_shift.sdc
+FINAL_NETLIST   ?= build/reasm/final/reasm.v
+FINAL_SPEF      ?= slow=build/reasm/final/slow.spef fast=build/reasm/final/fast.spef
+KIT_LIBERTY     ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLEW_LIBERTY    := $(foreach vt,RVT LVT SLVT,slow=$(KIT_LIBERTY)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib* \
+                                          fast=$(KIT_LIBERTY)/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*) \
+                   $(foreach macro,$(notdir $(basename $(MACRO_MODELS))), \
+                     slow=$(KIT_LIBERTY)/$(macro).lib fast=$(KIT_LIBERTY)/$(macro).lib)
 
 FOUR_STATE_TB   := tests/four_state/reasm_four_state_tb.sv
 
@@ -103,4 +112,6 @@ check-slvt:
 	$(PYTHON) scripts/check_slvt.py --def $(PLACED_DEF) --limit-pct $(SLVT_LIMIT_PCT)
 
 check-clock-slew:
-	$(PYTHON) scripts/check_clock_slew.py $(addprefix --sdc ,$(SDC_FILES))
+	$(PYTHON) scripts/check_clock_slew.py $(addprefix --sdc ,$(SDC_FILES)) --netlist $(FINAL_NETLIST) \
+	  $(addprefix --corner ,$(FINAL_SPEF)) $(addprefix --liberty ,$(SLEW_LIBERTY)) --sta $(STA_EXE) \
+	  --out $(CHECKS_BUILD)/clock_slew
