@@ -4,6 +4,7 @@
 # =============================================================================
 
 import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -201,21 +202,55 @@ def test_slvt_fails_without_a_def(tmp_path):
 # -----------------------------------------------------------------------------
 # Clock-path slew
 # -----------------------------------------------------------------------------
-def test_clock_slew_fails_on_a_limit_it_cannot_measure(tmp_path):
-    path = tmp_path / "limited.sdc"
-    path.write_text("create_clock -name clk -period 740.7 [get_ports clk]\n"
-                    "set_max_transition 60 -clock_path \\\n  [get_clocks clk]\n")
-    status, output = script("check_clock_slew.py", "--sdc", str(path))
+CLOCKS_SDC = """create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk reg_clk}]
+"""
+
+
+def clock_slew(tmp_path, sdc_text, netlist=SCAN_CASE):
+    sdc = tmp_path / "mode.sdc"
+    sdc.write_text(CLOCKS_SDC + sdc_text)
+    library = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
+    arguments = ["--sdc", str(sdc), "--netlist", str(netlist), "--top", "scan_example",
+                 "--corner", "slow=none", "--out", str(tmp_path / "slew")]
+    for vt in ("RVT", "LVT", "SLVT"):
+        arguments += ["--liberty", f"slow={library}/asap7sc7p5t_*_{vt}_SS_nldm_*.lib*"]
+    return script("check_clock_slew.py", *arguments)
+
+
+def test_clock_slew_fails_over_a_clock_path_limit(tmp_path):
+    # The clk pins see about 21 ps; reg_clk pins about 14 ps under the looser limit
+    status, output = clock_slew(tmp_path, "set_max_transition 15 -clock_path [get_clocks clk]\n"
+                                          "set_max_transition 60 -clock_path [all_clocks]\n")
     assert status != 0
-    assert "limited.sdc:2" in output
+    assert "CLOCK SLEW FAIL slow mode: c0/CLK slew 21.5 ps, limit 15 ps" in output
+    assert "lockup0/CLK" not in output
+    assert "6 pins over their limit" in output
+
+
+def test_clock_slew_passes_under_the_limit(tmp_path):
+    status, output = clock_slew(tmp_path, "set_max_transition 25 \\\n  -clock_path [all_clocks]\n")
+    assert status == 0, output
+    assert "11 clock-tree pins, worst margin 3.5 ps at" in output
+
+
+def test_clock_slew_fails_without_the_layout(tmp_path):
+    status, output = clock_slew(tmp_path, "set_max_transition 25 -clock_path [all_clocks]\n",
+                                netlist=tmp_path / "missing.v")
+    assert status != 0
+    assert "missing" in output
+
+
+def test_clock_slew_fails_on_a_limit_it_cannot_read(tmp_path):
+    status, output = clock_slew(tmp_path, "set_max_transition $limit -clock_path [all_clocks]\n")
+    assert status != 0
+    assert "mode.sdc:4: cannot read" in output
 
 
 def test_clock_slew_skips_without_a_limit(tmp_path):
-    path = tmp_path / "plain.sdc"
-    path.write_text("create_clock -name clk -period 740.7 [get_ports clk]\n"
-                    "# set_max_transition 60 -clock_path [get_clocks clk]\n"
-                    "set_max_transition 120 [current_design]\n")
-    status, output = script("check_clock_slew.py", "--sdc", str(path))
+    status, output = clock_slew(tmp_path, "# set_max_transition 60 -clock_path [all_clocks]\n"
+                                          "set_max_transition 120 [current_design]\n")
     assert status == 0
     assert "CLOCK SLEW SKIPPED" in output
 
