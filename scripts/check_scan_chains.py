@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from netlist import NetlistError, read_netlist  # noqa: E402
 
-# Cells that a chain passes through: input pin, output pin, inverts, is a stage
+# Cells by kind
 SCAN_FLOP  = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 PLAIN_FLOP = re.compile(r"^DFF\w+_ASAP7_75t_\w+$")
 BUFFER     = re.compile(r"^(BUFx|HB\dxp|CKBUF)\w*_ASAP7_75t_\w+$")
@@ -32,7 +32,7 @@ class ChainError(Exception):
 
 
 def passage(cell):
-    """Input pin, output pin and inversion of a cell that a chain may cross."""
+    """Input pin, output pin, inversion and stage of a cell that a chain may cross."""
     if SCAN_FLOP.match(cell):
         return "SI", "QN", True, True
     if BUFFER.match(cell):
@@ -250,7 +250,8 @@ def write_testbench(path, module, chains, clocks, held, scan_in, scan_out):
         "          int wrong;",
         "          wrong = 0;",
         "          for (int cycle = CYCLES - SHIFT_WINDOW; cycle < CYCLES; cycle++) begin",
-        "            if (cycle >= length && observed[cycle][c] !== (pattern[cycle - length][c] ^ inverted[0])) wrong++;",
+        "            if (cycle >= length &&",
+        "                observed[cycle][c] !== (pattern[cycle - length][c] ^ inverted[0])) wrong++;",
         "          end",
         "          if (wrong == 0) begin",
         "            found_length = length;",
@@ -344,8 +345,9 @@ def main():
                 if want[0] != length:
                     problems.append(f"chain {chain['chain']}: {length} flip-flops traced, {want[0]} expected")
                 if want[1] is not None and want[1] != chain["inverted"]:
-                    problems.append(f"chain {chain['chain']}: traced {'inverted' if chain['inverted'] else 'not inverted'}, "
-                                    f"expected {'inverted' if want[1] else 'not inverted'}")
+                    traced = "inverted" if chain["inverted"] else "not inverted"
+                    wanted = "inverted" if want[1] else "not inverted"
+                    problems.append(f"chain {chain['chain']}: traced {traced}, expected {wanted}")
             for number in expected:
                 problems.append(f"{args.expect} lists chain {number}, which the ports do not have")
     except (OSError, NetlistError, ChainError) as error:
