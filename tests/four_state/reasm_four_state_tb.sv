@@ -95,6 +95,8 @@ module reasm_four_state_tb;
   // ---------------------------------------------------------------------------
   // Unknown outputs, checked from the edges after the reset has acted
   // ---------------------------------------------------------------------------
+  // scan_out is left out: once the chains are stitched it carries the last
+  // flip-flop of each chain, which may hold unreset data in functional mode.
   bit     clk_checked = 1'b0;
   bit     reg_checked = 1'b0;
   longint clk_samples = 0;
@@ -108,7 +110,6 @@ module reasm_four_state_tb;
       if ($isunknown(m_axis_tvalid)) fail($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
       if ($isunknown(m_axis_tlast))  fail($sformatf("m_axis_tlast is %b", m_axis_tlast));
       if ($isunknown(m_axis_tkeep))  fail($sformatf("m_axis_tkeep is %h", m_axis_tkeep));
-      if ($isunknown(scan_out))      fail($sformatf("scan_out is %h", scan_out));
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))
         fail($sformatf("m_axis_tdata has unknown bits while valid: %h", m_axis_tdata));
     end
