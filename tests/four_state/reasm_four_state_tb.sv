@@ -284,8 +284,8 @@ module reasm_four_state_tb;
     longint    beats_before;
     int        waited;
 
-    // Minimum reset of both domains; checks begin once it has passed the
-    // synchronizers, a few edges of the slower clock after assertion
+    // Minimum reset of both domains. Checks begin once it has passed the
+    // synchronizers, a few edges of the slower clock after assertion.
     #(RESET_NS / 2.0);
     clk_checked = 1'b1;
     reg_checked = 1'b1;
