@@ -256,6 +256,7 @@ module reasm
   reasm_update u_update (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .init_done           (update_init_done),
     .now_stamp           (now_stamp),
     .timeout_ticks       (timeout_ticks),

@@ -8,6 +8,7 @@ module reasm_update
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   output logic               init_done,
   input  logic [STAMP_W-1:0] now_stamp,
   input  logic [STAMP_W-1:0] timeout_ticks,
@@ -126,6 +127,7 @@ module reasm_update
   ) u_result_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (result_valid && result_ready),
     .push_data (result),
     .pop       (grant_fragment),
@@ -140,6 +142,7 @@ module reasm_update
   ) u_end_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (end_record_valid && end_record_ready),
     .push_data (end_record),
     .pop       (grant_fragment),
@@ -154,6 +157,7 @@ module reasm_update
   ) u_timeout_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (timeout_req_valid && timeout_req_ready),
     .push_data (timeout_req),
     .pop       (grant_timeout),
@@ -168,6 +172,7 @@ module reasm_update
   ) u_release_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (release_req_valid && release_req_ready),
     .push_data (release_req),
     .pop       (grant_release),
@@ -294,33 +299,41 @@ module reasm_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      u2_fragment    <= grant_fragment;
-      u2_timeout     <= grant_timeout;
-      u2_release     <= grant_release;
-      u2_ctx         <= grant_fragment ? result_head.ctx :
-                        grant_timeout  ? timeout_head.ctx :
-                                         release_head.ctx;
-      u2_gen         <= grant_fragment ? result_head.gen : release_head.gen;
-      u2_drop        <= result_head.drop;
-      u2_cause       <= result_head.cause;
-      u2_atomic      <= result_head.atomic;
-      u2_opened      <= grant_fragment && result_head.opened;
-      u2_offset      <= result_head.offset;
-      u2_more        <= result_head.more;
-      u2_payload_len <= result_head.payload_len;
-      u2_ext_len     <= result_head.ext_len;
-      u2_last_hdr    <= result_head.last_hdr;
-      u2_hop_limit   <= result_head.hop_limit;
-      u2_frag_nh     <= result_head.frag_nh;
-      u2_head        <= end_head.head;
-      u2_tail        <= end_head.tail;
-      u2_has_cells   <= end_head.has_cells;
-      u2_bytes       <= end_head.bytes;
-      u2_no_cells    <= end_head.no_cells;
-      u2_oversize    <= end_head.oversize;
-    end
+  // Loaded on a grant alone
+  logic u2_clk;
+
+  clock_gate u_u2_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (u2_clk)
+  );
+
+  always_ff @(posedge u2_clk) begin
+    u2_fragment    <= grant_fragment;
+    u2_timeout     <= grant_timeout;
+    u2_release     <= grant_release;
+    u2_ctx         <= grant_fragment ? result_head.ctx :
+                      grant_timeout  ? timeout_head.ctx :
+                                       release_head.ctx;
+    u2_gen         <= grant_fragment ? result_head.gen : release_head.gen;
+    u2_drop        <= result_head.drop;
+    u2_cause       <= result_head.cause;
+    u2_atomic      <= result_head.atomic;
+    u2_opened      <= grant_fragment && result_head.opened;
+    u2_offset      <= result_head.offset;
+    u2_more        <= result_head.more;
+    u2_payload_len <= result_head.payload_len;
+    u2_ext_len     <= result_head.ext_len;
+    u2_last_hdr    <= result_head.last_hdr;
+    u2_hop_limit   <= result_head.hop_limit;
+    u2_frag_nh     <= result_head.frag_nh;
+    u2_head        <= end_head.head;
+    u2_tail        <= end_head.tail;
+    u2_has_cells   <= end_head.has_cells;
+    u2_bytes       <= end_head.bytes;
+    u2_no_cells    <= end_head.no_cells;
+    u2_oversize    <= end_head.oversize;
   end
 
   // Fragment alone
@@ -954,6 +967,7 @@ module reasm_update
   ) u_splice_queue (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .push                  (splice_push),
     .push_first_valid      (u5_any_prev),
     .push_first_cell       (u5_prev_tail),
@@ -993,6 +1007,7 @@ module reasm_update
   ) u_reclaim_queue (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .push              (reclaim_push),
     .push_chains       (reclaim_chains),
     .push_mask         (reclaim_mask),
@@ -1062,6 +1077,7 @@ module reasm_update
   ) u_send_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (send_push),
     .push_data (send_entry),
     .pop       (send_pop),
@@ -1099,6 +1115,7 @@ module reasm_update
   ) u_key_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (key_push),
     .push_data (key_entry),
     .pop       (key_pop),

@@ -1,6 +1,6 @@
 // =============================================================================
 // reasm_update_fifo.sv
-// Flip-flop FIFO with registered flags
+// Flip-flop FIFO with gated entries
 // =============================================================================
 
 module reasm_update_fifo #(
@@ -9,6 +9,7 @@ module reasm_update_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -20,7 +21,7 @@ module reasm_update_fifo #(
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int COUNT_W   = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]     storage [DEPTH];
+  logic [WIDTH-1:0]     storage_n [DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
@@ -58,13 +59,28 @@ module reasm_update_fifo #(
   end
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // Each entry has its own clock gate, so it needs no load multiplexer. The
+  // entries are held inverted, because the flip-flops have an inverted output
+  // only: the read multiplexer then takes it without an inverter per bit.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value_n;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_W'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value_n <= ~push_data;
     end
+
+    assign storage_n[i] = value_n;
   end
 
-  assign head = storage[read_pointer];
+  assign head = ~storage_n[read_pointer];
 
   // Protocol
   // Checks start after the first reset, since the state before it is random

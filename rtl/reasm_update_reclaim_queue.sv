@@ -13,6 +13,7 @@ module reasm_update_reclaim_queue
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // New job
   input  logic               push,
@@ -59,6 +60,7 @@ module reasm_update_reclaim_queue
   ) u_jobs (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (push_job),
     .pop       (pop),

@@ -14,6 +14,7 @@ module reasm_update_splice_queue
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // New job
   input  logic              push,
@@ -56,7 +57,7 @@ module reasm_update_splice_queue
     logic [CELL_W-1:0] second_next;
   } splice_job_t;
 
-  splice_job_t          jobs         [DEPTH];
+  splice_job_t          jobs_n       [DEPTH];
   logic [DEPTH-1:0]     send_marks;
   logic [DEPTH-1:0]     reclaim_marks;
   logic [POINTER_W-1:0] write_pointer;
@@ -70,7 +71,7 @@ module reasm_update_splice_queue
   logic                 taken;
 
   // Head job, first write then second
-  assign head     = jobs[read_pointer];
+  assign head     = ~jobs_n[read_pointer];
   assign on_first = head.first_valid && !first_done;
   assign taken    = splice_write_valid && splice_write_ready;
   assign pop      = taken && !(on_first && head.second_valid);
@@ -123,15 +124,32 @@ module reasm_update_splice_queue
   end
 
   // Job storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      jobs[write_pointer].first_valid  <= push_first_valid;
-      jobs[write_pointer].first_cell   <= push_first_cell;
-      jobs[write_pointer].first_next   <= push_first_next;
-      jobs[write_pointer].second_valid <= push_second_valid;
-      jobs[write_pointer].second_cell  <= push_second_cell;
-      jobs[write_pointer].second_next  <= push_second_next;
+  // Gated and held inverted, as in the update's FIFOs
+  splice_job_t push_job;
+
+  assign push_job.first_valid  = push_first_valid;
+  assign push_job.first_cell   = push_first_cell;
+  assign push_job.first_next   = push_first_next;
+  assign push_job.second_valid = push_second_valid;
+  assign push_job.second_cell  = push_second_cell;
+  assign push_job.second_next  = push_second_next;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_job
+    logic        job_clk;
+    splice_job_t job_n;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_W'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job_n <= ~push_job;
     end
+
+    assign jobs_n[i] = job_n;
   end
 
   // Mark storage
