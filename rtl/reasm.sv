@@ -180,6 +180,7 @@ module reasm
   ) u_ingress (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .init_done          (init_done),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tkeep       (s_axis_tkeep),

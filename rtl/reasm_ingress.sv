@@ -10,6 +10,7 @@ module reasm_ingress
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   init_done,
 
   // Ingress stream
@@ -58,7 +59,8 @@ module reasm_ingress
   typedef struct packed {
     logic                  last;
     logic [2:0]            top_lane;     // last 8-byte lane holding data
-    logic [LANES-1:0][3:0] lane_bytes;   // tkeep bits set, by lane
+    logic [6:0]            bytes;        // up to the end of the top lane's tkeep bits
+    logic [6:0]            keep_count;   // tkeep bits set
     logic [BEAT_BITS-1:0]  data;         // zero beyond tkeep
   } stream_beat_t;
 
@@ -91,8 +93,10 @@ module reasm_ingress
   // ---------------------------------------------------------------------------
   // Beat decode
   // ---------------------------------------------------------------------------
-  stream_beat_t     pin_beat;
-  logic [LANES-1:0] lane_used;
+  stream_beat_t          pin_beat;
+  logic [LANES-1:0]      lane_used;
+  logic [LANES-1:0][3:0] lane_bytes;
+  logic [2:0]            top_lane;
 
   assign pin_beat.last = pin_last;
 
@@ -102,25 +106,37 @@ module reasm_ingress
     end
   end
 
-  // tkeep bits set, by lane
+  // tkeep bits set, by lane and in all
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      pin_beat.lane_bytes[l] = '0;
+      lane_bytes[l] = '0;
       for (int b = 0; b < 8; b++) begin
-        pin_beat.lane_bytes[l] = pin_beat.lane_bytes[l] + 4'(pin_keep[8*l + b]);
+        lane_bytes[l] = lane_bytes[l] + 4'(pin_keep[8*l + b]);
       end
     end
   end
 
   always_comb begin
-    pin_beat.top_lane = '0;
+    pin_beat.keep_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      pin_beat.keep_count = pin_beat.keep_count + 7'(lane_bytes[l]);
+    end
+  end
+
+  always_comb begin
+    top_lane = '0;
     for (int l = 0; l < LANES; l++) begin
       lane_used[l] = |pin_keep[8*l +: 8];
       if (lane_used[l]) begin
-        pin_beat.top_lane = 3'(l);
+        top_lane = 3'(l);
       end
     end
   end
+
+  // The engines get the length of a contiguous tkeep, which is quick to
+  // find; the end record counts every tkeep bit.
+  assign pin_beat.top_lane = top_lane;
+  assign pin_beat.bytes    = {top_lane, 3'b000} + {3'b000, lane_bytes[top_lane]};
 
   // ---------------------------------------------------------------------------
   // Skid buffer
@@ -136,10 +152,23 @@ module reasm_ingress
   stream_beat_t current;
   logic         current_valid;
 
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      slot[write_pointer] <= pin_beat;
+  // Each slot has its own clock gate, so it needs no load multiplexer
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_slot
+    logic         slot_clk;
+    stream_beat_t beat;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pin_valid && write_pointer == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat <= pin_beat;
     end
+
+    assign slot[i] = beat;
   end
 
   always_ff @(posedge clk) begin
@@ -156,12 +185,6 @@ module reasm_ingress
 
   assign current       = (skid_count == 2'd0) ? pin_beat : slot[read_pointer];
   assign current_valid = pin_valid | (skid_count != 2'd0);
-
-  // The engines get the length of a contiguous tkeep, which is quick to
-  // find; the end record counts every tkeep bit one stage later.
-  logic [6:0] current_bytes;
-
-  assign current_bytes = {current.top_lane, 3'b000} + {3'b000, current.lane_bytes[current.top_lane]};
 
   // Ready rule
   // The beats held, plus the one that ready_q may still admit, less the one
@@ -246,6 +269,7 @@ module reasm_ingress
   ) u_spare (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (alloc_take),
     .push_data (alloc_cell),
     .pop       (spare_pop),
@@ -319,6 +343,7 @@ module reasm_ingress
   ) u_links (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (link_stage_valid),
     .push_data (link_stage),
     .pop       (chain_write_valid & chain_write_ready),
@@ -401,13 +426,14 @@ module reasm_ingress
   logic                  stage_first;
   logic                  stage_last;
   logic [6:0]            stage_bytes;
-  logic [LANES-1:0][3:0] stage_lane_bytes;
+  logic [6:0]            stage_count;
   logic [SEQ_W-1:0]      stage_seq;
   logic [CELL_W-1:0]     stage_head;
   logic [CELL_W-1:0]     stage_tail;
   logic                  stage_has_cells;
   logic                  stage_no_cells;
   logic                  stage_oversize;
+  logic [BEAT_BITS-1:0]  write_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -426,15 +452,16 @@ module reasm_ingress
   end
 
   // Loaded every cycle and read only under the valid bits above, so the
-  // 512-bit register has no load enable on the stall path
+  // 512-bit register has no load enable on the stall path. It is held
+  // inverted, so the flip-flops' inverted output drives the bus as is.
   always_ff @(posedge clk) begin
-    buf_write_data   <= current.data;
+    write_data_n     <= ~current.data;
     buf_write_cell   <= write_cell;
     buf_write_beat   <= odd;
     stage_first      <= at_first;
     stage_last       <= current.last;
-    stage_bytes      <= current_bytes;
-    stage_lane_bytes <= current.lane_bytes;
+    stage_bytes      <= current.bytes;
+    stage_count      <= current.keep_count;
     stage_seq        <= beat_seq;
     stage_head       <= at_first ? spare_cell : head_cell;
     stage_tail       <= even_stored ? spare_cell : open_cell;
@@ -443,6 +470,7 @@ module reasm_ingress
     stage_oversize   <= oversize_now;
   end
 
+  assign buf_write_data    = ~write_data_n;
   assign engine_beat.data  = buf_write_data;
   assign engine_beat.bytes = stage_bytes;
   assign engine_beat.first = stage_first;
@@ -452,19 +480,11 @@ module reasm_ingress
   // ---------------------------------------------------------------------------
   // Byte count and end records
   // ---------------------------------------------------------------------------
-  logic [6:0]   stage_count;
   logic [15:0]  byte_total;
   logic [16:0]  byte_sum;
   logic [15:0]  byte_count;
   end_record_t  record_new;
   logic         record_push;
-
-  always_comb begin
-    stage_count = '0;
-    for (int l = 0; l < LANES; l++) begin
-      stage_count = stage_count + 7'(stage_lane_bytes[l]);
-    end
-  end
 
   assign byte_sum   = {1'b0, (stage_first ? 16'd0 : byte_total)} + {10'd0, stage_count};
   assign byte_count = byte_sum[16] ? 16'hFFFF : byte_sum[15:0];
@@ -491,6 +511,7 @@ module reasm_ingress
   ) u_records (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (record_push),
     .push_data (record_new),
     .pop       (end_record_valid & end_record_ready),

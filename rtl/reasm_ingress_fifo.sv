@@ -10,6 +10,7 @@ module reasm_ingress_fifo #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               push,
   input  ENTRY               push_data,
   input  logic               pop,
@@ -21,27 +22,33 @@ module reasm_ingress_fifo #(
 
   // Storage
   // A pop moves every entry one place towards the head, so the head is always
-  // a register and the consumer sees no read multiplexer.
+  // a register and the consumer sees no read multiplexer. Each entry has its
+  // own clock gate, so it needs no hold multiplexer.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic load_new;
+    logic entry_clk;
+    ENTRY value;
 
     assign load_new = push & (pop ? (count == COUNT_W'(i + 1)) : (count == COUNT_W'(i)));
 
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_new | (pop & (i < DEPTH - 1))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
     if (i < DEPTH - 1) begin : g_inner
-      always_ff @(posedge clk) begin
-        if (load_new) begin
-          entry[i] <= push_data;
-        end else if (pop) begin
-          entry[i] <= entry[i+1];
-        end
+      always_ff @(posedge entry_clk) begin
+        value <= load_new ? push_data : entry[i+1];
       end
     end else begin : g_last
-      always_ff @(posedge clk) begin
-        if (load_new) begin
-          entry[i] <= push_data;
-        end
+      always_ff @(posedge entry_clk) begin
+        value <= push_data;
       end
     end
+
+    assign entry[i] = value;
   end
 
   assign head = entry[0];
