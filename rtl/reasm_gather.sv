@@ -64,7 +64,9 @@ module reasm_gather
 );
 
   localparam int JOB_W        = $clog2(JOBS) + 1;      // with wrap bit
+  localparam int LATENCY      = RETURN_DEPTH - 2;     // buffer read latency
   localparam int DATA_COUNT_W = $clog2(RETURN_DEPTH + 1);
+  localparam int READS_W      = $clog2(LATENCY + 1);
   localparam int FREE_COUNT_W = $clog2(FREE_DEPTH + 1);
   localparam int WALK_COUNT_W = $clog2(WALK_DEPTH + 1);
 
@@ -82,7 +84,6 @@ module reasm_gather
     logic [7:0]           hop_limit;
     logic [7:0]           frag_nh;
     logic [15:0]          payload_len;   // ext bytes + data bytes
-    logic [5:0]           last_bytes;    // bytes in the final beat, 0 for 64
   } job_t;
 
   // A walked cell with the beats and lanes that the packer needs
@@ -129,11 +130,10 @@ module reasm_gather
     item_info_t           info;
   } read_desc_t;
 
-  // A returned beat, compacted and rotated into place
+
+  // A returned beat, compacted, rotated and patched
   typedef struct packed {
     logic [BEAT_BITS-1:0] data;
-    logic [7:0]           patch;         // lanes whose byte 0 takes frag_nh
-    logic [7:0]           frag_nh;
     item_info_t           info;
   } packed_item_t;
 
@@ -181,7 +181,6 @@ module reasm_gather
     job_in.hop_limit   = send_req.hop_limit;
     job_in.frag_nh     = send_req.frag_nh;
     job_in.payload_len = {10'd0, send_req.ext_len, 3'd0} + send_req.data_bytes[15:0];
-    job_in.last_bytes  = 6'd40 + {send_req.ext_len, 3'd0} + send_req.data_bytes[5:0];
   end
 
   assign job_count      = job_write - issue_job;
@@ -494,7 +493,7 @@ module reasm_gather
     issue_desc.info.header      = first_item && !issue_fields.atomic;
     issue_desc.info.header_wide = first_item && !issue_fields.atomic && (issue_fields.ext_len >= 3'd3);
     issue_desc.info.atomic      = issue_fields.atomic;
-    issue_desc.info.last_bytes  = issue_fields.last_bytes;
+    issue_desc.info.last_bytes  = 6'd40 + issue_fields.payload_len[5:0];
   end
 
   // Conditions for the next read
@@ -502,6 +501,7 @@ module reasm_gather
   assign free_space    = (free_count < FREE_COUNT_W'(FREE_DEPTH));
   assign release_space = (release_count < 2'd2);
   assign read_accept   = buf_read_valid && buf_read_ready;
+  assign buf_read_cell = read_desc.cell_number;
   assign read_free     = !read_pending || read_accept;
   assign read_load     = read_free && cell_head_valid && header_done
                          && (!cell_done || free_space)
@@ -541,7 +541,6 @@ module reasm_gather
   always_ff @(posedge gated_clk) begin
     if (read_load) begin
       read_desc     <= issue_desc;
-      buf_read_cell <= cell_head.cell_number;
       buf_read_beat <= !is_low;
       position      <= total[2:0];
     end
@@ -571,11 +570,13 @@ module reasm_gather
   logic                    return_desc_valid;
   read_desc_t              unused_return_second;
   logic                    unused_return_second_valid;
-  logic [DATA_COUNT_W-1:0] unused_return_count;
+  logic [READS_W-1:0]      unused_return_count;
   logic [63:0]             return_lane  [8];
-  logic [63:0]             compact_lane [8];
+  logic [2:0]              source_lane  [8];
+  logic [2:0]              rotated_index;
   logic [63:0]             rotated_lane [8];
-  packed_item_t            return_item;
+  logic [7:0]              patch;
+  logic [BEAT_BITS-1:0]    return_data;
   logic [2:0]              low_hit;
   logic [2:0]              low_next;
   logic                    low_next_valid;
@@ -585,9 +586,11 @@ module reasm_gather
   logic                    chain_start_valid;
   logic [1:0]              chain_headers;
 
+  // The buffer returns every accepted read after a fixed latency, so no more
+  // than LATENCY reads wait for their data.
   reasm_gather_queue #(
     .WIDTH ($bits(read_desc_t)),
-    .DEPTH (RETURN_DEPTH)
+    .DEPTH (LATENCY)
   ) u_reads (
     .clk          (gated_clk),
     .rst_n        (rst_n),
@@ -615,18 +618,16 @@ module reasm_gather
     end
   end
 
-  // Fragment header lane removed
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      compact_lane[j] = (return_desc.remove && 3'(j) >= return_desc.remove_lane) ? return_lane[j+1] : return_lane[j];
-    end
-    compact_lane[7] = return_lane[7];
-  end
-
-  // First lane moved to its output position
+  // Fragment header lane removed and first lane moved to its output
+  // position, as one lane select
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rotated_lane[i] = compact_lane[3'(i) - return_desc.rotation];
+      rotated_index  = 3'(i) - return_desc.rotation;
+      source_lane[i] = rotated_index;
+      if (return_desc.remove && rotated_index >= return_desc.remove_lane && rotated_index != 3'd7) begin
+        source_lane[i] = rotated_index + 3'd1;
+      end
+      rotated_lane[i] = return_lane[source_lane[i]];
     end
   end
 
@@ -662,19 +663,21 @@ module reasm_gather
     end
   end
 
+  // Next Header of the last extension header replaced
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      return_item.data[64*i +: 64] = rotated_lane[i];
-    end
-    return_item.patch = '0;
+    patch = '0;
     if (return_desc.chain_low) begin
-      return_item.patch[7:5] = low_hit;
+      patch[7:5] = low_hit;
     end
     if (return_desc.chain_high) begin
-      return_item.patch[3:0] = high_hit;
+      patch[3:0] = high_hit;
     end
-    return_item.frag_nh = return_desc.frag_nh;
-    return_item.info    = return_desc.info;
+    for (int i = 0; i < 8; i++) begin
+      return_data[64*i +: 64] = rotated_lane[i];
+      if (patch[i]) begin
+        return_data[64*i +: 8] = return_desc.frag_nh;
+      end
+    end
   end
 
   assign free_push = buf_data_valid && return_desc.free;
@@ -698,6 +701,7 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Packer
   // ---------------------------------------------------------------------------
+  packed_item_t            return_item;
   packed_item_t            item;
   logic                    item_valid;
   logic                    unused_item_second_valid;
@@ -720,7 +724,6 @@ module reasm_gather
   logic [5:0]              out_bytes;
   logic                    out_atomic;
   logic [BEAT_BITS-1:0]    out_data;
-  logic [63:0]             out_keep;
   logic                    merge_load;
   logic [1:0]              merge_source;
   logic [3:0]              merge_base;
@@ -735,6 +738,9 @@ module reasm_gather
   localparam logic [1:0] FROM_RESIDUAL    = 2'd0;
   localparam logic [1:0] FROM_HEADER_LOW  = 2'd1;
   localparam logic [1:0] FROM_HEADER_HIGH = 2'd2;
+
+  assign return_item.data = return_data;
+  assign return_item.info = return_desc.info;
 
   reasm_gather_queue #(
     .WIDTH ($bits(packed_item_t)),
@@ -752,14 +758,10 @@ module reasm_gather
     .count        (unused_item_count)
   );
 
-  // Next Header replaced on the way out of the queue
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       item_lane[j]     = item.data[64*j +: 64];
       residual_lane[j] = residual[64*j +: 64];
-      if (item.patch[j]) begin
-        item_lane[j][7:0] = item.frag_nh;
-      end
     end
   end
 
@@ -851,12 +853,6 @@ module reasm_gather
     end
   end
 
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      out_keep[b] = !out_last || (out_bytes == 6'd0) || (6'(b) < out_bytes);
-    end
-  end
-
   // Residual: base lanes, then the item's lanes
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -900,7 +896,7 @@ module reasm_gather
     .rst_n         (rst_n),
     .push          (emit),
     .push_data     (out_data),
-    .push_keep     (out_keep),
+    .push_bytes    (out_bytes),
     .push_last     (out_last),
     .push_atomic   (out_atomic),
     .push_ready    (egress_ready),

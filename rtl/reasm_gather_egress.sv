@@ -13,7 +13,7 @@ module reasm_gather_egress
   // From the packer
   input  logic           push,
   input  logic [511:0]   push_data,
-  input  logic [63:0]    push_keep,
+  input  logic [5:0]     push_bytes,      // bytes in a last beat, 0 for 64
   input  logic           push_last,
   input  logic           push_atomic,
   output logic           push_ready,      // registered
@@ -33,7 +33,7 @@ module reasm_gather_egress
 
   typedef struct packed {
     logic [511:0] data;
-    logic [63:0]  keep;
+    logic [5:0]   bytes;
     logic         last;
     logic         atomic;
   } beat_t;
@@ -43,7 +43,9 @@ module reasm_gather_egress
   logic        skid_read;
   logic        skid_write;
   beat_t       incoming;
-  beat_t       out_beat;
+  beat_t       out_next;
+  logic        out_atomic;
+  logic [63:0] out_keep;
   logic        out_valid;
   logic        load;
   logic        skid_nonempty;
@@ -51,7 +53,7 @@ module reasm_gather_egress
   logic        from_skid;
   logic [1:0]  skid_count_next;
 
-  assign incoming = '{data: push_data, keep: push_keep, last: push_last, atomic: push_atomic};
+  assign incoming = '{data: push_data, bytes: push_bytes, last: push_last, atomic: push_atomic};
 
   // ---------------------------------------------------------------------------
   // Output register
@@ -70,15 +72,23 @@ module reasm_gather_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      out_beat <= skid_nonempty ? skid[skid_read] : incoming;
+  // Byte enables decoded on the way into the output register
+  assign out_next = skid_nonempty ? skid[skid_read] : incoming;
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      out_keep[b] = !out_next.last || (out_next.bytes == 6'd0) || (6'(b) < out_next.bytes);
     end
   end
 
-  assign m_axis_tdata = out_beat.data;
-  assign m_axis_tkeep = out_beat.keep;
-  assign m_axis_tlast = out_beat.last;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      m_axis_tdata <= out_next.data;
+      m_axis_tkeep <= out_keep;
+      m_axis_tlast <= out_next.last;
+      out_atomic   <= out_next.atomic;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Skid buffer
@@ -117,7 +127,7 @@ module reasm_gather_egress
       event_code  <= EV_NONE;
     end else begin
       event_valid <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-      event_code  <= out_beat.atomic ? EV_ATOMIC_OUT : EV_DGRAM_OUT;
+      event_code  <= out_atomic ? EV_ATOMIC_OUT : EV_DGRAM_OUT;
     end
   end
 
