@@ -7,7 +7,6 @@ module reasm_gather
   import reasm_pkg::*;
 #(
   parameter int RETURN_DEPTH = 6,          // buffer read latency + 2
-  parameter int HEADER_SLOTS = 3,
   parameter int JOBS         = 4,          // power of two
   parameter int WALK_DEPTH   = 8,
   parameter int FREE_DEPTH   = 6
@@ -81,7 +80,6 @@ module reasm_gather
     logic [CELL_W-1:0]    tail;
     logic [2:0]           ext_len;
     logic [2:0]           last_hdr;
-    logic [7:0]           hop_limit;
     logic [7:0]           frag_nh;
     logic [15:0]          payload_len;   // ext bytes + data bytes
   } job_t;
@@ -91,7 +89,7 @@ module reasm_gather
     logic [CELL_W-1:0]    cell_number;
     logic                 datagram_first;
     logic                 datagram_last;
-    logic                 atomic_head;
+    logic                 head_cell;     // headers kept, Fragment header removed
     logic                 need_low;
     logic                 need_high;
     logic [2:0]           low_start;
@@ -107,8 +105,6 @@ module reasm_gather
     logic                 over;          // start_lane + lanes > 8
     logic                 first;
     logic                 last;
-    logic                 header;        // rebuilt header goes in front
-    logic                 header_wide;   // rebuilt header longer than one beat
     logic                 atomic;
     logic [5:0]           last_bytes;
   } item_info_t;
@@ -151,7 +147,7 @@ module reasm_gather
     .gated_clk   (gated_clk)
   );
 
-  assign gate_enable = !rst_n || busy || send_req_valid || header_data_valid || walk_valid || buf_data_valid;
+  assign gate_enable = !rst_n || busy || send_req_valid || walk_valid || buf_data_valid;
 
   // ---------------------------------------------------------------------------
   // Job queue
@@ -161,7 +157,6 @@ module reasm_gather
   logic [JOB_W-1:0] job_write;
   logic [JOB_W-1:0] walk_job;
   logic [JOB_W-1:0] push_job;
-  logic [JOB_W-1:0] header_job;
   logic [JOB_W-1:0] issue_job;
   logic [JOB_W-1:0] job_count;
   logic [JOB_W-1:0] job_count_next;
@@ -178,7 +173,6 @@ module reasm_gather
     job_in.tail        = send_req.tail;
     job_in.ext_len     = send_req.ext_len;
     job_in.last_hdr    = send_req.last_hdr;
-    job_in.hop_limit   = send_req.hop_limit;
     job_in.frag_nh     = send_req.frag_nh;
     job_in.payload_len = {10'd0, send_req.ext_len, 3'd0} + send_req.data_bytes[15:0];
   end
@@ -239,7 +233,6 @@ module reasm_gather
   logic                    walk_in_valid;
   logic [CELL_W-1:0]       walk_in_cell;
   link_t                   walk_in_link;
-  logic                    push_atomic;
   logic [2:0]              push_ext_len;
   logic [CELL_W-1:0]       push_tail;
   cell_entry_t             walk_entry;
@@ -277,7 +270,6 @@ module reasm_gather
   assign unused_link_bits = ^{walk_in_link.spare, walk_in_link.next};
 
   // Beats and lanes of the cell
-  assign push_atomic  = jobs[push_job[JOB_W-2:0]].atomic;
   assign push_ext_len = jobs[push_job[JOB_W-2:0]].ext_len;
   assign push_tail    = jobs[push_job[JOB_W-2:0]].tail;
   assign low_end      = walk_in_link.end_lane[3] ? 3'd7 : walk_in_link.end_lane[2:0];
@@ -290,17 +282,18 @@ module reasm_gather
     walk_entry.cell_number    = walk_in_cell;
     walk_entry.datagram_first = expect_first;
     walk_entry.datagram_last  = (walk_in_cell == push_tail);
-    walk_entry.atomic_head    = push_atomic && walk_in_link.first;
+    walk_entry.head_cell      = expect_first && walk_in_link.first;
     walk_entry.need_high      = walk_in_link.end_lane[3];
-    if (push_atomic && walk_in_link.first) begin
-      // Own header kept, the Fragment header lane (5 + E/8) removed
+    if (walk_entry.head_cell) begin
+      // The datagram's first cell is the offset-0 fragment's: its headers
+      // are kept and the Fragment header lane (5 + E/8) is removed
       walk_entry.need_low   = 1'b1;
       walk_entry.low_start  = 3'd0;
       walk_entry.low_lanes  = low_count - 4'(push_narrow);
       walk_entry.high_start = 3'd0;
       walk_entry.high_lanes = high_count - 4'(!push_narrow);
     end else if (walk_in_link.first) begin
-      // Fragment headers skipped; beat 0 only holds them when E >= 16
+      // Headers of later fragments skipped; beat 0 only holds them when E >= 16
       walk_entry.need_low   = (push_ext_len <= 3'd1);
       walk_entry.low_start  = 3'd6 + push_ext_len;
       walk_entry.low_lanes  = low_count - 4'(walk_entry.low_start);
@@ -357,62 +350,16 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Header reads
   // ---------------------------------------------------------------------------
-  logic         header_atomic;
-  logic [CTX_W-1:0] header_ctx;
-  logic   header_pending;
-  logic   header_skip;
-  logic   header_load;
-  logic   slot_available;
-  logic   slot_ready;
-  logic   slot_consume;
-  logic   header_busy;
-  logic [511:0] slot_low;
-  logic [255:0] slot_high;
+  // Every datagram's header comes from its first cell, as the offset-0
+  // fragment stored it, so no header image is read from the lookup. The
+  // lookup's compare makes those bytes equal to the reference copy but for
+  // Payload Length, which is patched, and Hop Limit, which must be the
+  // offset-0 fragment's.
+  logic unused_header_data;
 
-  assign header_atomic  = jobs[header_job[JOB_W-2:0]].atomic;
-  assign header_ctx     = jobs[header_job[JOB_W-2:0]].ctx;
-  assign header_pending = (header_job != job_write);
-  assign header_skip    = header_pending && header_atomic;
-  assign header_load    = header_pending && !header_atomic && slot_available
-                          && (!header_read_valid || header_read_ready);
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      header_job        <= '0;
-      header_read_valid <= 1'b0;
-    end else begin
-      if (header_skip || header_load) begin
-        header_job <= header_job + 1'b1;
-      end
-      header_read_valid <= header_load || (header_read_valid && !header_read_ready);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (header_load) begin
-      header_read.ctx <= header_ctx;
-    end
-  end
-
-  reasm_gather_header #(
-    .SLOTS (HEADER_SLOTS)
-  ) u_header (
-    .clk               (gated_clk),
-    .rst_n             (rst_n),
-    .alloc             (header_load),
-    .alloc_payload_len (jobs[header_job[JOB_W-2:0]].payload_len),
-    .alloc_hop_limit   (jobs[header_job[JOB_W-2:0]].hop_limit),
-    .alloc_last_hdr    (jobs[header_job[JOB_W-2:0]].last_hdr),
-    .alloc_frag_nh     (jobs[header_job[JOB_W-2:0]].frag_nh),
-    .slot_available    (slot_available),
-    .header_data       (header_data),
-    .header_data_valid (header_data_valid),
-    .head_ready        (slot_ready),
-    .head_low          (slot_low),
-    .head_high         (slot_high),
-    .consume           (slot_consume),
-    .busy              (header_busy)
-  );
+  assign header_read_valid  = 1'b0;
+  assign header_read        = '0;
+  assign unused_header_data = ^{header_read_ready, header_data, header_data_valid, send_req.hop_limit};
 
   // ---------------------------------------------------------------------------
   // Read issue
@@ -434,11 +381,9 @@ module reasm_gather
   logic                    last_item;
   logic [2:0]              item_start;
   logic [3:0]              item_lanes;
-  logic [2:0]              start_position;
   logic [2:0]              start_lane;
   logic [4:0]              total;
   logic                    issue_narrow;
-  logic                    header_done;
   logic                    free_space;
   logic                    release_space;
   logic                    data_pop;
@@ -457,8 +402,8 @@ module reasm_gather
 
   assign issue_fields   = jobs[issue_job[JOB_W-2:0]];
 
-  // Head, tail and Hop Limit serve the walk and header requests alone
-  assign unused_issue_fields = ^{issue_fields.head, issue_fields.tail, issue_fields.hop_limit};
+  // Head and tail serve the walk requests alone
+  assign unused_issue_fields = ^{issue_fields.head, issue_fields.tail};
   assign issue_narrow   = (issue_fields.ext_len <= 3'd2);
   assign is_low         = !phase && cell_head.need_low;
   assign cell_done      = !is_low || !cell_head.need_high;
@@ -466,8 +411,7 @@ module reasm_gather
   assign last_item      = cell_head.datagram_last && cell_done;
   assign item_start     = is_low ? cell_head.low_start : cell_head.high_start;
   assign item_lanes     = is_low ? cell_head.low_lanes : cell_head.high_lanes;
-  assign start_position = issue_fields.atomic ? 3'd0 : 3'd5 + issue_fields.ext_len;
-  assign start_lane     = first_item ? start_position : position;
+  assign start_lane     = first_item ? 3'd0 : position;
   assign total          = {2'd0, start_lane} + {1'b0, item_lanes};
 
   always_comb begin
@@ -475,12 +419,12 @@ module reasm_gather
     issue_desc.cell_number      = cell_head.cell_number;
     issue_desc.free             = cell_done;
     issue_desc.rotation         = start_lane - item_start;
-    issue_desc.remove           = cell_head.atomic_head && (is_low ? issue_narrow : !issue_narrow);
+    issue_desc.remove           = cell_head.head_cell && (is_low ? issue_narrow : !issue_narrow);
     issue_desc.remove_lane      = is_low ? 3'd5 + issue_fields.ext_len : issue_fields.ext_len - 3'd3;
-    issue_desc.fix_fixed        = cell_head.atomic_head && is_low;
+    issue_desc.fix_fixed        = cell_head.head_cell && is_low;
     issue_desc.fix_nh_fixed     = (issue_fields.last_hdr == 3'd0);
-    issue_desc.chain_low        = cell_head.atomic_head && is_low && (issue_fields.last_hdr != 3'd0);
-    issue_desc.chain_high       = cell_head.atomic_head && !is_low && !issue_narrow
+    issue_desc.chain_low        = cell_head.head_cell && is_low && (issue_fields.last_hdr != 3'd0);
+    issue_desc.chain_high       = cell_head.head_cell && !is_low && !issue_narrow
                                   && (issue_fields.last_hdr != 3'd0);
     issue_desc.last_hdr         = issue_fields.last_hdr;
     issue_desc.payload_len      = issue_fields.payload_len;
@@ -490,20 +434,17 @@ module reasm_gather
     issue_desc.info.over        = (total > 5'd8);
     issue_desc.info.first       = first_item;
     issue_desc.info.last        = last_item;
-    issue_desc.info.header      = first_item && !issue_fields.atomic;
-    issue_desc.info.header_wide = first_item && !issue_fields.atomic && (issue_fields.ext_len >= 3'd3);
     issue_desc.info.atomic      = issue_fields.atomic;
     issue_desc.info.last_bytes  = 6'd40 + issue_fields.payload_len[5:0];
   end
 
   // Conditions for the next read
-  assign header_done   = issue_fields.atomic || (header_job != issue_job);
   assign free_space    = (free_count < FREE_COUNT_W'(FREE_DEPTH));
   assign release_space = (release_count < 2'd2);
   assign read_accept   = buf_read_valid && buf_read_ready;
   assign buf_read_cell = read_desc.cell_number;
   assign read_free     = !read_pending || read_accept;
-  assign read_load     = read_free && cell_head_valid && header_done
+  assign read_load     = read_free && cell_head_valid
                          && (!cell_done || free_space)
                          && (!(last_item && !issue_fields.atomic) || release_space);
 
@@ -604,7 +545,7 @@ module reasm_gather
     .count        (unused_return_count)
   );
 
-  // Lane 0 fields of an atomic fragment
+  // Lane 0 fields of the first cell
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       return_lane[j] = buf_data[64*j +: 64];
@@ -631,7 +572,7 @@ module reasm_gather
     end
   end
 
-  // Next Header of an atomic fragment's last extension header
+  // Next Header of the last extension header in the first cell
   reasm_gather_chain_low u_chain_low (
     .length_0   (buf_data[5*64+15:5*64+8]),
     .length_1   (buf_data[6*64+15:6*64+8]),
@@ -718,14 +659,12 @@ module reasm_gather
   logic                    pending_atomic;
   logic                    egress_ready;
   logic                    emit;
-  logic                    out_from_header;
   logic [3:0]              out_base;          // lanes from residual or header
   logic                    out_last;
   logic [5:0]              out_bytes;
   logic                    out_atomic;
   logic [BEAT_BITS-1:0]    out_data;
   logic                    merge_load;
-  logic [1:0]              merge_source;
   logic [3:0]              merge_base;
   logic                    pending_next;
   logic                    pending_last_next;
@@ -735,9 +674,6 @@ module reasm_gather
   logic                    need_emit;
   logic                    egress_busy;
 
-  localparam logic [1:0] FROM_RESIDUAL    = 2'd0;
-  localparam logic [1:0] FROM_HEADER_LOW  = 2'd1;
-  localparam logic [1:0] FROM_HEADER_HIGH = 2'd2;
 
   assign return_item.data = return_data;
   assign return_item.info = return_desc.info;
@@ -765,26 +701,20 @@ module reasm_gather
     end
   end
 
-  // A pending beat leaves while the next datagram's first beat is taken, as
-  // long as that beat and its header fit one beat; a rebuilt header longer
-  // than 7 lanes waits a cycle, which the skipped header beats pay for.
-  assign absorb = item_valid && !item.info.over
-                  && (!item.info.header || (!item.info.header_wide && slot_ready))
-                  && (!pending_last || item.info.first);
+  // A pending beat leaves while the next beat is taken, as long as that
+  // beat fits
+  assign absorb = item_valid && !item.info.over && (!pending_last || item.info.first);
 
   assign need_emit = item.info.full || item.info.last;
 
   always_comb begin
     data_pop            = 1'b0;
-    slot_consume        = 1'b0;
     emit                = 1'b0;
-    out_from_header     = 1'b0;
     out_base            = 4'd8;
     out_last            = 1'b0;
     out_bytes           = item.info.last_bytes;
     out_atomic          = item.info.atomic;
     merge_load          = 1'b0;
-    merge_source        = FROM_RESIDUAL;
     merge_base          = {1'b0, item.info.start_lane};
     pending_next        = pending;
     pending_last_next   = pending_last;
@@ -799,32 +729,18 @@ module reasm_gather
         pending_next = 1'b0;
         if (absorb) begin
           data_pop            = 1'b1;
-          slot_consume        = item.info.header;
           merge_load          = 1'b1;
-          merge_source        = item.info.header ? FROM_HEADER_LOW : FROM_RESIDUAL;
           pending_next        = item.info.full || item.info.last;
           pending_last_next   = item.info.last;
           pending_bytes_next  = item.info.last_bytes;
           pending_atomic_next = item.info.atomic;
         end
       end
-    end else if (item_valid && !(item.info.header && !slot_ready)) begin
-      if (item.info.header_wide) begin
-        // Header lanes 0 to 7 go out, lanes 8 and up join the first beat
-        if (egress_ready) begin
-          emit            = 1'b1;
-          out_from_header = 1'b1;
-          data_pop        = 1'b1;
-          slot_consume    = 1'b1;
-          merge_load      = 1'b1;
-          merge_source    = FROM_HEADER_HIGH;
-        end
-      end else if (!need_emit || egress_ready) begin
-        data_pop     = 1'b1;
-        slot_consume = item.info.header;
+    end else if (item_valid) begin
+      if (!need_emit || egress_ready) begin
+        data_pop = 1'b1;
         if (need_emit) begin
           emit                = 1'b1;
-          out_from_header     = item.info.header;
           out_base            = {1'b0, item.info.start_lane};
           out_last            = item.info.last && !item.info.over;
           merge_load          = item.info.over;
@@ -834,8 +750,7 @@ module reasm_gather
           pending_bytes_next  = item.info.last_bytes;
           pending_atomic_next = item.info.atomic;
         end else begin
-          merge_load   = 1'b1;
-          merge_source = item.info.header ? FROM_HEADER_LOW : FROM_RESIDUAL;
+          merge_load = 1'b1;
         end
       end
     end
@@ -845,7 +760,7 @@ module reasm_gather
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (4'(j) < out_base) begin
-        out_lane[j] = out_from_header ? slot_low[64*j +: 64] : residual_lane[j];
+        out_lane[j] = residual_lane[j];
       end else begin
         out_lane[j] = item_lane[j];
       end
@@ -858,10 +773,6 @@ module reasm_gather
     for (int j = 0; j < 8; j++) begin
       if (4'(j) >= merge_base) begin
         merge_lane[j] = item_lane[j];
-      end else if (merge_source == FROM_HEADER_LOW) begin
-        merge_lane[j] = slot_low[64*j +: 64];
-      end else if (merge_source == FROM_HEADER_HIGH && j < 4) begin
-        merge_lane[j] = slot_high[64*j +: 64];
       end else begin
         merge_lane[j] = residual_lane[j];
       end
@@ -960,7 +871,7 @@ module reasm_gather
   end
 
   assign busy = (job_count != '0) || walk_req_valid || walk_in_valid || cell_head_valid
-                || header_read_valid || header_busy || read_pending || (data_count != '0)
+                || read_pending || (data_count != '0)
                 || pending || free_valid || release_req_valid || egress_busy || (banks_soon != '0);
 
   // ---------------------------------------------------------------------------
