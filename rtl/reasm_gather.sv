@@ -117,7 +117,6 @@ module reasm_gather
     logic                 remove;        // drop the Fragment header lane
     logic [2:0]           remove_lane;
     logic                 fix_fixed;     // Payload Length in lane 0
-    logic                 fix_nh_fixed;  // Next Header in lane 0 (last_hdr 0)
     logic                 chain_low;
     logic                 chain_high;
     logic [2:0]           last_hdr;
@@ -422,7 +421,6 @@ module reasm_gather
     issue_desc.remove           = cell_head.head_cell && (is_low ? issue_narrow : !issue_narrow);
     issue_desc.remove_lane      = is_low ? 3'd5 + issue_fields.ext_len : issue_fields.ext_len - 3'd3;
     issue_desc.fix_fixed        = cell_head.head_cell && is_low;
-    issue_desc.fix_nh_fixed     = (issue_fields.last_hdr == 3'd0);
     issue_desc.chain_low        = cell_head.head_cell && is_low && (issue_fields.last_hdr != 3'd0);
     issue_desc.chain_high       = cell_head.head_cell && !is_low && !issue_narrow
                                   && (issue_fields.last_hdr != 3'd0);
@@ -553,7 +551,7 @@ module reasm_gather
     if (return_desc.fix_fixed) begin
       return_lane[0][39:32] = return_desc.payload_len[15:8];
       return_lane[0][47:40] = return_desc.payload_len[7:0];
-      if (return_desc.fix_nh_fixed) begin
+      if (return_desc.last_hdr == 3'd0) begin
         return_lane[0][55:48] = return_desc.frag_nh;
       end
     end

@@ -43,9 +43,10 @@ module reasm_gather_egress
   logic        skid_read;
   logic        skid_write;
   beat_t       incoming;
-  beat_t       out_next;
+  beat_t       skid_head;
   logic        out_atomic;
-  logic [63:0] out_keep;
+  logic [63:0] skid_keep;
+  logic [63:0] incoming_keep;
   logic        out_valid;
   logic        load;
   logic        skid_nonempty;
@@ -72,21 +73,32 @@ module reasm_gather_egress
     end
   end
 
-  // Byte enables decoded on the way into the output register
-  assign out_next = skid_nonempty ? skid[skid_read] : incoming;
-
-  always_comb begin
+  function automatic logic [63:0] keep_of(input logic last, input logic [5:0] bytes);
+    logic [63:0] keep;
     for (int b = 0; b < 64; b++) begin
-      out_keep[b] = !out_next.last || (out_next.bytes == 6'd0) || (6'(b) < out_next.bytes);
+      keep[b] = !last || (bytes == 6'd0) || (6'(b) < bytes);
     end
-  end
+    return keep;
+  endfunction
+
+  // Byte enables decoded on both sides of the output multiplexer
+  assign skid_head     = skid[skid_read];
+  assign skid_keep     = keep_of(skid_head.last, skid_head.bytes);
+  assign incoming_keep = keep_of(push_last, push_bytes);
 
   always_ff @(posedge clk) begin
     if (load) begin
-      m_axis_tdata <= out_next.data;
-      m_axis_tkeep <= out_keep;
-      m_axis_tlast <= out_next.last;
-      out_atomic   <= out_next.atomic;
+      if (skid_nonempty) begin
+        m_axis_tdata <= skid_head.data;
+        m_axis_tkeep <= skid_keep;
+        m_axis_tlast <= skid_head.last;
+        out_atomic   <= skid_head.atomic;
+      end else begin
+        m_axis_tdata <= push_data;
+        m_axis_tkeep <= incoming_keep;
+        m_axis_tlast <= push_last;
+        out_atomic   <= push_atomic;
+      end
     end
   end
 
