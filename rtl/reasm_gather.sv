@@ -126,12 +126,6 @@ module reasm_gather
   } read_desc_t;
 
 
-  // A returned beat, compacted, rotated and patched
-  typedef struct packed {
-    logic [BEAT_BITS-1:0] data;
-    item_info_t           info;
-  } packed_item_t;
-
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
@@ -147,6 +141,10 @@ module reasm_gather
   );
 
   assign gate_enable = !rst_n || busy || send_req_valid || walk_valid || buf_data_valid;
+
+  // Wide registers load through clock gates of their own instead of load
+  // multiplexers. Each such gate is enabled only together with the gather's
+  // gate, so the registers load exactly as they would under gated_clk.
 
   // ---------------------------------------------------------------------------
   // Job queue
@@ -191,10 +189,22 @@ module reasm_gather
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (send_accept) begin
-      jobs[job_write[JOB_W-2:0]] <= job_in;
+  for (genvar j = 0; j < JOBS; j++) begin : g_job
+    logic job_clk;
+    job_t entry;
+
+    clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (gate_enable && send_accept && job_write[JOB_W-2:0] == (JOB_W-1)'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      entry <= job_in;
     end
+
+    assign jobs[j] = entry;
   end
 
   // ---------------------------------------------------------------------------
@@ -640,12 +650,15 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Packer
   // ---------------------------------------------------------------------------
-  packed_item_t            return_item;
-  packed_item_t            item;
+  item_info_t              item;
   logic                    item_valid;
   logic                    unused_item_second_valid;
-  packed_item_t            unused_item_second;
+  item_info_t              unused_item_second;
   logic [DATA_COUNT_W-1:0] unused_item_count;
+  logic [BEAT_BITS-1:0]    item_store [RETURN_DEPTH];
+  logic [RETURN_DEPTH-1:0] item_write_select;
+  logic [RETURN_DEPTH-1:0] item_read_select;
+  logic [BEAT_BITS-1:0]    item_data;
   logic [63:0]             item_lane     [8];
   logic [BEAT_BITS-1:0]    residual;
   logic [63:0]             residual_lane [8];
@@ -673,17 +686,17 @@ module reasm_gather
   logic                    egress_busy;
 
 
-  assign return_item.data = return_data;
-  assign return_item.info = return_desc.info;
-
+  // Item flags in a queue with a registered head, beats in a ring of
+  // their own. A beat stays in its slot until it is popped, and reads are
+  // presented only while the slots have room.
   reasm_gather_queue #(
-    .WIDTH ($bits(packed_item_t)),
+    .WIDTH ($bits(item_info_t)),
     .DEPTH (RETURN_DEPTH)
   ) u_items (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .push         (buf_data_valid),
-    .push_data    (return_item),
+    .push_data    (return_desc.info),
     .pop          (data_pop),
     .head_valid   (item_valid),
     .head_data    (item),
@@ -692,28 +705,67 @@ module reasm_gather
     .count        (unused_item_count)
   );
 
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      item_write_select <= RETURN_DEPTH'(1);
+      item_read_select  <= RETURN_DEPTH'(1);
+    end else begin
+      if (buf_data_valid) begin
+        item_write_select <= {item_write_select[RETURN_DEPTH-2:0], item_write_select[RETURN_DEPTH-1]};
+      end
+      if (data_pop) begin
+        item_read_select <= {item_read_select[RETURN_DEPTH-2:0], item_read_select[RETURN_DEPTH-1]};
+      end
+    end
+  end
+
+  for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_item
+    logic                 item_clk;
+    logic [BEAT_BITS-1:0] entry;
+
+    clock_gate u_item_gate (
+      .clk         (clk),
+      .enable      (gate_enable && buf_data_valid && item_write_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (item_clk)
+    );
+
+    always_ff @(posedge item_clk) begin
+      entry <= return_data;
+    end
+
+    assign item_store[i] = entry;
+  end
+
+  always_comb begin
+    item_data = '0;
+    for (int i = 0; i < RETURN_DEPTH; i++) begin
+      item_data = item_data | (item_store[i] & {BEAT_BITS{item_read_select[i]}});
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      item_lane[j]     = item.data[64*j +: 64];
+      item_lane[j]     = item_data[64*j +: 64];
       residual_lane[j] = residual[64*j +: 64];
     end
   end
 
   // A pending beat leaves while the next beat is taken, as long as that
   // beat fits
-  assign absorb = item_valid && !item.info.over && (!pending_last || item.info.first);
+  assign absorb = item_valid && !item.over && (!pending_last || item.first);
 
-  assign need_emit = item.info.full || item.info.last;
+  assign need_emit = item.full || item.last;
 
   always_comb begin
     data_pop            = 1'b0;
     emit                = 1'b0;
     out_base            = 4'd8;
     out_last            = 1'b0;
-    out_bytes           = item.info.last_bytes;
-    out_atomic          = item.info.atomic;
+    out_bytes           = item.last_bytes;
+    out_atomic          = item.atomic;
     merge_load          = 1'b0;
-    merge_base          = {1'b0, item.info.start_lane};
+    merge_base          = {1'b0, item.start_lane};
     pending_next        = pending;
     pending_last_next   = pending_last;
     pending_bytes_next  = pending_bytes;
@@ -728,10 +780,10 @@ module reasm_gather
         if (absorb) begin
           data_pop            = 1'b1;
           merge_load          = 1'b1;
-          pending_next        = item.info.full || item.info.last;
-          pending_last_next   = item.info.last;
-          pending_bytes_next  = item.info.last_bytes;
-          pending_atomic_next = item.info.atomic;
+          pending_next        = item.full || item.last;
+          pending_last_next   = item.last;
+          pending_bytes_next  = item.last_bytes;
+          pending_atomic_next = item.atomic;
         end
       end
     end else if (item_valid) begin
@@ -739,14 +791,14 @@ module reasm_gather
         data_pop = 1'b1;
         if (need_emit) begin
           emit                = 1'b1;
-          out_base            = {1'b0, item.info.start_lane};
-          out_last            = item.info.last && !item.info.over;
-          merge_load          = item.info.over;
+          out_base            = {1'b0, item.start_lane};
+          out_last            = item.last && !item.over;
+          merge_load          = item.over;
           merge_base          = 4'd0;
-          pending_next        = item.info.over && item.info.last;
+          pending_next        = item.over && item.last;
           pending_last_next   = 1'b1;
-          pending_bytes_next  = item.info.last_bytes;
-          pending_atomic_next = item.info.atomic;
+          pending_bytes_next  = item.last_bytes;
+          pending_atomic_next = item.atomic;
         end else begin
           merge_load = 1'b1;
         end
@@ -789,10 +841,20 @@ module reasm_gather
     pending_last   <= pending_last_next;
     pending_bytes  <= pending_bytes_next;
     pending_atomic <= pending_atomic_next;
-    if (merge_load) begin
-      for (int j = 0; j < 8; j++) begin
-        residual[64*j +: 64] <= merge_lane[j];
-      end
+  end
+
+  logic residual_clk;
+
+  clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (gate_enable && merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      residual[64*j +: 64] <= merge_lane[j];
     end
   end
 
@@ -802,6 +864,8 @@ module reasm_gather
   reasm_gather_egress u_egress (
     .clk           (clk),
     .gated_clk     (gated_clk),
+    .gate_enable   (gate_enable),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .push          (emit),
     .push_data     (out_data),
@@ -881,7 +945,7 @@ module reasm_gather
         else $error("reasm_gather: buffer data with no read outstanding");
       assert (!(walk_in_valid && push_job == walk_job))
         else $error("reasm_gather: walked cell with no walk requested");
-      assert (!(pending && !pending_last && data_pop && item.info.start_lane != 3'd0))
+      assert (!(pending && !pending_last && data_pop && item.start_lane != 3'd0))
         else $error("reasm_gather: beat after a full pending beat is misplaced");
     end
   end

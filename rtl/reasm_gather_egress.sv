@@ -8,6 +8,8 @@ module reasm_gather_egress
 (
   input  logic           clk,             // output register, ungated
   input  logic           gated_clk,       // skid buffer
+  input  logic           gate_enable,     // enable of gated_clk
+  input  logic           scan_en,
   input  logic           rst_n,
 
   // From the packer
@@ -124,10 +126,22 @@ module reasm_gather_egress
   end
 
   // The free entry takes every offered beat; it only counts once pushed
-  always_ff @(posedge gated_clk) begin
-    if (skid_count != 2'd2) begin
-      skid[skid_write] <= incoming;
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic  skid_clk;
+    beat_t entry;
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (gate_enable && skid_count != 2'd2 && skid_write == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      entry <= incoming;
     end
+
+    assign skid[i] = entry;
   end
 
   // ---------------------------------------------------------------------------
