@@ -7,7 +7,6 @@ module reasm_gather
   import reasm_pkg::*;
 #(
   parameter int RETURN_DEPTH = 6,          // buffer read latency + 2
-  parameter int HEADER_SLOTS = 3,
   parameter int JOBS         = 4,          // power of two
   parameter int WALK_DEPTH   = 8,
   parameter int FREE_DEPTH   = 6
@@ -64,7 +63,9 @@ module reasm_gather
 );
 
   localparam int JOB_W        = $clog2(JOBS) + 1;      // with wrap bit
+  localparam int LATENCY      = RETURN_DEPTH - 2;     // buffer read latency
   localparam int DATA_COUNT_W = $clog2(RETURN_DEPTH + 1);
+  localparam int READS_W      = $clog2(LATENCY + 1);
   localparam int FREE_COUNT_W = $clog2(FREE_DEPTH + 1);
   localparam int WALK_COUNT_W = $clog2(WALK_DEPTH + 1);
 
@@ -79,10 +80,8 @@ module reasm_gather
     logic [CELL_W-1:0]    tail;
     logic [2:0]           ext_len;
     logic [2:0]           last_hdr;
-    logic [7:0]           hop_limit;
     logic [7:0]           frag_nh;
     logic [15:0]          payload_len;   // ext bytes + data bytes
-    logic [5:0]           last_bytes;    // bytes in the final beat, 0 for 64
   } job_t;
 
   // A walked cell with the beats and lanes that the packer needs
@@ -90,7 +89,7 @@ module reasm_gather
     logic [CELL_W-1:0]    cell_number;
     logic                 datagram_first;
     logic                 datagram_last;
-    logic                 atomic_head;
+    logic                 head_cell;     // headers kept, Fragment header removed
     logic                 need_low;
     logic                 need_high;
     logic [2:0]           low_start;
@@ -106,8 +105,6 @@ module reasm_gather
     logic                 over;          // start_lane + lanes > 8
     logic                 first;
     logic                 last;
-    logic                 header;        // rebuilt header goes in front
-    logic                 header_wide;   // rebuilt header longer than one beat
     logic                 atomic;
     logic [5:0]           last_bytes;
   } item_info_t;
@@ -120,7 +117,6 @@ module reasm_gather
     logic                 remove;        // drop the Fragment header lane
     logic [2:0]           remove_lane;
     logic                 fix_fixed;     // Payload Length in lane 0
-    logic                 fix_nh_fixed;  // Next Header in lane 0 (last_hdr 0)
     logic                 chain_low;
     logic                 chain_high;
     logic [2:0]           last_hdr;
@@ -129,13 +125,6 @@ module reasm_gather
     item_info_t           info;
   } read_desc_t;
 
-  // A returned beat, compacted and rotated into place
-  typedef struct packed {
-    logic [BEAT_BITS-1:0] data;
-    logic [7:0]           patch;         // lanes whose byte 0 takes frag_nh
-    logic [7:0]           frag_nh;
-    item_info_t           info;
-  } packed_item_t;
 
   // ---------------------------------------------------------------------------
   // Clock gate
@@ -151,7 +140,11 @@ module reasm_gather
     .gated_clk   (gated_clk)
   );
 
-  assign gate_enable = !rst_n || busy || send_req_valid || header_data_valid || walk_valid || buf_data_valid;
+  assign gate_enable = !rst_n || busy || send_req_valid || walk_valid || buf_data_valid;
+
+  // Wide registers load through clock gates of their own instead of load
+  // multiplexers. Each such gate is enabled only together with the gather's
+  // gate, so the registers load exactly as they would under gated_clk.
 
   // ---------------------------------------------------------------------------
   // Job queue
@@ -161,7 +154,6 @@ module reasm_gather
   logic [JOB_W-1:0] job_write;
   logic [JOB_W-1:0] walk_job;
   logic [JOB_W-1:0] push_job;
-  logic [JOB_W-1:0] header_job;
   logic [JOB_W-1:0] issue_job;
   logic [JOB_W-1:0] job_count;
   logic [JOB_W-1:0] job_count_next;
@@ -178,10 +170,8 @@ module reasm_gather
     job_in.tail        = send_req.tail;
     job_in.ext_len     = send_req.ext_len;
     job_in.last_hdr    = send_req.last_hdr;
-    job_in.hop_limit   = send_req.hop_limit;
     job_in.frag_nh     = send_req.frag_nh;
     job_in.payload_len = {10'd0, send_req.ext_len, 3'd0} + send_req.data_bytes[15:0];
-    job_in.last_bytes  = 6'd40 + {send_req.ext_len, 3'd0} + send_req.data_bytes[5:0];
   end
 
   assign job_count      = job_write - issue_job;
@@ -199,10 +189,22 @@ module reasm_gather
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (send_accept) begin
-      jobs[job_write[JOB_W-2:0]] <= job_in;
+  for (genvar j = 0; j < JOBS; j++) begin : g_job
+    logic job_clk;
+    job_t entry;
+
+    clock_gate u_job_gate (
+      .clk         (clk),
+      .enable      (gate_enable && send_accept && job_write[JOB_W-2:0] == (JOB_W-1)'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      entry <= job_in;
     end
+
+    assign jobs[j] = entry;
   end
 
   // ---------------------------------------------------------------------------
@@ -240,7 +242,6 @@ module reasm_gather
   logic                    walk_in_valid;
   logic [CELL_W-1:0]       walk_in_cell;
   link_t                   walk_in_link;
-  logic                    push_atomic;
   logic [2:0]              push_ext_len;
   logic [CELL_W-1:0]       push_tail;
   cell_entry_t             walk_entry;
@@ -278,7 +279,6 @@ module reasm_gather
   assign unused_link_bits = ^{walk_in_link.spare, walk_in_link.next};
 
   // Beats and lanes of the cell
-  assign push_atomic  = jobs[push_job[JOB_W-2:0]].atomic;
   assign push_ext_len = jobs[push_job[JOB_W-2:0]].ext_len;
   assign push_tail    = jobs[push_job[JOB_W-2:0]].tail;
   assign low_end      = walk_in_link.end_lane[3] ? 3'd7 : walk_in_link.end_lane[2:0];
@@ -291,17 +291,18 @@ module reasm_gather
     walk_entry.cell_number    = walk_in_cell;
     walk_entry.datagram_first = expect_first;
     walk_entry.datagram_last  = (walk_in_cell == push_tail);
-    walk_entry.atomic_head    = push_atomic && walk_in_link.first;
+    walk_entry.head_cell      = expect_first && walk_in_link.first;
     walk_entry.need_high      = walk_in_link.end_lane[3];
-    if (push_atomic && walk_in_link.first) begin
-      // Own header kept, the Fragment header lane (5 + E/8) removed
+    if (walk_entry.head_cell) begin
+      // The datagram's first cell is the offset-0 fragment's: its headers
+      // are kept and the Fragment header lane (5 + E/8) is removed
       walk_entry.need_low   = 1'b1;
       walk_entry.low_start  = 3'd0;
       walk_entry.low_lanes  = low_count - 4'(push_narrow);
       walk_entry.high_start = 3'd0;
       walk_entry.high_lanes = high_count - 4'(!push_narrow);
     end else if (walk_in_link.first) begin
-      // Fragment headers skipped; beat 0 only holds them when E >= 16
+      // Headers of later fragments skipped; beat 0 only holds them when E >= 16
       walk_entry.need_low   = (push_ext_len <= 3'd1);
       walk_entry.low_start  = 3'd6 + push_ext_len;
       walk_entry.low_lanes  = low_count - 4'(walk_entry.low_start);
@@ -358,62 +359,16 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Header reads
   // ---------------------------------------------------------------------------
-  logic         header_atomic;
-  logic [CTX_W-1:0] header_ctx;
-  logic   header_pending;
-  logic   header_skip;
-  logic   header_load;
-  logic   slot_available;
-  logic   slot_ready;
-  logic   slot_consume;
-  logic   header_busy;
-  logic [511:0] slot_low;
-  logic [255:0] slot_high;
+  // Every datagram's header comes from its first cell, as the offset-0
+  // fragment stored it, so no header image is read from the lookup. The
+  // lookup's compare makes those bytes equal to the reference copy but for
+  // Payload Length, which is patched, and Hop Limit, which must be the
+  // offset-0 fragment's.
+  logic unused_header_data;
 
-  assign header_atomic  = jobs[header_job[JOB_W-2:0]].atomic;
-  assign header_ctx     = jobs[header_job[JOB_W-2:0]].ctx;
-  assign header_pending = (header_job != job_write);
-  assign header_skip    = header_pending && header_atomic;
-  assign header_load    = header_pending && !header_atomic && slot_available
-                          && (!header_read_valid || header_read_ready);
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      header_job        <= '0;
-      header_read_valid <= 1'b0;
-    end else begin
-      if (header_skip || header_load) begin
-        header_job <= header_job + 1'b1;
-      end
-      header_read_valid <= header_load || (header_read_valid && !header_read_ready);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (header_load) begin
-      header_read.ctx <= header_ctx;
-    end
-  end
-
-  reasm_gather_header #(
-    .SLOTS (HEADER_SLOTS)
-  ) u_header (
-    .clk               (gated_clk),
-    .rst_n             (rst_n),
-    .alloc             (header_load),
-    .alloc_payload_len (jobs[header_job[JOB_W-2:0]].payload_len),
-    .alloc_hop_limit   (jobs[header_job[JOB_W-2:0]].hop_limit),
-    .alloc_last_hdr    (jobs[header_job[JOB_W-2:0]].last_hdr),
-    .alloc_frag_nh     (jobs[header_job[JOB_W-2:0]].frag_nh),
-    .slot_available    (slot_available),
-    .header_data       (header_data),
-    .header_data_valid (header_data_valid),
-    .head_ready        (slot_ready),
-    .head_low          (slot_low),
-    .head_high         (slot_high),
-    .consume           (slot_consume),
-    .busy              (header_busy)
-  );
+  assign header_read_valid  = 1'b0;
+  assign header_read        = '0;
+  assign unused_header_data = ^{header_read_ready, header_data, header_data_valid, send_req.hop_limit};
 
   // ---------------------------------------------------------------------------
   // Read issue
@@ -435,11 +390,9 @@ module reasm_gather
   logic                    last_item;
   logic [2:0]              item_start;
   logic [3:0]              item_lanes;
-  logic [2:0]              start_position;
   logic [2:0]              start_lane;
   logic [4:0]              total;
   logic                    issue_narrow;
-  logic                    header_done;
   logic                    free_space;
   logic                    release_space;
   logic                    data_pop;
@@ -458,8 +411,8 @@ module reasm_gather
 
   assign issue_fields   = jobs[issue_job[JOB_W-2:0]];
 
-  // Head, tail and Hop Limit serve the walk and header requests alone
-  assign unused_issue_fields = ^{issue_fields.head, issue_fields.tail, issue_fields.hop_limit};
+  // Head and tail serve the walk requests alone
+  assign unused_issue_fields = ^{issue_fields.head, issue_fields.tail};
   assign issue_narrow   = (issue_fields.ext_len <= 3'd2);
   assign is_low         = !phase && cell_head.need_low;
   assign cell_done      = !is_low || !cell_head.need_high;
@@ -467,8 +420,7 @@ module reasm_gather
   assign last_item      = cell_head.datagram_last && cell_done;
   assign item_start     = is_low ? cell_head.low_start : cell_head.high_start;
   assign item_lanes     = is_low ? cell_head.low_lanes : cell_head.high_lanes;
-  assign start_position = issue_fields.atomic ? 3'd0 : 3'd5 + issue_fields.ext_len;
-  assign start_lane     = first_item ? start_position : position;
+  assign start_lane     = first_item ? 3'd0 : position;
   assign total          = {2'd0, start_lane} + {1'b0, item_lanes};
 
   always_comb begin
@@ -476,12 +428,11 @@ module reasm_gather
     issue_desc.cell_number      = cell_head.cell_number;
     issue_desc.free             = cell_done;
     issue_desc.rotation         = start_lane - item_start;
-    issue_desc.remove           = cell_head.atomic_head && (is_low ? issue_narrow : !issue_narrow);
+    issue_desc.remove           = cell_head.head_cell && (is_low ? issue_narrow : !issue_narrow);
     issue_desc.remove_lane      = is_low ? 3'd5 + issue_fields.ext_len : issue_fields.ext_len - 3'd3;
-    issue_desc.fix_fixed        = cell_head.atomic_head && is_low;
-    issue_desc.fix_nh_fixed     = (issue_fields.last_hdr == 3'd0);
-    issue_desc.chain_low        = cell_head.atomic_head && is_low && (issue_fields.last_hdr != 3'd0);
-    issue_desc.chain_high       = cell_head.atomic_head && !is_low && !issue_narrow
+    issue_desc.fix_fixed        = cell_head.head_cell && is_low;
+    issue_desc.chain_low        = cell_head.head_cell && is_low && (issue_fields.last_hdr != 3'd0);
+    issue_desc.chain_high       = cell_head.head_cell && !is_low && !issue_narrow
                                   && (issue_fields.last_hdr != 3'd0);
     issue_desc.last_hdr         = issue_fields.last_hdr;
     issue_desc.payload_len      = issue_fields.payload_len;
@@ -491,19 +442,17 @@ module reasm_gather
     issue_desc.info.over        = (total > 5'd8);
     issue_desc.info.first       = first_item;
     issue_desc.info.last        = last_item;
-    issue_desc.info.header      = first_item && !issue_fields.atomic;
-    issue_desc.info.header_wide = first_item && !issue_fields.atomic && (issue_fields.ext_len >= 3'd3);
     issue_desc.info.atomic      = issue_fields.atomic;
-    issue_desc.info.last_bytes  = issue_fields.last_bytes;
+    issue_desc.info.last_bytes  = 6'd40 + issue_fields.payload_len[5:0];
   end
 
   // Conditions for the next read
-  assign header_done   = issue_fields.atomic || (header_job != issue_job);
   assign free_space    = (free_count < FREE_COUNT_W'(FREE_DEPTH));
   assign release_space = (release_count < 2'd2);
   assign read_accept   = buf_read_valid && buf_read_ready;
+  assign buf_read_cell = read_desc.cell_number;
   assign read_free     = !read_pending || read_accept;
-  assign read_load     = read_free && cell_head_valid && header_done
+  assign read_load     = read_free && cell_head_valid
                          && (!cell_done || free_space)
                          && (!(last_item && !issue_fields.atomic) || release_space);
 
@@ -541,7 +490,6 @@ module reasm_gather
   always_ff @(posedge gated_clk) begin
     if (read_load) begin
       read_desc     <= issue_desc;
-      buf_read_cell <= cell_head.cell_number;
       buf_read_beat <= !is_low;
       position      <= total[2:0];
     end
@@ -571,11 +519,13 @@ module reasm_gather
   logic                    return_desc_valid;
   read_desc_t              unused_return_second;
   logic                    unused_return_second_valid;
-  logic [DATA_COUNT_W-1:0] unused_return_count;
+  logic [READS_W-1:0]      unused_return_count;
   logic [63:0]             return_lane  [8];
-  logic [63:0]             compact_lane [8];
+  logic [2:0]              source_lane  [8];
+  logic [2:0]              rotated_index;
   logic [63:0]             rotated_lane [8];
-  packed_item_t            return_item;
+  logic [7:0]              patch;
+  logic [BEAT_BITS-1:0]    return_data;
   logic [2:0]              low_hit;
   logic [2:0]              low_next;
   logic                    low_next_valid;
@@ -585,9 +535,11 @@ module reasm_gather
   logic                    chain_start_valid;
   logic [1:0]              chain_headers;
 
+  // The buffer returns every accepted read after a fixed latency, so no more
+  // than LATENCY reads wait for their data.
   reasm_gather_queue #(
     .WIDTH ($bits(read_desc_t)),
-    .DEPTH (RETURN_DEPTH)
+    .DEPTH (LATENCY)
   ) u_reads (
     .clk          (gated_clk),
     .rst_n        (rst_n),
@@ -601,7 +553,7 @@ module reasm_gather
     .count        (unused_return_count)
   );
 
-  // Lane 0 fields of an atomic fragment
+  // Lane 0 fields of the first cell
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       return_lane[j] = buf_data[64*j +: 64];
@@ -609,28 +561,26 @@ module reasm_gather
     if (return_desc.fix_fixed) begin
       return_lane[0][39:32] = return_desc.payload_len[15:8];
       return_lane[0][47:40] = return_desc.payload_len[7:0];
-      if (return_desc.fix_nh_fixed) begin
+      if (return_desc.last_hdr == 3'd0) begin
         return_lane[0][55:48] = return_desc.frag_nh;
       end
     end
   end
 
-  // Fragment header lane removed
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      compact_lane[j] = (return_desc.remove && 3'(j) >= return_desc.remove_lane) ? return_lane[j+1] : return_lane[j];
-    end
-    compact_lane[7] = return_lane[7];
-  end
-
-  // First lane moved to its output position
+  // Fragment header lane removed and first lane moved to its output
+  // position, as one lane select
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rotated_lane[i] = compact_lane[3'(i) - return_desc.rotation];
+      rotated_index  = 3'(i) - return_desc.rotation;
+      source_lane[i] = rotated_index;
+      if (return_desc.remove && rotated_index >= return_desc.remove_lane && rotated_index != 3'd7) begin
+        source_lane[i] = rotated_index + 3'd1;
+      end
+      rotated_lane[i] = return_lane[source_lane[i]];
     end
   end
 
-  // Next Header of an atomic fragment's last extension header
+  // Next Header of the last extension header in the first cell
   reasm_gather_chain_low u_chain_low (
     .length_0   (buf_data[5*64+15:5*64+8]),
     .length_1   (buf_data[6*64+15:6*64+8]),
@@ -662,19 +612,21 @@ module reasm_gather
     end
   end
 
+  // Next Header of the last extension header replaced
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      return_item.data[64*i +: 64] = rotated_lane[i];
-    end
-    return_item.patch = '0;
+    patch = '0;
     if (return_desc.chain_low) begin
-      return_item.patch[7:5] = low_hit;
+      patch[7:5] = low_hit;
     end
     if (return_desc.chain_high) begin
-      return_item.patch[3:0] = high_hit;
+      patch[3:0] = high_hit;
     end
-    return_item.frag_nh = return_desc.frag_nh;
-    return_item.info    = return_desc.info;
+    for (int i = 0; i < 8; i++) begin
+      return_data[64*i +: 64] = rotated_lane[i];
+      if (patch[i]) begin
+        return_data[64*i +: 8] = return_desc.frag_nh;
+      end
+    end
   end
 
   assign free_push = buf_data_valid && return_desc.free;
@@ -698,11 +650,15 @@ module reasm_gather
   // ---------------------------------------------------------------------------
   // Packer
   // ---------------------------------------------------------------------------
-  packed_item_t            item;
+  item_info_t              item;
   logic                    item_valid;
   logic                    unused_item_second_valid;
-  packed_item_t            unused_item_second;
+  item_info_t              unused_item_second;
   logic [DATA_COUNT_W-1:0] unused_item_count;
+  logic [BEAT_BITS-1:0]    item_store [RETURN_DEPTH];
+  logic [RETURN_DEPTH-1:0] item_write_select;
+  logic [RETURN_DEPTH-1:0] item_read_select;
+  logic [BEAT_BITS-1:0]    item_data;
   logic [63:0]             item_lane     [8];
   logic [BEAT_BITS-1:0]    residual;
   logic [63:0]             residual_lane [8];
@@ -714,15 +670,12 @@ module reasm_gather
   logic                    pending_atomic;
   logic                    egress_ready;
   logic                    emit;
-  logic                    out_from_header;
   logic [3:0]              out_base;          // lanes from residual or header
   logic                    out_last;
   logic [5:0]              out_bytes;
   logic                    out_atomic;
   logic [BEAT_BITS-1:0]    out_data;
-  logic [63:0]             out_keep;
   logic                    merge_load;
-  logic [1:0]              merge_source;
   logic [3:0]              merge_base;
   logic                    pending_next;
   logic                    pending_last_next;
@@ -732,18 +685,18 @@ module reasm_gather
   logic                    need_emit;
   logic                    egress_busy;
 
-  localparam logic [1:0] FROM_RESIDUAL    = 2'd0;
-  localparam logic [1:0] FROM_HEADER_LOW  = 2'd1;
-  localparam logic [1:0] FROM_HEADER_HIGH = 2'd2;
 
+  // Item flags in a queue with a registered head, beats in a ring of
+  // their own. A beat stays in its slot until it is popped, and reads are
+  // presented only while the slots have room.
   reasm_gather_queue #(
-    .WIDTH ($bits(packed_item_t)),
+    .WIDTH ($bits(item_info_t)),
     .DEPTH (RETURN_DEPTH)
   ) u_items (
     .clk          (gated_clk),
     .rst_n        (rst_n),
     .push         (buf_data_valid),
-    .push_data    (return_item),
+    .push_data    (return_desc.info),
     .pop          (data_pop),
     .head_valid   (item_valid),
     .head_data    (item),
@@ -752,38 +705,67 @@ module reasm_gather
     .count        (unused_item_count)
   );
 
-  // Next Header replaced on the way out of the queue
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      item_lane[j]     = item.data[64*j +: 64];
-      residual_lane[j] = residual[64*j +: 64];
-      if (item.patch[j]) begin
-        item_lane[j][7:0] = item.frag_nh;
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      item_write_select <= RETURN_DEPTH'(1);
+      item_read_select  <= RETURN_DEPTH'(1);
+    end else begin
+      if (buf_data_valid) begin
+        item_write_select <= {item_write_select[RETURN_DEPTH-2:0], item_write_select[RETURN_DEPTH-1]};
+      end
+      if (data_pop) begin
+        item_read_select <= {item_read_select[RETURN_DEPTH-2:0], item_read_select[RETURN_DEPTH-1]};
       end
     end
   end
 
-  // A pending beat leaves while the next datagram's first beat is taken, as
-  // long as that beat and its header fit one beat; a rebuilt header longer
-  // than 7 lanes waits a cycle, which the skipped header beats pay for.
-  assign absorb = item_valid && !item.info.over
-                  && (!item.info.header || (!item.info.header_wide && slot_ready))
-                  && (!pending_last || item.info.first);
+  for (genvar i = 0; i < RETURN_DEPTH; i++) begin : g_item
+    logic                 item_clk;
+    logic [BEAT_BITS-1:0] entry;
 
-  assign need_emit = item.info.full || item.info.last;
+    clock_gate u_item_gate (
+      .clk         (clk),
+      .enable      (gate_enable && buf_data_valid && item_write_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (item_clk)
+    );
+
+    always_ff @(posedge item_clk) begin
+      entry <= return_data;
+    end
+
+    assign item_store[i] = entry;
+  end
+
+  always_comb begin
+    item_data = '0;
+    for (int i = 0; i < RETURN_DEPTH; i++) begin
+      item_data = item_data | (item_store[i] & {BEAT_BITS{item_read_select[i]}});
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      item_lane[j]     = item_data[64*j +: 64];
+      residual_lane[j] = residual[64*j +: 64];
+    end
+  end
+
+  // A pending beat leaves while the next beat is taken, as long as that
+  // beat fits
+  assign absorb = item_valid && !item.over && (!pending_last || item.first);
+
+  assign need_emit = item.full || item.last;
 
   always_comb begin
     data_pop            = 1'b0;
-    slot_consume        = 1'b0;
     emit                = 1'b0;
-    out_from_header     = 1'b0;
     out_base            = 4'd8;
     out_last            = 1'b0;
-    out_bytes           = item.info.last_bytes;
-    out_atomic          = item.info.atomic;
+    out_bytes           = item.last_bytes;
+    out_atomic          = item.atomic;
     merge_load          = 1'b0;
-    merge_source        = FROM_RESIDUAL;
-    merge_base          = {1'b0, item.info.start_lane};
+    merge_base          = {1'b0, item.start_lane};
     pending_next        = pending;
     pending_last_next   = pending_last;
     pending_bytes_next  = pending_bytes;
@@ -797,43 +779,28 @@ module reasm_gather
         pending_next = 1'b0;
         if (absorb) begin
           data_pop            = 1'b1;
-          slot_consume        = item.info.header;
           merge_load          = 1'b1;
-          merge_source        = item.info.header ? FROM_HEADER_LOW : FROM_RESIDUAL;
-          pending_next        = item.info.full || item.info.last;
-          pending_last_next   = item.info.last;
-          pending_bytes_next  = item.info.last_bytes;
-          pending_atomic_next = item.info.atomic;
+          pending_next        = item.full || item.last;
+          pending_last_next   = item.last;
+          pending_bytes_next  = item.last_bytes;
+          pending_atomic_next = item.atomic;
         end
       end
-    end else if (item_valid && !(item.info.header && !slot_ready)) begin
-      if (item.info.header_wide) begin
-        // Header lanes 0 to 7 go out, lanes 8 and up join the first beat
-        if (egress_ready) begin
-          emit            = 1'b1;
-          out_from_header = 1'b1;
-          data_pop        = 1'b1;
-          slot_consume    = 1'b1;
-          merge_load      = 1'b1;
-          merge_source    = FROM_HEADER_HIGH;
-        end
-      end else if (!need_emit || egress_ready) begin
-        data_pop     = 1'b1;
-        slot_consume = item.info.header;
+    end else if (item_valid) begin
+      if (!need_emit || egress_ready) begin
+        data_pop = 1'b1;
         if (need_emit) begin
           emit                = 1'b1;
-          out_from_header     = item.info.header;
-          out_base            = {1'b0, item.info.start_lane};
-          out_last            = item.info.last && !item.info.over;
-          merge_load          = item.info.over;
+          out_base            = {1'b0, item.start_lane};
+          out_last            = item.last && !item.over;
+          merge_load          = item.over;
           merge_base          = 4'd0;
-          pending_next        = item.info.over && item.info.last;
+          pending_next        = item.over && item.last;
           pending_last_next   = 1'b1;
-          pending_bytes_next  = item.info.last_bytes;
-          pending_atomic_next = item.info.atomic;
+          pending_bytes_next  = item.last_bytes;
+          pending_atomic_next = item.atomic;
         end else begin
-          merge_load   = 1'b1;
-          merge_source = item.info.header ? FROM_HEADER_LOW : FROM_RESIDUAL;
+          merge_load = 1'b1;
         end
       end
     end
@@ -843,17 +810,11 @@ module reasm_gather
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if (4'(j) < out_base) begin
-        out_lane[j] = out_from_header ? slot_low[64*j +: 64] : residual_lane[j];
+        out_lane[j] = residual_lane[j];
       end else begin
         out_lane[j] = item_lane[j];
       end
       out_data[64*j +: 64] = out_lane[j];
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      out_keep[b] = !out_last || (out_bytes == 6'd0) || (6'(b) < out_bytes);
     end
   end
 
@@ -862,10 +823,6 @@ module reasm_gather
     for (int j = 0; j < 8; j++) begin
       if (4'(j) >= merge_base) begin
         merge_lane[j] = item_lane[j];
-      end else if (merge_source == FROM_HEADER_LOW) begin
-        merge_lane[j] = slot_low[64*j +: 64];
-      end else if (merge_source == FROM_HEADER_HIGH && j < 4) begin
-        merge_lane[j] = slot_high[64*j +: 64];
       end else begin
         merge_lane[j] = residual_lane[j];
       end
@@ -884,10 +841,20 @@ module reasm_gather
     pending_last   <= pending_last_next;
     pending_bytes  <= pending_bytes_next;
     pending_atomic <= pending_atomic_next;
-    if (merge_load) begin
-      for (int j = 0; j < 8; j++) begin
-        residual[64*j +: 64] <= merge_lane[j];
-      end
+  end
+
+  logic residual_clk;
+
+  clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (gate_enable && merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  always_ff @(posedge residual_clk) begin
+    for (int j = 0; j < 8; j++) begin
+      residual[64*j +: 64] <= merge_lane[j];
     end
   end
 
@@ -897,10 +864,12 @@ module reasm_gather
   reasm_gather_egress u_egress (
     .clk           (clk),
     .gated_clk     (gated_clk),
+    .gate_enable   (gate_enable),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .push          (emit),
     .push_data     (out_data),
-    .push_keep     (out_keep),
+    .push_bytes    (out_bytes),
     .push_last     (out_last),
     .push_atomic   (out_atomic),
     .push_ready    (egress_ready),
@@ -964,7 +933,7 @@ module reasm_gather
   end
 
   assign busy = (job_count != '0) || walk_req_valid || walk_in_valid || cell_head_valid
-                || header_read_valid || header_busy || read_pending || (data_count != '0)
+                || read_pending || (data_count != '0)
                 || pending || free_valid || release_req_valid || egress_busy || (banks_soon != '0);
 
   // ---------------------------------------------------------------------------
@@ -976,7 +945,7 @@ module reasm_gather
         else $error("reasm_gather: buffer data with no read outstanding");
       assert (!(walk_in_valid && push_job == walk_job))
         else $error("reasm_gather: walked cell with no walk requested");
-      assert (!(pending && !pending_last && data_pop && item.info.start_lane != 3'd0))
+      assert (!(pending && !pending_last && data_pop && item.start_lane != 3'd0))
         else $error("reasm_gather: beat after a full pending beat is misplaced");
     end
   end

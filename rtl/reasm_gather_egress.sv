@@ -8,12 +8,14 @@ module reasm_gather_egress
 (
   input  logic           clk,             // output register, ungated
   input  logic           gated_clk,       // skid buffer
+  input  logic           gate_enable,     // enable of gated_clk
+  input  logic           scan_en,
   input  logic           rst_n,
 
   // From the packer
   input  logic           push,
   input  logic [511:0]   push_data,
-  input  logic [63:0]    push_keep,
+  input  logic [5:0]     push_bytes,      // bytes in a last beat, 0 for 64
   input  logic           push_last,
   input  logic           push_atomic,
   output logic           push_ready,      // registered
@@ -33,7 +35,7 @@ module reasm_gather_egress
 
   typedef struct packed {
     logic [511:0] data;
-    logic [63:0]  keep;
+    logic [5:0]   bytes;
     logic         last;
     logic         atomic;
   } beat_t;
@@ -43,7 +45,10 @@ module reasm_gather_egress
   logic        skid_read;
   logic        skid_write;
   beat_t       incoming;
-  beat_t       out_beat;
+  beat_t       skid_head;
+  logic        out_atomic;
+  logic [63:0] skid_keep;
+  logic [63:0] incoming_keep;
   logic        out_valid;
   logic        load;
   logic        skid_nonempty;
@@ -51,7 +56,7 @@ module reasm_gather_egress
   logic        from_skid;
   logic [1:0]  skid_count_next;
 
-  assign incoming = '{data: push_data, keep: push_keep, last: push_last, atomic: push_atomic};
+  assign incoming = '{data: push_data, bytes: push_bytes, last: push_last, atomic: push_atomic};
 
   // ---------------------------------------------------------------------------
   // Output register
@@ -70,15 +75,34 @@ module reasm_gather_egress
     end
   end
 
+  function automatic logic [63:0] keep_of(input logic last, input logic [5:0] bytes);
+    logic [63:0] keep;
+    for (int b = 0; b < 64; b++) begin
+      keep[b] = !last || (bytes == 6'd0) || (6'(b) < bytes);
+    end
+    return keep;
+  endfunction
+
+  // Byte enables decoded on both sides of the output multiplexer
+  assign skid_head     = skid[skid_read];
+  assign skid_keep     = keep_of(skid_head.last, skid_head.bytes);
+  assign incoming_keep = keep_of(push_last, push_bytes);
+
   always_ff @(posedge clk) begin
     if (load) begin
-      out_beat <= skid_nonempty ? skid[skid_read] : incoming;
+      if (skid_nonempty) begin
+        m_axis_tdata <= skid_head.data;
+        m_axis_tkeep <= skid_keep;
+        m_axis_tlast <= skid_head.last;
+        out_atomic   <= skid_head.atomic;
+      end else begin
+        m_axis_tdata <= push_data;
+        m_axis_tkeep <= incoming_keep;
+        m_axis_tlast <= push_last;
+        out_atomic   <= push_atomic;
+      end
     end
   end
-
-  assign m_axis_tdata = out_beat.data;
-  assign m_axis_tkeep = out_beat.keep;
-  assign m_axis_tlast = out_beat.last;
 
   // ---------------------------------------------------------------------------
   // Skid buffer
@@ -102,10 +126,22 @@ module reasm_gather_egress
   end
 
   // The free entry takes every offered beat; it only counts once pushed
-  always_ff @(posedge gated_clk) begin
-    if (skid_count != 2'd2) begin
-      skid[skid_write] <= incoming;
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic  skid_clk;
+    beat_t entry;
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (gate_enable && skid_count != 2'd2 && skid_write == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      entry <= incoming;
     end
+
+    assign skid[i] = entry;
   end
 
   // ---------------------------------------------------------------------------
@@ -117,7 +153,7 @@ module reasm_gather_egress
       event_code  <= EV_NONE;
     end else begin
       event_valid <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
-      event_code  <= out_beat.atomic ? EV_ATOMIC_OUT : EV_DGRAM_OUT;
+      event_code  <= out_atomic ? EV_ATOMIC_OUT : EV_DGRAM_OUT;
     end
   end
 
