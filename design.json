@@ -14,7 +14,6 @@
     "rtl/reasm_gather_chain_high.sv",
     "rtl/reasm_gather_chain_low.sv",
     "rtl/reasm_gather_egress.sv",
-    "rtl/reasm_gather_header.sv",
     "rtl/reasm_gather_queue.sv",
     "rtl/reasm_ingress.sv",
     "rtl/reasm_ingress_fifo.sv",
