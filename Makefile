@@ -25,7 +25,7 @@ include tools/checks.mk
 # -----------------------------------------------------------------------------
 lint:
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
-	  --top-module reasm $(shell $(PYTHON) scripts/design_files.py) macros/*.sv
+	  --top-module reasm $(shell $(PYTHON) scripts/design_files.py) macros/*.sv tb/cells/*.sv
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
