@@ -294,20 +294,22 @@ taken by an allocation. The cells of every fragment dropped alone are freed.
 
 A reassembled datagram is sent as one packet in the ingress format, with the
 rebuilt header described in the table below followed by the ``F`` data bytes
-in offset order. Its length is ``40 + E + F``. ``E`` and ``last_hdr`` are
-those of the first-arriving fragment, whose reference copy gives the header
-bytes.
+in offset order. Its length is ``40 + E + F``. The header bytes are those of
+the offset-0 fragment, held in the datagram's first cell. The engines'
+compare makes them equal to the reference copy except for Payload Length and
+Hop Limit, so ``E`` and ``last_hdr`` are also those of the first-arriving
+fragment.
 
 ========================  ================================================================
 Output bytes              Content
 ========================  ================================================================
-0 to 3                    reference copy bytes 0 to 3
+0 to 3                    offset-0 fragment's bytes 0 to 3
 4, 5                      Payload Length ``E + F``
-6                         reference copy byte 6, or the Fragment Next Header when
+6                         offset-0 fragment's byte 6, or the Fragment Next Header when
                           ``last_hdr`` is 0
 7                         Hop Limit of the offset-0 fragment
 8 to 39                   source and destination
-40 to 40 + E - 1          reference copy extension headers, with byte 0 of the
+40 to 40 + E - 1          offset-0 fragment's extension headers, with byte 0 of the
                           ``last_hdr``-th one replaced by the Fragment Next Header
 ========================  ================================================================
 

@@ -302,15 +302,18 @@ after the accepted read, in order.
 ----------
 
 The gather takes send requests in order into a four-entry job queue. For a
-reassembled datagram it requests the header image (addresses and reference
-copy) from the lookup into one of two header slots, where Payload Length, Hop
-Limit and the last unfragmentable Next Header are patched. It asks the cell
+reassembled datagram it rebuilds the header from the headers stored in the
+datagram's first cell, which holds the offset-0 fragment, as it does for an
+atomic fragment: Payload Length and the last unfragmentable Next Header are
+patched, and the Fragment header's lane is removed. The engines' compare
+makes those headers equal to the reference copy except for Payload Length
+and Hop Limit, and RFC 8200, section 4.5, takes the unfragmentable part from
+the offset-0 fragment. It asks the cell
 manager to walk the chain from head to tail, reads one buffer beat a cycle,
 skips beats that hold only headers, and rotates and compacts the returned
 lanes into 8-byte-granular output beats behind the rebuilt header. Each cell
 is freed once its data has returned, and the release is queued when the
-datagram's last read is issued. The next datagram's header is fetched while
-the current one streams, to avoid a bubble between datagrams. A rebuilt
+datagram's last read is issued. A rebuilt
 header longer than seven lanes costs one cycle, which the skipped header
 beats make up.
 
@@ -505,7 +508,7 @@ Update results, end records        8, 16    join of the two in-order streams
 Update timeouts, releases          2, 2     maintenance requests
 Update send queue                  16       finished datagrams waiting for the gather
 Update reclaim, splice, key        8, 8, 8  U5 outputs, one credit per request in flight
-Gather jobs, header slots          4, 2     prefetch of the next datagram
+Gather jobs                        4        prefetch of the next datagram
 Link writes (per link macro)       8        two writes a cycle, one written
 =================================  =======  ===============================================
 
