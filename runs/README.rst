@@ -119,3 +119,36 @@ either way). The cause was not traced further than the figure: with one
 engine fewer, the ingress waits for a free engine more often on that run.
 ``NUM_ENGINES`` stays at 6, and the size is taken out of the units' own
 logic instead.
+
+cycle-match-1
+=============
+
+The size work on the context update, the ingress and the gather, each
+revision compared with its predecessor on the sustained run (every output
+in every clk cycle). Cells and flip-flops are those of each unit
+synthesized alone at the slow corner.
+
+========  ==============================================  ==============  ===========  ====================
+Commit    Change                                          Cells           Flip-flops   Cycle-match
+========  ==============================================  ==============  ===========  ====================
+3709862   update: queue entries on their own clock        19,013 ->       5,150        MATCH bc4a950
+          gates, held inverted                            11,317
+c7f8f14   ingress: skid slots and queues gated, write     8,305 ->        2,677 ->     MATCH 3709862
+          register inverted, beat lengths at the pins     5,296           2,616
+fda7e35   gather: return queue of 4, one lane select,     34,981 ->       9,217 ->     MATCH bc4a950
+          byte counts in the skid entries                 31,674          8,839
+2fb124f   gather: header from the datagram's first cell   25,465          6,341        functional change
+1f53f0c   gather: byte enables decoded before the mux     24,325          6,336        MATCH 2fb124f
+a0ab1e1   gather: wide registers on their own clock       19,754          6,348        MATCH 1f53f0c
+          gates
+91c73e4   merge of the update and gather branches         \-              \-            MATCH a0ab1e1
+========  ==============================================  ==============  ===========  ====================
+
+2fb124f is the one functional change: the gather rebuilds a reassembled
+datagram's header from the offset-0 fragment's cell, which the engines'
+compare makes equal to the reference copy except for Payload Length and Hop
+Limit, instead of reading the reference copy back through the lookup. The
+lookup then no longer gives up an intake slot to header reads, and the
+sustained run's five stall cycles, all in its 56-byte chain stretch, go:
+``ingress_stall_cycles`` 5 -> 0, ``egress_cycles_per_beat`` 0.9589 ->
+0.9666, 16 of 16 bench items passing.
