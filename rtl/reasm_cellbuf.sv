@@ -68,11 +68,14 @@ module reasm_cellbuf
     end
   end
 
-  // Registered per bank, next to its macros
+  // Registered per bank, next to its macros. The flip-flops have an
+  // inverting output only, so the write data is held inverted here: the
+  // request register then drives this one, and this one the macros, with no
+  // inverter between them.
   logic [BANKS-1:0]     bank_enable;
   logic [BANKS-1:0]     bank_write;
   logic [7:0]           bank_row [BANKS];
-  logic [BEAT_BITS-1:0] bank_data;
+  logic [BEAT_BITS-1:0] bank_data_n;
   logic [BANKS-1:0]     bank_read;
 
   always_ff @(posedge clk) begin
@@ -82,7 +85,7 @@ module reasm_cellbuf
       bank_row[b]    <= write_hit[b] ? write_row : read_row;
       bank_read[b]   <= read_hit[b];
     end
-    bank_data <= write_request_data;
+    bank_data_n <= ~write_request_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -96,7 +99,7 @@ module reasm_cellbuf
       .enable(bank_enable[b]),
       .write (bank_write[b]),
       .addr  (bank_row[b]),
-      .wdata (bank_data[255:0]),
+      .wdata (~bank_data_n[255:0]),
       .rdata (macro_data[b][255:0])
     );
 
@@ -105,7 +108,7 @@ module reasm_cellbuf
       .enable(bank_enable[b]),
       .write (bank_write[b]),
       .addr  (bank_row[b]),
-      .wdata (bank_data[511:256]),
+      .wdata (~bank_data_n[511:256]),
       .rdata (macro_data[b][511:256])
     );
   end
@@ -115,10 +118,13 @@ module reasm_cellbuf
   // ---------------------------------------------------------------------------
   // The macro output passes one AND-OR level into its row's register; a
   // row that was not read registers zero, so the two rows join with an OR.
+  // The output register holds the inverted data, for the same reason as the
+  // write data.
   logic [BANKS-1:0]     return_select;
   logic                 row_valid;
   logic [BEAT_BITS-1:0] row_data      [2];
   logic [BEAT_BITS-1:0] row_data_next [2];
+  logic [BEAT_BITS-1:0] data_n;
 
   always_ff @(posedge clk) begin
     return_select <= bank_read;
@@ -139,7 +145,9 @@ module reasm_cellbuf
     row_data[0] <= row_data_next[0];
     row_data[1] <= row_data_next[1];
     data_valid  <= row_valid;
-    data        <= row_data[0] | row_data[1];
+    data_n      <= ~(row_data[0] | row_data[1]);
   end
+
+  assign data = ~data_n;
 
 endmodule
