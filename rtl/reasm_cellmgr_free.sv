@@ -31,6 +31,16 @@ module reasm_cellmgr_free
   // ---------------------------------------------------------------------------
   // List pointers, 7-bit row and a wrap bit
   // ---------------------------------------------------------------------------
+  // The rows are taken in the order of a 128-state shift-register sequence
+  // (0, 1, 2, 4, .., 64, 0) rather than counted, which needs no adder. A
+  // list only needs its two pointers to follow the same order, and the wrap
+  // bit turns at row 64, the last of the sequence.
+  function automatic logic [7:0] step(input logic [7:0] pointer);
+    logic feedback;
+    feedback = pointer[6] ^ pointer[5] ^ (pointer[5:0] == 6'd0);
+    return {pointer[7] ^ (pointer[6:0] == 7'd64), pointer[5:0], feedback};
+  endfunction
+
   logic [7:0] write_pointer_a [BANKS];
   logic [7:0] read_pointer_a  [BANKS];
   logic [7:0] write_pointer_b [BANKS];
@@ -54,7 +64,7 @@ module reasm_cellmgr_free
 
   always_comb begin
     if (init_active) begin
-      write_address_a = init_row;
+      write_address_a = write_pointer_a[0][6:0];
       write_data_a    = {BANKS{1'b0, init_row}};
       write_mask_a    = {BANKS{8'h7f}};
     end else begin
@@ -191,16 +201,16 @@ module reasm_cellmgr_free
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (init_active || (push_a_valid && (push_a_bank == 3'(b)))) begin
-          write_pointer_a[b] <= write_pointer_a[b] + 8'd1;
+          write_pointer_a[b] <= step(write_pointer_a[b]);
         end
         if (push_b_valid && (push_b_bank == 3'(b))) begin
-          write_pointer_b[b] <= write_pointer_b[b] + 8'd1;
+          write_pointer_b[b] <= step(write_pointer_b[b]);
         end
         if (grant_a[b]) begin
-          read_pointer_a[b] <= read_pointer_a[b] + 8'd1;
+          read_pointer_a[b] <= step(read_pointer_a[b]);
         end
         if (grant_b[b]) begin
-          read_pointer_b[b] <= read_pointer_b[b] + 8'd1;
+          read_pointer_b[b] <= step(read_pointer_b[b]);
         end
       end
     end
