@@ -69,21 +69,21 @@ module reasm_cellbuf
   end
 
   // Registered per bank, next to its macros. The flip-flops have an
-  // inverting output only, so the write data is held inverted here: the
-  // request register then drives this one, and this one the macros, with no
-  // inverter between them.
-  logic [BANKS-1:0]     bank_enable;
-  logic [BANKS-1:0]     bank_write;
-  logic [7:0]           bank_row [BANKS];
+  // inverting output only, so the registers that drive the macros hold
+  // inverted values: they then reach the macro pins, and the write data
+  // reaches them from the request register, with no inverter between.
+  logic [BANKS-1:0]     bank_enable_n;
+  logic [BANKS-1:0]     bank_write_n;
+  logic [7:0]           bank_row_n [BANKS];
   logic [BEAT_BITS-1:0] bank_data_n;
   logic [BANKS-1:0]     bank_read;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_enable[b] <= write_hit[b] || read_hit[b];
-      bank_write[b]  <= write_hit[b];
-      bank_row[b]    <= write_hit[b] ? write_row : read_row;
-      bank_read[b]   <= read_hit[b];
+      bank_enable_n[b] <= !(write_hit[b] || read_hit[b]);
+      bank_write_n[b]  <= !write_hit[b];
+      bank_row_n[b]    <= write_hit[b] ? ~write_row : ~read_row;
+      bank_read[b]     <= read_hit[b];
     end
     bank_data_n <= ~write_request_data;
   end
@@ -96,18 +96,18 @@ module reasm_cellbuf
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     sram_cell u_low (
       .clk   (clk),
-      .enable(bank_enable[b]),
-      .write (bank_write[b]),
-      .addr  (bank_row[b]),
+      .enable(!bank_enable_n[b]),
+      .write (!bank_write_n[b]),
+      .addr  (~bank_row_n[b]),
       .wdata (~bank_data_n[255:0]),
       .rdata (macro_data[b][255:0])
     );
 
     sram_cell u_high (
       .clk   (clk),
-      .enable(bank_enable[b]),
-      .write (bank_write[b]),
-      .addr  (bank_row[b]),
+      .enable(!bank_enable_n[b]),
+      .write (!bank_write_n[b]),
+      .addr  (~bank_row_n[b]),
       .wdata (~bank_data_n[511:256]),
       .rdata (macro_data[b][511:256])
     );
