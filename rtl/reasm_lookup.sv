@@ -178,8 +178,11 @@ module reasm_lookup
   // ---------------------------------------------------------------------------
   logic [SEQ_W-1:0]              expected_seq;
   logic [NUM_ENGINES-1:0]        match;
+  logic [NUM_ENGINES-1:0][LANES-1:0] image_match;
   logic                          any_match;
   lookup_req_t                   picked;
+  logic [KEY_W-1:0]              picked_key;
+  logic [BEAT_BITS-1:0]          picked_unfrag;
   logic [3:0]                    pending;
   logic                          credit;
   logic                          allocating;
@@ -203,11 +206,32 @@ module reasm_lookup
 
   assign any_match = |match;
 
+  // The key and image are taken only from a request that needs the key
+  // table, and the image only in its compared lanes. The other bytes are
+  // never used, and an engine may not have loaded them.
   always_comb begin
-    picked = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      for (int k = 0; k < LANES; k++) begin
+        image_match[e][k] = match[e] && !req[e].drop && !req[e].atomic && 3'(k) <= req[e].ext_len;
+      end
+    end
+  end
+
+  always_comb begin
+    picked        = '0;
+    picked_key    = '0;
+    picked_unfrag = '0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (match[e]) begin
         picked = picked | req[e];
+      end
+      if (image_match[e][0]) begin
+        picked_key = picked_key | {req[e].ident, req[e].dst, req[e].src};
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (image_match[e][k]) begin
+          picked_unfrag[64*k +: 64] = picked_unfrag[64*k +: 64] | req[e].unfrag[64*k +: 64];
+        end
       end
     end
   end
@@ -290,9 +314,9 @@ module reasm_lookup
     s1_kind.lookup        <= take && !picked.drop && !picked.atomic;
     s1_kind.header        <= header_take;
     s1_kind.update        <= update_take;
-    s1_ctx                <= header_slot ? header_read.ctx : key_update.ctx;
-    s1_free               <= key_update.op == KEY_RELEASE;
-    s1_update_gen         <= key_update.gen;
+    s1_ctx                <= header_slot ? header_read.ctx : (update_slot ? key_update.ctx : '0);
+    s1_free               <= update_slot && key_update.op == KEY_RELEASE;
+    s1_update_gen         <= update_slot ? key_update.gen : '0;
     s1_fields.seq         <= picked.seq;
     s1_fields.drop        <= picked.drop;
     s1_fields.cause       <= picked.cause;
@@ -304,8 +328,8 @@ module reasm_lookup
     s1_fields.last_hdr    <= picked.last_hdr;
     s1_fields.hop_limit   <= picked.hop_limit;
     s1_fields.frag_nh     <= picked.frag_nh;
-    s1_key                <= {picked.ident, picked.dst, picked.src};
-    s1_unfrag             <= picked.unfrag;
+    s1_key                <= picked_key;
+    s1_unfrag             <= picked_unfrag;
   end
 
   reasm_lookup_hash u_hash (
@@ -414,6 +438,7 @@ module reasm_lookup
   logic [WAYS-1:0]               query_valid;
   logic [WAYS-1:0]               query_discarding;
   logic [WAYS-1:0][GEN_W-1:0]    query_gen;
+  logic [WAYS-1:0]               unwritten;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -431,6 +456,15 @@ module reasm_lookup
   assign same_set[1] = s3_set == s5_ctx[7:2];
   assign same_set[2] = s3_set == s6_ctx[7:2];
   assign same_set[3] = s3_set == s7_ctx[7:2];
+
+  // Ways allocated in s5 to s7 that are not yet in the key table
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      unwritten[w] = (s5_valid && s5_alloc && same_set[1] && s5_ctx[1:0] == 2'(w))
+                     || (s6_valid && s6_alloc && same_set[2] && s6_ctx[1:0] == 2'(w))
+                     || (s7_valid && s7_alloc && same_set[3] && s7_ctx[1:0] == 2'(w));
+    end
+  end
 
   reasm_lookup_ways u_ways (
     .clk              (clk),
@@ -463,7 +497,10 @@ module reasm_lookup
     end
   end
 
-  // A header read carries its way's addresses on in place of the key
+  // A header read carries its way's addresses on in place of the key. The
+  // key rows of invalid ways, and of ways whose allocation is still on its
+  // way to the key write, may never have been written, so their compare is
+  // cleared. The bypass in s4 stands in for the allocations in flight.
   always_ff @(posedge clk) begin
     s4_kind           <= s3_kind;
     s4_set            <= s3_set;
@@ -473,7 +510,7 @@ module reasm_lookup
     s4_fields         <= s3_fields;
     s4_key            <= s3_kind.header ? {32'd0, address_rdata[s3_way]} : s3_key;
     s4_unfrag         <= s3_unfrag;
-    s4_equal          <= way_equal;
+    s4_equal          <= s3_kind.lookup ? way_equal & query_valid & ~unwritten : '0;
     s4_same_key       <= same_key;
     s4_same_set       <= same_set;
     s4_way_valid      <= query_valid;
@@ -645,17 +682,19 @@ module reasm_lookup
     end
   end
 
+  // The reference macro also reads on a write and may return a row never
+  // written, so only a header read's row is kept
   always_ff @(posedge clk) begin
     s6_request       <= s5_request;
     s6_header        <= s5_header;
     s6_alloc         <= s5_alloc;
     s6_check         <= s5_check;
-    s6_mismatch      <= mismatch;
+    s6_mismatch      <= s5_check && mismatch;
     s6_ctx           <= s5_ctx;
     s6_gen           <= s5_gen;
     s6_fields        <= s5_fields;
     s6_key           <= s5_key;
-    s6_header_unfrag <= ref_rdata;
+    s6_header_unfrag <= s5_header ? ref_rdata : '0;
   end
 
   frag_result_t                  finished;
