@@ -11,7 +11,7 @@
 //   s4  hit or allocation, key update check, reference copy read or write
 //   s5  reference compare, change of the way state
 //   s6  result queued
-//   s7  key table write of an allocation
+//   s7  key table write of an allocation, with its generation
 //   s8  allocation kept for the bypass
 // An allocation in s5 closes the intake for that cycle, which leaves s2 empty
 // two cycles later for its key write in s7. A request that read the key table
@@ -167,11 +167,13 @@ module reasm_lookup
   logic                          s7_valid;
   logic                          s7_alloc;
   logic [CTX_W-1:0]              s7_ctx;
+  logic [GEN_W-1:0]              s7_gen;
   logic [KEY_W-1:0]              s7_key;
 
   logic                          s8_valid;
   logic                          s8_alloc;
   logic [1:0]                    s8_way;
+  logic [GEN_W-1:0]              s8_gen;
 
   // ---------------------------------------------------------------------------
   // Intake in seq order
@@ -367,7 +369,8 @@ module reasm_lookup
   logic [WAYS-1:0][27:0]         tag_low_rdata;
   logic [WAYS-1:0][27:0]         tag_high_rdata;
 
-  // One access a cycle: reads from s2, writes from s7
+  // One access a cycle: reads from s2, writes from s7. The high tag also
+  // holds the way's generation, which a key update reads for its own way.
   assign key_read  = s2_valid && (s2_kind.lookup || s2_kind.header);
   assign key_write = s7_valid && s7_alloc;
   assign key_row   = key_write ? s7_ctx[7:2] : s2_set;
@@ -376,10 +379,12 @@ module reasm_lookup
     logic way_write;
     logic address_enable;
     logic tag_enable;
+    logic tag_high_enable;
 
     assign way_write      = key_write && s7_ctx[1:0] == 2'(w);
     assign address_enable = way_write || (s2_valid && (s2_kind.lookup || (s2_kind.header && s2_way == 2'(w))));
     assign tag_enable     = way_write || (s2_valid && s2_kind.lookup);
+    assign tag_high_enable = tag_enable || (s2_valid && s2_kind.update && s2_way == 2'(w));
 
     sram_key_addr u_address (
       .clk    (clk),
@@ -401,10 +406,10 @@ module reasm_lookup
 
     sram_key_tag u_tag_high (
       .clk    (clk),
-      .enable (tag_enable),
+      .enable (tag_high_enable),
       .write  (way_write),
       .addr   (key_row),
-      .wdata  ({24'd0, s7_key[287:284]}),
+      .wdata  ({19'd0, s7_gen, s7_key[287:284]}),
       .rdata  (tag_high_rdata[w])
     );
   end
@@ -437,8 +442,9 @@ module reasm_lookup
   logic [3:0]                    same_set;
   logic [WAYS-1:0]               query_valid;
   logic [WAYS-1:0]               query_discarding;
-  logic [WAYS-1:0][GEN_W-1:0]    query_gen;
+  logic [WAYS-1:0]               query_allocated;
   logic [WAYS-1:0]               unwritten;
+  logic [WAYS-1:0][GEN_W-1:0]    stored_gen;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -473,18 +479,29 @@ module reasm_lookup
     .change_free      (s5_valid && s5_free),
     .change_mark      (s5_valid && s5_mark),
     .change_ctx       (s5_ctx),
-    .change_gen       (s5_gen),
     .query_set        (s3_set),
     .query_select     (s3_select),
     .query_valid      (query_valid),
     .query_discarding (query_discarding),
-    .query_gen        (query_gen)
+    .query_allocated  (query_allocated)
   );
+
+  // Stored generation of the ways allocated since reset and already in the
+  // key table, else 0
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if ((s3_kind.lookup || (s3_kind.update && s3_way == 2'(w))) && query_allocated[w] && !unwritten[w]) begin
+        stored_gen[w] = tag_high_rdata[w][GEN_W+3:4];
+      end else begin
+        stored_gen[w] = '0;
+      end
+    end
+  end
 
   logic                          unused_tag_bits;
 
-  assign unused_tag_bits = ^tag_high_rdata[0][27:4] ^ ^tag_high_rdata[1][27:4]
-                           ^ ^tag_high_rdata[2][27:4] ^ ^tag_high_rdata[3][27:4];
+  assign unused_tag_bits = ^tag_high_rdata[0][27:GEN_W+4] ^ ^tag_high_rdata[1][27:GEN_W+4]
+                           ^ ^tag_high_rdata[2][27:GEN_W+4] ^ ^tag_high_rdata[3][27:GEN_W+4];
 
   // ---------------------------------------------------------------------------
   // s4: hit or allocation, key update check
@@ -515,7 +532,7 @@ module reasm_lookup
     s4_same_set       <= same_set;
     s4_way_valid      <= query_valid;
     s4_way_discarding <= query_discarding;
-    s4_way_gen        <= query_gen;
+    s4_way_gen        <= stored_gen;
   end
 
   logic [WAYS-1:0]               equal;
@@ -558,16 +575,32 @@ module reasm_lookup
     end
   end
 
+  // Generations of the allocations that s4 read past in the key table,
+  // youngest last
+  always_comb begin
+    way_gen = s4_way_gen;
+    if (s8_valid && s8_alloc && s4_same_set[3]) begin
+      way_gen[s8_way] = s8_gen;
+    end
+    if (s7_valid && s7_alloc && s4_same_set[2]) begin
+      way_gen[s7_ctx[1:0]] = s7_gen;
+    end
+    if (s6_valid && s6_alloc && s4_same_set[1]) begin
+      way_gen[s6_ctx[1:0]] = s6_gen;
+    end
+    if (s5_valid && s5_alloc && s4_same_set[0]) begin
+      way_gen[s5_ctx[1:0]] = s5_gen;
+    end
+  end
+
   // The change in s5 reaches the way state only at the end of this cycle
   always_comb begin
     way_valid      = s4_way_valid;
     way_discarding = s4_way_discarding;
-    way_gen        = s4_way_gen;
     if (s5_valid && s4_same_set[0]) begin
       if (s5_alloc) begin
         way_valid[s5_ctx[1:0]]      = 1'b1;
         way_discarding[s5_ctx[1:0]] = 1'b0;
-        way_gen[s5_ctx[1:0]]        = s5_gen;
       end else if (s5_free) begin
         way_valid[s5_ctx[1:0]]      = 1'b0;
         way_discarding[s5_ctx[1:0]] = 1'b0;
@@ -751,9 +784,11 @@ module reasm_lookup
   always_ff @(posedge clk) begin
     s7_alloc <= s6_alloc;
     s7_ctx   <= s6_ctx;
+    s7_gen   <= s6_gen;
     s7_key   <= s6_key;
     s8_alloc <= s7_alloc;
     s8_way   <= s7_ctx[1:0];
+    s8_gen   <= s7_gen;
   end
 
   // ---------------------------------------------------------------------------
