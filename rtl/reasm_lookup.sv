@@ -180,7 +180,7 @@ module reasm_lookup
   // ---------------------------------------------------------------------------
   logic [SEQ_W-1:0]              expected_seq;
   logic [NUM_ENGINES-1:0]        match;
-  logic [NUM_ENGINES-1:0][LANES-1:0] image_match;
+  logic [NUM_ENGINES-1:0]        key_match;
   logic                          any_match;
   lookup_req_t                   picked;
   logic [KEY_W-1:0]              picked_key;
@@ -209,13 +209,10 @@ module reasm_lookup
   assign any_match = |match;
 
   // The key and image are taken only from a request that needs the key
-  // table, and the image only in its compared lanes. The other bytes are
-  // never used, and an engine may not have loaded them.
+  // table; the others never use them and may not have loaded them
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      for (int k = 0; k < LANES; k++) begin
-        image_match[e][k] = match[e] && !req[e].drop && !req[e].atomic && 3'(k) <= req[e].ext_len;
-      end
+      key_match[e] = match[e] && !req[e].drop && !req[e].atomic;
     end
   end
 
@@ -227,13 +224,9 @@ module reasm_lookup
       if (match[e]) begin
         picked = picked | req[e];
       end
-      if (image_match[e][0]) begin
-        picked_key = picked_key | {req[e].ident, req[e].dst, req[e].src};
-      end
-      for (int k = 0; k < LANES; k++) begin
-        if (image_match[e][k]) begin
-          picked_unfrag[64*k +: 64] = picked_unfrag[64*k +: 64] | req[e].unfrag[64*k +: 64];
-        end
+      if (key_match[e]) begin
+        picked_key    = picked_key | {req[e].ident, req[e].dst, req[e].src};
+        picked_unfrag = picked_unfrag | req[e].unfrag;
       end
     end
   end
