@@ -10,7 +10,7 @@
 //   s3  key compare per way and against the four requests ahead, set state
 //   s4  hit or allocation, key update check, reference copy read or write
 //   s5  reference compare, change of the way state
-//   s6  result queued
+//   s6  outcome queued, to meet the request's own fields at the head
 //   s7  key table write of an allocation, with its generation
 //   s8  allocation kept for the bypass
 // An allocation in s5 closes the intake for that cycle, which leaves s2 empty
@@ -55,7 +55,7 @@ module reasm_lookup
   localparam int QUEUE_DEPTH = 8;
   localparam int SIDE_WAIT   = 2;
 
-  // Request fields that pass to the result unchanged
+  // Request fields, which wait in the result queue from s1 on
   typedef struct packed {
     logic [SEQ_W-1:0]   seq;
     logic               drop;
@@ -107,7 +107,7 @@ module reasm_lookup
   logic [1:0]                    s2_way;
   logic                          s2_free;
   logic [GEN_W-1:0]              s2_update_gen;
-  fields_t                       s2_fields;
+  logic [2:0]                    s2_ext_len;
   logic [KEY_W-1:0]              s2_key;
   logic [BEAT_BITS-1:0]          s2_unfrag;
 
@@ -118,7 +118,7 @@ module reasm_lookup
   logic [1:0]                    s3_way;
   logic                          s3_free;
   logic [GEN_W-1:0]              s3_update_gen;
-  fields_t                       s3_fields;
+  logic [2:0]                    s3_ext_len;
   logic [KEY_W-1:0]              s3_key;
   logic [BEAT_BITS-1:0]          s3_unfrag;
 
@@ -128,7 +128,7 @@ module reasm_lookup
   logic [1:0]                    s4_way;
   logic                          s4_free;
   logic [GEN_W-1:0]              s4_update_gen;
-  fields_t                       s4_fields;
+  logic [2:0]                    s4_ext_len;
   logic [KEY_W-1:0]              s4_key;
   logic [BEAT_BITS-1:0]          s4_unfrag;
   logic [WAYS-1:0]               s4_equal;
@@ -148,7 +148,7 @@ module reasm_lookup
   logic [CTX_W-1:0]              s5_ctx;
   logic [GEN_W-1:0]              s5_gen;
   logic [LANES-1:0]              s5_lanes;
-  fields_t                       s5_fields;
+  logic                          s5_no_context;
   logic [KEY_W-1:0]              s5_key;
   logic [BEAT_BITS-1:0]          s5_unfrag;
 
@@ -160,7 +160,7 @@ module reasm_lookup
   logic                          s6_mismatch;
   logic [CTX_W-1:0]              s6_ctx;
   logic [GEN_W-1:0]              s6_gen;
-  fields_t                       s6_fields;
+  logic                          s6_no_context;
   logic [KEY_W-1:0]              s6_key;
   logic [BEAT_BITS-1:0]          s6_header_unfrag;
 
@@ -350,7 +350,7 @@ module reasm_lookup
     s2_way        <= s1_ctx[1:0];
     s2_free       <= s1_free;
     s2_update_gen <= s1_update_gen;
-    s2_fields     <= s1_fields;
+    s2_ext_len    <= s1_fields.ext_len;
     s2_key        <= s1_key;
     s2_unfrag     <= s1_unfrag;
   end
@@ -425,7 +425,7 @@ module reasm_lookup
     s3_way        <= s2_way;
     s3_free       <= s2_free;
     s3_update_gen <= s2_update_gen;
-    s3_fields     <= s2_fields;
+    s3_ext_len    <= s2_ext_len;
     s3_key        <= s2_key;
     s3_unfrag     <= s2_unfrag;
   end
@@ -517,7 +517,7 @@ module reasm_lookup
     s4_way            <= s3_way;
     s4_free           <= s3_free;
     s4_update_gen     <= s3_update_gen;
-    s4_fields         <= s3_fields;
+    s4_ext_len        <= s3_ext_len;
     s4_key            <= s3_kind.header ? {32'd0, address_rdata[s3_way]} : s3_key;
     s4_unfrag         <= s3_unfrag;
     s4_equal          <= s3_kind.lookup ? way_equal & query_valid & ~unwritten : '0;
@@ -548,7 +548,6 @@ module reasm_lookup
   logic                          decide_mark;
   logic [CTX_W-1:0]              decide_ctx;
   logic [GEN_W-1:0]              decide_gen;
-  fields_t                       decide_fields;
   logic [LANES-1:0]              lanes;
 
   // Allocations that s4 read past in the key table, youngest last
@@ -622,20 +621,12 @@ module reasm_lookup
   assign decide_free     = current && s4_free;
   assign decide_mark     = current && !s4_free;
 
-  always_comb begin
-    decide_fields = s4_fields;
-    if (no_context) begin
-      decide_fields.drop  = 1'b1;
-      decide_fields.cause = EV_NO_CONTEXT;
-    end
-  end
-
   // Compared lanes: fixed header, then the extension headers before the
   // Fragment header
   always_comb begin
     lanes[0] = 1'b1;
     for (int k = 1; k < LANES; k++) begin
-      lanes[k] = 3'(k) <= s4_fields.ext_len;
+      lanes[k] = 3'(k) <= s4_ext_len;
     end
   end
 
@@ -676,7 +667,7 @@ module reasm_lookup
     s5_ctx    <= (hit || decide_alloc || s4_kind.update) ? decide_ctx : '0;
     s5_gen    <= (hit || decide_alloc) ? decide_gen : '0;
     s5_lanes  <= lanes;
-    s5_fields <= decide_fields;
+    s5_no_context <= no_context;
     s5_key    <= s4_key;
     s5_unfrag <= s4_unfrag;
   end
@@ -718,31 +709,39 @@ module reasm_lookup
     s6_mismatch      <= s5_check && mismatch;
     s6_ctx           <= s5_ctx;
     s6_gen           <= s5_gen;
-    s6_fields        <= s5_fields;
+    s6_no_context    <= s5_no_context;
     s6_key           <= s5_key;
     s6_header_unfrag <= s5_header ? ref_rdata : '0;
   end
 
-  frag_result_t                  finished;
+  frag_result_t                  request_fields;
+  frag_result_t                  outcome;
   logic                          rejected;
 
   assign rejected = s6_check && s6_mismatch;
 
   always_comb begin
-    finished.seq         = s6_fields.seq;
-    finished.drop        = s6_fields.drop || rejected;
-    finished.cause       = s6_fields.drop ? s6_fields.cause : (rejected ? EV_MISMATCH : EV_NONE);
-    finished.atomic      = s6_fields.atomic;
-    finished.opened      = s6_alloc;
-    finished.ctx         = s6_ctx;
-    finished.gen         = s6_gen;
-    finished.offset      = s6_fields.offset;
-    finished.more        = s6_fields.more;
-    finished.payload_len = s6_fields.payload_len;
-    finished.ext_len     = s6_fields.ext_len;
-    finished.last_hdr    = s6_fields.last_hdr;
-    finished.hop_limit   = s6_fields.hop_limit;
-    finished.frag_nh     = s6_fields.frag_nh;
+    request_fields             = '0;
+    request_fields.seq         = s1_fields.seq;
+    request_fields.drop        = s1_fields.drop;
+    request_fields.cause       = s1_fields.cause;
+    request_fields.atomic      = s1_fields.atomic;
+    request_fields.offset      = s1_fields.offset;
+    request_fields.more        = s1_fields.more;
+    request_fields.payload_len = s1_fields.payload_len;
+    request_fields.ext_len     = s1_fields.ext_len;
+    request_fields.last_hdr    = s1_fields.last_hdr;
+    request_fields.hop_limit   = s1_fields.hop_limit;
+    request_fields.frag_nh     = s1_fields.frag_nh;
+  end
+
+  always_comb begin
+    outcome        = '0;
+    outcome.drop   = s6_no_context || rejected;
+    outcome.cause  = s6_no_context ? EV_NO_CONTEXT : (rejected ? EV_MISMATCH : EV_NONE);
+    outcome.opened = s6_alloc;
+    outcome.ctx    = s6_ctx;
+    outcome.gen    = s6_gen;
   end
 
   reasm_lookup_queue #(
@@ -750,8 +749,10 @@ module reasm_lookup
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .open       (s1_valid && s1_kind.request),
+    .open_data  (request_fields),
     .push       (s6_valid && s6_request),
-    .push_data  (finished),
+    .push_data  (outcome),
     .head       (result),
     .head_valid (result_valid),
     .pop        (result_pop)

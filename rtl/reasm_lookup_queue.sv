@@ -3,56 +3,113 @@
 // Result queue towards the context update
 // =============================================================================
 
-// The head is a register of its own, so the result port comes straight from
-// flip-flops. The lookup takes a request only while it holds a credit, so a
-// push never meets a full queue.
+// A request's own fields are kept in a slot of their own from the cycle after
+// it is taken, indexed by its seq, and meet the lookup's outcome when the
+// result reaches the head. The lookup takes a request only while fewer than
+// DEPTH are pending, so a slot is free again before its seq comes round, and
+// a push never meets a full queue. The head is a register of its own, so the
+// result port comes straight from flip-flops. Results leave in seq order from
+// 0 after reset, so the head counts its own seq.
 module reasm_lookup_queue
   import reasm_pkg::*;
 #(
   parameter int DEPTH = 8
 ) (
-  input  logic          clk,
-  input  logic          rst_n,
-  input  logic          push,
-  input  frag_result_t  push_data,
-  output frag_result_t  head,
-  output logic          head_valid,
-  input  logic          pop
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // Request fields: seq, drop, cause, atomic and the fields passed on
+  input  logic                     open,
+  input  frag_result_t             open_data,
+
+  // Lookup outcome: drop, cause, opened, ctx and gen
+  input  logic                     push,
+  input  frag_result_t             push_data,
+
+  output frag_result_t             head,
+  output logic                     head_valid,
+  input  logic                     pop
 );
 
+  localparam int SLOT_W  = $clog2(DEPTH);
   localparam int STORE   = DEPTH - 1;
   localparam int INDEX_W = $clog2(STORE);
 
-  frag_result_t         entry [STORE];
+  typedef struct packed {
+    logic               drop;
+    event_t             cause;
+    logic               atomic;
+    logic [12:0]        offset;
+    logic               more;
+    logic [15:0]        payload_len;
+    logic [2:0]         ext_len;
+    logic [2:0]         last_hdr;
+    logic [7:0]         hop_limit;
+    logic [7:0]         frag_nh;
+  } request_t;
+
+  typedef struct packed {
+    logic               drop;
+    event_t             cause;
+    logic               opened;
+    logic [CTX_W-1:0]   ctx;
+    logic [GEN_W-1:0]   gen;
+  } outcome_t;
+
+  // ---------------------------------------------------------------------------
+  // Request slots
+  // ---------------------------------------------------------------------------
+  request_t             slot [DEPTH];
+  request_t             opened_request;
+  logic [SEQ_W-1:0]     unused_open;
+
+  always_comb begin
+    opened_request.drop        = open_data.drop;
+    opened_request.cause       = open_data.cause;
+    opened_request.atomic      = open_data.atomic;
+    opened_request.offset      = open_data.offset;
+    opened_request.more        = open_data.more;
+    opened_request.payload_len = open_data.payload_len;
+    opened_request.ext_len     = open_data.ext_len;
+    opened_request.last_hdr    = open_data.last_hdr;
+    opened_request.hop_limit   = open_data.hop_limit;
+    opened_request.frag_nh     = open_data.frag_nh;
+  end
+
+  assign unused_open = open_data.seq ^ SEQ_W'(open_data.opened) ^ SEQ_W'(^open_data.ctx) ^ SEQ_W'(^open_data.gen);
+
+  always_ff @(posedge clk) begin
+    if (open) begin
+      slot[open_data.seq[SLOT_W-1:0]] <= opened_request;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outcomes behind the head
+  // ---------------------------------------------------------------------------
+  outcome_t             entry [STORE];
+  outcome_t             pushed;
   logic [INDEX_W-1:0]   write_index;
   logic [INDEX_W-1:0]   read_index;
   logic [INDEX_W:0]     stored;
   logic                 head_free;
   logic                 refill;
   logic                 store;
+  logic                 unused_push;
+
+  assign pushed.drop   = push_data.drop;
+  assign pushed.cause  = push_data.cause;
+  assign pushed.opened = push_data.opened;
+  assign pushed.ctx    = push_data.ctx;
+  assign pushed.gen    = push_data.gen;
+  assign unused_push   = ^{push_data.seq, push_data.atomic, push_data.offset, push_data.more,
+                           push_data.payload_len, push_data.ext_len, push_data.last_hdr,
+                           push_data.hop_limit, push_data.frag_nh};
 
   assign head_free = !head_valid || pop;
   assign refill    = head_free && stored != '0;
   assign store     = push && (!head_free || stored != '0);
 
-  // Head
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else if (head_free) begin
-      head_valid <= refill || push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (refill) begin
-      head <= entry[read_index];
-    end else if (head_free && push) begin
-      head <= push_data;
-    end
-  end
-
-  // Storage behind the head
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -71,7 +128,53 @@ module reasm_lookup_queue
 
   always_ff @(posedge clk) begin
     if (store) begin
-      entry[write_index] <= push_data;
+      entry[write_index] <= pushed;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head
+  // ---------------------------------------------------------------------------
+  logic                 load;
+  logic [SEQ_W-1:0]     next_seq;
+  request_t             request;
+  outcome_t             outcome;
+
+  assign load    = head_free && (refill || push);
+  assign request = slot[next_seq[SLOT_W-1:0]];
+  assign outcome = refill ? entry[read_index] : pushed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      next_seq   <= '0;
+    end else begin
+      if (head_free) begin
+        head_valid <= refill || push;
+      end
+      if (load) begin
+        next_seq <= next_seq + 1'b1;
+      end
+    end
+  end
+
+  // A drop by the engine keeps its own cause
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head.seq         <= next_seq;
+      head.drop        <= request.drop || outcome.drop;
+      head.cause       <= request.drop ? request.cause : outcome.cause;
+      head.atomic      <= request.atomic;
+      head.opened      <= outcome.opened;
+      head.ctx         <= outcome.ctx;
+      head.gen         <= outcome.gen;
+      head.offset      <= request.offset;
+      head.more        <= request.more;
+      head.payload_len <= request.payload_len;
+      head.ext_len     <= request.ext_len;
+      head.last_hdr    <= request.last_hdr;
+      head.hop_limit   <= request.hop_limit;
+      head.frag_nh     <= request.frag_nh;
     end
   end
 
