@@ -98,7 +98,7 @@ module reasm_lookup
   logic                          s1_free;
   logic [GEN_W-1:0]              s1_update_gen;
   fields_t                       s1_fields;
-  logic [KEY_W-1:0]              s1_key;
+  logic [KEY_W-1:0]              s1_key_n;
   logic [BEAT_BITS-1:0]          s1_unfrag;
 
   logic                          s2_valid;
@@ -109,7 +109,7 @@ module reasm_lookup
   logic [GEN_W-1:0]              s2_update_gen;
   logic [2:0]                    s2_ext_len;
   logic [KEY_W-1:0]              s2_key;
-  logic [BEAT_BITS-1:0]          s2_unfrag;
+  logic [BEAT_BITS-1:0]          s2_unfrag_n;
 
   logic                          s3_valid;
   kind_t                         s3_kind;
@@ -119,7 +119,7 @@ module reasm_lookup
   logic                          s3_free;
   logic [GEN_W-1:0]              s3_update_gen;
   logic [2:0]                    s3_ext_len;
-  logic [KEY_W-1:0]              s3_key;
+  logic [KEY_W-1:0]              s3_key_n;
   logic [BEAT_BITS-1:0]          s3_unfrag;
 
   logic                          s4_valid;
@@ -130,7 +130,7 @@ module reasm_lookup
   logic [GEN_W-1:0]              s4_update_gen;
   logic [2:0]                    s4_ext_len;
   logic [KEY_W-1:0]              s4_key;
-  logic [BEAT_BITS-1:0]          s4_unfrag;
+  logic [BEAT_BITS-1:0]          s4_unfrag_n;
   logic [WAYS-1:0]               s4_equal;
   logic [3:0]                    s4_same_key;
   logic [3:0]                    s4_same_set;
@@ -149,7 +149,7 @@ module reasm_lookup
   logic [GEN_W-1:0]              s5_gen;
   logic [LANES-1:0]              s5_lanes;
   logic                          s5_no_context;
-  logic [KEY_W-1:0]              s5_key;
+  logic [KEY_W-1:0]              s5_key_n;
   logic [BEAT_BITS-1:0]          s5_unfrag;
 
   logic                          s6_valid;
@@ -162,18 +162,37 @@ module reasm_lookup
   logic [GEN_W-1:0]              s6_gen;
   logic                          s6_no_context;
   logic [KEY_W-1:0]              s6_key;
-  logic [BEAT_BITS-1:0]          s6_header_unfrag;
+  logic [BEAT_BITS-1:0]          s6_header_unfrag_n;
 
   logic                          s7_valid;
   logic                          s7_alloc;
   logic [CTX_W-1:0]              s7_ctx;
   logic [GEN_W-1:0]              s7_gen;
-  logic [KEY_W-1:0]              s7_key;
+  logic [KEY_W-1:0]              s7_key_n;
 
   logic                          s8_valid;
   logic                          s8_alloc;
   logic [1:0]                    s8_way;
   logic [GEN_W-1:0]              s8_gen;
+
+  // The flip-flops of the library have an inverted output only, so the key
+  // and image registers alternate polarity from stage to stage and need no
+  // inverter between them
+  logic [KEY_W-1:0]              s1_key;
+  logic [BEAT_BITS-1:0]          s2_unfrag;
+  logic [KEY_W-1:0]              s3_key;
+  logic [BEAT_BITS-1:0]          s4_unfrag;
+  logic [KEY_W-1:0]              s5_key;
+  logic [BEAT_BITS-1:0]          s6_header_unfrag;
+  logic [KEY_W-1:0]              s7_key;
+
+  assign s1_key           = ~s1_key_n;
+  assign s2_unfrag        = ~s2_unfrag_n;
+  assign s3_key           = ~s3_key_n;
+  assign s4_unfrag        = ~s4_unfrag_n;
+  assign s5_key           = ~s5_key_n;
+  assign s6_header_unfrag = ~s6_header_unfrag_n;
+  assign s7_key           = ~s7_key_n;
 
   // ---------------------------------------------------------------------------
   // Intake in seq order
@@ -323,7 +342,7 @@ module reasm_lookup
     s1_fields.last_hdr    <= picked.last_hdr;
     s1_fields.hop_limit   <= picked.hop_limit;
     s1_fields.frag_nh     <= picked.frag_nh;
-    s1_key                <= picked_key;
+    s1_key_n              <= ~picked_key;
     s1_unfrag             <= picked_unfrag;
   end
 
@@ -352,7 +371,7 @@ module reasm_lookup
     s2_update_gen <= s1_update_gen;
     s2_ext_len    <= s1_fields.ext_len;
     s2_key        <= s1_key;
-    s2_unfrag     <= s1_unfrag;
+    s2_unfrag_n   <= ~s1_unfrag;
   end
 
   logic                          key_read;
@@ -426,7 +445,7 @@ module reasm_lookup
     s3_free       <= s2_free;
     s3_update_gen <= s2_update_gen;
     s3_ext_len    <= s2_ext_len;
-    s3_key        <= s2_key;
+    s3_key_n      <= ~s2_key;
     s3_unfrag     <= s2_unfrag;
   end
 
@@ -519,7 +538,7 @@ module reasm_lookup
     s4_update_gen     <= s3_update_gen;
     s4_ext_len        <= s3_ext_len;
     s4_key            <= s3_kind.header ? {32'd0, address_rdata[s3_way]} : s3_key;
-    s4_unfrag         <= s3_unfrag;
+    s4_unfrag_n       <= ~s3_unfrag;
     s4_equal          <= s3_kind.lookup ? way_equal & query_valid & ~unwritten : '0;
     s4_same_key       <= same_key;
     s4_same_set       <= same_set;
@@ -668,7 +687,7 @@ module reasm_lookup
     s5_gen    <= (hit || decide_alloc) ? decide_gen : '0;
     s5_lanes  <= lanes;
     s5_no_context <= no_context;
-    s5_key    <= s4_key;
+    s5_key_n  <= ~s4_key;
     s5_unfrag <= s4_unfrag;
   end
 
@@ -711,7 +730,7 @@ module reasm_lookup
     s6_gen           <= s5_gen;
     s6_no_context    <= s5_no_context;
     s6_key           <= s5_key;
-    s6_header_unfrag <= s5_header ? ref_rdata : '0;
+    s6_header_unfrag_n <= ~(s5_header ? ref_rdata : '0);
   end
 
   frag_result_t                  request_fields;
@@ -779,7 +798,7 @@ module reasm_lookup
     s7_alloc <= s6_alloc;
     s7_ctx   <= s6_ctx;
     s7_gen   <= s6_gen;
-    s7_key   <= s6_key;
+    s7_key_n <= ~s6_key;
     s8_alloc <= s7_alloc;
     s8_way   <= s7_ctx[1:0];
     s8_gen   <= s7_gen;

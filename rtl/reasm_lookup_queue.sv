@@ -137,6 +137,8 @@ module reasm_lookup_queue
   // ---------------------------------------------------------------------------
   logic                 load;
   logic [SEQ_W-1:0]     next_seq;
+  frag_result_t         loaded;
+  frag_result_t         head_n;
   request_t             request;
   outcome_t             outcome;
 
@@ -159,24 +161,32 @@ module reasm_lookup_queue
   end
 
   // A drop by the engine keeps its own cause
+  always_comb begin
+    loaded.seq         = next_seq;
+    loaded.drop        = request.drop || outcome.drop;
+    loaded.cause       = request.drop ? request.cause : outcome.cause;
+    loaded.atomic      = request.atomic;
+    loaded.opened      = outcome.opened;
+    loaded.ctx         = outcome.ctx;
+    loaded.gen         = outcome.gen;
+    loaded.offset      = request.offset;
+    loaded.more        = request.more;
+    loaded.payload_len = request.payload_len;
+    loaded.ext_len     = request.ext_len;
+    loaded.last_hdr    = request.last_hdr;
+    loaded.hop_limit   = request.hop_limit;
+    loaded.frag_nh     = request.frag_nh;
+  end
+
+  // The head holds the complement, so the port comes straight from the
+  // inverted outputs of the flip-flops
   always_ff @(posedge clk) begin
     if (load) begin
-      head.seq         <= next_seq;
-      head.drop        <= request.drop || outcome.drop;
-      head.cause       <= request.drop ? request.cause : outcome.cause;
-      head.atomic      <= request.atomic;
-      head.opened      <= outcome.opened;
-      head.ctx         <= outcome.ctx;
-      head.gen         <= outcome.gen;
-      head.offset      <= request.offset;
-      head.more        <= request.more;
-      head.payload_len <= request.payload_len;
-      head.ext_len     <= request.ext_len;
-      head.last_hdr    <= request.last_hdr;
-      head.hop_limit   <= request.hop_limit;
-      head.frag_nh     <= request.frag_nh;
+      head_n <= ~loaded;
     end
   end
+
+  assign head = ~head_n;
 
   // Checks start after the first reset, since the state before it is random
   bit checks_on = 1'b0;
