@@ -393,9 +393,9 @@ module reasm_lookup
     logic tag_enable;
     logic tag_high_enable;
 
-    assign way_write      = key_write && s7_ctx[1:0] == 2'(w);
-    assign address_enable = way_write || (s2_valid && (s2_kind.lookup || (s2_kind.header && s2_way == 2'(w))));
-    assign tag_enable     = way_write || (s2_valid && s2_kind.lookup);
+    assign way_write       = key_write && s7_ctx[1:0] == 2'(w);
+    assign address_enable  = way_write || (s2_valid && (s2_kind.lookup || (s2_kind.header && s2_way == 2'(w))));
+    assign tag_enable      = way_write || (s2_valid && s2_kind.lookup);
     assign tag_high_enable = tag_enable || (s2_valid && s2_kind.update && s2_way == 2'(w));
 
     sram_key_addr u_address (
@@ -527,8 +527,8 @@ module reasm_lookup
   end
 
   // A header read carries its way's addresses on in place of the key. The
-  // key rows of invalid ways, and of ways whose allocation is still on its
-  // way to the key write, may never have been written, so their compare is
+  // key rows of invalid ways, and of ways whose allocation has not reached
+  // the key write yet, may never have been written, so their compare is
   // cleared. The bypass in s4 stands in for the allocations in flight.
   always_ff @(posedge clk) begin
     s4_kind           <= s3_kind;
@@ -677,18 +677,18 @@ module reasm_lookup
   end
 
   always_ff @(posedge clk) begin
-    s5_request <= s4_kind.request;
-    s5_header  <= s4_kind.header;
-    s5_alloc  <= decide_alloc;
-    s5_free   <= decide_free;
-    s5_mark   <= decide_mark;
-    s5_check  <= hit;
-    s5_ctx    <= (hit || decide_alloc || s4_kind.update) ? decide_ctx : '0;
-    s5_gen    <= (hit || decide_alloc) ? decide_gen : '0;
-    s5_lanes  <= lanes;
+    s5_request    <= s4_kind.request;
+    s5_header     <= s4_kind.header;
+    s5_alloc      <= decide_alloc;
+    s5_free       <= decide_free;
+    s5_mark       <= decide_mark;
+    s5_check      <= hit;
+    s5_ctx        <= (hit || decide_alloc || s4_kind.update) ? decide_ctx : '0;
+    s5_gen        <= (hit || decide_alloc) ? decide_gen : '0;
+    s5_lanes      <= lanes;
     s5_no_context <= no_context;
-    s5_key_n  <= ~s4_key;
-    s5_unfrag <= s4_unfrag;
+    s5_key_n      <= ~s4_key;
+    s5_unfrag     <= s4_unfrag;
   end
 
   logic [BEAT_BITS-1:0]          difference;
@@ -721,15 +721,15 @@ module reasm_lookup
   // The reference macro also reads on a write and may return a row never
   // written, so only a header read's row is kept
   always_ff @(posedge clk) begin
-    s6_request       <= s5_request;
-    s6_header        <= s5_header;
-    s6_alloc         <= s5_alloc;
-    s6_check         <= s5_check;
-    s6_mismatch      <= s5_check && mismatch;
-    s6_ctx           <= s5_ctx;
-    s6_gen           <= s5_gen;
-    s6_no_context    <= s5_no_context;
-    s6_key           <= s5_key;
+    s6_request         <= s5_request;
+    s6_header          <= s5_header;
+    s6_alloc           <= s5_alloc;
+    s6_check           <= s5_check;
+    s6_mismatch        <= s5_check && mismatch;
+    s6_ctx             <= s5_ctx;
+    s6_gen             <= s5_gen;
+    s6_no_context      <= s5_no_context;
+    s6_key             <= s5_key;
     s6_header_unfrag_n <= ~(s5_header ? ref_rdata : '0);
   end
 
