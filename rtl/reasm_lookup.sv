@@ -10,8 +10,8 @@
 //   s3  key compare per way and against the four requests ahead, set state
 //   s4  hit or allocation, key update check, reference copy read or write
 //   s5  reference compare, change of the way state
-//   s6  result queued
-//   s7  key table write of an allocation
+//   s6  outcome queued, to meet the request's own fields at the head
+//   s7  key table write of an allocation, with its generation
 //   s8  allocation kept for the bypass
 // An allocation in s5 closes the intake for that cycle, which leaves s2 empty
 // two cycles later for its key write in s7. A request that read the key table
@@ -55,7 +55,7 @@ module reasm_lookup
   localparam int QUEUE_DEPTH = 8;
   localparam int SIDE_WAIT   = 2;
 
-  // Request fields that pass to the result unchanged
+  // Request fields, which wait in the result queue from s1 on
   typedef struct packed {
     logic [SEQ_W-1:0]   seq;
     logic               drop;
@@ -98,7 +98,7 @@ module reasm_lookup
   logic                          s1_free;
   logic [GEN_W-1:0]              s1_update_gen;
   fields_t                       s1_fields;
-  logic [KEY_W-1:0]              s1_key;
+  logic [KEY_W-1:0]              s1_key_n;
   logic [BEAT_BITS-1:0]          s1_unfrag;
 
   logic                          s2_valid;
@@ -107,9 +107,9 @@ module reasm_lookup
   logic [1:0]                    s2_way;
   logic                          s2_free;
   logic [GEN_W-1:0]              s2_update_gen;
-  fields_t                       s2_fields;
+  logic [2:0]                    s2_ext_len;
   logic [KEY_W-1:0]              s2_key;
-  logic [BEAT_BITS-1:0]          s2_unfrag;
+  logic [BEAT_BITS-1:0]          s2_unfrag_n;
 
   logic                          s3_valid;
   kind_t                         s3_kind;
@@ -118,8 +118,8 @@ module reasm_lookup
   logic [1:0]                    s3_way;
   logic                          s3_free;
   logic [GEN_W-1:0]              s3_update_gen;
-  fields_t                       s3_fields;
-  logic [KEY_W-1:0]              s3_key;
+  logic [2:0]                    s3_ext_len;
+  logic [KEY_W-1:0]              s3_key_n;
   logic [BEAT_BITS-1:0]          s3_unfrag;
 
   logic                          s4_valid;
@@ -128,9 +128,9 @@ module reasm_lookup
   logic [1:0]                    s4_way;
   logic                          s4_free;
   logic [GEN_W-1:0]              s4_update_gen;
-  fields_t                       s4_fields;
+  logic [2:0]                    s4_ext_len;
   logic [KEY_W-1:0]              s4_key;
-  logic [BEAT_BITS-1:0]          s4_unfrag;
+  logic [BEAT_BITS-1:0]          s4_unfrag_n;
   logic [WAYS-1:0]               s4_equal;
   logic [3:0]                    s4_same_key;
   logic [3:0]                    s4_same_set;
@@ -148,8 +148,8 @@ module reasm_lookup
   logic [CTX_W-1:0]              s5_ctx;
   logic [GEN_W-1:0]              s5_gen;
   logic [LANES-1:0]              s5_lanes;
-  fields_t                       s5_fields;
-  logic [KEY_W-1:0]              s5_key;
+  logic                          s5_no_context;
+  logic [KEY_W-1:0]              s5_key_n;
   logic [BEAT_BITS-1:0]          s5_unfrag;
 
   logic                          s6_valid;
@@ -160,26 +160,50 @@ module reasm_lookup
   logic                          s6_mismatch;
   logic [CTX_W-1:0]              s6_ctx;
   logic [GEN_W-1:0]              s6_gen;
-  fields_t                       s6_fields;
+  logic                          s6_no_context;
   logic [KEY_W-1:0]              s6_key;
-  logic [BEAT_BITS-1:0]          s6_header_unfrag;
+  logic [BEAT_BITS-1:0]          s6_header_unfrag_n;
 
   logic                          s7_valid;
   logic                          s7_alloc;
   logic [CTX_W-1:0]              s7_ctx;
-  logic [KEY_W-1:0]              s7_key;
+  logic [GEN_W-1:0]              s7_gen;
+  logic [KEY_W-1:0]              s7_key_n;
 
   logic                          s8_valid;
   logic                          s8_alloc;
   logic [1:0]                    s8_way;
+  logic [GEN_W-1:0]              s8_gen;
+
+  // The flip-flops of the library have an inverted output only, so the key
+  // and image registers alternate polarity from stage to stage and need no
+  // inverter between them
+  logic [KEY_W-1:0]              s1_key;
+  logic [BEAT_BITS-1:0]          s2_unfrag;
+  logic [KEY_W-1:0]              s3_key;
+  logic [BEAT_BITS-1:0]          s4_unfrag;
+  logic [KEY_W-1:0]              s5_key;
+  logic [BEAT_BITS-1:0]          s6_header_unfrag;
+  logic [KEY_W-1:0]              s7_key;
+
+  assign s1_key           = ~s1_key_n;
+  assign s2_unfrag        = ~s2_unfrag_n;
+  assign s3_key           = ~s3_key_n;
+  assign s4_unfrag        = ~s4_unfrag_n;
+  assign s5_key           = ~s5_key_n;
+  assign s6_header_unfrag = ~s6_header_unfrag_n;
+  assign s7_key           = ~s7_key_n;
 
   // ---------------------------------------------------------------------------
   // Intake in seq order
   // ---------------------------------------------------------------------------
   logic [SEQ_W-1:0]              expected_seq;
   logic [NUM_ENGINES-1:0]        match;
+  logic [NUM_ENGINES-1:0]        key_match;
   logic                          any_match;
   lookup_req_t                   picked;
+  logic [KEY_W-1:0]              picked_key;
+  logic [BEAT_BITS-1:0]          picked_unfrag;
   logic [3:0]                    pending;
   logic                          credit;
   logic                          allocating;
@@ -203,11 +227,25 @@ module reasm_lookup
 
   assign any_match = |match;
 
+  // The key and image are taken only from a request that needs the key
+  // table; the others never use them and may not have loaded them
   always_comb begin
-    picked = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      key_match[e] = match[e] && !req[e].drop && !req[e].atomic;
+    end
+  end
+
+  always_comb begin
+    picked        = '0;
+    picked_key    = '0;
+    picked_unfrag = '0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (match[e]) begin
         picked = picked | req[e];
+      end
+      if (key_match[e]) begin
+        picked_key    = picked_key | {req[e].ident, req[e].dst, req[e].src};
+        picked_unfrag = picked_unfrag | req[e].unfrag;
       end
     end
   end
@@ -290,9 +328,9 @@ module reasm_lookup
     s1_kind.lookup        <= take && !picked.drop && !picked.atomic;
     s1_kind.header        <= header_take;
     s1_kind.update        <= update_take;
-    s1_ctx                <= header_slot ? header_read.ctx : key_update.ctx;
-    s1_free               <= key_update.op == KEY_RELEASE;
-    s1_update_gen         <= key_update.gen;
+    s1_ctx                <= header_slot ? header_read.ctx : (update_slot ? key_update.ctx : '0);
+    s1_free               <= update_slot && key_update.op == KEY_RELEASE;
+    s1_update_gen         <= update_slot ? key_update.gen : '0;
     s1_fields.seq         <= picked.seq;
     s1_fields.drop        <= picked.drop;
     s1_fields.cause       <= picked.cause;
@@ -304,8 +342,8 @@ module reasm_lookup
     s1_fields.last_hdr    <= picked.last_hdr;
     s1_fields.hop_limit   <= picked.hop_limit;
     s1_fields.frag_nh     <= picked.frag_nh;
-    s1_key                <= {picked.ident, picked.dst, picked.src};
-    s1_unfrag             <= picked.unfrag;
+    s1_key_n              <= ~picked_key;
+    s1_unfrag             <= picked_unfrag;
   end
 
   reasm_lookup_hash u_hash (
@@ -331,9 +369,9 @@ module reasm_lookup
     s2_way        <= s1_ctx[1:0];
     s2_free       <= s1_free;
     s2_update_gen <= s1_update_gen;
-    s2_fields     <= s1_fields;
+    s2_ext_len    <= s1_fields.ext_len;
     s2_key        <= s1_key;
-    s2_unfrag     <= s1_unfrag;
+    s2_unfrag_n   <= ~s1_unfrag;
   end
 
   logic                          key_read;
@@ -343,7 +381,8 @@ module reasm_lookup
   logic [WAYS-1:0][27:0]         tag_low_rdata;
   logic [WAYS-1:0][27:0]         tag_high_rdata;
 
-  // One access a cycle: reads from s2, writes from s7
+  // One access a cycle: reads from s2, writes from s7. The high tag also
+  // holds the way's generation, which a key update reads for its own way.
   assign key_read  = s2_valid && (s2_kind.lookup || s2_kind.header);
   assign key_write = s7_valid && s7_alloc;
   assign key_row   = key_write ? s7_ctx[7:2] : s2_set;
@@ -352,10 +391,12 @@ module reasm_lookup
     logic way_write;
     logic address_enable;
     logic tag_enable;
+    logic tag_high_enable;
 
-    assign way_write      = key_write && s7_ctx[1:0] == 2'(w);
-    assign address_enable = way_write || (s2_valid && (s2_kind.lookup || (s2_kind.header && s2_way == 2'(w))));
-    assign tag_enable     = way_write || (s2_valid && s2_kind.lookup);
+    assign way_write       = key_write && s7_ctx[1:0] == 2'(w);
+    assign address_enable  = way_write || (s2_valid && (s2_kind.lookup || (s2_kind.header && s2_way == 2'(w))));
+    assign tag_enable      = way_write || (s2_valid && s2_kind.lookup);
+    assign tag_high_enable = tag_enable || (s2_valid && s2_kind.update && s2_way == 2'(w));
 
     sram_key_addr u_address (
       .clk    (clk),
@@ -377,10 +418,10 @@ module reasm_lookup
 
     sram_key_tag u_tag_high (
       .clk    (clk),
-      .enable (tag_enable),
+      .enable (tag_high_enable),
       .write  (way_write),
       .addr   (key_row),
-      .wdata  ({24'd0, s7_key[287:284]}),
+      .wdata  ({19'd0, s7_gen, s7_key[287:284]}),
       .rdata  (tag_high_rdata[w])
     );
   end
@@ -403,8 +444,8 @@ module reasm_lookup
     s3_way        <= s2_way;
     s3_free       <= s2_free;
     s3_update_gen <= s2_update_gen;
-    s3_fields     <= s2_fields;
-    s3_key        <= s2_key;
+    s3_ext_len    <= s2_ext_len;
+    s3_key_n      <= ~s2_key;
     s3_unfrag     <= s2_unfrag;
   end
 
@@ -413,7 +454,9 @@ module reasm_lookup
   logic [3:0]                    same_set;
   logic [WAYS-1:0]               query_valid;
   logic [WAYS-1:0]               query_discarding;
-  logic [WAYS-1:0][GEN_W-1:0]    query_gen;
+  logic [WAYS-1:0]               query_allocated;
+  logic [WAYS-1:0]               unwritten;
+  logic [WAYS-1:0][GEN_W-1:0]    stored_gen;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -432,6 +475,15 @@ module reasm_lookup
   assign same_set[2] = s3_set == s6_ctx[7:2];
   assign same_set[3] = s3_set == s7_ctx[7:2];
 
+  // Ways allocated in s5 to s7 that are not yet in the key table
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      unwritten[w] = (s5_valid && s5_alloc && same_set[1] && s5_ctx[1:0] == 2'(w))
+                     || (s6_valid && s6_alloc && same_set[2] && s6_ctx[1:0] == 2'(w))
+                     || (s7_valid && s7_alloc && same_set[3] && s7_ctx[1:0] == 2'(w));
+    end
+  end
+
   reasm_lookup_ways u_ways (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -439,18 +491,29 @@ module reasm_lookup
     .change_free      (s5_valid && s5_free),
     .change_mark      (s5_valid && s5_mark),
     .change_ctx       (s5_ctx),
-    .change_gen       (s5_gen),
     .query_set        (s3_set),
     .query_select     (s3_select),
     .query_valid      (query_valid),
     .query_discarding (query_discarding),
-    .query_gen        (query_gen)
+    .query_allocated  (query_allocated)
   );
+
+  // Stored generation of the ways allocated since reset and already in the
+  // key table, else 0
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if ((s3_kind.lookup || (s3_kind.update && s3_way == 2'(w))) && query_allocated[w] && !unwritten[w]) begin
+        stored_gen[w] = tag_high_rdata[w][GEN_W+3:4];
+      end else begin
+        stored_gen[w] = '0;
+      end
+    end
+  end
 
   logic                          unused_tag_bits;
 
-  assign unused_tag_bits = ^tag_high_rdata[0][27:4] ^ ^tag_high_rdata[1][27:4]
-                           ^ ^tag_high_rdata[2][27:4] ^ ^tag_high_rdata[3][27:4];
+  assign unused_tag_bits = ^tag_high_rdata[0][27:GEN_W+4] ^ ^tag_high_rdata[1][27:GEN_W+4]
+                           ^ ^tag_high_rdata[2][27:GEN_W+4] ^ ^tag_high_rdata[3][27:GEN_W+4];
 
   // ---------------------------------------------------------------------------
   // s4: hit or allocation, key update check
@@ -463,22 +526,25 @@ module reasm_lookup
     end
   end
 
-  // A header read carries its way's addresses on in place of the key
+  // A header read carries its way's addresses on in place of the key. The
+  // key rows of invalid ways, and of ways whose allocation has not reached
+  // the key write yet, may never have been written, so their compare is
+  // cleared. The bypass in s4 stands in for the allocations in flight.
   always_ff @(posedge clk) begin
     s4_kind           <= s3_kind;
     s4_set            <= s3_set;
     s4_way            <= s3_way;
     s4_free           <= s3_free;
     s4_update_gen     <= s3_update_gen;
-    s4_fields         <= s3_fields;
+    s4_ext_len        <= s3_ext_len;
     s4_key            <= s3_kind.header ? {32'd0, address_rdata[s3_way]} : s3_key;
-    s4_unfrag         <= s3_unfrag;
-    s4_equal          <= way_equal;
+    s4_unfrag_n       <= ~s3_unfrag;
+    s4_equal          <= s3_kind.lookup ? way_equal & query_valid & ~unwritten : '0;
     s4_same_key       <= same_key;
     s4_same_set       <= same_set;
     s4_way_valid      <= query_valid;
     s4_way_discarding <= query_discarding;
-    s4_way_gen        <= query_gen;
+    s4_way_gen        <= stored_gen;
   end
 
   logic [WAYS-1:0]               equal;
@@ -501,7 +567,6 @@ module reasm_lookup
   logic                          decide_mark;
   logic [CTX_W-1:0]              decide_ctx;
   logic [GEN_W-1:0]              decide_gen;
-  fields_t                       decide_fields;
   logic [LANES-1:0]              lanes;
 
   // Allocations that s4 read past in the key table, youngest last
@@ -521,16 +586,32 @@ module reasm_lookup
     end
   end
 
+  // Generations of the allocations that s4 read past in the key table,
+  // youngest last
+  always_comb begin
+    way_gen = s4_way_gen;
+    if (s8_valid && s8_alloc && s4_same_set[3]) begin
+      way_gen[s8_way] = s8_gen;
+    end
+    if (s7_valid && s7_alloc && s4_same_set[2]) begin
+      way_gen[s7_ctx[1:0]] = s7_gen;
+    end
+    if (s6_valid && s6_alloc && s4_same_set[1]) begin
+      way_gen[s6_ctx[1:0]] = s6_gen;
+    end
+    if (s5_valid && s5_alloc && s4_same_set[0]) begin
+      way_gen[s5_ctx[1:0]] = s5_gen;
+    end
+  end
+
   // The change in s5 reaches the way state only at the end of this cycle
   always_comb begin
     way_valid      = s4_way_valid;
     way_discarding = s4_way_discarding;
-    way_gen        = s4_way_gen;
     if (s5_valid && s4_same_set[0]) begin
       if (s5_alloc) begin
         way_valid[s5_ctx[1:0]]      = 1'b1;
         way_discarding[s5_ctx[1:0]] = 1'b0;
-        way_gen[s5_ctx[1:0]]        = s5_gen;
       end else if (s5_free) begin
         way_valid[s5_ctx[1:0]]      = 1'b0;
         way_discarding[s5_ctx[1:0]] = 1'b0;
@@ -559,20 +640,12 @@ module reasm_lookup
   assign decide_free     = current && s4_free;
   assign decide_mark     = current && !s4_free;
 
-  always_comb begin
-    decide_fields = s4_fields;
-    if (no_context) begin
-      decide_fields.drop  = 1'b1;
-      decide_fields.cause = EV_NO_CONTEXT;
-    end
-  end
-
   // Compared lanes: fixed header, then the extension headers before the
   // Fragment header
   always_comb begin
     lanes[0] = 1'b1;
     for (int k = 1; k < LANES; k++) begin
-      lanes[k] = 3'(k) <= s4_fields.ext_len;
+      lanes[k] = 3'(k) <= s4_ext_len;
     end
   end
 
@@ -604,18 +677,18 @@ module reasm_lookup
   end
 
   always_ff @(posedge clk) begin
-    s5_request <= s4_kind.request;
-    s5_header  <= s4_kind.header;
-    s5_alloc  <= decide_alloc;
-    s5_free   <= decide_free;
-    s5_mark   <= decide_mark;
-    s5_check  <= hit;
-    s5_ctx    <= (hit || decide_alloc || s4_kind.update) ? decide_ctx : '0;
-    s5_gen    <= (hit || decide_alloc) ? decide_gen : '0;
-    s5_lanes  <= lanes;
-    s5_fields <= decide_fields;
-    s5_key    <= s4_key;
-    s5_unfrag <= s4_unfrag;
+    s5_request    <= s4_kind.request;
+    s5_header     <= s4_kind.header;
+    s5_alloc      <= decide_alloc;
+    s5_free       <= decide_free;
+    s5_mark       <= decide_mark;
+    s5_check      <= hit;
+    s5_ctx        <= (hit || decide_alloc || s4_kind.update) ? decide_ctx : '0;
+    s5_gen        <= (hit || decide_alloc) ? decide_gen : '0;
+    s5_lanes      <= lanes;
+    s5_no_context <= no_context;
+    s5_key_n      <= ~s4_key;
+    s5_unfrag     <= s4_unfrag;
   end
 
   logic [BEAT_BITS-1:0]          difference;
@@ -645,39 +718,49 @@ module reasm_lookup
     end
   end
 
+  // The reference macro also reads on a write and may return a row never
+  // written, so only a header read's row is kept
   always_ff @(posedge clk) begin
-    s6_request       <= s5_request;
-    s6_header        <= s5_header;
-    s6_alloc         <= s5_alloc;
-    s6_check         <= s5_check;
-    s6_mismatch      <= mismatch;
-    s6_ctx           <= s5_ctx;
-    s6_gen           <= s5_gen;
-    s6_fields        <= s5_fields;
-    s6_key           <= s5_key;
-    s6_header_unfrag <= ref_rdata;
+    s6_request         <= s5_request;
+    s6_header          <= s5_header;
+    s6_alloc           <= s5_alloc;
+    s6_check           <= s5_check;
+    s6_mismatch        <= s5_check && mismatch;
+    s6_ctx             <= s5_ctx;
+    s6_gen             <= s5_gen;
+    s6_no_context      <= s5_no_context;
+    s6_key             <= s5_key;
+    s6_header_unfrag_n <= ~(s5_header ? ref_rdata : '0);
   end
 
-  frag_result_t                  finished;
+  frag_result_t                  request_fields;
+  frag_result_t                  outcome;
   logic                          rejected;
 
   assign rejected = s6_check && s6_mismatch;
 
   always_comb begin
-    finished.seq         = s6_fields.seq;
-    finished.drop        = s6_fields.drop || rejected;
-    finished.cause       = s6_fields.drop ? s6_fields.cause : (rejected ? EV_MISMATCH : EV_NONE);
-    finished.atomic      = s6_fields.atomic;
-    finished.opened      = s6_alloc;
-    finished.ctx         = s6_ctx;
-    finished.gen         = s6_gen;
-    finished.offset      = s6_fields.offset;
-    finished.more        = s6_fields.more;
-    finished.payload_len = s6_fields.payload_len;
-    finished.ext_len     = s6_fields.ext_len;
-    finished.last_hdr    = s6_fields.last_hdr;
-    finished.hop_limit   = s6_fields.hop_limit;
-    finished.frag_nh     = s6_fields.frag_nh;
+    request_fields             = '0;
+    request_fields.seq         = s1_fields.seq;
+    request_fields.drop        = s1_fields.drop;
+    request_fields.cause       = s1_fields.cause;
+    request_fields.atomic      = s1_fields.atomic;
+    request_fields.offset      = s1_fields.offset;
+    request_fields.more        = s1_fields.more;
+    request_fields.payload_len = s1_fields.payload_len;
+    request_fields.ext_len     = s1_fields.ext_len;
+    request_fields.last_hdr    = s1_fields.last_hdr;
+    request_fields.hop_limit   = s1_fields.hop_limit;
+    request_fields.frag_nh     = s1_fields.frag_nh;
+  end
+
+  always_comb begin
+    outcome        = '0;
+    outcome.drop   = s6_no_context || rejected;
+    outcome.cause  = s6_no_context ? EV_NO_CONTEXT : (rejected ? EV_MISMATCH : EV_NONE);
+    outcome.opened = s6_alloc;
+    outcome.ctx    = s6_ctx;
+    outcome.gen    = s6_gen;
   end
 
   reasm_lookup_queue #(
@@ -685,8 +768,10 @@ module reasm_lookup
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .open       (s1_valid && s1_kind.request),
+    .open_data  (request_fields),
     .push       (s6_valid && s6_request),
-    .push_data  (finished),
+    .push_data  (outcome),
     .head       (result),
     .head_valid (result_valid),
     .pop        (result_pop)
@@ -712,9 +797,11 @@ module reasm_lookup
   always_ff @(posedge clk) begin
     s7_alloc <= s6_alloc;
     s7_ctx   <= s6_ctx;
-    s7_key   <= s6_key;
+    s7_gen   <= s6_gen;
+    s7_key_n <= ~s6_key;
     s8_alloc <= s7_alloc;
     s8_way   <= s7_ctx[1:0];
+    s8_gen   <= s7_gen;
   end
 
   // ---------------------------------------------------------------------------
