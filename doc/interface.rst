@@ -613,6 +613,14 @@ datagram's first fragment reaches the update, ``LATE`` after). Later
 fragments of the old datagram no longer find their key and are treated as a
 new datagram.
 
+A complete datagram's way is freed when the gather has read the datagram
+(section 5.2). That is after the fragment that completed it, and may be long
+before its last beat is transferred on the egress, when the egress is held,
+or a few cycles after it. A fragment of a new datagram that is looked up in
+that set while the release is on its way may be refused (``NO_CONTEXT``) or
+may take the freed way. Both outcomes are correct, so a check must accept
+either for a lookup into a full set that holds a complete datagram.
+
 11.4 Release or Timeout and a Fragment in Flight
 ------------------------------------------------
 
@@ -633,8 +641,9 @@ Fragments are looked up and applied in the order of their first beats at the
 ingress, whatever their chain lengths and engines, so the first-arriving
 fragment opens the context and sets the reference copy. Timeout and release
 requests take turns with fragments at the update, and their order relative
-to fragments is free, because the generation rule above makes every order
-give the same datagrams.
+to the fragments of their own context is free, because the generation rule
+above makes every order give the same datagrams. For fragments of other
+datagrams in the same set, section 11.3 gives the outcomes.
 
 11.6 Cell Buffer Banks
 ----------------------
