@@ -504,7 +504,7 @@ module reasm_tb;
 
       // Drop terms of the fragment alone, after the lookup
       alone_code = 0;
-      if (n != 40 + r.payload_len) alone_code = EV_LENGTH;
+      if (((n > 65535) ? 65535 : n) != 40 + r.payload_len) alone_code = EV_LENGTH;
       else if (n > MAX_FRAG_BYTES) alone_code = EV_OVERSIZE;
 
       if (r.atomic) begin
@@ -742,6 +742,19 @@ module reasm_tb;
         d.ext.push_back((h == count - 1) ? 8'd44 : 8'(types[h + 1]));
         d.ext.push_back(8'(length / 8 - 1));
         for (int k = 2; k < length; k++) d.ext.push_back(rnd_byte());
+      end
+    endfunction
+
+    // headers of the given lengths in 8-byte units, the last one carrying 44
+    function void set_chain_units(tb_dgram d, int units [$]);
+      int types [3];
+      types = '{60, 43, 0};
+      d.ext.delete();
+      d.first_nh = (units.size() == 0) ? 8'd44 : 8'(types[0]);
+      foreach (units[h]) begin
+        d.ext.push_back((h == units.size() - 1) ? 8'd44 : 8'(types[(h + 1) % 3]));
+        d.ext.push_back(8'(units[h] - 1));
+        for (int k = 2; k < 8 * units[h]; k++) d.ext.push_back(rnd_byte());
       end
     endfunction
 
@@ -1258,7 +1271,7 @@ module reasm_tb;
   always @(negedge clk) begin
     bit ready_next;
 
-    if (rst_edges >= 3) begin
+    if (rst_edges >= 3 || (scan_mode === 1'b1 && rst_edges >= 1)) begin
       // the reset has reached the datapath: no transfer from here on
       if (s_axis_tready !== 1'b0) bench.fail("s_axis_tready not low while the core is in reset");
       if (m_axis_tvalid !== 1'b0) bench.fail("m_axis_tvalid not low while the core is in reset");
@@ -1354,6 +1367,11 @@ module reasm_tb;
   bit     reg_req_before  = 1'b0;
   bit     reg_port_checked = 1'b0;   // no judgement before the first reset has acted
   logic [31:0] rdata_in_core_reset = '0;
+  logic [31:0] rdata_before     = '0;
+  bit     reg_write_before      = 1'b0;
+  longint reg_edges             = 0;
+  longint reg_ack_fall_edge     = 0;
+  longint reg_reset_edge        = 0;   // last edge with either reset pin low
 
   // sampled at the rising edge, where neither the master nor the block moves
   // a reset reaches the port within 3 edges, and reg_ack falls on the next
@@ -1370,13 +1388,29 @@ module reasm_tb;
     // the master drops a request when its own reset asserts, so not while it is low
     if (reg_port_checked && reg_rst_n === 1'b1 && reg_ack === 1'b1 && !reg_req_before && !reg_ack_before)
       bench.fail("reg_ack rose without a request");
-    reg_ack_before = (reg_ack === 1'b1);
-    reg_req_before = (reg_req === 1'b1);
+
+    // reg_rdata holds between acknowledges, is zero on a write's, and is
+    // cleared by a register port reset
+    if (reg_port_checked && reg_ack === 1'b1 && !reg_ack_before && reg_write_before && reg_rdata !== 32'h0)
+      bench.fail($sformatf("reg_rdata %08x on the acknowledge of a write", reg_rdata));
+    else if (reg_port_checked && reg_rdata !== rdata_before && !(reg_ack === 1'b1 && !reg_ack_before)
+             && !(reg_rdata === 32'h0 && reg_edges - reg_reset_edge <= 4))
+      bench.fail($sformatf("reg_rdata changed from %08x to %08x without an acknowledge", rdata_before, reg_rdata));
+
+    if (reg_ack !== 1'b1 && reg_ack_before) reg_ack_fall_edge = reg_edges;
+    if (rst_n !== 1'b1 || reg_rst_n !== 1'b1) reg_reset_edge = reg_edges;
+    reg_edges++;
+    rdata_before     = reg_rdata;
+    reg_ack_before   = (reg_ack === 1'b1);
+    reg_req_before   = (reg_req === 1'b1);
+    reg_write_before = (reg_write === 1'b1);
   end
 
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit acked);
-    int waited;
+    int     waited;
+    bit     quiet;
+    longint start_edge;
     acked = 1'b0;
     rdata = '0;
     while (reg_busy) @(negedge reg_clk);
@@ -1388,6 +1422,9 @@ module reasm_tb;
     reg_wdata      <= wdata;
     reg_req        <= 1'b1;
     reg_start_time  = $realtime;
+    // the acknowledge time holds once the crossing has settled from the last access and reset
+    quiet = reg_port_checked && reg_edges - reg_ack_fall_edge >= 12 && reg_edges - reg_reset_edge >= 12;
+    start_edge = reg_edges;
     if (bench.verbose) bench.note($sformatf("register %s %02x requested, data %08x", write ? "write" : "read", address, wdata));
     waited = 0;
     forever begin
@@ -1400,6 +1437,8 @@ module reasm_tb;
       if (reg_ack === 1'b1) begin
         // sampled high at the first rising edge, acknowledged on the fifth or later
         if (waited < 4 && reg_port_checked) bench.fail($sformatf("reg_ack after %0d edges", waited));
+        if (waited > 5 && quiet && reg_reset_edge < start_edge)
+          bench.fail($sformatf("reg_ack on edge %0d after the request was sampled, not the fifth or sixth", waited + 1));
         if (bench.verbose) bench.note($sformatf("register %s %02x acknowledged, data %08x", write ? "write" : "read", address, reg_rdata));
         acked        = 1'b1;
         rdata        = reg_rdata;
@@ -1908,6 +1947,48 @@ module reasm_tb;
     end
     for (int k = 1; k < 6; k++) bench.send(bench.plan_frag(d, k));
     check_all("atomic and order");
+    test_chains();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every extension chain up to 56 bytes, reassembled and atomic
+  // ---------------------------------------------------------------------------
+  task automatic test_chains();
+    tb_dgram  d;
+    int       units [$];
+    int       part;
+    int       count;
+    int       length;
+
+    count = 0;
+    for (int total = 0; total <= 7; total++) begin
+      for (int cuts = 0; cuts < ((total > 0) ? (1 << (total - 1)) : 1); cuts++) begin
+        // one header ends after unit u where bit u of cuts is set
+        units.delete();
+        part = 0;
+        for (int u = 0; u < total; u++) begin
+          part++;
+          if (u == total - 1 || ((cuts >> u) & 1) == 1) begin
+            units.push_back(part);
+            part = 0;
+          end
+        end
+
+        d = bench.new_dgram(-1, 0, 0, $sformatf("chain %0d.%0d", total, cuts));
+        bench.set_chain_units(d, units);
+        bench.plan_equal(d, 16, 2 + (cuts % 2), 1 + 3 * total);
+        bench.send_all(d, bench.random_order());
+
+        d = bench.new_dgram(int'(bench.rnd() % 64), 0, 0, $sformatf("atomic chain %0d.%0d", total, cuts));
+        bench.set_chain_units(d, units);
+        length = bench.rand_range(1, 90);
+        bench.fill_payload(d, length);
+        bench.send(bench.make_frag(d, 0, length, 1'b0));
+
+        if (++count % 24 == 0) wait_idle(100);
+      end
+    end
+    check_all("every chain");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2000,6 +2081,14 @@ module reasm_tb;
     bench.send_all(d, 0);
     bench.send(bench.atomic_packet(0, 0, 500, "after too long"));
     check_all("longest datagram");
+
+    // the counted length saturates at 65,535, so a packet of 40 + 65,535
+    // bytes is counted short of its Payload Length
+    d = bench.new_dgram(-1, 0, 0, "saturated");
+    bench.fill_payload(d, 65527);
+    bench.send(bench.make_frag(d, 0, 65527, 1'b0));
+    bench.send(bench.atomic_packet(0, 0, 300, "after saturated"));
+    check_all("saturated length");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2118,6 +2207,81 @@ module reasm_tb;
     check_all("after timeouts");
     bench.send_all(d, 0);
     check_all("set free again");
+    test_generations();
+    timeout_window(32'd1, 2, "timeout, short tick");
+    timeout_window(32'd7000, 2, "timeout, 7000-cycle tick");
+    check_all("timeout windows");
+  endtask
+
+  // Every way of one set through more than 32 generations: allocation, hits
+  // that read the way state, release, discard and reuse, and a timeout
+  task automatic test_generations();
+    tb_dgram  ways [4];
+    tb_packet p;
+    int       set;
+
+    set = 12;
+    bench.reserve_sets(12, 12);
+    for (int round = 0; round < 36; round++) begin
+      for (int w = 0; w < 4; w++) begin
+        ways[w] = bench.new_dgram(set, 0, 0, $sformatf("generation %0d, datagram %0d", round, w));
+        bench.plan_equal(ways[w], 64, 2, 8 * (w + 1));
+        bench.send(bench.plan_frag(ways[w], 0));
+      end
+      for (int w = 0; w < 4; w++) begin
+        if (round % 5 == 2 && w == 1) begin
+          bench.send(bench.make_frag(ways[w], 0, 64, 1'b1));
+        end
+        if (round == 20 && w == 2) continue;
+        p = bench.plan_frag(ways[w], 1);
+        if (w == 0) p.delay = 40;
+        bench.send(p);
+      end
+      wait_idle(100);
+      if (round == 20) expire_all(0);
+    end
+    check_all("generations");
+  endtask
+
+  // A context opened alone is freed after more than ticks - 1 and at most
+  // ticks periods plus one sweep round
+  task automatic timeout_window(input bit [31:0] tick_value, input int ticks, input string label);
+    tb_dgram   d;
+    bit [31:0] earlier;
+    bit [31:0] value;
+    longint    opened;
+    longint    elapsed;
+    longint    tick_length;
+    longint    latest;
+
+    tick_length = (tick_value < TICK_FAST) ? longint'(TICK_FAST) : longint'(tick_value);
+    latest      = ticks * tick_length + 4096 + 400;
+    reg_write_word(REG_TICK_CYCLES, tick_value);
+    reg_write_word(REG_TIMEOUT_TICKS, 32'(ticks));
+    reg_read(REG_COUNTERS + 8'(EV_TIMEOUT), earlier);
+    d = bench.new_dgram(-1, 0, 0, label);
+    bench.plan_equal(d, 400, 2, 200);
+    bench.send(bench.plan_frag(d, 0));
+    wait_ingress_done();
+    opened = in_last_cycle;
+    value  = earlier;
+    while (value == earlier && cycle - opened <= latest) begin
+      repeat (64) @(negedge clk);
+      reg_read(REG_COUNTERS + 8'(EV_TIMEOUT), value);
+    end
+    elapsed = cycle - opened;
+    if (value == earlier)
+      bench.fail($sformatf("%s: no timeout within %0d cycles", label, latest));
+    else if (value != earlier + 1)
+      bench.fail($sformatf("%s: %0d timeouts, expected one", label, value - earlier));
+    else if (elapsed <= (ticks - 1) * tick_length)
+      bench.fail($sformatf("%s: freed %0d cycles after opening, not more than %0d ticks of %0d", label, elapsed,
+                           ticks - 1, tick_length));
+    else
+      bench.note($sformatf("%s: freed within %0d cycles", label, elapsed));
+    bench.model_expire();
+    reg_write_word(REG_TIMEOUT_TICKS, TIMEOUT_RESET);
+    reg_write_word(REG_TICK_CYCLES, TICK_FAST);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2176,6 +2340,22 @@ module reasm_tb;
     bench.send(bench.plan_frag(d, 5));
     bench.send(bench.plan_frag(d, 7));
     check_all("duplicates and merges");
+
+    // descending fragments after an idle gap, with a duplicate 1 to 4
+    // fragments behind, so the discard walks a chain just prepended to
+    for (int s = 1; s <= 4; s++) begin
+      for (int beats = 1; beats <= 2; beats++) begin
+        d = bench.new_dgram(-1, 0, 0, $sformatf("descending duplicate %0d, %0d beats", s, beats));
+        bench.plan_equal(d, (beats == 1) ? 8 : 80, 12, 8);
+        for (int k = 11; k >= 0; k--) begin
+          p = bench.plan_frag(d, k);
+          if (k == 11) p.delay = 60;
+          bench.send(p);
+          if (k == 10 - s) bench.send(bench.plan_frag(d, k + s - 1));
+        end
+      end
+    end
+    check_all("descending duplicates");
 
     // a duplicate 1 to 4 cycles after the completing fragment, egress held
     egress_mode = EG_HOLD;
@@ -2352,6 +2532,15 @@ module reasm_tb;
     egress_mode = EG_READY;
     in_gap_pct  = 0;
     check_all("held and toggled egress");
+
+    // a held egress fills the send queue and every queue ahead of it, until
+    // the ingress stops taking packets; none is dropped
+    egress_mode = EG_HOLD;
+    for (int i = 0; i < 64; i++) bench.send(bench.atomic_packet(0, 0, bench.rand_range(80, 300), $sformatf("held atomic %0d", i)));
+    repeat (3000) @(negedge clk);
+    if (bench.ingress_queue.size() == 0 && in_packet == null) bench.fail("ingress took 64 packets while the egress was held");
+    egress_mode = EG_READY;
+    check_all("egress held until the ingress stops");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2433,6 +2622,8 @@ module reasm_tb;
         join_none
         repeat (bench.rand_range(1, 8)) @(negedge reg_clk);
       end
+      // the last reset in scan mode, where the pins reset their domains directly
+      if (i == 8) scan_mode = 1'b1;
       pulse_resets(core, register_side, length);
 
       // an access in the first cycle after the reset ends
@@ -2445,6 +2636,7 @@ module reasm_tb;
         wait_core_ready();
       end
       repeat (bench.rand_range(300, 900)) @(negedge clk);
+      scan_mode     = 1'b0;
       background_on = 1'b0;
       egress_mode   = EG_READY;
       in_gap_pct    = 0;
