@@ -2641,6 +2641,12 @@ module reasm_tb;
       egress_mode   = EG_READY;
       in_gap_pct    = 0;
       check_all($sformatf("after reset %0d", i));
+
+      // every context is free after a core reset, so only those opened since can time out
+      if (i == 3 || i == 6) begin
+        expire_all(0);
+        check_all($sformatf("timeouts after reset %0d", i));
+      end
     end
   endtask
 
