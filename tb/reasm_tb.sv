@@ -2208,6 +2208,7 @@ module reasm_tb;
     bench.send_all(d, 0);
     check_all("set free again");
     test_generations();
+    test_full_sets();
     timeout_window(32'd1, 2, "timeout, short tick");
     timeout_window(32'd7000, 2, "timeout, 7000-cycle tick");
     check_all("timeout windows");
@@ -2241,6 +2242,25 @@ module reasm_tb;
       if (round == 20) expire_all(0);
     end
     check_all("generations");
+  endtask
+
+  // Every set full: four open datagrams in each, a fifth refused, then all complete
+  task automatic test_full_sets();
+    tb_dgram held [256];
+    tb_dgram d;
+
+    for (int set = 0; set < 64; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        held[4 * set + w] = bench.new_dgram(set, 0, 0, $sformatf("full set %0d, datagram %0d", set, w));
+        bench.plan_equal(held[4 * set + w], 16, 2, 8);
+        bench.send(bench.plan_frag(held[4 * set + w], 0));
+      end
+      d = bench.new_dgram(set, 0, 0, $sformatf("full set %0d, refused", set));
+      bench.plan_equal(d, 16, 2, 8);
+      bench.send(bench.plan_frag(d, 0));
+    end
+    for (int i = 0; i < 256; i++) bench.send(bench.plan_frag(held[i], 1));
+    check_all("every set full");
   endtask
 
   // A context opened alone is freed after more than ticks - 1 and at most
@@ -2411,6 +2431,14 @@ module reasm_tb;
     tb_packet p;
     int       out_before;
     int       extra_timeouts;
+
+    // a core reset in mid-traffic first, so the free lists restart from
+    // pointers that were in use
+    void'(bench.traffic_mix(1500, KIND_MIXED, 4, 10));
+    repeat (700) @(negedge clk);
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    wait_core_ready();
+    check_all("core reset in traffic");
 
     reg_write_word(REG_TICK_CYCLES, TICK_FAST);
     bench.reserve_sets(5, 8);
