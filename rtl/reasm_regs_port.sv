@@ -160,7 +160,7 @@ module reasm_regs_port (
   always_ff @(posedge reg_clk) begin
     if (!reg_side_rst_n) begin
       reg_rdata <= '0;
-    end else if (state == PORT_REQUEST && ack_synced) begin
+    end else if (port_rst_n && state == PORT_REQUEST && ack_synced) begin
       reg_rdata <= rdata_synced;
     end
   end
