@@ -701,6 +701,13 @@ module reasm_tb;
       return 1'b0;
     endfunction
 
+    function int sets_in_use();
+      int count;
+      count = 0;
+      for (int s = 0; s < 64; s++) if (set_in_use(s)) count++;
+      return count;
+    endfunction
+
     function void reserve_sets(int first, int last);
       for (int s = first; s <= last; s++) set_reserved[s] = 1'b1;
     endfunction
@@ -2516,7 +2523,10 @@ module reasm_tb;
     sent = 0;
     while (sent < beats) begin
       waited = 0;
-      while (bench.ingress_queue.size() > 8 || bench.model_free_cells() < 600 || bench.expect_queue.size() > 12) begin
+      // Half the sets at most: a full set may take a way that a release is
+      // freeing, or refuse it, and either outcome is correct
+      while (bench.ingress_queue.size() > 8 || bench.model_free_cells() < 600 || bench.expect_queue.size() > 12
+             || bench.sets_in_use() > 32) begin
         @(negedge clk);
         // cells held only by datagrams that can never complete: let them time out
         if (expire_stuck && waited > 500 && bench.ingress_queue.size() == 0 && bench.expect_queue.size() == 0
