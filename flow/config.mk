@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = reasm
 export PLATFORM        = asap7
 
 export VERILOG_FILES   = $(SYNTH_NETLIST)
-export SDC_FILE        = $(PROJECT_DIR)/constraints/reasm_func.sdc
+export SDC_FILE        = $(PROJECT_DIR)/constraints/reasm_flow.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries

@@ -16,6 +16,7 @@ endif
 REASM_BUILD  := build/reasm
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC     := constraints/reasm_func.sdc
+FLOW_SDC     := constraints/reasm_flow.sdc
 
 SYNTH_DIR     := $(REASM_BUILD)/synth
 SYNTH_NETLIST := $(PROJECT_DIR)/$(SYNTH_DIR)/reasm.v
@@ -50,10 +51,10 @@ pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(
 $(SYNTH_DIR)/reasm.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json
 	$(call run_synthesis,reasm,$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR))
 
-$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/reasm.v flow/config.mk
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/reasm.v flow/config.mk $(FLOW_SDC) $(FUNC_SDC)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/reasm.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 synth: $(ORFS_RESULTS)/1_synth.odb
@@ -78,12 +79,15 @@ floorplan: $(REASM_BUILD)/floorplan/reasm.def
 # ------------------------------------------------------------------------------
 # Timing-driven global placement, design repair, detailed placement, then the
 # stock flow's setup repair on the placement.
-PLACE_INPUTS := flow/place.mk flow/report_place.tcl flow/save_image.tcl flow/flow.mk
+PLACE_INPUTS := flow/place.mk flow/report_place.tcl flow/save_image.tcl flow/flow.mk \
+                flow/scan_stitch.tcl flow/scan_trace.tcl
 
 $(REASM_BUILD)/place/reasm.def: $(REASM_BUILD)/floorplan/reasm.def $(PLACE_INPUTS)
 	$(ORFS) do-place do-3_6_place_repair_timing
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(@D)/reasm.odb
+	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/reasm.sdc
+	cp $(ORFS_REPORTS)/scan_chains.txt $(@D)/scan_chains.txt
 	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb DEF=$(PROJECT_DIR)/$@,write_def.tcl)
 	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC),report_place.tcl) \
 	  > $(PROJECT_DIR)/$(@D)/report_place.log 2>&1
@@ -100,7 +104,8 @@ early: $(REASM_BUILD)/place/reasm.def
 
 check-floorplan: $(REASM_BUILD)/place/reasm.def
 	python3 scripts/check_floorplan.py --placed $< --floorplan $(REASM_BUILD)/floorplan/reasm.def \
-	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7
+	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --chains $(REASM_BUILD)/place/scan_chains.txt
+
 
 # Proof of the placed netlist against the RTL
 equivalence: $(REASM_BUILD)/place/reasm.v

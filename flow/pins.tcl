@@ -25,5 +25,14 @@ set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:0-$egress_y1
 # Register port, clocks, resets and test on the south edge, clocks in its middle
 set_io_pin_constraint -pin_names [get_ports {clk reg_clk}] \
   -region bottom:[expr {0.45 * $die_width}]-[expr {0.55 * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n reg_ack reg_rdata* rst_n scan_*}] \
+set_io_pin_constraint -pin_names [get_ports {reg_req reg_write reg_addr* reg_wdata* reg_rst_n reg_ack reg_rdata* rst_n scan_en scan_mode}] \
   -region bottom:*
+
+# Each scan chain's pins under the stripe of the core that its chain takes
+set chains 16
+set stripe [expr {$die_width / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set x0 [expr {$chain * $stripe}]
+  set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]] \
+    -region bottom:$x0-[expr {$x0 + $stripe}]
+}

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_floorplan.py
-# Floorplan and scan targets of the placed block
+# Floorplan and scan targets of the placed or routed block
 # ==============================================================================
-"""Holds the placed DEF and the flow's settings to the floorplan and scan
-targets: utilisation, keep-out, pin sides, macro orientation, routing layers,
-scan flip-flops and chains, and the SLVT share. Exits 1 on any miss."""
+"""Holds a placed or routed DEF, the chain report and the flow's settings to
+the floorplan and scan targets: utilisation, keep-out, pin sides, macro
+orientation, routing layers, scan flip-flops and chains, and the SLVT share.
+Exits 1 on any miss."""
 
 import argparse
 import glob
@@ -58,6 +59,36 @@ def read_lef_sizes(platform):
     return sizes, classes
 
 
+ROUTE_START = re.compile(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+) (\w+)(?: (\d+))?")
+ROUTE_POINT = re.compile(r"\( ([-\d*]+) ([-\d*]+)(?: -?\d+)? \)")
+
+
+def read_wires(kind, section, units):
+    """Bounding box of each routed segment: special wires by their width,
+    plain wires by their centre line."""
+    wires = []
+    for statement in re.split(r"(?=\b(?:ROUTED|NEW|FIXED|COVER)\b)", section):
+        start = ROUTE_START.match(statement)
+        if not start:
+            continue
+        layer = start.group(1)
+        width = float(start.group(2)) / units if start.group(2) and kind == "SPECIALNETS" else 0.0
+        body = statement[start.end():].split(" RECT ")[0].split(";")[0]
+        points = []
+        for point in ROUTE_POINT.findall(body):
+            if not points and "*" in point:
+                break
+            x = points[-1][0] if point[0] == "*" else float(point[0]) / units
+            y = points[-1][1] if point[1] == "*" else float(point[1]) / units
+            points.append((x, y))
+        if not points:
+            continue
+        xs, ys = [p[0] for p in points], [p[1] for p in points]
+        wires.append((kind, layer, min(xs) - width / 2, min(ys) - width / 2,
+                      max(xs) + width / 2, max(ys) + width / 2))
+    return wires
+
+
 def read_def(path):
     text = open(path).read()
     design = {"components": {}, "pins": {}, "rows": [], "blockages": [],
@@ -107,17 +138,8 @@ def read_def(path):
 
     for kind in ("SPECIALNETS", "NETS"):
         found = re.search(r"^%s \d+ ;(.*?)^END %s" % (kind, kind), text, re.M | re.S)
-        for wire in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER) (\w+) (\d+)[^()]*((?:\( [-\d* ]+ \)\s*)+)",
-                                found.group(1) if found else ""):
-            layer, width = wire.group(1), float(wire.group(2)) / units
-            points = []
-            for point in re.findall(r"\( ([-\d*]+) ([-\d*]+)(?: -?\d+)? \)", wire.group(3)):
-                x = points[-1][0] if point[0] == "*" else float(point[0]) / units
-                y = points[-1][1] if point[1] == "*" else float(point[1]) / units
-                points.append((x, y))
-            xs, ys = [p[0] for p in points], [p[1] for p in points]
-            design["wires"].append((kind, layer, min(xs) - width / 2, min(ys) - width / 2,
-                                    max(xs) + width / 2, max(ys) + width / 2))
+        if found:
+            design["wires"].extend(read_wires(kind, found.group(1), units))
 
     found = re.search(r"^SCANCHAINS \d+ ;(.*?)^END SCANCHAINS", text, re.M | re.S)
     for statement in (found.group(1).split(";") if found else []):
@@ -275,7 +297,7 @@ def check_layers(design, settings, misses):
     print(f"routing layers: signals up to {top}")
 
 
-def check_scan(design, misses):
+def check_scan(design, chains, misses):
     flops = {n: m for n, (m, _) in design["components"].items() if re.match(r"^(DFF|SDF)", m)}
     stages = {}
     for name in flops:
@@ -285,22 +307,80 @@ def check_scan(design, misses):
     synchronizers = {n for prefix, names in stages.items()
                      if any(".meta$" in n for n in names) for n in names}
     plain = [n for n, m in flops.items() if not m.startswith("SDF") and n not in synchronizers]
-    scan = sum(1 for m in flops.values() if m.startswith("SDF"))
-    print(f"scan flip-flops: {scan} of {len(flops)}, {len(synchronizers)} synchronizer stages kept plain")
+    flops = {n for n, m in flops.items() if m.startswith("SDF")}
+    print(f"scan flip-flops: {len(flops)} of {len(flops) + len(plain) + len(synchronizers)}, "
+          f"{len(synchronizers)} synchronizer stages kept plain")
     for name in plain[:10]:
         misses.append(f"flip-flop {name} is no scan flip-flop")
     if len(plain) > 10:
         misses.append(f"and {len(plain) - 10} more flip-flops are no scan flip-flops")
-    chains = design["chains"]
-    if not chains:
-        print("scan chains: not checked, the layout has none stitched yet")
-        return
-    mean = sum(chains) / len(chains)
-    print(f"scan chains: {len(chains)}, {min(chains)} to {max(chains)} flip-flops")
+    if chains is None:
+        chains = [{"flops": [None] * count, "clocks": [], "latches": 0} for count in design["chains"]]
+        if not chains:
+            print("scan chains: not checked, the layout has none stitched yet and no chain report was given")
+            return
+    check_chains(chains, set(flops) - synchronizers, synchronizers, misses)
+
+
+def read_chains(path):
+    return read_chains_text(open(path).read())
+
+
+def read_chains_text(text):
+    """The chain report: chain, flop, latch, out and end lines."""
+    chains = []
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "chain":
+            chains.append({"index": int(words[1]), "in": words[2], "out": words[3], "length": int(words[4]),
+                           "flops": [], "clocks": [], "latches": 0})
+        elif words[0] == "flop":
+            chains[-1]["flops"].append(words[2])
+            if not chains[-1]["clocks"] or chains[-1]["clocks"][-1][0] != words[3]:
+                chains[-1]["clocks"].append((words[3], chains[-1]["latches"]))
+        elif words[0] == "latch":
+            chains[-1]["latches"] += 1
+    return chains
+
+
+def check_chains(chains, scan_flops, synchronizers, misses):
+    lengths = [len(chain["flops"]) for chain in chains]
+    mean = sum(lengths) / len(lengths)
+    print(f"scan chains: {len(chains)}, {min(lengths)} to {max(lengths)} flip-flops")
     if len(chains) != SCAN_CHAINS:
         misses.append(f"{len(chains)} scan chains, not {SCAN_CHAINS}")
-    if max(chains) > mean * (1 + CHAIN_BALANCE) or min(chains) < mean * (1 - CHAIN_BALANCE):
-        misses.append(f"scan chains of {min(chains)} to {max(chains)} flip-flops are not within 10%")
+    if max(lengths) > mean * (1 + CHAIN_BALANCE) or min(lengths) < mean * (1 - CHAIN_BALANCE):
+        misses.append(f"scan chains of {min(lengths)} to {max(lengths)} flip-flops are not within 10%")
+    if not chains[0]["clocks"]:
+        return
+
+    # Clocks: one chain may lead with the register port's flip-flops, behind a lockup latch
+    mixed = [chain for chain in chains if len(chain["clocks"]) > 1]
+    if len(mixed) > 1:
+        misses.append(f"{len(mixed)} scan chains mix clocks, where one may")
+    for chain in mixed:
+        clocks = [clock for clock, _ in chain["clocks"]]
+        if clocks != ["reg_clk", "clk"]:
+            misses.append(f"scan chain {chain['index']} runs through clocks {' '.join(clocks)}")
+        if chain["clocks"][1][1] < 1:
+            misses.append(f"scan chain {chain['index']} changes clock without a lockup latch")
+
+    # Every scan flip-flop once, no synchronizer stage
+    seen = {}
+    for chain in chains:
+        for name in chain["flops"]:
+            seen[name] = seen.get(name, 0) + 1
+    twice = [name for name, count in seen.items() if count > 1]
+    missing = sorted(scan_flops - set(seen))
+    stages = sorted(set(seen) & synchronizers)
+    if twice:
+        misses.append(f"{len(twice)} flip-flops stand in two places of the chains, {twice[0]} first")
+    if missing:
+        misses.append(f"{len(missing)} scan flip-flops are in no chain, {missing[0]} first")
+    if stages:
+        misses.append(f"synchronizer stage {stages[0]} is in a scan chain")
 
 
 def check_threshold_voltages(design, misses):
@@ -312,13 +392,14 @@ def check_threshold_voltages(design, misses):
         misses.append(f"SLVT takes {share:.1f}% of the cells, over {SLVT_SHARE:.0f}%")
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", required=True)
+    parser.add_argument("--placed", required=True, help="placed or routed DEF")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
-    arguments = parser.parse_args()
+    parser.add_argument("--chains", help="chain report of the scan stitching")
+    arguments = parser.parse_args(argv)
 
     settings = read_settings(arguments.config)
     sizes, classes = read_lef_sizes(arguments.platform)
@@ -331,7 +412,7 @@ def main():
     check_pins(placed, settings, sizes, misses)
     check_macros(placed, settings, sizes, classes, misses)
     check_layers(placed, settings, misses)
-    check_scan(placed, misses)
+    check_scan(placed, read_chains(arguments.chains) if arguments.chains else None, misses)
     check_threshold_voltages(placed, misses)
 
     for miss in misses:
