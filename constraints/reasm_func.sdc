@@ -43,9 +43,10 @@ set ingress_in   [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis
 set ingress_out  [get_ports s_axis_tready]
 set egress_in    [get_ports m_axis_tready]
 set egress_out   [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
-set register_in  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_in  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[0]}]
 set register_out [get_ports {reg_ack reg_rdata[*]}]
-set core_in      [get_ports {scan_en scan_mode scan_in[*]}]
+set scan_inputs  [lmap chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_in[%d]} $chain}]
+set core_in      [get_ports [concat scan_en scan_mode $scan_inputs]]
 set reset_in     [get_ports {rst_n reg_rst_n}]
 set core_out     [get_ports {scan_out[*]}]
 
@@ -80,7 +81,7 @@ set_input_delay  {*}$core_clock -min 0.0   $egress_in
 set_output_delay {*}$core_clock -max 370.0 $egress_out
 set_output_delay {*}$core_clock -min 0.0   $egress_out
 
-# Register port
+# Register port, and scan chain 0, which starts with its flip-flops
 set_input_delay  {*}$register_clock -max 2500.0 $register_in
 set_input_delay  {*}$register_clock -min 0.0    $register_in
 set_output_delay {*}$register_clock -max 2500.0 $register_out

@@ -40,9 +40,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-set core_in      [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_en scan_mode scan_in[*]}]
+set scan_inputs  [lmap chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_in[%d]} $chain}]
+set core_in      [get_ports [concat {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready rst_n scan_en scan_mode} $scan_inputs]]
 set core_out     [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid scan_out[*]}]
-set register_in  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] reg_rst_n}]
+set register_in  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] reg_rst_n scan_in[0]}]
 set register_out [get_ports {reg_ack reg_rdata[*]}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $core_in
@@ -65,7 +66,7 @@ set_input_delay  {*}$core_clock -min 0.0    $core_in
 set_output_delay {*}$core_clock -max 3000.0 $core_out
 set_output_delay {*}$core_clock -min 0.0    $core_out
 
-# Register port
+# Register port, and scan chain 0, which starts with its flip-flops
 set_input_delay  {*}$register_clock -max 3000.0 $register_in
 set_input_delay  {*}$register_clock -min 0.0    $register_in
 set_output_delay {*}$register_clock -max 3000.0 $register_out

@@ -6,9 +6,9 @@
 # core-clock flip-flops are cut into sixteen upright stripes of equal count,
 # west to east. Each chain climbs the west half of its stripe and comes down
 # the east half, so that both of its ends lie near the south edge, where its
-# pins are. The register-port flip-flops lead the chain whose stripe holds
-# their centre, behind a lockup latch on reg_clk. The synchronizers' plain
-# flip-flops stay out of every chain.
+# pins are. The register-port flip-flops lead chain 0 behind a lockup latch
+# on reg_clk, and the constraints time scan_in[0] on reg_clk. The
+# synchronizers' plain flip-flops stay out of every chain.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -55,17 +55,7 @@ if {[llength $port_flops] == 0 || $total < 2 * $chain_count} {
 # ------------------------------------------------------------------------------
 set core_flops [lsort -integer -index 1 $core_flops]
 
-set port_x 0.0
-foreach flop $port_flops {
-  set port_x [expr {$port_x + [lindex $flop 1]}]
-}
-set port_x [expr {$port_x / [llength $port_flops]}]
-set before 0
-foreach flop $core_flops {
-  if {[lindex $flop 1] >= $port_x} break
-  incr before
-}
-set port_chain [expr {min($chain_count - 1, $before * $chain_count / [llength $core_flops])}]
+set port_chain 0
 
 # Chain lengths differ by one flip-flop at most
 set start 0
