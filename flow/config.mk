@@ -40,3 +40,5 @@ export GDS_ALLOW_EMPTY = fake.*
 # ------------------------------------------------------------------------------
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Synthesis, floorplan and placement of the reassembly block
+# Synthesis, layout and checks of the reassembly block
 # ==============================================================================
 # Each stage keeps its database and DEF under build/reasm/ and runs again only
 # when its own inputs change. Run from the project's root.
@@ -42,7 +42,7 @@ ORFS = mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) --no-print-directory 
 pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/$(2)
 
-.PHONY: synth floorplan place early check-floorplan equivalence
+.PHONY: synth floorplan place cts route final early check-floorplan check-layout equivalence
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -79,8 +79,8 @@ floorplan: $(REASM_BUILD)/floorplan/reasm.def
 # ------------------------------------------------------------------------------
 # Timing-driven global placement, design repair, detailed placement, then the
 # stock flow's setup repair on the placement.
-PLACE_INPUTS := flow/place.mk flow/report_place.tcl flow/save_image.tcl flow/flow.mk \
-                flow/scan_stitch.tcl flow/scan_trace.tcl
+PLACE_INPUTS := flow/place.mk flow/report_place.tcl flow/save_image.tcl flow/scan_stitch.tcl \
+                flow/scan_trace.tcl
 
 $(REASM_BUILD)/place/reasm.def: $(REASM_BUILD)/floorplan/reasm.def $(PLACE_INPUTS)
 	$(ORFS) do-place do-3_6_place_repair_timing
@@ -97,6 +97,72 @@ $(REASM_BUILD)/place/reasm.def: $(REASM_BUILD)/floorplan/reasm.def $(PLACE_INPUT
 place: $(REASM_BUILD)/place/reasm.def
 
 # ------------------------------------------------------------------------------
+# Clock tree, with setup and hold repair against the built tree
+# ------------------------------------------------------------------------------
+# Each stage starts from the database that the stage before it saved.
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_macro_clocks.tcl flow/clock_arrival.tcl \
+              $(FLOW_SDC) $(FUNC_SDC)
+
+$(REASM_BUILD)/cts/reasm.odb: $(REASM_BUILD)/place/reasm.def $(CTS_INPUTS)
+	cp $(REASM_BUILD)/place/reasm.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(REASM_BUILD)/place/reasm.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/reasm.sdc
+	cp $(addprefix $(ORFS_REPORTS)/,cts_timing.txt clock_arrivals.txt clock_skew.txt) $(@D)/
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+cts: $(REASM_BUILD)/cts/reasm.odb
+
+# ------------------------------------------------------------------------------
+# Routing: global route, congestion record, detailed route and filler cells
+# ------------------------------------------------------------------------------
+# Global routing stops the flow on any overflow, before detailed routing.
+ROUTE_INPUTS := flow/route.mk flow/route_global_post.tcl flow/congestion.py
+
+$(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
+	cp $(REASM_BUILD)/cts/reasm.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(REASM_BUILD)/cts/reasm.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	mkdir -p $(@D)
+	cp $(addprefix $(ORFS_REPORTS)/,grt_timing.txt grt_endpoints.txt) $(@D)/
+	grep -B2 -A14 "Final congestion report" $(ORFS_WORK)/logs/asap7/reasm/base/5_1_grt.log > $(@D)/grt_usage.txt
+	python3 flow/congestion.py --guides $(ORFS_RESULTS)/route.guide --def $(REASM_BUILD)/floorplan/reasm.def \
+	  --row-height $(BUFFER_ROW_HEIGHT) > $(@D)/congestion.txt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	cp $(ORFS_RESULTS)/5_route.sdc $(@D)/reasm.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+route: $(REASM_BUILD)/route/reasm.odb
+
+# Height of a bank row: one buffer macro
+BUFFER_ROW_HEIGHT = $(shell awk '/^MACRO fakeram7_256x256/ {found = 1} found && /SIZE/ {print $$4; exit}' \
+                      $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef)
+
+# ------------------------------------------------------------------------------
+# Final: metal fill where the kit asks for it, reports, DEF, netlist and GDS
+# ------------------------------------------------------------------------------
+FINAL_DIR := $(REASM_BUILD)/final
+
+$(FINAL_DIR)/reasm.def: $(REASM_BUILD)/route/reasm.odb flow/write_def.tcl flow/save_image.tcl flow/scan_trace.tcl \
+                        flow/report_final.tcl flow/clock_arrival.tcl
+	cp $(REASM_BUILD)/route/reasm.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(REASM_BUILD)/route/reasm.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds
+	mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/reasm.gds
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/reasm.v
+	cp $(ORFS_RESULTS)/6_final.odb $(@D)/reasm.odb
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC),report_final.tcl) \
+	  > $(PROJECT_DIR)/$(@D)/report_final.log 2>&1
+	DEF=$(PROJECT_DIR)/$(@D)/reasm.tmp.def IMAGE=$(PROJECT_DIR)/$(@D)/reasm.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PROJECT_DIR)/flow/save_image.tcl > $(@D)/save_image.log 2>&1
+	mv $(@D)/reasm.tmp.def $@
+
+final: $(FINAL_DIR)/reasm.def
+
+# ------------------------------------------------------------------------------
 # Checks on the placed design
 # ------------------------------------------------------------------------------
 early: $(REASM_BUILD)/place/reasm.def
@@ -106,6 +172,9 @@ check-floorplan: $(REASM_BUILD)/place/reasm.def
 	python3 scripts/check_floorplan.py --placed $< --floorplan $(REASM_BUILD)/floorplan/reasm.def \
 	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --chains $(REASM_BUILD)/place/scan_chains.txt
 
+check-layout: $(FINAL_DIR)/reasm.def
+	python3 scripts/check_floorplan.py --placed $< --floorplan $(REASM_BUILD)/floorplan/reasm.def \
+	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --chains $(FINAL_DIR)/scan_chains.txt
 
 # Proof of the placed netlist against the RTL
 equivalence: $(REASM_BUILD)/place/reasm.v

@@ -1,0 +1,22 @@
+# ==============================================================================
+# cts.mk
+# Clock tree settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+# Macro clock pins leave the clock before the tree is built and join the
+# register tree after it, ahead of the registers
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+# The stock repair after the tree would time the ports against the ideal
+# clock. The hook reads the constraints again once the tree stands, then
+# repairs setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REASM_SDC              = $(PROJECT_DIR)/constraints/reasm_flow.sdc
+export HOLD_SLACK_MARGIN      = 5
