@@ -23,7 +23,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
 MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The register file's abstract is a run-time copy with its M4 obstruction
+# over the whole macro, made by flow.mk
+REGFILE_LEF = $(PROJECT_DIR)/build/reasm/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS += $(foreach macro,$(filter-out fakeregfile_128x64,$(MACRO_NAMES)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                          $(REGFILE_LEF)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
 
 # Slow corner for setup, fast for hold; the macros have one typical view

@@ -51,7 +51,14 @@ pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(
 $(SYNTH_DIR)/reasm.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk design.json
 	$(call run_synthesis,reasm,$(RTL_FILES),$(FUNC_SDC),$(SYNTH_DIR))
 
-$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/reasm.v flow/config.mk $(FLOW_SDC) $(FUNC_SDC)
+# Register file abstract with its M4 obstruction over the whole macro
+REGFILE_LEF := $(REASM_BUILD)/lef/fakeregfile_128x64.lef
+
+$(REGFILE_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef flow/macro_lef.py
+	mkdir -p $(@D)
+	python3 flow/macro_lef.py $< $@
+
+$(ORFS_RESULTS)/1_synth.odb: $(SYNTH_DIR)/reasm.v flow/config.mk $(FLOW_SDC) $(FUNC_SDC) $(REGFILE_LEF)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/reasm.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -118,14 +125,14 @@ cts: $(REASM_BUILD)/cts/reasm.odb
 # Routing: global route, congestion record, detailed route and filler cells
 # ------------------------------------------------------------------------------
 # Global routing stops the flow on any overflow, before detailed routing.
-ROUTE_INPUTS := flow/route.mk flow/route_global_post.tcl flow/congestion.py
+ROUTE_INPUTS := flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py
 
 $(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
 	cp $(REASM_BUILD)/cts/reasm.odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(REASM_BUILD)/cts/reasm.sdc $(ORFS_RESULTS)/4_cts.sdc
 	$(ORFS) do-5_1_grt
 	mkdir -p $(@D)
-	cp $(addprefix $(ORFS_REPORTS)/,grt_timing.txt grt_endpoints.txt) $(@D)/
+	cp $(addprefix $(ORFS_REPORTS)/,grt_timing.txt grt_endpoints.txt grt_paths.txt) $(@D)/
 	grep -B2 -A14 "Final congestion report" $(ORFS_WORK)/logs/asap7/reasm/base/5_1_grt.log > $(@D)/grt_usage.txt
 	python3 flow/congestion.py --guides $(ORFS_RESULTS)/route.guide --def $(REASM_BUILD)/floorplan/reasm.def \
 	  --row-height $(BUFFER_ROW_HEIGHT) > $(@D)/congestion.txt

@@ -93,16 +93,18 @@ foreach tag [macros_of fakeram7_64x28] {
 set x [expr {$x + $tag_width + 8.0}]
 
 # Context state, links and free lists, facing pairs in three columns and two
-# rows beside the key tags
+# rows beside the key tags. Their pins lie as densely as the buffers' along a
+# shorter edge, so their channels are as wide as the banks' and the columns
+# keep 6 um apart.
 lassign [size_of fakeregfile_128x64] file_width file_height
 set files [macros_of fakeregfile_128x64]
 set pair 0
 foreach {west east} $files {
   set column [expr {$pair % 3}]
   set row    [expr {$pair / 3}]
-  set px [expr {$x + $column * (2 * $file_width + 6.0 + 4.0)}]
+  set px [expr {$x + $column * (2 * $file_width + 14.0 + 6.0)}]
   set py [expr {$band_y0 + $row * ($file_height + 4.0)}]
-  place_pair $west $east $px $py $file_width 6.0 MY R0
+  place_pair $west $east $px $py $file_width 14.0 MY R0
   incr pair
 }
 
