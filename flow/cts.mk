@@ -19,4 +19,4 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 # repairs setup and hold at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC              = $(PROJECT_DIR)/constraints/reasm_flow.sdc
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 2

@@ -47,8 +47,9 @@ proc tree_nets {net parity} {
 
 # Place and arrival of each tree net's driver
 set ::candidates {}
+# The tree builder may make the clock nets anew, so they are found by name
 foreach root [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]] {
-  foreach net [tree_nets $root 0] {
+  foreach net [tree_nets [$block findNet $root] 0] {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst    [$iterm getInst]

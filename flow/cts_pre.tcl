@@ -21,7 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend ::macro_clock_pins [list $iterm $net]
+    lappend ::macro_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
