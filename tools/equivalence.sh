@@ -31,10 +31,21 @@ lib_words=()
 for file in "${liberty[@]}"; do
   lib_words+=(--lib "$file")
 done
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# netlist, so they leave both sides; shift is checked by its own simulation.
 # shellcheck disable=SC2086
-gatesyn ref --top "$TOP" "${lib_words[@]}" -o "$out/in/reference.v" \
+gatesyn ref --top "$TOP" "${lib_words[@]}" -o "$out/in/reference.v" --remove-port scan_out \
   --findings "$out/in/reference.found" $SOURCES > "$out/reference.log" 2>&1
-cp "$NETLIST" "$out/in/netlist.v"
+python3 - "$NETLIST" "$out/in/netlist.v" <<'PY'
+import re
+import sys
+text = open(sys.argv[1]).read()
+header = re.search(r"module \S+\s*\((.*?)\);", text, re.S)
+ports = ", ".join(p.strip() for p in header.group(1).split(",") if p.strip() != "scan_out")
+text = text[:header.start(1)] + ports + text[header.end(1):]
+text = re.sub(r"^(\s*)output (\[15:0\] )?scan_out;", r"\1wire \2scan_out;", text, count=1, flags=re.M)
+open(sys.argv[2], "w").write(text)
+PY
 cp -r "$STAGES" "$out/in/stages"
 
 # Scan enable held low: the scan flip-flops then load D as the RTL's registers
