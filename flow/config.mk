@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = reasm
 export PLATFORM        = asap7
 
 export VERILOG_FILES   = $(SYNTH_NETLIST)
-export SDC_FILE        = $(PROJECT_DIR)/constraints/reasm_func.sdc
+export SDC_FILE        = $(PROJECT_DIR)/constraints/reasm_flow.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -23,7 +23,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 MACRO_NAMES = fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
 MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The register file's abstract is a run-time copy with its M4 obstruction
+# over the whole macro, made by flow.mk
+REGFILE_LEF = $(PROJECT_DIR)/build/reasm/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LEFS += $(foreach macro,$(filter-out fakeregfile_128x64,$(MACRO_NAMES)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                          $(REGFILE_LEF)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
 
 # Slow corner for setup, fast for hold; the macros have one typical view
@@ -40,3 +44,5 @@ export GDS_ALLOW_EMPTY = fake.*
 # ------------------------------------------------------------------------------
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk
