@@ -55,6 +55,14 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
 # -----------------------------------------------------------------------------
+# Structures that the final netlist holds on purpose
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch between the reg_clk flip-flops that lead scan chain 0 and its clk flip-flops"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
@@ -62,3 +70,9 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "both resets pass through two-flop synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in shift the tester holds both reset pins"
