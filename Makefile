@@ -9,7 +9,7 @@ BUILD       := build
 THREADS     ?= 8
 PYTHON      ?= python3
 
-.PHONY: all ci function model-test lint signoff clean
+.PHONY: all ci function mutants model-test lint signoff clean
 
 all: place
 
@@ -29,6 +29,14 @@ lint:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+# The layout from a clean checkout to GDS, then every sign-off check and the
+# project's own checks
+signoff: final check-layout checks
+	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/reasm
 
 model-test:
 	$(PYTHON) -m pytest -q tests
