@@ -1118,6 +1118,7 @@ module reasm_tb;
   // Reset watch: clk and reg_clk edges seen with each reset low
   // ---------------------------------------------------------------------------
   int  rst_edges        = 0;
+  bit  reset_acted      = 1'b0;
   int  reg_core_edges   = 0;
   int  reg_reset_edges  = 0;
   bit  core_reset_done  = 1'b0;   // model and queues cleared for this reset
@@ -1284,6 +1285,7 @@ module reasm_tb;
       if (m_axis_tvalid !== 1'b0) bench.fail("m_axis_tvalid not low while the core is in reset");
       if (!core_reset_done) begin
         core_reset_done = 1'b1;
+        reset_acted     = 1'b1;
         core_resets++;
         bench.model_reset();
         bench.expect_queue.delete();
@@ -1310,7 +1312,8 @@ module reasm_tb;
     endcase
     m_axis_tready <= ready_next;
 
-    if (rst_edges < 3 && m_axis_tvalid === 1'b1) begin
+    // Outputs before the first reset has reached the datapath are not judged
+    if (reset_acted && rst_edges < 3 && m_axis_tvalid === 1'b1) begin
       if (ready_next) begin
         // taken at the next rising edge
         eg_beats++;
