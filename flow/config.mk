@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = reasm
 export PLATFORM        = asap7
 
 export VERILOG_FILES   = $(SYNTH_NETLIST)
-export SDC_FILE        = $(PROJECT_DIR)/constraints/reasm_func.sdc
+export SDC_FILE        = $(PROJECT_DIR)/constraints/reasm_flow.sdc
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -40,3 +40,5 @@ export GDS_ALLOW_EMPTY = fake.*
 # ------------------------------------------------------------------------------
 include $(PROJECT_DIR)/flow/floorplan.mk
 include $(PROJECT_DIR)/flow/place.mk
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk
