@@ -152,11 +152,11 @@ BUFFER_ROW_HEIGHT = $(shell awk '/^MACRO fakeram7_256x256/ {found = 1} found && 
 # ------------------------------------------------------------------------------
 FINAL_DIR := $(REASM_BUILD)/final
 
-$(FINAL_DIR)/reasm.def: $(REASM_BUILD)/route/reasm.odb flow/write_def.tcl flow/save_image.tcl flow/scan_trace.tcl \
+$(FINAL_DIR)/reasm.def: $(REASM_BUILD)/route/reasm.odb flow/final_report_pre.tcl flow/write_def.tcl flow/save_image.tcl flow/scan_trace.tcl \
                         flow/report_final.tcl flow/clock_arrival.tcl
 	cp $(REASM_BUILD)/route/reasm.odb $(ORFS_RESULTS)/5_route.odb
 	cp $(REASM_BUILD)/route/reasm.sdc $(ORFS_RESULTS)/5_route.sdc
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/final_report_pre.tcl
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/reasm.gds
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/reasm.v
