@@ -60,8 +60,8 @@ proc scan_loads {net parity} {
       lappend found [list flop $inst $parity]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list latch $inst $parity]
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-      set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+    } elseif {[regexp {^(BUF|HB|INV|CKBUF|CKINV)} $master] && $pin eq "A"} {
+      set next [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $parity : $parity}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$output getNet] $next]
