@@ -8,3 +8,13 @@
 # edge over the reduced capacity still had free tracks in the first runs and
 # the detours it took lost up to 200 ps on the banks' read data.
 set_global_routing_layer_adjustment M6 0.10
+
+# Reset pin buffers
+# The reset pins reach their synchronizers and the scan-mode bypass with no
+# cell between, since port buffering leaves them out; each gets one buffer
+# so that no port meets logic directly.
+foreach port {rst_n reg_rst_n} {
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+global_connect
+detailed_placement
