@@ -37,6 +37,11 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 f
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both reset pins inactive while it shifts. With scan_mode
+# high they bypass their synchronizers and would otherwise reach the
+# reg_clk flip-flops as paths of the core clock.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
