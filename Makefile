@@ -38,6 +38,10 @@ mutants:
 signoff: final check-layout checks
 	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/reasm
 
+# The README's picture, from the final stage's
+doc/images/final.png: build/reasm/final/reasm.def
+	convert build/reasm/final/reasm.png -resize 800x -colors 64 $@
+
 model-test:
 	$(PYTHON) -m pytest -q tests
 

@@ -81,7 +81,9 @@ is reviewed the same way and added here.
      - serious
      - Both buses in the middle band, each bank fed over its own two macros on
        M5 and M7, read data merged bank by bank
-     - planned, the global-route congestion record of the first routed run
+     - runs ``route-0`` (the failing runs before the size work) and
+       ``final-1`` (global-route guides by band, no overflow, a clean detailed
+       route)
    * - DR-8
      - The offset-0 fragment arrives second with another Hop Limit, and the
        rebuilt header takes the first-arriving one against RFC 8200,
@@ -104,8 +106,9 @@ is reviewed the same way and added here.
        93% shorter than the others
      - minor
      - The ``reg_clk`` flip-flops lead one chain behind a lockup latch
-     - planned, the scan shift simulation through every chain and the CI
-       floorplan and scan check once the chains are stitched
+     - ``make check-scan`` (shift through every chain of the final netlist),
+       the chain checks of ``make check-floorplan`` and ``make check-layout``,
+       and run ``final-1`` (chain 0 led by the 120 ``reg_clk`` flip-flops)
    * - DR-11
      - Four overlapping datagrams in one set hold all four ways until the
        timeout, so every later datagram of that set is refused
@@ -119,14 +122,14 @@ is reviewed the same way and added here.
      - minor
      - Macro clock pins reached about 25 ps ahead of the registers, and the
        hold buffers that remain counted in the cell plan
-     - planned, the clock-tree record (macro and register arrivals, hold buffer
-       count)
+     - run ``final-1`` (macro and register arrivals at both corners, hold
+       buffer count)
    * - DR-13
      - With 69 to 86 ps of scan flip-flop clock to output at the slow corner,
        the register-to-register budget is about 575 ps, not 610 ps
      - minor
      - Budgets of 575 ps register to register and 430 ps after a macro
-     - planned, the first placed timing record
+     - runs ``place-1`` and ``final-1``, and sign-off's timing in ``so-1``
    * - SR-1
      - A duplicate for a complete datagram is looked up before the gather
        releases the context and reaches the update after a new datagram has

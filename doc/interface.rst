@@ -797,5 +797,11 @@ below.
 ``scan_en`` and ``scan_mode`` are held low in functional mode. In scan shift
 mode both clocks run at 10 ns, ``scan_en`` high shifts the 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, and ``scan_mode`` high makes ``rst_n`` and
-``reg_rst_n`` reset their domains directly. The chains are stitched after
-placement, and their lengths are recorded with the layout.
+``reg_rst_n`` reset their domains directly, so the tester holds both high
+while it shifts. The chains are stitched after placement, and their lengths
+are recorded with the layout. Chain 0 starts with the ``reg_clk``
+flip-flops, followed by a lockup latch and then ``clk`` flip-flops, so
+``scan_in[0]`` is timed against ``reg_clk``; the other inputs and every
+output are timed against ``clk``. A chain holds an odd or even number of
+inversions, as its record gives, because the scan flip-flops have only an
+inverted output.

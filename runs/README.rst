@@ -10,6 +10,11 @@ Run         Stage reached        WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 place-1     placement            +15.6       0         +1.0 (FF)   not run   not run   62.6 %     105,663 synthesized, 130,651 placed
 place-2     placement            -1850.7     -1.87     +0.1 (FF)   not run   not run   62.6 %     see record
+final-1     placement            +23.3       0         +4.2 (FF)   \-        \-        63 %       77,037 synthesized, 97,094 placed
+final-1     clock tree           -59.6       -1.26     +2.0 (FF)   \-        \-        \-         7,753 hold buffers
+final-1     global route         +21.8       0         +5.2 (FF)   0         \-        \-         see record
+final-1     detailed route       +73.1       0         -29.7 (FF)  0         0         \-         114,223 cells, 14,437 hold buffers
+so-1        sign-off timing      +27.5       0         +0.3 (FF)   \-        \-        \-         func passes, shift failed (see record)
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -152,3 +157,138 @@ lookup then no longer gives up an intake slot to header reads, and the
 sustained run's five stall cycles, all in its 56-byte chain stretch, go:
 ``ingress_stall_cycles`` 5 -> 0, ``egress_cycles_per_beat`` 0.9589 ->
 0.9666, 16 of 16 bench items passing.
+
+route-0
+=======
+
+The first runs through the clock tree and routing, on the RTL before this
+session's size work (about 110,000 synthesized cells), showed the bank-row
+congestion that DR-7 predicted. Global routing put M6 over the bank rows at
+77 to 92% of its 1,312 tracks, and detailed routing ended with 642
+violations (311 on M6, 194 shorts) and unrouted nets at the outer ends of
+the bank channels, where the router reported more nets than tracks. Most of
+an earlier run's 5,011 violations sat at the register files' M4 pin edges,
+which a run-time copy of their abstract with a full M4 obstruction cured.
+With global routing given 10% of M6 in reserve instead of 25%, the guides
+fit. These runs decided two things: the size work comes before any change
+to the floorplan, and the register files' abstract stays.
+
+final-1
+=======
+
+The flow from synthesis to GDS on the RTL after the size work (layout
+commit d3166fa, the same flow inputs as main at 1309bfb), at 10 threads:
+placement about 1.5 minutes, clock tree 1.2, global route 1.0, detailed
+route 1.5, final stage and GDS merge under 1. The layout took about 8
+minutes from placement to GDS; synthesis adds about 1.5.
+
+- Synthesis: 77,037 cells, 30,873 flip-flops, 114 clock gates. Placement:
+  97,094 cells without taps, 17,048 taps, utilisation 63% after repair.
+- Scan: 16 chains of 1,919 to 1,920 flip-flops (30,715 in all), the 120
+  ``reg_clk`` flip-flops at the head of chain 0 behind the lockup latch, the
+  158 synchronizer flip-flops outside the chains. The final stage's chain
+  report first stopped at chain 1, where repair had put a clock-type
+  inverter on the chain; the trace now follows those cells too.
+- Clock tree (DR-12), mean arrival at the final layout:
+
+  ======  ==============  =======  ==========  =============
+  Corner  Pins            Count    Mean (ps)   vs registers
+  ======  ==============  =======  ==========  =============
+  slow    registers       30,683   217.9       0
+  slow    port registers  1,165    208.0       -9.9
+  slow    macros          56       185.0       -32.9
+  fast    registers       30,683   116.9       0
+  fast    port registers  1,165    111.1       -5.8
+  fast    macros          56       99.5        -17.5
+  ======  ==============  =======  ==========  =============
+
+  The macros lead the registers by 33 ps at the slow corner and 17.5 ps at
+  the fast one, against the plan's 25 ps; their own spread is 115 ps. Hold
+  repair added 7,753 buffers after the tree, and the final netlist holds
+  14,437 in all, against DR-12's estimate of 8,000 to 16,000 without the
+  lead.
+- Global route (DR-7): no overflow. The guides crossing upright cuts every
+  20 um give the peak use of each band:
+
+  ============  =====  ======  ======  ======
+  Band          Layer  Tracks  Peak    Peak %
+  ============  =====  ======  ======  ======
+  south row     M6     1,312   1,029   78.4%
+  middle band   M6     2,698   1,588   58.9%
+  middle band   M4     3,598   1,617   44.9%
+  north row     M6     1,312   1,042   79.4%
+  ============  =====  ======  ======  ======
+
+  The router put 23% of the die above what detailed routing can fill, up to
+  136% at the mouth of bank 2's channel, with every gcell edge still holding
+  free tracks. Detailed routing then ended with no violation and no antenna
+  fault, in 1.5 minutes.
+- The flow's own report on extracted wires: setup +73.1 ps, hold -29.7 ps
+  at the fast corner on the write data pins of buffer macros (bank 0 high,
+  bank 2, bank 5 low). Sign-off's timing, which reads the macros' typical
+  views at every corner, passes hold there (so-1 below); the difference is
+  not yet explained, and the flow's figure is listed.
+- SLVT: 9,273 of 114,223 cells (8.1%).
+
+so-1
+====
+
+``signoff run --only slack,electrical`` on the first final-1 layout (before
+the reset-pin buffers): the functional mode passed setup, hold, output
+budgets, pulse width and period at every corner, with setup +27.5 ps
+(``m_axis_tready`` to the egress byte enables) and hold +0.27 ps at the fast
+corner (a key register into a key macro). Two items failed and were fixed
+for the run after it:
+
+- Shift mode: ``rst_n`` reached the ``reg_clk`` flip-flops as a core-clock
+  path through the scan-mode reset bypass and missed by 3.2 ns, and
+  ``reg_rst_n`` missed hold into its synchronizer by 31 ps. The shift mode's
+  constraints now hold both reset pins inactive, as the tester does.
+- Electrical: ``rst_n`` and ``reg_rst_n`` met logic with no buffer, since
+  port buffering leaves them out. Each gets a buffer before global routing.
+
+cycle-match-2
+=============
+
+The size work on the cell buffer, the cell manager and the lookup, each
+revision matched against its predecessor on the sustained run, and each
+merge against the main line before it. Cells are those of the unit
+synthesized alone.
+
+========  ==============================================  ==============  ===========  ====================
+Commit    Change                                          Cells           Flip-flops   Cycle-match
+========  ==============================================  ==============  ===========  ====================
+51cfc3c   cell buffer: write and return data held         7,005 ->        2,670        MATCH bc4a950
+          inverted                                        5,469
+de2a97c   cell manager: free-list pointers step through   5,684 ->        1,213        MATCH 51cfc3c
+          a shift-register sequence                       5,437
+4e22e83   cell buffer: bank registers held inverted       5,389           2,670        MATCH de2a97c
+50aff66   merge of the engine branch                      \-              \-            MATCH 25945ba
+045977b   lookup: no unknown values in bubbles and way    28,479          8,149        MATCH bc4a950
+          queries
+ff406c7   lookup: way generation kept in the key table    24,215          7,135        MATCH 045977b
+a1625eb   lookup: request fields wait in the result       24,253          6,907        MATCH 0d3db46
+          queue from s1
+cc990c2   lookup: carried key and image registers         19,187          6,907        MATCH a1625eb
+          alternate polarity
+642277d   merge of the lookup branch                      \-              \-            MATCH 50aff66
+========  ==============================================  ==============  ===========  ====================
+
+The whole block went from 109,929 synthesized cells (35,622 flip-flops) at
+bc4a950 to 77,037 (30,873) at the merge of all five branches. Each unit's
+revisions were also run through the twelve bench runs. Flip-flops moved
+little: the units hold what their cycle behaviour needs, and most of the
+saving came from clock gates instead of load multiplexers and from holding
+registers inverted where the flip-flops have only an inverted output.
+
+bench-4 and mut-2
+=================
+
+On main after the merges, with the register port's fix and the bench's two
+changes (commits 6ecacce, 04aa0b3 and 5db0e7c):
+``signoff run --only lock,design,bench,coverage,mutants -j 6`` passed every
+item: bench 16 of 16, coverage 3 of 3, mutants 2 of 2 (both bars), in
+about 29 minutes. ``ingress_stall_cycles`` 0, ``egress_cycles_per_beat``
+0.9666. Eight mutants survived within the bars (mutants/mutants.csv); the
+first run of the check (mut-1) had failed because the random-start resets
+run judged an egress beat before the first reset reached the block.

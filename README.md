@@ -8,31 +8,29 @@ intervals, and the gather sends each reassembled datagram on a second 512-bit st
 register behaviour in [doc/interface.rst](doc/interface.rst), and the review findings in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="doc/images/placed.png" width="360" alt="placed layout">
+<img src="doc/images/final.png" width="360" alt="routed layout">
 
 ## Status
 
-The RTL is complete at full size and passes every testbench run. The flow reaches placement; clock tree, routing, GDS
-and a whole sign-off run are the next milestone. The design is **not signed off**. Figures below come from commit
-b85f327 (bench) and the placement run `place-1` on the RTL just before it (see [runs/](runs/README.rst)); the
-CI run on 580a842 (`place-2`) met the placement gate on every functional path but showed a reset-pin path to
-`reg_ack` that the last commit removes.
+The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation, and
+sign-off's functional timing passes at every corner. The design is **not signed off**: the whole sign-off run and its
+open items are listed below and in [signoff/pending](signoff/pending). Layout figures come from run `final-1` (layout
+commit d3166fa, whose flow inputs equal main at 1309bfb), sign-off figures from `so-1` and `signoff-1`, and the bench
+figures from `bench-4` and `mut-2`; each is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | placed WNS +15.6 ps, TNS 0 | place-1 |
-| Placement gate | within 37 ps of the period | met | place-1 |
-| Starting utilisation | 62% | 62.01% (floorplan), 62.60% placed | place-1 |
-| Size, as placed | about 85,000 cells | 124,974 (130,651 with taps) — **open** | place-1 |
-| SLVT share | at most 28% | 7.1% | place-1 |
-| Ingress stall cycles | 0 | 1,354 — **open** | bench-1 |
-| Egress cycles per buffer beat | at most 1.0 | 0.9589 | bench-1 |
-| Bench runs | all pass | 12 of 12 | bench-1 |
-| Keep-out, pin sides, macro orientation, layers | as planned | pass (floorplan check) | place-1 |
-| IR drop, DRC, LVS, hold after the tree | 3%, clean | not run yet | |
-
-Open items, each with its figure, are listed in [signoff/pending](signoff/pending). The locked planned size of
-170,000 cells is twice the specification's and is listed there too.
+| Clock, slow corner | 740.7 ps | sign-off setup +27.5 ps, hold +0.27 ps (fast corner), functional mode | so-1 |
+| Size, as placed | about 85,000 cells | 77,037 synthesized, 97,094 placed, 114,223 routed (taps and fill aside) | final-1 |
+| Starting utilisation | 62% | 62.0% at the floorplan, 63% after placement | final-1 |
+| SLVT share | at most 28% | 8.1% | final-1 |
+| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | final-1 |
+| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920 | final-1 |
+| Macro clock lead | about 25 ps | 32.9 ps (slow), 17.5 ps (fast) | final-1 |
+| Ingress stall cycles | 0 | 0 | bench-4 |
+| Egress cycles per buffer beat | at most 1.0 | 0.9666 | bench-4 |
+| Bench, coverage, mutants | all pass, 90%, both bars | pass, pass, pass | mut-2 |
+| IR drop, DRC, LVS, the rest | see the whole run | see runs/ `signoff-1` | signoff-1 |
 
 ## Layout of the repository
 
@@ -41,23 +39,26 @@ Open items, each with its figure, are listed in [signoff/pending](signoff/pendin
 | rtl/ | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | macros/ | Simulation models of the five macro types |
 | tb/ | Self-checking testbench (`+test=workload` is the sustained run) |
-| model/, tests/ | Python reference model, its tests, and generated vector files in tests/cases/ |
-| constraints/ | SDC for the functional and scan-shift modes |
-| flow/ | Floorplan, power grid, placement settings and scripts |
+| model/, tests/ | Python reference model, its tests, tests of the project's checks, and generated vector files |
+| constraints/ | SDC for the functional and scan-shift modes, and the layout's own |
+| flow/ | Floorplan, power grid, placement, scan, clock tree, routing and final-stage settings and scripts |
 | tools/ | Everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| scripts/ | The project's own checks |
+| scripts/ | The project's own checks, the cycle-match script and the CI driver |
 | signoff/ | Sign-off configuration, locked limits and the pending list |
 | runs/ | Run table and records |
 
 ## Use
 
-The project needs the machine's `signoff` command, the tools named in tools/README.rst, Verilator, Python 3 with
-pytest, and OpenROAD-flow-scripts with the ASAP7 platform.
+The project needs the machine's `signoff` command, the tools named in [tools/README.rst](tools/README.rst), Verilator,
+OpenROAD, Python 3 with pytest, and OpenROAD-flow-scripts with the ASAP7 platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench`, synthesis, placement, the floorplan check and `signoff run --early` on the placed design |
-| `make function` | Sign-off's design and bench checks |
-| `make place` | Synthesis, floorplan and placement at full size |
-| `make check-floorplan` | Utilisation, keep-out, pin sides, macro orientation and layers of the placed design |
-| `make early` | Sign-off's early check on the placed DEF |
+| `make ci` | The test command: in one lane the model tests, `signoff run --only lock,design,bench`, the four-state simulation, coverage and mutants; beside it the flow from synthesis to GDS with the floorplan check, equivalence, the early check, the layout, scan shift, netlist and SLVT checks |
+| `make signoff` | The layout from a clean checkout to GDS, the project's own checks, then the whole `signoff run` |
+| `make function`, `make mutants` | Sign-off's design and bench checks; its coverage and mutant checks |
+| `make synth place cts route final` | The flow stage by stage; each starts from the database that the one before saved |
+| `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
+| `make checks` | Four-state simulation, scan shift through every chain, SLVT share and clock slew |
+| `make early`, `make equivalence` | Sign-off's early check on the placed DEF; the proof of the placed netlist against the RTL |
+| `python3 scripts/cycle_match.py --base REV` | Compares the working tree with a revision, every output in every cycle of the sustained run |
