@@ -28,7 +28,12 @@ foreach {corner tag} {slow SS fast FF} {
 
 read_db $::env(ODB)
 source $platform/setRC.tcl
+
+# Timing reads the extraction back from its SPEF. The constraints come after
+# it, because the port budgets count from the clock arrivals on these wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/reasm.spef
+read_spef $out/reasm.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

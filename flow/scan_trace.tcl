@@ -3,7 +3,8 @@
 # Scan chain tracing and the chain report
 # ==============================================================================
 # The report is read back from the netlist, from each scan_in pin through
-# buffers and inverters to the next SI pin, lockup latch or scan_out pin.
+# buffers and inverters (the repairs also use clock inverters on data nets)
+# to the next SI pin, lockup latch or scan_out pin.
 # Its format:
 #
 #   chain INDEX SCAN_IN SCAN_OUT FLOPS
@@ -60,8 +61,8 @@ proc scan_loads {net parity} {
       lappend found [list flop $inst $parity]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list latch $inst $parity]
-    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-      set next [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
+      set next [expr {[regexp {^(CK)?INV} $master] ? 1 - $parity : $parity}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$output getNet] $next]
