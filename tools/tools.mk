@@ -34,3 +34,6 @@ define run_equivalence
 	TOP=$(1) SOURCES="$(2)" NETLIST=$(3) STAGES=$(4) OUT=$(5) THREADS=$(TOOL_THREADS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 bash tools/equivalence.sh
 endef
+
+# Repair on the routed wires, run by the flow after detailed routing
+export ROUTE_REPAIR_TCL := $(CURDIR)/tools/route_repair.tcl
