@@ -125,7 +125,8 @@ cts: $(REASM_BUILD)/cts/reasm.odb
 # Routing: global route, congestion record, detailed route and filler cells
 # ------------------------------------------------------------------------------
 # Global routing stops the flow on any overflow, before detailed routing.
-ROUTE_INPUTS := flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py
+ROUTE_INPUTS := flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py \
+                flow/route_detailed_post.tcl
 
 $(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
 	cp $(REASM_BUILD)/cts/reasm.odb $(ORFS_RESULTS)/4_cts.odb
@@ -138,6 +139,7 @@ $(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
 	  --row-height $(BUFFER_ROW_HEIGHT) > $(@D)/congestion.txt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	cp $(ORFS_REPORTS)/drt_timing.txt $(@D)/drt_timing.txt
 	cp $(ORFS_RESULTS)/5_route.sdc $(@D)/reasm.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 

@@ -17,6 +17,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ------------------------------------------------------------------------------
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Setup and hold repair on extracted wires, and the timing after it, with the
+# hold margin of the clock tree's repair
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_detailed_post.tcl
+export ROUTE_HOLD_MARGIN            = $(HOLD_SLACK_MARGIN)
+
 # ------------------------------------------------------------------------------
 # Final
 # ------------------------------------------------------------------------------

@@ -1,0 +1,36 @@
+# ==============================================================================
+# route_detailed_post.tcl
+# Timing repair and report after detailed routing
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+# The router's own repair step, where the tool settings name one
+if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
+  set before [llength [[ord::get_db_block] getInsts]]
+  source $::env(ROUTE_REPAIR_TCL)
+  utl::info FLW 950 "Routed repair: [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added."
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+set platform $::env(PLATFORM_DIR)
+set spef     $::env(RESULTS_DIR)/5_2_route.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+set report [open $::env(REPORTS_DIR)/drt_timing.txt w]
+puts $report [format "worst setup slack, slow   %9.1f ps" [worst_slack -max -corner slow]]
+puts $report [format "total negative slack      %9.1f ps" [total_negative_slack -max -corner slow]]
+puts $report [format "worst hold slack, fast    %9.1f ps" [worst_slack -min -corner fast]]
+puts $report [format "worst hold slack, slow    %9.1f ps" [worst_slack -min -corner slow]]
+puts $report [format "hold buffers              %9d" $hold_buffers]
+close $report
