@@ -3,17 +3,19 @@
 # Macro clock pins hung on the register tree
 # ==============================================================================
 # Each macro gets a clock buffer of its own beside its clock pins, so that
-# its pin load stays off the register tree. The buffer's input joins the tree
-# net within reach whose arrival at the slow corner brings the macro about
-# 25 ps ahead of the registers' mean, and no tree net feeds more than two
-# macro buffers. Wire to the buffer is priced at 0.5 ps per um. Two more
-# passes correct each macro by the buffer delay that it shows, aiming 5 ps
-# early, since the tree's levels leave coarse steps.
+# its pin load stays off the register tree. The buffer's input joins a tree
+# net within reach whose arrival at the slow corner, with the buffer and the
+# wire to it, comes at or before the aim of 25 ps ahead of the registers'
+# mean, and no tree net feeds more than two macro buffers. Wire to the
+# buffer is priced at 0.5 ps per um. Two more passes correct each macro by
+# the delay that it shows. The tree's levels leave steps of 40 to 80 ps, so
+# a macro that is still early then gets delay buffers ahead of its own.
 
 set lead         25.0
 set buffer_delay 35.0
 set ::reach      60.0
 set ::per_net    2
+set ::tolerance  8.0
 set block        [ord::get_db_block]
 set ::dbu        [$block getDefUnits]
 set register_mean [mean_clock_arrival clk slow]
@@ -61,29 +63,34 @@ foreach root [lsort -unique [lmap entry $::macro_clock_pins {lindex $entry 1}]] 
 }
 utl::info FLW 931 "Clock tree: [dict size $::candidates] tree nets, registers' mean [format %.1f $register_mean] ps at the slow corner."
 
-# Tree net near a place whose arrival is closest to an aim, among those
-# with room; the reach widens where none is near
+# Tree net near a place whose arrival, with its wire, is at or before an aim
+# and closest to it, among those with room. The reach widens only where no
+# such net is near: a long wire onto a net high in the tree would make every
+# register below it late.
 proc best_net {x y aim} {
+  set best ""
   for {set limit $::reach} {$limit <= 8 * $::reach} {set limit [expr {2 * $limit}]} {
     set best ""
-    set best_score 0
+    set best_time 0
     dict for {net place} $::candidates {
       if {[dict exists $::used $net] && [dict get $::used $net] >= $::per_net} continue
       lassign $place net_x net_y arrival
       set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($::dbu)}]
       if {$distance > $limit} continue
-      set score [expr {abs($arrival + 0.5 * $distance - $aim)}]
-      if {$best eq "" || $score < $best_score} {
+      set time [expr {$arrival + 0.5 * $distance}]
+      if {$time > $aim} continue
+      if {$best eq "" || $time > $best_time} {
         set best $net
-        set best_score $score
+        set best_time $time
       }
     }
-    if {$best ne ""} {
-      dict incr ::used $best
-      return $best
-    }
+    if {$best ne ""} break
   }
-  utl::error FLW 933 "No clock tree net within [expr {8 * $::reach}] um of a macro's clock pins."
+  if {$best eq ""} {
+    utl::error FLW 933 "No clock tree net within [expr {8 * $::reach}] um of a macro's clock pins."
+  }
+  dict incr ::used $best
+  return $best
 }
 
 # One buffer for each macro, beside its clock pins
@@ -126,13 +133,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
   foreach entry $hung {
     lassign $entry macro buffer x y
     set error [expr {[macro_arrival $macro] - $target}]
-    if {abs($error) <= 5.0} continue
+    if {abs($error) <= $::tolerance} continue
     set input [$buffer findITerm A]
     set stage [expr {$error + $target - [pin_arrival [get_pins "[$buffer getName]/A"] clk slow]}]
     set old [$input getNet]
     dict incr ::used $old -1
     $input disconnect
-    set new [best_net $x $y [expr {$target - $stage - 5.0}]]
+    set new [best_net $x $y [expr {$target - $stage}]]
     $input connect $new
     if {$new ne $old} {
       incr changed
@@ -142,4 +149,33 @@ for {set pass 0} {$pass < 2} {incr pass} {
   estimate_parasitics -placement
   incr moves $changed
 }
-utl::info FLW 932 "Clock tree: [dict size $macro_buffers] macros on buffers of their own, $moves moved in later passes."
+
+# Delay buffers, one a round ahead of each macro that is still early
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set pads 0
+for {set round 0} {$round < 10} {incr round} {
+  set added 0
+  foreach entry $hung {
+    lassign $entry macro buffer x y
+    if {[macro_arrival $macro] - $target >= -$::tolerance} continue
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set name "[$buffer getName]_delay_$round"
+    set pad [odb::dbInst_create $block $pad_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    $input disconnect
+    [$pad findITerm A] connect $source
+    [$pad findITerm Y] connect $net
+    $input connect $net
+    incr added
+  }
+  if {$added == 0} break
+  incr pads $added
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 932 "Clock tree: [dict size $macro_buffers] macros on buffers of their own, $moves moved in later passes, $pads delay buffers."
