@@ -22,11 +22,3 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/route_detailed_post.tcl
 export ROUTE_HOLD_MARGIN            = $(HOLD_SLACK_MARGIN)
 
-# ------------------------------------------------------------------------------
-# Final
-# ------------------------------------------------------------------------------
-# The stock final report's IR analysis stops on the platform's M8 and M9,
-# which have no resistance in its RC settings. The drop is analysed at
-# sign-off, with the supply points of the floorplan.
-export PWR_NETS_VOLTAGES =
-export GND_NETS_VOLTAGES =
