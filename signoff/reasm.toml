@@ -76,3 +76,16 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in shift the tester holds both reset pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_port.request_level", "u_regs.u_port.hold_addr", "u_regs.u_port.hold_wdata",
+          "u_regs.u_port.hold_write", "u_regs.u_access.ack_level", "u_regs.u_access.hold_rdata"]
+modes  = ["func"]
+reason = "register port handshake: each level and each held bit has its own two-flop synchronizer, and the held bits stay stable from before the request level rises until the acknowledge level has returned"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.u_port.ack_closed_n"]
+modes  = ["func"]
+reason = "the configuration reset follows the core reset through reg_clk and back into clk through a two-flop synchronizer, so the configuration is cleared only after reg_ack has closed"
