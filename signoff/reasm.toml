@@ -72,12 +72,6 @@ modes  = ["func"]
 reason = "both resets pass through two-flop synchronizers in each domain that uses them"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so in shift the tester holds both reset pins"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.u_port.request_level", "u_regs.u_port.hold_addr", "u_regs.u_port.hold_wdata",
           "u_regs.u_port.hold_write", "u_regs.u_access.ack_level", "u_regs.u_access.hold_rdata"]
