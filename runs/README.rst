@@ -292,3 +292,47 @@ about 29 minutes. ``ingress_stall_cycles`` 0, ``egress_cycles_per_beat``
 0.9666. Eight mutants survived within the bars (mutants/mutants.csv); the
 first run of the check (mut-1) had failed because the random-start resets
 run judged an egress beat before the first reset reached the block.
+
+route-1
+=======
+
+The flow's second shift on the final stage and the clock tree, merged into
+main at d74261b, run once from synthesis to the final stage on the merged
+branch (ffe9740, two runs of 4 threads side by side, 16 minutes in all):
+
+- The final stage's timing now reads the extracted wires. Before, it
+  extracted them but timed without them, which gave the false hold figure
+  of -29.7 ps in final-1; with the wires, hold at the fast corner is +4.0 ps.
+- After detailed routing a hook repairs setup and hold on the extracted
+  wires. On these layouts it changed no cell, so it has not yet been seen
+  to mend a failing one.
+- Each macro clock now hangs on a tree net that reaches it at or before its
+  aim, and 50 delay buffers bring the early ones to within 8 ps: the macros'
+  arrivals at the slow corner span 352.6 to 422.1 ps (279.0 to 457.8 before),
+  32.3 ps ahead of the registers at the slow corner and 16.3 ps at the fast.
+
+======================  ========  ========  =========  ============
+Stage (merged branch)   WNS (ps)  TNS (ps)  Hold (ps)  Hold buffers
+======================  ========  ========  =========  ============
+placement               +23.3     0         +4.2       \-
+global route            -12.9     -12.9     +4.7       \-
+detailed route          +30.0     0         +4.2       14,451
+final, extracted        +25.3     0         +4.0       14,451
+======================  ========  ========  =========  ============
+
+The global-route miss is one path into ``u_cellbuf.row_data``, which the
+routed layout meets. Global routing left 1,688 tracks over the router's
+reduced capacity (543 on M6), with M6 over the bank rows at 79.0% (south)
+and 78.6% (north), and detailed routing went from 19,891 violations to 0 in
+13 rounds. The final layout has 114,328 cells and 16 chains of 1,919 to
+1,920 flip-flops, and the floorplan check passed with no miss. The
+``m_axis_tvalid`` reset path meets by 79.6 to 86 ps.
+
+Tried and dropped: the cell buffer's read merge (1,024 ``row_data``
+registers and 2,072 gates) held in a strip of the middle band. Overflow fell
+to 404 tracks, but the M6 peaks over the rows did not (79.7% and 86.6%),
+wire length grew from 2.28 to 2.90 million um, and global route ended at
+-46.4 ps. Both 512-bit row registers sit in bank 1's channel, so three
+banks' read data crosses each row on M6; merging the read data bank by bank
+in the RTL, as DR-7 intends, would take about 1,000 nets off each row. That
+is left for the next RTL change.
