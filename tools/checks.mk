@@ -66,13 +66,14 @@ $(CELL_LIST):
 	done
 	mv $@.part $@
 
-# $(call sim_verdict,LOG,PASS LINE): the run's status, then its last line
+# $(call sim_verdict,LOG,PASS LINE): the run's status, then its last line,
+# the simulator's closing summary of warnings aside
 define sim_verdict
 	status=$$?; \
 	grep -E "^(ERROR|error)|: error" $(1) | sort | uniq -c | sort -rn | head -20; \
 	grep -E "^(FIGURE|FOUR-STATE|SCAN)" $(1) | tail -40; \
 	if [ $$status -ne 0 ]; then echo "CHECK FAIL: the simulation exited with $$status (log $(1))"; exit 1; fi; \
-	tail -1 $(1) | grep -qx "$(2)" || { echo "CHECK FAIL: no '$(2)' at the end of $(1)"; exit 1; }
+	grep -v "^poppy: " $(1) | tail -1 | grep -qx "$(2)" || { echo "CHECK FAIL: no '$(2)' at the end of $(1)"; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
