@@ -15,6 +15,7 @@ final-1     clock tree           -59.6       -1.26     +2.0 (FF)   \-        \- 
 final-1     global route         +21.8       0         +5.2 (FF)   0         \-        \-         see record
 final-1     detailed route       +73.1       0         -29.7 (FF)  0         0         \-         114,223 cells, 14,437 hold buffers
 so-1        sign-off timing      +27.5       0         +0.3 (FF)   \-        \-        \-         func passes, shift failed (see record)
+signoff-1   whole sign-off       pass        0         pass        \-        see rec.  \-         both modes, every corner (see record)
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -336,3 +337,44 @@ wire length grew from 2.28 to 2.90 million um, and global route ended at
 banks' read data crosses each row on M6; merging the read data bank by bank
 in the RTL, as DR-7 intends, would take about 1,000 nets off each row. That
 is left for the next RTL change.
+
+signoff-1
+=========
+
+The first whole ``signoff run signoff/reasm.toml -j 4`` (build folder
+``signoff-whole-1``), on the final-1 layout after the reset-pin buffers and
+the shift mode's reset case analysis (layout commit d3166fa). It started at
+18:51 and had not ended when this record was written, so the checks below
+are those it had finished; the rest are named at the end.
+
+Passed: lock (2 of 2), size (2 of 2, 77,263 of the 170,000 planned cells),
+structure (7 of 7, the one listed latch), design (14 of 14), grid (7 of 7),
+LVS (7 of 7, metal and vias traced to the cells' pins, since the kit has no
+LVS deck), placement (4 of 4), equiv (6 of 6), coverage (3 of 3), bench
+(16 of 16), rtl (7 of 7), power (4 of 4), macros (23 of 23), parasitics
+(3 of 3), slack (36 of 36: setup, hold, output budgets, pulse width and
+period in both modes at every corner) and corners (11 of 11). Antenna,
+frozen and rebuilt were not applicable.
+
+Failed, each listed in the pending list:
+
+- ir: static drop 30.0% on VDD and 25.7% on VSS against 3%, worst at the
+  register-file macros (``u_cellmgr.g_link[0].u_links.u_macro``, 210 mV;
+  ``u_update.g_macro[1].u_state.u_macro``, 180 mV). The macro grid's straps
+  stand 10.8 um apart and a register file is 8.36 um wide, which is the
+  likely cause; it is not yet confirmed.
+- electrical: 12 of 13. ``rst_n`` still meets logic with no buffer, though
+  the flow now buffers it before global routing and ``reg_rst_n`` passes.
+- crossings: 1 of 4. The register port's handshake and the configuration
+  reset's return into ``clk`` had no entry; both are now listed in the
+  configuration, which this run has not yet read. ``rst_n`` reaches 2,094
+  clock-gate enables and flip-flops past its synchronizers, through the
+  consensus term of the glitch-free scan-mode bypass that synthesis builds
+  and that the functional mode's case analysis does not cut. The entry for
+  the shift mode matched nothing, because sign-off searches the functional
+  mode only, and was dropped.
+
+Not finished when this record was written: drc, routing, clocks, sdc,
+constrained, exceptions, levels, goals, faults, record, gatesim and mutants.
+The early check on the same flow (CI) passed sdc, constrained and
+exceptions, and the mutants passed on their own in mut-2.

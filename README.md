@@ -13,14 +13,14 @@ register behaviour in [doc/interface.rst](doc/interface.rst), and the review fin
 ## Status
 
 The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation, and
-sign-off's functional timing passes at every corner. The design is **not signed off**: the whole sign-off run and its
+sign-off's timing passes in both modes at every corner. The design is **not signed off**: the whole sign-off run and its
 open items are listed below and in [signoff/pending](signoff/pending). Layout figures come from run `final-1` (layout
 commit d3166fa, whose flow inputs equal main at 1309bfb), sign-off figures from `so-1` and `signoff-1`, and the bench
 figures from `bench-4` and `mut-2`; each is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | sign-off setup +27.5 ps, hold +0.27 ps (fast corner), functional mode | so-1 |
+| Clock, slow corner | 740.7 ps | met; setup +27.5 ps and hold +0.27 ps (fast corner) in the functional mode of so-1 | signoff-1 |
 | Size, as placed | about 85,000 cells | 77,037 synthesized, 97,094 placed, 114,223 routed (taps and fill aside) | final-1 |
 | Starting utilisation | 62% | 62.0% at the floorplan, 63% after placement | final-1 |
 | SLVT share | at most 28% | 8.1% | final-1 |
@@ -30,7 +30,27 @@ figures from `bench-4` and `mut-2`; each is recorded in [runs/](runs/README.rst)
 | Ingress stall cycles | 0 | 0 | bench-4 |
 | Egress cycles per buffer beat | at most 1.0 | 0.9666 | bench-4 |
 | Bench, coverage, mutants | all pass, 90%, both bars | pass, pass, pass | mut-2 |
-| IR drop, DRC, LVS, the rest | see the whole run | see runs/ `signoff-1` | signoff-1 |
+| Sign-off timing, both modes | every corner | slack 36 of 36 items pass | signoff-1 |
+| LVS, equivalence, RTL match | pass | pass | signoff-1 |
+| Static IR drop | at most 3% | 30.0% (VDD), 25.7% (VSS) at the register files — **open** | signoff-1 |
+| Crossings | every crossing listed and built | reset bypass reaches logic past its synchronizers — **open** | signoff-1 |
+| DRC | clean | not finished in the first whole run — **open** | signoff-1 |
+
+### Open
+
+- Static IR drop at the register-file macros, likely because the macro grid's straps are farther apart than a
+  register file is wide.
+- The glitch-free scan-mode bypass of each reset synchronizer joins `rst_n` to the logic in functional mode, which
+  sign-off's crossing check fails; and `rst_n` still meets logic without a buffer.
+- The first whole sign-off run had not finished drc, routing, clocks, sdc, constrained, exceptions, levels, goals,
+  faults, record, gatesim and mutants when this was written ([runs/](runs/README.rst) `signoff-1`).
+- Size: 97,094 cells placed and 114,223 in the routed netlist against about 85,000, with 30,873 flip-flops against
+  17,000 planned.
+- RTL freeze is not yet declared: the reset bypass and the cell buffer's bank-by-bank read merge (DR-7) still call for
+  RTL or synthesis changes.
+- Since the `final-1` layout, main's flow also pads the macro clocks, repairs after detailed routing and times the
+  final layout with its wires (run `route-1`); the whole sign-off run has not yet been repeated on that flow, whose CI
+  run passed every layout step.
 
 ## Layout of the repository
 
