@@ -353,7 +353,9 @@ LVS (7 of 7, metal and vias traced to the cells' pins, since the kit has no
 LVS deck), placement (4 of 4), equiv (6 of 6), coverage (3 of 3), bench
 (16 of 16), rtl (7 of 7), power (4 of 4), macros (23 of 23), parasitics
 (3 of 3), slack (36 of 36: setup, hold, output budgets, pulse width and
-period in both modes at every corner) and corners (11 of 11). Antenna,
+period in both modes at every corner), corners (11 of 11), routing (5 of 5)
+and gatesim (24 of 24: every bench run on the synthesized and the final
+netlists from random starts). Antenna,
 frozen and rebuilt were not applicable.
 
 Failed, each listed in the pending list:
@@ -374,7 +376,8 @@ Failed, each listed in the pending list:
   the shift mode matched nothing, because sign-off searches the functional
   mode only, and was dropped.
 
-Not finished when this record was written: drc, routing, clocks, sdc,
-constrained, exceptions, levels, goals, faults, record, gatesim and mutants.
+Not finished when this record was written (about two hours in): drc,
+clocks, sdc, constrained, exceptions, levels, goals, faults, record and
+mutants.
 The early check on the same flow (CI) passed sdc, constrained and
 exceptions, and the mutants passed on their own in mut-2.

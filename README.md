@@ -31,7 +31,7 @@ figures from `bench-4` and `mut-2`; each is recorded in [runs/](runs/README.rst)
 | Egress cycles per buffer beat | at most 1.0 | 0.9666 | bench-4 |
 | Bench, coverage, mutants | all pass, 90%, both bars | pass, pass, pass | mut-2 |
 | Sign-off timing, both modes | every corner | slack 36 of 36 items pass | signoff-1 |
-| LVS, equivalence, RTL match | pass | pass | signoff-1 |
+| LVS, equivalence, RTL match, gate simulation, routing | pass | pass | signoff-1 |
 | Static IR drop | at most 3% | 30.0% (VDD), 25.7% (VSS) at the register files — **open** | signoff-1 |
 | Crossings | every crossing listed and built | reset bypass reaches logic past its synchronizers — **open** | signoff-1 |
 | DRC | clean | not finished in the first whole run — **open** | signoff-1 |
@@ -42,8 +42,8 @@ figures from `bench-4` and `mut-2`; each is recorded in [runs/](runs/README.rst)
   register file is wide.
 - The glitch-free scan-mode bypass of each reset synchronizer joins `rst_n` to the logic in functional mode, which
   sign-off's crossing check fails; and `rst_n` still meets logic without a buffer.
-- The first whole sign-off run had not finished drc, routing, clocks, sdc, constrained, exceptions, levels, goals,
-  faults, record, gatesim and mutants when this was written ([runs/](runs/README.rst) `signoff-1`).
+- The first whole sign-off run had not finished drc, clocks, sdc, constrained, exceptions, levels, goals, faults,
+  record and mutants when this was written (routing and gate simulation passed) ([runs/](runs/README.rst) `signoff-1`).
 - Size: 97,094 cells placed and 114,223 in the routed netlist against about 85,000, with 30,873 flip-flops against
   17,000 planned.
 - RTL freeze is not yet declared: the reset bypass and the cell buffer's bank-by-bank read merge (DR-7) still call for
