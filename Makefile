@@ -9,7 +9,7 @@ BUILD       := build
 THREADS     ?= 8
 PYTHON      ?= python3
 
-.PHONY: all ci function mutants model-test lint signoff clean
+.PHONY: all ci function mutants model-test lint signoff power-sources clean
 
 all: place
 
@@ -37,6 +37,10 @@ mutants:
 # project's own checks
 signoff: final check-layout checks
 	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/reasm
+
+# Sign-off's bump feed points, from the power grid's M9 straps
+power-sources: build/reasm/floorplan/reasm.def
+	$(PYTHON) scripts/power_sources.py $< -o signoff/reasm.power.toml
 
 # The README's picture, from the final stage's
 doc/images/final.png: build/reasm/final/reasm.def

@@ -3,7 +3,7 @@
 # Sign-off configuration of the reassembly block
 # =============================================================================
 
-include = "signoff/reasm.limits.toml"
+include = ["signoff/reasm.limits.toml", "signoff/reasm.power.toml"]
 design  = "design.json"
 
 [files]
