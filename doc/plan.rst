@@ -571,14 +571,19 @@ Pins                                     Side
 =======================================  ===================================================
 
 Signals route on M2 to M7 and clocks on M4 to M7. The power grid has M1 and
-M2 rails under the rows, M7 straps on a 10.8 um pitch, and an M8 and M9 mesh
-on a 20 um pitch with the supply pins on M9. Over every macro, M5 straps
-cross the macro's M4 supply pins and M6 straps join them to M7, with a finer
-pitch over the 6 um key tags. M6 is kept off the rows, because it is the
-horizontal layer that the buses need. The static drop must stay within 3% on
-each rail with the macro powers of the specification (6 mW per 256x256, 3 mW
-per 256x128 and 64x256, 2 mW per two-port 128x64, 1 mW per 64x28), fed at
-points on a 40 um pitch as the chip's bumps would feed it.
+M2 rails under the rows, M7 straps on a 10.8 um pitch with two more pairs in
+the rows between facing register files, and an M8 and M9 mesh of 2 um straps
+on a 6 um pitch with the supply pins on M9. M8 and M9 carry no signals. Over
+every macro, M5 straps cross the macro's M4 supply pins and M6 straps join
+them to M7, with finer pitches over the 6 um key tags. The register files also
+carry M7 straps of their own, which join the M8 mesh, because the core's M7
+straps do not always cross an 8.36 um wide macro. M6 is kept off the rows,
+because it is the horizontal layer that the buses need. The static drop must
+stay within 3% on each rail with the macro powers of the specification (6 mW
+per 256x256, 3 mW per 256x128 and 64x256, 2 mW per two-port 128x64, 1 mW per
+64x28). The grid is fed at bumps on a 40 um pitch for each rail, the two
+rails half a pitch apart, and each 16 um bump pad feeds the M9 straps of its
+rail under it.
 
 8. Clocking and Test
 ====================
@@ -629,7 +634,11 @@ most 28% of the cells.
 
 The reset synchronizers are listed in the table below. Each passes both edges
 through two flip-flops, so the logic behind a port and the port's gate enter
-and leave reset on the same clock edge.
+and leave reset on the same clock edge. In scan mode a multiplexer passes the
+reset pin past the synchronizer. Synthesis builds it with the consensus term
+of pin and synchronizer output, which case analysis on ``scan_mode`` does not
+cut, so the layout replaces that gate after detailed routing with the same
+multiplexer without the term.
 
 .. list-table::
    :header-rows: 1
