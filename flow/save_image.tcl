@@ -13,7 +13,10 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 f
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.25 $::env(IMAGE)
+# Every layer but M7 is left out, so the rows, macros and the upper routing
+# show through the supply mesh on M8 and M9.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.25 {*}$options $::env(IMAGE)
