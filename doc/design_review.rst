@@ -80,10 +80,12 @@ is reviewed the same way and added here.
        M6 has about 900 to 1,100 free tracks in 84 um
      - serious
      - Both buses in the middle band, each bank fed over its own two macros on
-       M5 and M7, read data merged bank by bank
-     - runs ``route-0`` (the failing runs before the size work) and
-       ``final-1`` (global-route guides by band, no overflow, a clean detailed
-       route)
+       M5 and M7, read data merged bank by bank (the merge is not yet in the
+       RTL: both row registers gather all eight banks)
+     - runs ``route-0`` (the failing runs before the size work), ``final-1``
+       and ``final-2`` (global-route guides by band, no overflow, a clean
+       detailed route); ``pdn-1`` records layouts that did not route when the
+       row registers moved to the middle banks' channels
    * - DR-8
      - The offset-0 fragment arrives second with another Hop Limit, and the
        rebuilt header takes the first-arriving one against RFC 8200,
@@ -122,8 +124,8 @@ is reviewed the same way and added here.
      - minor
      - Macro clock pins reached about 25 ps ahead of the registers, and the
        hold buffers that remain counted in the cell plan
-     - run ``final-1`` (macro and register arrivals at both corners, hold
-       buffer count)
+     - runs ``final-1`` and ``final-2`` (macro and register arrivals at both
+       corners, hold buffer count)
    * - DR-13
      - With 69 to 86 ps of scan flip-flop clock to output at the slow corner,
        the register-to-register budget is about 575 ps, not 610 ps

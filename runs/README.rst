@@ -16,6 +16,9 @@ final-1     global route         +21.8       0         +5.2 (FF)   0         \- 
 final-1     detailed route       +73.1       0         -29.7 (FF)  0         0         \-         114,223 cells, 14,437 hold buffers
 so-1        sign-off timing      +27.5       0         +0.3 (FF)   \-        \-        \-         func passes, shift failed (see record)
 signoff-1   whole sign-off       pass        0         pass        \-        see rec.  \-         both modes, every corner (see record)
+final-2     global route         -38.8       -0.04     +6.9 (FF)   0         \-        \-         7,084 hold buffers at the tree
+final-2     detailed route       +18.7       0         +5.4 (FF)   0         0         \-         113,156 cells, 13,524 hold buffers
+final-2     final, extracted     +17.3       0         +4.7 (FF)   \-        \-        64.1 %     SLVT 8.4%, 16 chains of 1,919 to 1,920
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -381,3 +384,88 @@ clocks, sdc, constrained, exceptions, levels, goals, faults, record and
 mutants.
 The early check on the same flow (CI) passed sdc, constrained and
 exceptions, and the mutants passed on their own in mut-2.
+
+pdn-1
+=====
+
+A study of the power grid against signoff-1's static drop of 30.0% (VDD)
+and 25.7% (VSS). Each candidate grid was built by the router's grid
+generator on the final-1 layout, with the signal wiring left in place, and
+solved by its static drop analysis with signoff-1's power of every instance
+and sign-off's layer resistances. These are estimates for choosing a grid,
+not sign-off figures. On the final-1 grid the estimate put the key tags
+within 8 mV of signoff-1 and the register files far lower, so it ranks
+grids but does not predict sign-off's figure at the register files.
+
+The causes, read from the grid's shapes:
+
+- A register file (8.36 um wide) got one M5 strap of each rail, and only
+  one to three M6 straps that reached M7. A macro grid's straps end at the
+  macro, and the core's M7 straps, 10.8 um apart, often miss it. Each
+  register file draws 9.4 mW in sign-off (Liberty's power plus the
+  specification's 2 mW), as much as a bank on a twelfth of its area.
+- The key tags are stacked 1.1 um apart. A strap in a neighbour's 2 um halo
+  is dropped, so the M5 straps ended at the inner M6 straps and three of the
+  eight M4 supply rows of each tag joined nothing (37.5% of the pin, in the
+  solver's own warning).
+- Rows that end at a macro are fed from one side. Between facing register
+  files the rails ran up to 10 um to the nearest M7 strap.
+- Fed at bumps on a 40 um pitch, as the plan states, the M8 and M9 mesh
+  (1.6 um straps, 20 um apart) added about 2.5% on its own.
+
+The table below gives the estimate for each grid, fed at the bumps.
+
+====================================================  =====  =====  ===============================
+Grid                                                  VDD    VSS    Worst place
+====================================================  =====  =====  ===============================
+own register-file grid, tags' halo 0.5 um, M8 and     3.4%   3.5%   rows between register files
+M9 2 um on 6 um, core M7 on 10.8 um
+as above, core M7 on 7.2 um                           1.7%   2.1%   key tags, a bank channel's row
+as above, core M7 on 9.18 um                          2.2%   2.4%   key tags, a bank channel's row
+core M7 on 10.8 um with two more pairs between the    2.3%   2.5%   key tags, a bank channel's row
+register files, finer tag straps (taken)
+====================================================  =====  =====  ===============================
+
+Layouts with the closer M7 pitches were also run, on an RTL whose reset
+bypass was built from kit cells. None routed: the netlist change moved 600
+of the cell buffer's 1,024 row registers from bank 1's channels into the
+channels between the middle banks (x 200 to 215 um), the vertical
+congestion there rose from 239 to 2,069 tracks over the router's reduced
+capacity. Detailed routing stopped at 76 violations with M7 on 7.2 um, had
+not closed after 40 minutes with M7 on 9.18 um, and was stopped at 5,081
+violations in its fifth round with M7 on 10.8 um. A placement
+region that held the row registers in bank 1's channels ended global
+routing at -447 ps, with M6 in the middle band at 90%. The kit-cell bypass
+was therefore set aside, and the layout keeps the netlist of route-1; which
+of the M7 pitches would route with that netlist was not tried.
+
+final-2
+=======
+
+The flow from synthesis to the final stage on the layout inputs of ddd7c30,
+at 8 threads in about 15 minutes, and the final stage again at f65e20b,
+which renames the 50 nets that shared a delay buffer's name. The synthesized netlist is byte for byte that
+of route-1. New in the layout: the power grid of pdn-1, the reset pins'
+buffers kept from repair, and the step after detailed routing that replaces
+the core reset's scan bypass gate (an OA222 with the consensus term) with an
+OA22 on the same nets and routes those nets again.
+
+- Global routing left 2,133 tracks over the router's reduced capacity (none
+  short of free tracks), with M6 over the bank rows at 78.9% (south) and
+  79.6% (north) and 57.3% in the middle band; setup was -38.8 ps there.
+- Detailed routing went from 19,961 violations to 0 in 17 rounds (166 s);
+  the bypass replacement then left 28 and the next round 0. The repair on
+  extracted wires added no cell.
+- The final layout has 113,156 cells, 13,524 hold buffers (7,084 of them
+  from the clock tree step), SLVT at 8.4% and 16 chains of 1,919 to 1,920
+  flip-flops. Setup is +17.3 ps at the slow corner and hold +4.7 ps at the
+  fast one, on extracted wires.
+- Clock arrivals at the slow corner: registers 394.6 to 475.3 ps (mean
+  416.5), port registers 10.2 ps ahead of the mean, macros 34.9 ps ahead
+  (298.2 to 416.2 ps). At the fast corner the macros lead by 18.7 ps.
+- The project's checks passed: floorplan and layout (62.05% at the
+  floorplan, 64.11% placed, no miss), four-state simulation of RTL and
+  netlist, scan shift through all 16 chains (1,984 cycles), SLVT share and
+  the early check (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3).
+  The clock slew check was skipped, because the SDC sets no clock-path
+  limit.
