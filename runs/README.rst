@@ -469,3 +469,15 @@ OA22 on the same nets and routes those nets again.
   the early check (sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3).
   The clock slew check was skipped, because the SDC sets no clock-path
   limit.
+
+RTL freeze
+==========
+
+The RTL is frozen at 6ecacce, the last commit that changed rtl/,
+macros/ or design.json; main carries the same RTL from there on. The
+final-2 layout and the signoff-2 run are built from it. From now on an RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit. Two such changes are known and not made: the cell
+buffer's bank-by-bank read merge of DR-7, which route-1 and pdn-1 call for,
+and a reset bypass built from kit cells, which pdn-1 set aside because the
+netlist change moved the row registers into a channel that did not route.
