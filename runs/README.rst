@@ -19,6 +19,8 @@ signoff-1   whole sign-off       pass        0         pass        \-        see
 final-2     global route         -38.8       -0.04     +6.9 (FF)   0         \-        \-         7,084 hold buffers at the tree
 final-2     detailed route       +18.7       0         +5.4 (FF)   0         0         \-         113,156 cells, 13,524 hold buffers
 final-2     final, extracted     +17.3       0         +4.7 (FF)   \-        \-        64.1 %     SLVT 8.4%, 16 chains of 1,919 to 1,920
+signoff-2   whole sign-off       +21.3       0         +3.7 (FF)   \-        V6 fails  \-         both modes, every corner; IR 2.64% / 2.70%
+final-3     sign-off timing      +21.3       0         +3.7 (FF)   \-        \-        \-         slack and electrical on final-3
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -481,3 +483,63 @@ named in its commit. Two such changes are known and not made: the cell
 buffer's bank-by-bank read merge of DR-7, which route-1 and pdn-1 call for,
 and a reset bypass built from kit cells, which pdn-1 set aside because the
 netlist change moved the row registers into a channel that did not route.
+
+signoff-2
+=========
+
+The second whole ``signoff run signoff/reasm.toml -j 4`` (build folder
+``signoff/whole-2``), on the final-2 layout after its final stage at
+f65e20b, with the grid fed at the bumps of ``signoff/reasm.power.toml``. A
+first start on the same layout stopped in equiv at once, because the
+netlist reader refused a net and a delay buffer of one name; f65e20b renames
+those nets.
+
+Passed: lock, size (77,263 of the 170,000 planned cells), placement,
+structure (the one listed latch), design, grid, equiv, LVS (metal and vias
+traced to the cells' pins; the kit has no LVS deck), parasitics, slack (36
+of 36 in both modes at every corner), corners, power, rtl, coverage, bench
+(16 of 16; ingress stalls 0, egress 0.9666 cycles a beat), exceptions,
+constrained, sdc, macros, gatesim (24 of 24) and routing (5 of 5).
+
+- ir: 2.64% on VDD and 2.70% on VSS against 3%, worst at the key tags
+  (``u_lookup.g_key[1].u_tag_low`` and ``u_lookup.g_key[3].u_tag_high``),
+  with VDD fed at 216 points and VSS at 192. The only failing item is the
+  pending row of signoff-1, which this run shows to be closed.
+- crossings: every crossing passes; the only failing item is signoff-1's
+  pending row for ``reset/rst_n``, now closed by the bypass replacement.
+- electrical: 11 of 14. The port buffers pass (signoff-1's row is closed).
+  Slew failed in both modes at the slow corner: six pins of the replaced
+  bypass gate's select net reached 0.3262 ns against 0.32 ns. final-3
+  mends it.
+- clocks: 15 of 16. Port skew in the functional mode at the slow corner is
+  39.9 ps against 37.0 ps (5% of the period): 3 of the 1,195 port
+  registers, worst ``u_cellbuf.return_select[2]`` at 461 ps against a mean
+  of 421.1 ps. This stays open in the pending list.
+- drc: 3 of 4. Rule V6.S.1-2-3 (45 nm between V6 cuts) has 54,143 markers
+  in the 266 of 1,330 windows that the deck ran, first at (145.73, 202.23)
+  um: the power grid's M6 to M7 via arrays at a cut pitch of 0.078 um.
+  signoff-1 never reached drc, so the fault is as old as the grid. A wider
+  cut pitch needs a new grid and layout, which has not been run.
+- record: runs/signoff.csv has no row, since no run has used --record.
+
+Mutants passed (2 of 2), goals passed (2 of 2), and levels and faults were
+not applicable. Verdict: SIGNOFF FAIL, 23 checks passed; failed crossings,
+ir and electrical (each only or partly on the stale pending rows above),
+drc, clocks and record. Figures: setup +21.3 ps, hold +3.7 ps, 77,375
+synthesized cells in the run's own count, 454.98 mW, 1.998 million um of
+wire. The run took 8,353 s at -j 4. The excerpt of its report, without the
+per-cell and per-path listings, is runs/signoff-2.txt.
+
+final-3
+=======
+
+The flow at 0702e63 (which gives the bypass's
+input drivers their SLVT twins) run from the routing stage on final-2's
+placement, in a second checkout at 6 threads. Detailed routing repeated
+final-2 exactly (19,961 violations to 0, then 28 to 0 after the
+replacement), and the two input drivers became ``INVx1_ASAP7_75t_SL`` and
+``BUFx4_ASAP7_75t_SL``. ``signoff run --only slack,electrical`` passed slack
+36 of 36 (setup +21.3 ps, hold +3.7 ps) and every electrical item; the only
+failing item was signoff-1's stale port-buffer pending row. The other
+checks of signoff-2 were not repeated on final-3, whose layout differs from
+final-2 in the Vt of these two cells alone.

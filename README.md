@@ -12,45 +12,49 @@ register behaviour in [doc/interface.rst](doc/interface.rst), and the review fin
 
 ## Status
 
-The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation, and
-sign-off's timing passes in both modes at every corner. The design is **not signed off**: the whole sign-off run and its
-open items are listed below and in [signoff/pending](signoff/pending). Layout figures come from run `final-1` (layout
-commit d3166fa, whose flow inputs equal main at 1309bfb), sign-off figures from `so-1` and `signoff-1`, and the bench
-figures from `bench-4` and `mut-2`; each is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6.
+The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation. The
+design is **not signed off**: the whole sign-off run `signoff-2` and its open items are listed below and in
+[signoff/pending](signoff/pending). Layout figures come from run `final-2` (layout commit ddd7c30, final stage at
+f65e20b) and `final-3` (the same layout with the reset bypass's two input drivers on SLVT, which main builds from 0702e63
+on), sign-off figures from `signoff-2` (the whole run, on final-2) and `final-3` (slack and electrical again), and the
+bench figures from `signoff-2`; each is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6. RTL freeze is declared
+at 6ecacce.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | met; setup +27.5 ps and hold +0.27 ps (fast corner) in the functional mode of so-1 | signoff-1 |
-| Size, as placed | about 85,000 cells | 77,037 synthesized, 97,094 placed, 114,223 routed (taps and fill aside) | final-1 |
-| Starting utilisation | 62% | 62.0% at the floorplan, 63% after placement | final-1 |
-| SLVT share | at most 28% | 8.1% | final-1 |
-| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | final-1 |
-| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920 | final-1 |
-| Macro clock lead | about 25 ps | 32.9 ps (slow), 17.5 ps (fast) | final-1 |
-| Ingress stall cycles | 0 | 0 | bench-4 |
-| Egress cycles per buffer beat | at most 1.0 | 0.9666 | bench-4 |
-| Bench, coverage, mutants | all pass, 90%, both bars | pass, pass, pass | mut-2 |
-| Sign-off timing, both modes | every corner | slack 36 of 36 items pass | signoff-1 |
-| LVS, equivalence, RTL match, gate simulation, routing | pass | pass | signoff-1 |
-| Static IR drop | at most 3% | 30.0% (VDD), 25.7% (VSS) at the register files — **open** | signoff-1 |
-| Crossings | every crossing listed and built | reset bypass reaches logic past its synchronizers — **open** | signoff-1 |
-| DRC | clean | not finished in the first whole run — **open** | signoff-1 |
+| Clock, slow corner | 740.7 ps | met; setup +21.3 ps, hold +3.7 ps (fast corner) | signoff-2, final-3 |
+| Sign-off timing, both modes | every corner | slack 36 of 36 items pass | signoff-2, final-3 |
+| Size, as placed | about 85,000 cells | 77,037 synthesized, 97,838 placed, 113,156 routed (taps and fill aside) — **open** | final-2 |
+| Starting utilisation | 62% | 62.05% at the floorplan, 64.11% placed | final-2 |
+| SLVT share | at most 28% | 8.4% | final-2 |
+| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | final-2 |
+| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920, shifted through | final-2 |
+| Macro clock lead | about 25 ps | 34.9 ps (slow), 18.7 ps (fast) | final-2 |
+| Static IR drop, 40 um bumps | at most 3% | 2.64% (VDD), 2.70% (VSS), worst at the key tags | signoff-2 |
+| Crossings | every crossing listed and built | pass | signoff-2 |
+| Ingress stall cycles | 0 | 0 | signoff-2 |
+| Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-2 |
+| Bench, coverage, mutants | all pass, 90%, both bars | pass, pass, pass | signoff-2 |
+| LVS, equivalence, RTL match, gate simulation, routing | pass | pass | signoff-2 |
+| Slew, capacitance, port buffers | within limits | pass on final-3 (final-2 had 6 pins 6 ps over) | final-3 |
+| Port skew at port registers | within 5% of the period | 39.9 ps against 37.0 ps, 3 of 1,195 registers — **open** | signoff-2 |
+| DRC | clean | 54,143 V6 spacing markers in the grid's M6 to M7 via arrays — **open** | signoff-2 |
+| Sign-off record | runs/signoff.csv | no row yet — **open** | signoff-2 |
 
 ### Open
 
-- Static IR drop at the register-file macros, likely because the macro grid's straps are farther apart than a
-  register file is wide.
-- The glitch-free scan-mode bypass of each reset synchronizer joins `rst_n` to the logic in functional mode, which
-  sign-off's crossing check fails; and `rst_n` still meets logic without a buffer.
-- The first whole sign-off run had not finished drc, clocks, sdc, constrained, exceptions, levels, goals, faults,
-  record and mutants when this was written (routing and gate simulation passed) ([runs/](runs/README.rst) `signoff-1`).
-- Size: 97,094 cells placed and 114,223 in the routed netlist against about 85,000, with 30,873 flip-flops against
-  17,000 planned.
-- RTL freeze is not yet declared: the reset bypass and the cell buffer's bank-by-bank read merge (DR-7) still call for
-  RTL or synthesis changes.
-- Since the `final-1` layout, main's flow also pads the macro clocks, repairs after detailed routing and times the
-  final layout with its wires (run `route-1`); the whole sign-off run has not yet been repeated on that flow, whose CI
-  run passed every layout step.
+- DRC: the power grid's M6 to M7 via arrays break the kit's 45 nm V6 spacing (54,143 markers in the windows that the
+  deck ran). A wider cut pitch on those connections needs a new grid and layout, which has not been run.
+- Port skew: 3 of 1,195 port registers arrive up to 39.9 ps from the mean at the slow corner, against 37.0 ps.
+- The sign-off record (runs/signoff.csv) has not been written; it needs a whole run with `--record`.
+- Size: 97,838 cells placed and 113,156 in the routed netlist against about 85,000, with 30,873 flip-flops against
+  17,000 planned. The locked planned size (170,000) misstates the specification's 85,000.
+- The cell buffer's bank-by-bank read merge of DR-7 is not in the RTL. Any netlist change can move the row registers
+  into a bank channel that does not route (run `pdn-1`), so the layout is fragile until the merge is made.
+- The core reset's scan bypass is mended in the layout, after detailed routing, not in the RTL: a bypass built from kit
+  cells in the RTL moved the row registers and did not route.
+- The whole run was made on final-2. final-3, which main builds, was checked again for slack and electrical only;
+  its layout differs in the Vt of two cells.
 
 ## Layout of the repository
 
