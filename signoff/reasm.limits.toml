@@ -108,3 +108,10 @@ max    = 0.0
 [[goal]]
 figure = "bench_egress_cycles_per_beat"
 max    = 1.0
+
+# ------------------------------------------------------------------------------
+# Outline at 62% starting utilisation, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 129500.0
