@@ -6,8 +6,10 @@
 # ------------------------------------------------------------------------------
 # Outline and keep-out
 # ------------------------------------------------------------------------------
-# The outline comes from the netlist's area at 62% utilisation
-export REASM_UTILISATION    = 0.62
+# The outline was fixed at RTL freeze, from that netlist's area at 62%
+# utilisation. The die is 374.814 x 345.060 um, 129,333 um2.
+export REASM_CORE_SIZE      = 370.494 340.740
+export REASM_DIE_AREA_MAX   = 129500
 export REASM_KEEPOUT        = 40.0
 export REASM_CORE_MARGIN    = 2.16
 

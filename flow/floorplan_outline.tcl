@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan_outline.tcl
-# Die and core outline from the netlist's area
+# Fixed die and core outline, and the netlist's utilisation
 # ==============================================================================
 # Utilisation is standard-cell and macro area over the core less the keep-out.
 # Flip-flops count at the size of the scan flip-flops that replace them right
@@ -34,37 +34,32 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [master_area $master $dbu]}]
 }
 
-set keepout     $::env(REASM_KEEPOUT)
-set utilisation $::env(REASM_UTILISATION)
-set core_area   [expr {($cell_area + $macro_area) / $utilisation + $keepout * $keepout}]
+set keepout $::env(REASM_KEEPOUT)
 
 # ------------------------------------------------------------------------------
 # Width and height
 # ------------------------------------------------------------------------------
-# The bank rows need four banks of two buffer macros facing across a 14 um
-# channel, and the 40 um east strip. The height holds both rows and the middle
-# band's reference copies stacked under the key addresses.
+# The outline was fixed at RTL freeze, from that netlist's area at 62%, and
+# utilisation now follows the netlist. The bank rows need four banks of two
+# buffer macros facing across a 14 um channel and the 40 um east strip; the
+# height holds both rows and the middle band's reference copies stacked under
+# the key addresses.
 set buffer  [$db findMaster fakeram7_256x256]
 set copy    [$db findMaster fakeram_256x128]
 set address [$db findMaster fakeram7_64x256]
-set buffer_width  [expr {double([$buffer getWidth]) / $dbu}]
-set buffer_height [expr {double([$buffer getHeight]) / $dbu}]
-set copy_height   [expr {double([$copy getHeight]) / $dbu}]
+set buffer_width   [expr {double([$buffer getWidth]) / $dbu}]
+set buffer_height  [expr {double([$buffer getHeight]) / $dbu}]
+set copy_height    [expr {double([$copy getHeight]) / $dbu}]
 set address_height [expr {double([$address getHeight]) / $dbu}]
 
 set least_width  [expr {4 * (2 * $buffer_width + 14.0) + 3 * 2.16 + $keepout + 2.0}]
 set least_height [expr {2 * $buffer_height + $copy_height + $address_height + 3 * 6.0 + 2.0}]
 
-set width [expr {max(sqrt($core_area), $least_width)}]
-set height [expr {$core_area / $width}]
-if {$height < $least_height} {
-  set height $least_height
-  set width  [expr {max($least_width, $core_area / $height)}]
+lassign $::env(REASM_CORE_SIZE) width height
+if {$width < $least_width || $height < $least_height} {
+  utl::error FLW 940 [format "Core %.3f x %.3f um is smaller than the macro rows need, %.3f x %.3f um." \
+    $width $height $least_width $least_height]
 }
-
-# Rows are 0.27 um high and sites 0.054 um wide
-set width  [expr {ceil($width / 0.054) * 0.054}]
-set height [expr {ceil($height / 0.27) * 0.27}]
 
 set margin $::env(REASM_CORE_MARGIN)
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

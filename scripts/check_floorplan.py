@@ -4,7 +4,7 @@
 # Floorplan and scan targets of the placed or routed block
 # ==============================================================================
 """Holds a placed or routed DEF, the chain report and the flow's settings to
-the floorplan and scan targets: utilisation, keep-out, pin sides, macro
+the floorplan and scan targets: outline and die area, keep-out, pin sides, macro
 orientation, routing layers, scan flip-flops and chains, and the SLVT share.
 Exits 1 on any miss."""
 
@@ -18,7 +18,7 @@ MACRO_ORIENTS = {"N", "S", "FN", "FS"}
 PIN_EDGE_EAST = {"FN", "S"}
 NOT_CELL_AREA = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SYNCHRONIZER = re.compile(r"^(.*)\.(meta|q)\$")
-OUTLINE_SLACK = 1.0
+OUTLINE_SLACK = 0.01
 CHANNEL = 4.0
 SCAN_CHAINS = 16
 CHAIN_BALANCE = 0.10
@@ -187,17 +187,23 @@ def cell_areas(design, sizes, classes):
 def check_outline(floorplan, placed, settings, sizes, classes, misses):
     core, keepout = core_and_keepout(floorplan, settings)
     side = float(settings["REASM_KEEPOUT"])
-    free = (core[2] - core[0]) * (core[3] - core[1]) - side * side
-    target = 100.0 * float(settings["REASM_UTILISATION"])
+    width, height = core[2] - core[0], core[3] - core[1]
+    free = width * height - side * side
+    die = floorplan["die"]
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    fixed = [float(value) for value in settings["REASM_CORE_SIZE"].split()]
+    limit = float(settings["REASM_DIE_AREA_MAX"])
     cells, macros = cell_areas(floorplan, sizes, classes)
     start = 100.0 * (cells + macros) / free
     cells, macros = cell_areas(placed, sizes, classes)
     now = 100.0 * (cells + macros) / free
-    aspect = (core[2] - core[0]) / (core[3] - core[1])
-    print(f"outline: core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, aspect {aspect:.2f}")
-    print(f"utilisation: {start:.2f}% at the floorplan (target {target:.0f}%), {now:.2f}% placed")
-    if abs(start - target) > OUTLINE_SLACK:
-        misses.append(f"utilisation {start:.2f}% at the floorplan, not {target:.0f}% +- {OUTLINE_SLACK}")
+    aspect = width / height
+    print(f"outline: core {width:.3f} x {height:.3f} um, die {die_area:.0f} um2, aspect {aspect:.2f}")
+    print(f"utilisation: {start:.2f}% at the floorplan, {now:.2f}% placed")
+    if abs(width - fixed[0]) > OUTLINE_SLACK or abs(height - fixed[1]) > OUTLINE_SLACK:
+        misses.append(f"core {width:.3f} x {height:.3f} um, not the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
+    if die_area > limit:
+        misses.append(f"die area {die_area:.0f} um2 over {limit:.0f} um2")
     if not 0.75 <= aspect <= 1.33:
         misses.append(f"outline aspect {aspect:.2f} is not near square")
 

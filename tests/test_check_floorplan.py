@@ -26,7 +26,8 @@ END BUFx2_ASAP7_75t_L
 """
 
 CONFIG = """\
-export REASM_UTILISATION = 0.62
+export REASM_CORE_SIZE   = 80.000 80.000
+export REASM_DIE_AREA_MAX = 9000
 export REASM_KEEPOUT     = 10.0
 export REASM_CORE_MARGIN = 2.0
 export MAX_ROUTING_LAYER = M7
@@ -91,6 +92,20 @@ def test_bad_layout_fails(tmp_path, capsys):
     assert any("pin s_axis_tvalid is not on the west edge" in miss for miss in found)
     assert any("macro u_macro is turned E" in miss for miss in found)
     assert any("1 scan chains, not 16" in miss for miss in found)
+    assert any("not the fixed 80.000 x 80.000 um" in miss for miss in found)
+    assert any("die area 10000 um2 over 9000 um2" in miss for miss in found)
+
+
+def test_fixed_outline_passes(tmp_path):
+    write_inputs(tmp_path, GOOD_CHAINS)
+    settings = check_floorplan.read_settings(str(tmp_path / "config.mk"))
+    settings["REASM_CORE_SIZE"] = "96.000 96.000"
+    settings["REASM_DIE_AREA_MAX"] = "10000"
+    sizes, classes = check_floorplan.read_lef_sizes(str(tmp_path / "platform"))
+    design = check_floorplan.read_def(str(tmp_path / "reasm.def"))
+    found = []
+    check_floorplan.check_outline(design, design, settings, sizes, classes, found)
+    assert found == []
 
 
 def test_good_chains_pass():
