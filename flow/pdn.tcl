@@ -37,10 +37,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 81.92 -of
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 4.0 -extend_to_boundary
 
-# The rails meet M7, the first upright layer of the mesh. The cut pitch of M8
-# to M9 keeps the via arrays to the kit's spacing rules.
+# The rails meet M7, the first upright layer of the mesh. The cut pitches of
+# the rails' stacks and of M8 to M9 keep the via arrays to the kit's spacing
+# rules: left to its default, the stack puts its V6 cuts 34 nm apart across
+# the M7 strap, where the deck asks for 45 nm.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
