@@ -15,6 +15,10 @@ set_clock_uncertainty -hold  8.0   [get_clocks clk]
 set_clock_uncertainty -setup 150.0 [get_clocks reg_clk]
 set_clock_uncertainty -hold  8.0   [get_clocks reg_clk]
 
+# The clock tree's transition limit is derived in the specification's clock
+# section from the kit's tables and the tree, and binds at the slow corner
+set_max_transition -clock_path 75.0 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # On-chip variation
 # ------------------------------------------------------------------------------

@@ -33,11 +33,17 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
-# Registers that the streams' ports reach or are fed from
+# Registers that the data ports reach or are fed from, scan ports included;
+# clocks, resets and the test-mode pins left out
 proc port_register_pins {clock} {
   set registers {}
-  set inputs  [get_ports {s_axis_* m_axis_*} -filter "direction == input"]
-  set outputs [get_ports {s_axis_* m_axis_*} -filter "direction == output"]
+  set inputs  {}
+  foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk reg_clk rst_n reg_rst_n scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  set outputs [get_ports * -filter "direction == output"]
   foreach inst [get_fanout -from $inputs -endpoints_only -only_cells] {
     dict set registers [get_full_name $inst] 1
   }

@@ -162,7 +162,7 @@ for {set round 0} {$round < 10} {incr round} {
     set source [$input getNet]
     set name "[$buffer getName]_delay_$round"
     set pad [odb::dbInst_create $block $pad_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     $net setSigType CLOCK
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED

@@ -10,16 +10,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------------------
 # Net names
 # ------------------------------------------------------------------------------
-# The clock tree's delay buffers and their output nets share names, which
-# netlist readers refuse. Those nets get a suffix before the DEF and the
-# netlist are written.
+# Netlist readers refuse a net that shares an instance's name
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    utl::error FLW 980 "Net [$net getName] shares its name with an instance."
   }
 }
-utl::info FLW 980 "Nets renamed apart from instances: $renamed"

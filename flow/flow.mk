@@ -107,7 +107,7 @@ place: $(REASM_BUILD)/place/reasm.def
 # Clock tree, with setup and hold repair against the built tree
 # ------------------------------------------------------------------------------
 # Each stage starts from the database that the stage before it saved.
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_macro_clocks.tcl flow/clock_arrival.tcl \
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_macro_clocks.tcl flow/cts_port_registers.tcl flow/cts_clock_slew.tcl flow/clock_arrival.tcl \
               $(FLOW_SDC) $(FUNC_SDC)
 
 $(REASM_BUILD)/cts/reasm.odb: $(REASM_BUILD)/place/reasm.def $(CTS_INPUTS)

@@ -5,7 +5,7 @@
 # =============================================================================
 """Measure the slew at every clock-tree pin against set_max_transition -clock_path.
 
-Without such a limit in any mode the check is skipped. The tree is walked
+Every mode must carry such a limit; a mode without one fails. The tree is walked
 from each clock's source through buffers, inverters and clock gates; every pin
 on it is read, the leaf clock pins included. A limit given with -rise or
 -fall alone is held against the larger of the two slews.
@@ -195,10 +195,11 @@ def main():
     except (OSError, SlewError) as error:
         print(f"CLOCK SLEW FAIL: {error}")
         return 1
-    if not any(limits.values()):
-        print("CLOCK SLEW SKIPPED: no clock-path slew limit (set_max_transition -clock_path) in "
-              + ", ".join(args.sdc))
-        return 0
+    unlimited_modes = [sdc for sdc, found in limits.items() if not found]
+    if unlimited_modes:
+        print("CLOCK SLEW FAIL: no clock-path slew limit (set_max_transition -clock_path) in "
+              + ", ".join(unlimited_modes))
+        return 1
 
     failures = 0
     try:

@@ -248,11 +248,11 @@ def test_clock_slew_fails_on_a_limit_it_cannot_read(tmp_path):
     assert "mode.sdc:4: cannot read" in output
 
 
-def test_clock_slew_skips_without_a_limit(tmp_path):
+def test_clock_slew_fails_without_a_limit(tmp_path):
     status, output = clock_slew(tmp_path, "# set_max_transition 60 -clock_path [all_clocks]\n"
                                           "set_max_transition 120 [current_design]\n")
-    assert status == 0
-    assert "CLOCK SLEW SKIPPED" in output
+    assert status != 0
+    assert "CLOCK SLEW FAIL: no clock-path slew limit" in output
 
 
 def test_clock_slew_fails_without_its_constraints(tmp_path):
