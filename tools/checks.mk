@@ -29,7 +29,8 @@ SLVT_LIMIT_PCT  ?= 28
 STA_EXE         ?= sta
 SDC_FILES       ?= constraints/reasm_func.sdc constraints/reasm_shift.sdc
 FINAL_NETLIST   ?= build/reasm/final/reasm.v
-FINAL_SPEF      ?= slow=build/reasm/final/slow.spef fast=build/reasm/final/fast.spef
+# The kit has one set of extraction rules, so both corners read one SPEF
+FINAL_SPEF      ?= slow=build/reasm/final/reasm.spef fast=build/reasm/final/reasm.spef
 KIT_LIBERTY     ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLEW_LIBERTY    := $(foreach vt,RVT LVT SLVT,slow=$(KIT_LIBERTY)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib* \
                                           fast=$(KIT_LIBERTY)/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*) \
