@@ -13,7 +13,8 @@ kayagum-reasm Plan
 kayagum-reasm reassembles IPv6 fragments and validates their extension-header
 chains for one 400 Gb/s port group of the gateway. It is one flat block on
 ASAP7, clocked at 1.35 GHz (740.7 ps) at the slow corner (SS, 0.63 V, 100 C),
-and is planned at about 85,000 cells and 44 SRAM macros as placed.
+and holds about 97,000 cells and 44 SRAM macros as placed. The first estimate
+was 85,000 cells, and section 4 gives the measured size against it.
 
 Fragments arrive on a 512-bit AXI4-Stream at the west edge. The ingress
 writes every beat into 128-byte cells of the cell buffer, chains the
@@ -136,6 +137,32 @@ Gather                 header rebuild, chain walk, packing, egress register     
 Registers and ageing   register port, crossing, configuration, counters, timeout sweep   4,000
 Total                                                                                    84,000
 =====================  ================================================================  ======
+
+These unit figures are the first estimate. The measured size, with
+``NUM_ENGINES`` at 6, the least engine count that meets the ingress goal, is
+given in the table below from run final-4, and it is the planned size from
+here on.
+
+=====================================  ==========  ==========
+Item                                   Estimate    Measured
+=====================================  ==========  ==========
+Flip-flops                             17,000      30,873
+Other synthesized cells                68,000      46,164
+Placement repair (buffers)             in units    19,830
+As placed, taps aside                  85,000      96,867
+Clock buffers and clock gates          in units    1,507
+Hold buffers                           in units    13,366
+Routed, taps and fill aside            not given   111,953
+=====================================  ==========  ==========
+
+The size differs from the estimate for three reasons. The flip-flops are
+nearly twice the estimate, mainly because the lookup carries 512-bit reference
+images through its pipeline and the gather, the engines and the context
+update hold their state in registers. Placement repair buffers the 512-bit
+buses across the die. Of the hold buffers, 10,388 delay the scan inputs of
+neighbouring flip-flops in the shift mode, 2,739 functional flip-flop inputs,
+145 macro inputs and 94 other logic, so the early macro clock of section 8
+has kept the macro inputs nearly free of them.
 
 4.1 Ingress
 -----------
@@ -595,6 +622,37 @@ and costs the macro input paths nothing they need. The hold buffers that
 remain count against the cell plan. The arrival figures are plan figures
 until the clock-tree run measures them.
 
+Port budgets count from the registers' mean clock arrival, so every register
+on a port path, the ends of the scan chains included, must arrive within 5%
+of the period (37 ps) of that mean at each corner. After the tree is built,
+each port register more than 12 ps from the mean at the slow corner is moved
+to the nearby leaf (within 40 um) whose registers arrive closest to the mean,
+behind the same clock gate and with the same polarity, at most two to a leaf.
+
+The clock-path transition is limited to 75 ps at every pin of the tree, in
+both modes. The limit is derived in the table below.
+
+=========================================================  ===========
+Item                                                       Value
+=========================================================  ===========
+Sign-off's clock-pin limit at the typical corner           60 ps
+Slew of a BUFx12f at the slow corner over the typical one  1.45 to 1.53
+The same limit at the slow corner                          about 88 ps
+A tenth of the 740.7 ps period                             74 ps
+Clock-path limit, every corner and mode                    75 ps
+=========================================================  ===========
+
+The ratio comes from the kit's output transition tables of the tree's
+largest buffer at 40 ps input transition and small to medium loads. The
+kit's flip-flop tables step from 40 to 80 ps of clock transition, so 75 ps
+keeps every clock pin inside that step at the slow corner, where the limit
+binds, and leaves about 13 ps to sign-off's typical limit. The tree builder
+sizes its buffers for skew alone, so after the tree each driver of a net above
+55 ps at the slow corner steps up its buffer family. The 20 ps kept in hand
+covers the change from placement estimates to routed parasitics, which took
+one leaf buffer's input from under 65 ps to 79 ps in run final-4. The
+delay buffers ahead of the macros keep their size.
+
 Clock gates are integrated clock-gate cells behind the clock-gate wrapper,
 with their test enable on ``scan_en``. They are listed in the table below.
 
@@ -737,10 +795,12 @@ Core                                                  120,185
 The bank rows set the least core width at 4 x (2 x 33.25 + 14) + 3 x 2.16 +
 40 + 2 = 370.5 um, wider than the square of the core (346.7 um), so the plan
 core is about 370.5 x 324.4 um. The height also exceeds the least of 318.8 um
-that two bank rows and the stacked middle-band macros need. The floorplan
-computes the outline from the synthesized netlist, counting flip-flops at
-their scan size, so the figures above are plan figures and the first
-synthesis sets the real outline.
+that two bank rows and the stacked middle-band macros need. These are plan
+figures. The synthesized netlist, with its flip-flops counted at their scan
+size, gave a core of 370.494 x 340.740 um at 62%, and at RTL freeze that
+outline was fixed. The die, with a 2.16 um margin on each side, is 374.814 x
+345.060 um (129,333 um²), within the 129,500 um² that the specification
+allows, and the utilisation now follows the netlist.
 
 11. ECN Revision
 ================

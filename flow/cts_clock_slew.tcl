@@ -14,7 +14,7 @@ if {![regexp -line {^set_max_transition\s+-clock_path\s+([0-9.]+)} [read $constr
   utl::error FLW 939 "The functional constraints set no clock-path slew limit."
 }
 close $constraints
-set slew_margin 10.0
+set slew_margin 20.0
 set slew_aim    [expr {$slew_limit - $slew_margin}]
 set block       [ord::get_db_block]
 

@@ -42,7 +42,7 @@ ORFS = mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) --no-print-directory 
 pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/$(2)
 
-.PHONY: synth floorplan place cts route final early check-floorplan check-layout equivalence
+.PHONY: synth floorplan place cts route final early check-floorplan check-layout equivalence hold-report
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -170,6 +170,11 @@ $(FINAL_DIR)/reasm.def: $(REASM_BUILD)/route/reasm.odb flow/final_report_pre.tcl
 	mv $(@D)/reasm.tmp.def $@
 
 final: $(FINAL_DIR)/reasm.def
+
+# Hold buffers by the class of pin that they delay
+hold-report: $(FINAL_DIR)/reasm.def flow/report_hold_buffers.tcl
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(FINAL_DIR)/reasm.odb,report_hold_buffers.tcl) > $(PROJECT_DIR)/$(FINAL_DIR)/hold_buffers.txt
+	tail -7 $(FINAL_DIR)/hold_buffers.txt
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design
