@@ -2,7 +2,7 @@
 # tools.mk
 # Tool commands and options for the flow
 # ==============================================================================
-# flow.mk reads these names: PNR_EXE, TOOL_THREADS, run_synthesis,
+# flow.mk reads these names: PNR_EXE, VIEWS_EXE, TOOL_THREADS, run_synthesis,
 # run_equivalence.
 
 TOOL_THREADS ?= 6
@@ -25,6 +25,10 @@ endef
 # Place and route: laypnr, on the stock flow's command line and Tcl
 # ------------------------------------------------------------------------------
 PNR_EXE ?= $(shell command -v laypnr)
+
+# The hand-off views are written from the final database, which only the
+# router reads
+VIEWS_EXE ?= $(PNR_EXE)
 
 # ------------------------------------------------------------------------------
 # Equivalence: eqcheck against gatesyn's reference of the RTL
