@@ -18,6 +18,7 @@ all: place
 # -----------------------------------------------------------------------------
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/checks.mk
 
 # -----------------------------------------------------------------------------
