@@ -21,6 +21,7 @@ final-2     detailed route       +18.7       0         +5.4 (FF)   0         0  
 final-2     final, extracted     +17.3       0         +4.7 (FF)   \-        \-        64.1 %     SLVT 8.4%, 16 chains of 1,919 to 1,920
 signoff-2   whole sign-off       +21.3       0         +3.7 (FF)   \-        V6 fails  \-         both modes, every corner; IR 2.64% / 2.70%
 final-3     sign-off timing      +21.3       0         +3.7 (FF)   \-        \-        \-         slack and electrical on final-3
+views-1     hand-off views       +18.9       \-        +6.1 (FF)   \-        \-        \-         views of final-3, read back without the clock driver
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -543,3 +544,66 @@ replacement), and the two input drivers became ``INVx1_ASAP7_75t_SL`` and
 failing item was signoff-1's stale port-buffer pending row. The other
 checks of signoff-2 were not repeated on final-3, whose layout differs from
 final-2 in the Vt of these two cells alone.
+
+views-1
+=======
+
+``make views`` at commit 80232c5 on a copy of final-3's final folder, with
+``-o build/reasm/final/reasm.def`` so that the flow was not run again, at 4
+threads, then again from an empty views folder. Each step's time in the
+second build and the size of what it wrote are given in the table below.
+The read-back ran its four sessions side by side (``make -j4 views-check``).
+
+==========================  =========  =========  ==========
+Step                        Wall (s)   Peak (GB)  Output
+==========================  =========  =========  ==========
+GDS copy                    0.4        \-         207 MB
+Abstract and netlist        4.7        0.9        6.1, 15.3 MB
+Mode SDCs                   0.5 each   \-         6.1, 4.8 kB
+Slow model and SPEF         29.6       1.7        3.4, 260 MB
+Fast model and SPEF         30.5       1.8        3.3, 260 MB
+Read-back, 4 sessions       224        2.1 each   \-
+==========================  =========  =========  ==========
+
+Each view was checked by hand against the final stage's files.
+
+- LEF: ``MACRO reasm``, ``CLASS BLOCK``, ``SIZE 374.814 BY 345.06``, equal to
+  the DEF's DIEAREA. It has 1,271 signal pins on the floorplan's sides
+  (streams on M4 west and east, the rest on M5 south) and ``VDD`` and ``VSS``
+  as full-height M9 straps. OBS covers M1 to M9 and the threshold layers. A
+  first abstract with ``-bloat_occupied_layers`` blocked every layer over the
+  whole die, keep-out included, and one with the default bloat kept the
+  block's own keep-out obstructions on M1 to M5. The script now drops those
+  five obstructions in its session, and the abstract leaves M1 to M6 open
+  over the keep-out, with M7 to M9 still obstructed by the grid there.
+- Liberty: both models have the clocks ``clk`` and ``reg_clk`` (clock pins
+  with minimum period, pulse width and clock tree paths), 594 inputs with
+  setup and hold to ``clk``, 43 to ``reg_clk``, 595 outputs from ``clk`` and 33
+  from ``reg_clk``. ``rst_n`` and ``reg_rst_n`` have setup arcs only and
+  ``scan_en`` and ``scan_mode`` none. ``m_axis_tvalid`` from ``clk`` at the
+  first table point takes 604.0 ps late and 516.4 ps early in the slow model,
+  363.0 ps and 303.1 ps in the fast one, and the minimum period of ``clk`` is
+  722.2 ps and 507.7 ps, so each model holds its own corner.
+- SPEF: the fast corner's file is byte for byte the final stage's SPEF. The
+  slow corner's gives every one of the 120,480 nets the same total
+  capacitance, and 19 nets split their RC networks differently (628 lines).
+  A second build gave the same files, so the split follows the session's
+  libraries and is not chance. ASAP7 has one set of extraction rules, so the
+  extraction itself is the same at both corners.
+- Netlist: equal to the final stage's past its first line (the writer's
+  stamp). GDS: a copy, with top cell ``reasm`` over the die and the five
+  macro cells empty.
+- SDC: the generator failed as it must on a copy without the clock ports'
+  driving cell and on one that names a clock port with ``rst_n``. The
+  read-back passed in both modes at both corners. On a copy with one port
+  misspelled, OpenSTA only warned (Warning 366) and exited 0, and the check
+  failed on the warning.
+
+The model sessions warn that the LEF gives V9 no resistance, so it is
+guessed from the cut sizes (LPN-0085), and that path exceptions with
+``-through`` or ``-to`` are left out of the models (LPN-0006). The first does
+not change the result, because the fast SPEF equals the final stage's. The
+clock arrivals at the registers came out 32.3 ps (slow) and 11.8 ps (fast)
+earlier than the final stage's report, which drives the clock pin with the
+SDC's BUFx4 and loads both corners in one session. Nothing here was run at a
+chip, and ``reasm_eco`` has no views yet.

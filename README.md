@@ -5,8 +5,9 @@ mobile-core security gateway. Fragments enter on a 512-bit AXI4-Stream, six head
 chains, a four-way hashed lookup selects one of 256 contexts, a one-cycle merge loop joins fragments into at most four
 intervals, and the gather sends each reassembled datagram on a second 512-bit stream. It is one flat block on ASAP7 at
 1.35 GHz (SS, 0.63 V, 100 C) with 44 SRAM macros. The specification is in [doc/plan.rst](doc/plan.rst), the port and
-register behaviour in [doc/interface.rst](doc/interface.rst), and the review findings in
-[doc/design_review.rst](doc/design_review.rst).
+register behaviour in [doc/interface.rst](doc/interface.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
+[doc/integration.rst](doc/integration.rst).
 
 <img src="doc/images/final.png" width="360" alt="routed layout">
 
