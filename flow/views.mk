@@ -2,14 +2,12 @@
 # views.mk
 # Hand-off views of a revision's final layout
 # ==============================================================================
-# make views REVISION=NAME writes build/views/NAME/ from the final folder that
-# VIEWS_INPUT_NAME names. Every folder holds reasm.odb, reasm.gds, reasm.v and
-# reasm.def, with reasm as the top module. VIEWS_INPUT points the views at
-# another folder without rebuilding it.
 
 # ------------------------------------------------------------------------------
 # Revisions
 # ------------------------------------------------------------------------------
+# Each revision names its final folder, which holds reasm.odb, reasm.gds,
+# reasm.v and reasm.def of the top module reasm
 REVISION              ?= reasm
 ECO_FINAL_DIR         ?= build/reasm_eco/final
 VIEWS_INPUT_reasm     := $(FINAL_DIR)
