@@ -17,7 +17,7 @@ VIEWS_INPUT           ?= $(VIEWS_INPUT_$(REVISION))
 VIEWS_TOP   := reasm
 VIEWS_DIR   := build/views/$(REVISION)
 VIEWS_STEM  := $(VIEWS_DIR)/$(REVISION)
-VIEWS_DB    := $(PROJECT_DIR)/$(VIEWS_INPUT)/$(VIEWS_TOP).odb
+VIEWS_DB    := $(abspath $(VIEWS_INPUT)/$(VIEWS_TOP).odb)
 VIEWS_FINAL := $(VIEWS_INPUT)/$(VIEWS_TOP).def
 
 VIEWS := $(VIEWS_STEM).gds $(VIEWS_STEM).lef $(VIEWS_STEM).v \
