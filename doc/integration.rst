@@ -27,8 +27,8 @@ final-3 in the threshold voltage of two cells.
 2. Outline
 ==========
 
-The outline is a rectangle with its origin at the lower-left corner, placed
-R0. Its figures are given in the table below, from the final DEF's DIEAREA.
+The outline is a rectangle with its origin at the lower-left corner. Its
+figures are given in the table below, from the final DEF's DIEAREA.
 
 ===============================  ==========================
 Item                             Value
@@ -57,7 +57,7 @@ Pins                                 Side    Layer  Span along the edge (um)
 ``m_axis_*`` (578 out, 1 in)         east    M4     y 163.872 to 247.320
 ``clk``                              south   M5     x 198.912
 ``reg_clk``                          south   M5     x 168.672
-Other ``reg_*``, ``rst_n``            south   M5     x 39.264 to 128.472
+Other ``reg_*``, ``rst_n``           south   M5     x 39.264 to 128.472
 ``scan_mode``                        south   M5     x 128.256
 ``scan_en``                          south   M5     x 8.352
 ``scan_in``, ``scan_out`` (16 each)  south   M5     x 0.768 to 356.376, chain by chain
