@@ -59,7 +59,6 @@ $(VIEWS_STEM)_%.sdc: constraints/reasm_%.sdc flow/views_sdc.py
 # ------------------------------------------------------------------------------
 # Timing model and parasitics, one corner a session
 # ------------------------------------------------------------------------------
-# The models are of the functional mode
 # The models are of the functional mode. Each session also reports the clock
 # arrivals at the registers, which the chip's clock tree must allow for.
 $(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef: $(VIEWS_FINAL) $(VIEWS_STEM)_func.sdc flow/views_timing.tcl flow/clock_arrival.tcl
