@@ -92,6 +92,7 @@ dict for {net times} $leaves {
 set moved {}
 set taken {}
 set before {}
+set stranded {}
 foreach pin [port_register_pins clk] {
   set name [get_full_name $pin]
   if {![dict exists $arrivals $name]} continue
@@ -122,8 +123,7 @@ foreach pin [port_register_pins clk] {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 936 [format "Port register %s arrives at %.1f ps, %+.1f ps from the mean, and no leaf within %.0f um is nearer." \
-      $name $arrival [expr {$arrival - $register_mean}] $port_reach]
+    lappend stranded [list [expr {$arrival - $register_mean}] $name]
     continue
   }
   $iterm disconnect
@@ -143,5 +143,12 @@ foreach entry $moved {
   set now [pin_arrival [get_pins $name] clk slow]
   puts $report [format "moved %-60s %7.1f -> %7.1f ps onto %s" $name $arrival $now $net]
 }
+foreach entry [lsort -real -index 0 $stranded] {
+  lassign $entry offset name
+  puts $report [format "kept  %-60s %+7.1f ps, no nearer leaf within %.0f um" $name $offset $port_reach]
+}
 close $report
+if {[llength $stranded] > 0} {
+  utl::warn FLW 936 "Clock tree: [llength $stranded] port registers have no nearer leaf within $port_reach um (port_registers.txt)."
+}
 utl::info FLW 937 "Clock tree: [llength $moved] port registers moved nearer the registers' mean of [format %.1f $register_mean] ps."
