@@ -116,14 +116,17 @@ module reasm_cellbuf
   // ---------------------------------------------------------------------------
   // Read return
   // ---------------------------------------------------------------------------
-  // The macro output passes one AND-OR level into its row's register; a
-  // row that was not read registers zero, so the two rows join with an OR.
-  // The output register holds the inverted data, for the same reason as the
-  // write data.
+  // Each bank ORs its masked read data into the bus that arrives from the
+  // bank west of it, so a row carries one bus between banks and its register
+  // sits past the east bank, where the row's data leave. Synthesis holds
+  // every row_merge net, to keep the chain from becoming a tree of gates
+  // that the placer could put anywhere. A row that was not read registers
+  // zero, so the two rows join with an OR. The output register holds the
+  // inverted data, for the same reason as the write data.
   logic [BANKS-1:0]     return_select;
   logic                 row_valid;
-  logic [BEAT_BITS-1:0] row_data      [2];
-  logic [BEAT_BITS-1:0] row_data_next [2];
+  logic [BEAT_BITS-1:0] row_merge [BANKS];
+  logic [BEAT_BITS-1:0] row_data  [2];
   logic [BEAT_BITS-1:0] data_n;
 
   always_ff @(posedge clk) begin
@@ -131,19 +134,17 @@ module reasm_cellbuf
     row_valid     <= |return_select;
   end
 
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      row_data_next[r] = '0;
-      for (int k = 0; k < ROW_BANKS; k++) begin
-        row_data_next[r] = row_data_next[r]
-                         | (macro_data[r * ROW_BANKS + k] & {BEAT_BITS{return_select[r * ROW_BANKS + k]}});
-      end
+  for (genvar b = 0; b < BANKS; b++) begin : g_merge
+    if (b % ROW_BANKS == 0) begin : g_west
+      assign row_merge[b] = macro_data[b] & {BEAT_BITS{return_select[b]}};
+    end else begin : g_next
+      assign row_merge[b] = row_merge[b - 1] | (macro_data[b] & {BEAT_BITS{return_select[b]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    row_data[0] <= row_data_next[0];
-    row_data[1] <= row_data_next[1];
+    row_data[0] <= row_merge[ROW_BANKS - 1];
+    row_data[1] <= row_merge[BANKS - 1];
     data_valid  <= row_valid;
     data_n      <= ~(row_data[0] | row_data[1]);
   end
