@@ -13,7 +13,7 @@ SIM_OPTIONS     := sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 RTL_SOURCES     ?= $(shell $(PYTHON) scripts/design_files.py)
 MACRO_MODELS    ?= $(wildcard macros/*.sv)
-CELL_OVERRIDES  ?= tb/cells/ICGx2_ASAP7_75t_L.sv
+CELL_OVERRIDES  ?= tb/cells/ICGx2_ASAP7_75t_L.sv tb/cells/OA22x2_ASAP7_75t_L.sv
 KIT_CELLS       ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 FOUR_STATE_NETLIST   ?= build/reasm/synth/reasm.v

@@ -70,9 +70,14 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The scan-mode bypass of each reset synchronizer stays between nets of its
-# own, so that it is built as the glitch-free multiplexer of the text.
+# The scan-mode bypass of each reset synchronizer is the RTL's own kit cell,
+# between nets of its own.
+set_dont_touch [get_cells {u_resets.*.u_bypass}]
 set_dont_touch [get_nets {*.rst_out_n *.synced_n}]
+
+# Each bank's merge of the read return keeps its net, so the row's OR chain
+# stays one gate a bit at every bank instead of becoming a tree.
+set_dont_touch [get_nets {u_cellbuf.row_merge*}]
 
 # The constraints count port budgets from the mean clock arrival at the
 # registers, so synthesis takes the clock tree's latency as zero
