@@ -80,12 +80,17 @@ is reviewed the same way and added here.
        M6 has about 900 to 1,100 free tracks in 84 um
      - serious
      - Both buses in the middle band, each bank fed over its own two macros on
-       M5 and M7, read data merged bank by bank (the merge is not yet in the
-       RTL: both row registers gather all eight banks)
+       M5 and M7, read data merged bank by bank. In the RTL each row is a
+       chain of one gate a bit at each bank, from the west bank to the row
+       register past the east bank, and synthesis keeps each bank's merge net
      - runs ``route-0`` (the failing runs before the size work), ``final-1``
        and ``final-2`` (global-route guides by band, no overflow, a clean
-       detailed route); ``pdn-1`` records layouts that did not route when the
-       row registers moved to the middle banks' channels
+       detailed route), all on the RTL in which both row registers gathered
+       four banks each; ``pdn-1`` records layouts that did not route when the
+       row registers moved to the middle banks' channels. Run
+       ``cycle-match-3`` shows the chain in the synthesized netlist. The
+       global-route guides of a layout of the chained RTL are planned, in the
+       record of its first routed run
    * - DR-8
      - The offset-0 fragment arrives second with another Hop Limit, and the
        rebuilt header takes the first-arriving one against RFC 8200,
@@ -174,8 +179,15 @@ is reviewed the same way and added here.
        neighbour that is not reset, which can make it metastable
      - minor
      - Both edges of each reset synchronized in the port's own clock domain,
-       so a port output changes only on its own clock
-     - ``resets``, ``reset_transfer``
+       so a port output changes only on its own clock. The scan-mode bypass
+       after each synchronizer is one instantiated OR-AND kit cell, whose pin
+       side is constant while ``scan_mode`` is low, so no consensus term of
+       a synthesized multiplexer joins the raw pin to the logic
+     - ``resets``, ``reset_transfer``; sign-off's reset crossing check, which
+       failed on the synthesized multiplexer in run ``signoff-1`` and passed
+       in ``signoff-2`` after a layout step replaced that gate. The check on
+       a layout of the kit-cell bypass is planned, in the record of its first
+       whole sign-off run
    * - SR-6
      - A non-final fragment with 13 data bytes is stored, a valid fragment
        then overlaps it and the whole datagram is discarded, where RFC 8200,

@@ -294,9 +294,20 @@ the buffer's input and again in the bank's channel, and reaches its macros on
 the third edge after it is presented. The ingress write always wins, and a
 gather read to the bank of the registered write waits one cycle
 (``read_ready`` low). A read accepted at least two cycles after a write is
-presented sees the new data. Read data passes one AND-OR level into its row's
-register, the two rows join with an OR, and the beat returns exactly 4 cycles
-after the accepted read, in order.
+presented sees the new data. The beat returns exactly 4 cycles after the
+accepted read, in order.
+
+Read data is merged bank by bank along each row, from the west bank (0 or 4),
+which is farthest from the row's exit, to the east bank (3 or 7). Each bank
+ANDs its read data with its registered read select and ORs the result into
+the bus from its west neighbour, so every row segment between banks carries
+one 512-bit bus. The row's register takes the east bank's merge, where the
+bus leaves the row, and a row that was not read registers zero, so the two
+rows join with an OR. Each bank's merge is a net of its own that synthesis
+keeps, which holds the chain at one gate a bit at each bank. Data from the
+west bank therefore passes four gates before the row register, about
+133 ps of the 430 ps after a macro of section 10.1 at synthesis, without
+the row's wire (run cycle-match-3).
 
 4.7 Gather
 ----------
@@ -555,7 +566,8 @@ row), so both pin edges face the shared channel.
 The 512-bit write bus and the read returns run east-west in the middle band,
 where M2, M4 and M6 are free. Each bank is fed north or south over its own two
 macros on M5 and M7 and reaches its channel with a short M6 jog. Read data is
-merged bank by bank, so each row returns one 512-bit bus.
+merged bank by bank from the west end of each row to its east end (section
+4.6), so each row segment carries one 512-bit bus and each row returns one.
 
 The north-east keep-out is 40 x 40 um at the core corner, extended over the
 margin to the die corner. It holds no row, no cell and no wire on M1 to M5,
@@ -634,11 +646,17 @@ most 28% of the cells.
 
 The reset synchronizers are listed in the table below. Each passes both edges
 through two flip-flops, so the logic behind a port and the port's gate enter
-and leave reset on the same clock edge. In scan mode a multiplexer passes the
-reset pin past the synchronizer. Synthesis builds it with the consensus term
-of pin and synchronizer output, which case analysis on ``scan_mode`` does not
-cut, so the layout replaces that gate after detailed routing with the same
-multiplexer without the term.
+and leave reset on the same clock edge. In scan mode the reset pin passes the
+synchronizer through one OR-AND kit cell (OA22x2), instantiated in the
+synchronizer's wrapper as ``(scan_mode | synced_n) & (!scan_mode | rst_in_n)``
+and kept through synthesis. With ``scan_mode`` held low the pin's side of the
+cell is constant, so in the functional mode the raw pin reaches the logic
+only through the synchronizer. A
+multiplexer left to synthesis is not used, because it can be built with the
+consensus term of pin and synchronizer output, which case analysis on
+``scan_mode`` does not cut. The inverted ``scan_mode`` is left to synthesis,
+which builds one inverter for all the bypass cells. Because ``scan_mode`` is
+static in each mode, that inverter needs no instance of its own.
 
 .. list-table::
    :header-rows: 1

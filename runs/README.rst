@@ -5,23 +5,24 @@ Runs
 Each row below is one run of the flow or the bench that decided
 something. Figures are those printed by the run named in the row.
 
-==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
-Run         Stage reached        WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC       Area       Cells
-==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
-place-1     placement            +15.6       0         +1.0 (FF)   not run   not run   62.6 %     105,663 synthesized, 130,651 placed
-place-2     placement            -1850.7     -1.87     +0.1 (FF)   not run   not run   62.6 %     see record
-final-1     placement            +23.3       0         +4.2 (FF)   \-        \-        63 %       77,037 synthesized, 97,094 placed
-final-1     clock tree           -59.6       -1.26     +2.0 (FF)   \-        \-        \-         7,753 hold buffers
-final-1     global route         +21.8       0         +5.2 (FF)   0         \-        \-         see record
-final-1     detailed route       +73.1       0         -29.7 (FF)  0         0         \-         114,223 cells, 14,437 hold buffers
-so-1        sign-off timing      +27.5       0         +0.3 (FF)   \-        \-        \-         func passes, shift failed (see record)
-signoff-1   whole sign-off       pass        0         pass        \-        see rec.  \-         both modes, every corner (see record)
-final-2     global route         -38.8       -0.04     +6.9 (FF)   0         \-        \-         7,084 hold buffers at the tree
-final-2     detailed route       +18.7       0         +5.4 (FF)   0         0         \-         113,156 cells, 13,524 hold buffers
-final-2     final, extracted     +17.3       0         +4.7 (FF)   \-        \-        64.1 %     SLVT 8.4%, 16 chains of 1,919 to 1,920
-signoff-2   whole sign-off       +21.3       0         +3.7 (FF)   \-        V6 fails  \-         both modes, every corner; IR 2.64% / 2.70%
-final-3     sign-off timing      +21.3       0         +3.7 (FF)   \-        \-        \-         slack and electrical on final-3
-==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
+=============  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
+Run            Stage reached        WNS (ps)    TNS (ns)  Hold (ps)   Overflow  DRC       Area       Cells
+=============  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
+place-1        placement            +15.6       0         +1.0 (FF)   not run   not run   62.6 %     105,663 synthesized, 130,651 placed
+place-2        placement            -1850.7     -1.87     +0.1 (FF)   not run   not run   62.6 %     see record
+final-1        placement            +23.3       0         +4.2 (FF)   \-        \-        63 %       77,037 synthesized, 97,094 placed
+final-1        clock tree           -59.6       -1.26     +2.0 (FF)   \-        \-        \-         7,753 hold buffers
+final-1        global route         +21.8       0         +5.2 (FF)   0         \-        \-         see record
+final-1        detailed route       +73.1       0         -29.7 (FF)  0         0         \-         114,223 cells, 14,437 hold buffers
+so-1           sign-off timing      +27.5       0         +0.3 (FF)   \-        \-        \-         func passes, shift failed (see record)
+signoff-1      whole sign-off       pass        0         pass        \-        see rec.  \-         both modes, every corner (see record)
+final-2        global route         -38.8       -0.04     +6.9 (FF)   0         \-        \-         7,084 hold buffers at the tree
+final-2        detailed route       +18.7       0         +5.4 (FF)   0         0         \-         113,156 cells, 13,524 hold buffers
+final-2        final, extracted     +17.3       0         +4.7 (FF)   \-        \-        64.1 %     SLVT 8.4%, 16 chains of 1,919 to 1,920
+signoff-2      whole sign-off       +21.3       0         +3.7 (FF)   \-        V6 fails  \-         both modes, every corner; IR 2.64% / 2.70%
+final-3        sign-off timing      +21.3       0         +3.7 (FF)   \-        \-        \-         slack and electrical on final-3
+cycle-match-3  synthesis            \-          \-        \-          \-        \-        \-         80,195 synthesized (77,419 before)
+=============  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
 =======
@@ -543,3 +544,96 @@ replacement), and the two input drivers became ``INVx1_ASAP7_75t_SL`` and
 failing item was signoff-1's stale port-buffer pending row. The other
 checks of signoff-2 were not repeated on final-3, whose layout differs from
 final-2 in the Vt of these two cells alone.
+
+cycle-match-3
+=============
+
+Two RTL changes after the freeze, each with its reason from the records:
+the cell buffer's bank-by-bank read merge of DR-7, which route-1 and pdn-1
+call for, and a reset bypass built from a kit cell, which signoff-1's
+reset crossing failure calls for. Before them, each row register took the
+AND-OR of its row's four banks in one level, so route-1 found three banks'
+read data crossing each row side by side on M6 (79% over the rows). Now
+each bank ORs its masked read data into the bus from the bank west of it,
+from bank 0 (or 4) to bank 3 (or 7), and the row register takes the east
+bank's merge. Each bank's merge is a net that synthesis keeps. The bypass
+of each reset synchronizer is one instantiated ``OA22x2_ASAP7_75t_L``
+computing ``(scan_mode | synced_n) & (!scan_mode | rst_in_n)``, with the
+inverter on ``scan_mode`` left to synthesis, and the simulations take a
+behavioural model of the cell.
+
+The table below compares the revision with its predecessor. Cells and
+flip-flops are those of the whole block synthesized at the slow corner with
+the same script, the predecessor at ed6576e (the RTL of 6ecacce). The
+frozen netlist's record (final-1) gives 77,037 cells for the same RTL.
+
+========  ==============================================  ==============  ===========  ====================
+Commit    Change                                          Cells           Flip-flops   Cycle-match
+========  ==============================================  ==============  ===========  ====================
+d722a51   cell buffer: read data merged bank by bank;     77,419 ->       30,873       MATCH 6ecacce
+          reset bypass from one kit cell                  80,195
+c6efe3f   synthesis keeps the merge nets and the          (with d722a51)  \-           \-
+          bypass cells
+========  ==============================================  ==============  ===========  ====================
+
+The sustained run on the working tree of d722a51 against 6ecacce printed
+the same lines on both sides:
+
+.. code-block:: text
+
+   FIGURE ingress_stall_cycles 0
+   FIGURE egress_cycles_per_beat 0.9666
+   egress trace signature decf9e4f over 17607 beats
+   output trace signature 8102981005e6fa24 over 24521 cycles
+   cycle-match: MATCH on +test=workload, every output in every cycle
+
+The netlist was read back with the project's netlist reader. Each of the
+4,096 merge nets (eight banks of 512 bits) is driven by one gate, an
+``AND2x2`` at banks 0 and 4 and an ``AO21x1`` at the others, whose inputs
+are the bank's own macro output, its select and, past the west bank, the
+same bit of the previous bank's merge. Each merge net is read only by the
+next bank's gate or by the row register's D pin. The cone of the row
+registers grew from 2,068 cells (1,024 ``AO32x1`` and 1,024 ``AO221x1``
+with their select buffers) to 4,110 (1,024 ``AND2x2`` and 3,072
+``AO21x1``), and the area from 73,914.3 to 74,047.0 um². The other 734
+added cells lie outside that cone. By its own estimate of the layout,
+synthesis met the clock on this netlist with no margin, where it had missed
+it by 303 ps before and then optimized only what was in reach, so it built
+the rest differently. Its reports give a worst slack of -374.0 ps against
+-580.9 ps before, both with ideal clocks and wires by fan-out. Each of the three reset synchronizers has
+``u_resets.*.u_bypass`` of ``OA22x2_ASAP7_75t_L``, with ``B1`` on one
+``INVx1_ASAP7_75t_R`` of ``scan_mode``, and no ``OA222`` drives a
+``rst_out_n`` net.
+
+OpenSTA on the synthesized netlists, at the slow corner with the
+functional constraints, ideal clocks and no wires, gives these arrivals at
+the row registers:
+
+==========================================  ========  ========
+Path (ps)                                   Before    After
+==========================================  ========  ========
+bank 0 macro output to ``row_data[0]``      279.1     373.1
+worst, from a read select register          419.3     422.9
+==========================================  ========  ========
+
+The bank 0 macro path spends 133 ps in four gates of the 430 ps that
+section 10.1 of the plan allows after a macro, leaving the rest for the
+row's wire, which this run does not measure.
+
+Also run on these commits: the lint target (the same 13 warnings as
+before, none in the changed files), ``make function`` (lock 2 of 2, design
+14 of 14, bench 16 of 16 in 385 s), the four-state simulations of the RTL
+and of the synthesized netlist (both FOUR-STATE PASS, and the RTL's fails
+without the new cell model), and the equivalence script on the synthesized
+netlist, which proved it equal to the RTL in 50 s. That proof runs with
+the glitch rule off for the two clocks, so it looked for no glitch on the
+resets.
+
+Not run: the layout, the sign-off checks past design and bench (crossings,
+gatesim, coverage and mutants among them) and the global-route guides that
+DR-7 is judged by. Sign-off searches crossings in the final netlist only,
+so the kit-cell bypass has not yet been through its reset crossing check.
+The layout's step that replaces an ``OA222`` bypass after detailed routing
+matches no gate in this netlist (read from the script, not run). pdn-1 saw an earlier kit-cell bypass move the
+row registers into channels that did not route; whether this netlist
+routes is for its first layout to show.

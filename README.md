@@ -49,10 +49,10 @@ at 6ecacce.
 - The sign-off record (runs/signoff.csv) has not been written; it needs a whole run with `--record`.
 - Size: 97,838 cells placed and 113,156 in the routed netlist against about 85,000, with 30,873 flip-flops against
   17,000 planned. The locked planned size (170,000) misstates the specification's 85,000.
-- The cell buffer's bank-by-bank read merge of DR-7 is not in the RTL. Any netlist change can move the row registers
-  into a bank channel that does not route (run `pdn-1`), so the layout is fragile until the merge is made.
-- The core reset's scan bypass is mended in the layout, after detailed routing, not in the RTL: a bypass built from kit
-  cells in the RTL moved the row registers and did not route.
+- The RTL now merges the cell buffer's read data bank by bank (DR-7) and builds each reset synchronizer's scan bypass
+  from one kit cell, matching the frozen RTL in every output and cycle (run `cycle-match-3`). The layouts and sign-off
+  figures above are of the frozen RTL, and no layout of the new RTL has been made yet. An earlier netlist change moved
+  the row registers into a bank channel that did not route (run `pdn-1`).
 - The whole run was made on final-2. final-3, which main builds, was checked again for slack and electrical only;
   its layout differs in the Vt of two cells.
 
