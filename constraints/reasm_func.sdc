@@ -101,10 +101,9 @@ set_output_delay {*}$core_clock -min 0.0   $core_out
 # Reset pins
 # ------------------------------------------------------------------------------
 # Both resets are asserted asynchronously and reach the logic only through
-# their synchronizers. The scan-mode bypass after each synchronizer is built
-# free of hazards, so its consensus term still joins the reset pin to the
-# reset-gated outputs, though no value of it passes while scan_mode is low.
-# One core period bounds every path from the pins.
+# their synchronizers, and the scan-mode bypass after each synchronizer
+# passes the pin only while scan_mode is high. One core period bounds every
+# path from the pins.
 set_max_delay -ignore_clock_latency -from $reset_in 740.7
 
 # Hold does not apply to the asynchronous reset pins

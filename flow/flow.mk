@@ -126,7 +126,7 @@ cts: $(REASM_BUILD)/cts/reasm.odb
 # ------------------------------------------------------------------------------
 # Global routing stops the flow on any overflow, before detailed routing.
 ROUTE_INPUTS := flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py \
-                flow/route_detailed_post.tcl flow/eco_reset_bypass.tcl $(ROUTE_REPAIR_TCL)
+                flow/route_detailed_post.tcl $(ROUTE_REPAIR_TCL)
 
 $(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
 	cp $(REASM_BUILD)/cts/reasm.odb $(ORFS_RESULTS)/4_cts.odb
