@@ -23,6 +23,10 @@ signoff-2      whole sign-off       +21.3       0         +3.7 (FF)   \-        
 final-3        sign-off timing      +21.3       0         +3.7 (FF)   \-        \-        \-         slack and electrical on final-3
 cycle-match-3  synthesis            \-          \-        \-          \-        \-        \-         80,195 synthesized (77,419 before)
 views-1        hand-off views       +18.9       \-        +6.1 (FF)   \-        \-        \-         views of final-3, read back without the clock driver
+final-4        detailed route       +6.8        0         +5.2 (FF)   0         0         \-         111,953 cells, 13,366 hold buffers
+final-4        sign-off timing      pass        0         pass        \-        \-        64.0 %     slack 36/36, electrical 13/13; one clock pin 79.1 ps
+restructure-1  global route         +15.2       0         +4.7 (FF)   0         \-        \-         80,195 synthesized; 267 congested edges
+restructure-1  detailed route       +11.0       0         +3.3 (FF)   0         0         \-         taken; RTL freeze moves to it
 =============  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -701,3 +705,87 @@ The layout's step that replaces an ``OA222`` bypass after detailed routing
 matches no gate in this netlist (read from the script, not run). pdn-1 saw an earlier kit-cell bypass move the
 row registers into channels that did not route; whether this netlist
 routes is for its first layout to show.
+
+final-4
+=======
+
+The flow at 17abb8d on the frozen RTL (6ecacce), in a clean checkout at 8
+threads: the outline fixed at 370.494 x 340.740 um, the rails' M2 to M7
+stacks at a 0.078 um cut pitch, the 75 ps clock-path slew limit in both
+modes, drivers sized to it after the tree and the port registers moved
+onto leaves near the registers' mean. The synthesized netlist is byte for
+byte final-2's. The floorplan's own timing repair read the new limit and
+sized 2,000 cells differently, so the placement is not final-2's (96,867
+cells placed against 97,838). The floorplan DEF has every V6 array of the
+grid at 46 nm spacing, where final-2 had three at 34 nm.
+
+=================================  ==========  ==========
+Figure                             final-2     final-4
+=================================  ==========  ==========
+Setup at the tree (ps)             +7.1        -14.6
+Setup at global route (ps)         -38.8       -12.4
+Router violations, first round     19,961      19,502
+Setup, routed (ps)                 +18.7       +6.8
+Hold, routed, fast (ps)            +5.4        +5.2
+Hold buffers                       13,524      13,366
+Port registers, slow (ps)          -13 / +13   -20 / +27
+=================================  ==========  ==========
+
+The port-register figures are the final stage's (1,196 registers, scan
+ports included since this run; final-2's 1,165 left them out). Sign-off
+passed slack 36 of 36 and electrical 13 of 13 on final-4
+(``--only clocks,slack,electrical``). The project's clock-slew check
+failed at one pin of 33,746: the input of ``clkbuf_leaf_357_clk`` at 79.1
+ps at the slow corner, in both modes, against 75 ps. Its driver, a BUFx5
+with three leaf buffers, read under the 65 ps aim at the tree and over 75
+ps once routed, so the aim was lowered to 55 ps (20 ps in hand) for the
+next run.
+
+Hold buffers by the pin that they delay (``make hold-report``):
+
+=================================  ==========  ==========
+Class                              final-3     final-4
+=================================  ==========  ==========
+Scan inputs (shift mode)           10,769      10,388
+Functional flip-flop inputs        2,604       2,739
+Macro inputs                       113         145
+Other logic                        38          94
+All                                13,524      13,366
+=================================  ==========  ==========
+
+Four in five hold buffers delay the scan input of a flip-flop whose chain
+neighbour sits a few microns away, where the clock's skew between them
+outweighs the shift path. They serve neither the port skew nor the clock
+slew items, so no change was made for them.
+
+restructure-1
+=============
+
+The restructured RTL of cycle-match-3 (bank-by-bank read merge, kit-cell
+reset bypass) with the final-4 flow less the post-route bypass swap, at
+commit e41c54a, judged at global route against final-4 on the frozen RTL.
+
+==================================  ==========  ==============
+Figure                              final-4     restructure-1
+==================================  ==========  ==============
+Synthesized cells                   77,037      80,195
+Setup, placement (ps)               +22.7       +26.2
+Setup at the tree (ps)              -14.6       +0.8
+Setup at global route (ps)          -12.4       +15.2
+Global-route overflow               0           0
+Congested edges, all layers         1,247       267
+M6 peak over the south row          79.8%       81.1%
+M6 peak over the north row          79.7%       77.0%
+M6 peak, middle band                58.6%       48.1%
+Router violations, first round      19,502      16,841
+Setup, routed (ps)                  +6.8        +11.0
+Hold, routed, fast (ps)             +5.2        +3.3
+Hold buffers                        13,366      13,343
+==================================  ==========  ==============
+
+It routed clean, with timing well within the placement gate, so it was
+taken and the RTL freeze moves to it. The M6 peaks over the bank rows did
+not fall, although the merge leaves one read bus on each row segment; the
+nets that make up the peak at x 200 um were not identified. The gain shows
+in the middle band, in the congested edges and in the router's first
+round.
