@@ -19,6 +19,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Function

@@ -1,0 +1,32 @@
+# =============================================================================
+# eco.mk
+# Patched source tree of the ECN revision
+# =============================================================================
+
+ECO_SRC       := $(BUILD)/eco/src
+ECO_PATCHES   ?= $(sort $(wildcard eco/*.patch))
+ECO_TESTS     := $(wildcard eco/tests/*.py)
+ECO_MODEL_TESTS := tests/test_model.py $(addprefix tests/,$(notdir $(ECO_TESTS)))
+
+.PHONY: eco-src eco-model-test
+
+# -----------------------------------------------------------------------------
+# Copy of the frozen tree with every patch applied in name order
+# -----------------------------------------------------------------------------
+# No fuzz is allowed, so a patch that no longer matches the frozen tree stops
+# the build instead of landing in the wrong place.
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do \
+	  echo "applying $$patch_file"; \
+	  patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch_file || exit 1; \
+	done
+	cp $(ECO_TESTS) $(ECO_SRC)/tests/
+
+# -----------------------------------------------------------------------------
+# Model tests of the revision
+# -----------------------------------------------------------------------------
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_MODEL_TESTS)
