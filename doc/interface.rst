@@ -148,7 +148,9 @@ are packet bytes.
 Field                      Bytes                                         Use
 =========================  ============================================  =============================
 Version                    0 bits 7:4                                    must be 6
-Traffic Class, Flow Label  0 bits 3:0, 1, 2, 3                           compared
+Traffic Class bits 7:2     0 bits 3:0, 1 bits 7:6                        compared
+ECN (Traffic Class 1:0)    1 bits 5:4                                    compared, or section 6.1
+Flow Label                 1 bits 3:0, 2, 3                              compared
 Payload Length             4, 5                                          length checks, not compared
 Next Header                6                                             start of the walk, compared
 Hop Limit                  7                                             offset-0 value kept
@@ -192,7 +194,8 @@ packet bytes 0 to 7 and 40 to 95 as the reference copy. Every later fragment
 that finds the context is compared with it over packet bytes 0 to 3, byte 6
 and bytes 40 to 40 + E - 1, where E is the later fragment's own. Payload
 Length, Hop Limit and every byte from the Fragment header on are not
-compared. A difference drops the later fragment alone (``MISMATCH``). The
+compared, and in the ECN revision neither is the ECN field (byte 1 bits
+5:4). A difference drops the later fragment alone (``MISMATCH``). The
 order is the order of the packets' first beats at the ingress, whatever their
 chain lengths, so a fragment with a long chain that arrives first still sets
 the reference copy.
@@ -270,9 +273,12 @@ The rules are applied in the order below, and the first that applies decides.
 8. The fragment joins the interval that ends exactly at ``O`` and the one that
    starts exactly at ``O + D``. When it joins neither and four intervals are
    held, the datagram is discarded (``INTERVALS``).
-9. Otherwise the fragment is merged. An offset-0 fragment stores its Hop
-   Limit and its Fragment header's Next Header, and a fragment with M clear
-   sets ``F = O + D``.
+9. In the ECN revision only: the fragment's ECN field and those of the
+   fragments already merged mix Not-ECT with ECT(0), ECT(1) or CE, so the
+   datagram is discarded (``MISMATCH``, section 6.1).
+10. Otherwise the fragment is merged. An offset-0 fragment stores its Hop
+    Limit and its Fragment header's Next Header, and a fragment with M clear
+    sets ``F = O + D``.
 
 The datagram is complete when, after a merge, the last fragment and the
 offset-0 fragment have been received and one interval remains, which is then
@@ -285,6 +291,70 @@ those of the discarding fragment are freed, and its way is marked discarding.
 Later fragments that find it are dropped alone (``IN_DISCARDING``) until it
 times out (RFC 5722, Handling of Overlapping IPv6 Fragments) or its way is
 taken by an allocation. The cells of every fragment dropped alone are freed.
+
+6.1 ECN in the ECN Revision
+---------------------------
+
+In the ECN revision the ECN field (packet byte 1 bits 5:4) is not compared
+with the reference copy. Each datagram keeps a record of the codepoints that
+its merged fragments carried, and rule 9 discards a datagram whose merged
+fragments and the new fragment mix Not-ECT (00) with ECT(1) (01), ECT(0)
+(10) or CE (11). The discard is counted under ``MISMATCH``. A reassembled
+datagram is sent with CE when any of its fragments carried CE, and otherwise
+with the offset-0 fragment's codepoint. The reasons, taken from RFC 3168, The
+Addition of Explicit Congestion Notification (ECN) to IP, section 5.3, are
+given in the kayagum-reasm Plan, section 11.3. The outcome of each case is
+given in the table below. Every case not listed follows rules 1 to 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Every fragment Not-ECT
+     - sent with Not-ECT
+   * - Every fragment with the same ECT(0), ECT(1) or CE
+     - sent with that codepoint
+   * - ECT(0) and ECT(1), no CE
+     - sent with the offset-0 fragment's codepoint, also when the offset-0
+       fragment arrives last and the reference copy holds the other one
+   * - ECT(0) or ECT(1) with at least one CE
+     - sent with CE, also when the offset-0 fragment arrives last without CE
+   * - Not-ECT with any of ECT(0), ECT(1) or CE
+     - discarded by the first fragment that makes the mix, which counts
+       ``MISMATCH`` once; nothing is sent, and later fragments count
+       ``IN_DISCARDING`` until the timeout. A Not-ECT datagram is therefore
+       never sent as ECT or CE
+   * - The completing fragment makes the mix
+     - discarded instead of completed, ``MISMATCH``, no ``DGRAM_OUT``
+   * - Mix together with ``NO_CELLS``, ``TOO_LONG``, ``BEYOND_END``,
+       ``OVERLAP`` or ``INTERVALS``
+     - discarded once and counted under that code, not ``MISMATCH``
+   * - Four intervals held, and a mixing fragment that joins one of them
+     - discarded, ``MISMATCH``
+   * - Four intervals held, and a mixing fragment that would be a fifth
+     - discarded, ``INTERVALS``
+   * - Any codepoint for a discarding datagram
+     - dropped alone, ``IN_DISCARDING``
+   * - Any codepoint for a complete datagram not yet read by the gather
+     - dropped alone, ``LATE``; the datagram is sent as already decided
+   * - Fragment dropped alone by an earlier check (sections 4 and 8),
+       for example ``LENGTH``
+     - its codepoint is ignored. If it opened the context, the datagram is
+       judged on the fragments that follow
+   * - Atomic fragment
+     - sent with its own codepoint; no mix rule, and an open datagram with
+       the same key is not touched
+   * - Timeout in mid-datagram
+     - ``TIMEOUT``; later fragments of the datagram open a new context and
+       are judged only among themselves
+   * - Core reset in mid-datagram
+     - every context is free and its record empty; later fragments are
+       judged only among themselves, as after a timeout without the count.
+       A register port reset alone changes nothing
+   * - Fragments of one datagram 1, 2, 3 or 4 cycles apart at the update
+     - the same outcome as at any other spacing (section 11.1)
 
 7. Egress Stream
 ================
@@ -303,7 +373,8 @@ fragment.
 ========================  ================================================================
 Output bytes              Content
 ========================  ================================================================
-0 to 3                    offset-0 fragment's bytes 0 to 3
+0 to 3                    offset-0 fragment's bytes 0 to 3, with CE (11) in byte 1 bits 5:4
+                          in the ECN revision when any fragment carried CE
 4, 5                      Payload Length ``E + F``
 6                         offset-0 fragment's byte 6, or the Fragment Next Header when
                           ``last_hdr`` is 0
@@ -480,8 +551,17 @@ the whole datagram, whose context then becomes discarding.
      - section 6, rule 8
      - datagram
      - 0x1E
+   * - 16
+     - 10
+     - ``MISMATCH``
+     - update
+     - ECN revision only: section 6, rule 9
+     - datagram
+     - 0x1A
 
-``MISMATCH`` and ``NO_CONTEXT`` exclude each other. A fragment runs out of
+``MISMATCH`` and ``NO_CONTEXT`` exclude each other. In the ECN revision
+``MISMATCH`` counts both the fragments that the lookup drops alone and the
+datagrams that rule 9 discards. A fragment runs out of
 cells when the cell manager has no free cell at one of its even beats, and
 the rest of it is then not stored. Beats beyond 2,048 bytes are never stored.
 The counted outcomes are given in the table below.
@@ -591,7 +671,9 @@ Fragments of one context can reach the update in consecutive cycles or any
 spacing. Each is applied to the state left by every earlier fragment, timeout
 and release of that context, exactly as if they were applied one at a time in
 packet order. The spacings of 1 to 4 cycles are each served by a different
-forwarding path and each has a testbench case.
+forwarding path and each has a testbench case. In the ECN revision the
+record of section 6.1 is part of the context state, and each spacing also has
+a case with a Not-ECT fragment meeting an ECT one and a case with CE.
 
 11.2 Allocations in One Set
 ---------------------------

@@ -307,8 +307,8 @@ datagram's first cell, which holds the offset-0 fragment, as it does for an
 atomic fragment: Payload Length and the last unfragmentable Next Header are
 patched, and the Fragment header's lane is removed. The engines' compare
 makes those headers equal to the reference copy except for Payload Length
-and Hop Limit, and RFC 8200, section 4.5, takes the unfragmentable part from
-the offset-0 fragment. It asks the cell
+and Hop Limit (and the ECN field in the ECN revision, section 11), and RFC
+8200, section 4.5, takes the unfragmentable part from the offset-0 fragment. It asks the cell
 manager to walk the chain from head to tail, reads one buffer beat a cycle,
 skips beats that hold only headers, and rotates and compacts the returned
 lanes into 8-byte-granular output beats behind the rebuilt header. Each cell
@@ -388,7 +388,8 @@ Image bytes   Packet bytes     Content
 ============  ===============  ============================================
 
 Only image bytes 0 to 7 + E are compared, and bytes 4, 5 (Payload Length) and
-7 (Hop Limit) are left out of the compare.
+7 (Hop Limit) are left out of the compare. The ECN revision also leaves out
+byte 1 bits 5:4 (image bits 13:12), the ECN field.
 
 5.3 Key Table
 -------------
@@ -427,7 +428,7 @@ Bits         Field               Content
 46:39        hop_limit           Hop Limit of the offset-0 fragment
 54:47        frag_nh             Next Header of the offset-0 fragment's Fragment header
 55           zero_seen           the offset-0 fragment has been merged
-58:56        ecn                 reserved for the ECN revision, written as zero
+58:56        ecn                 ECN aggregate (section 11.1), zero in the frozen revision
 62:59        interval_valid      one bit per interval
 109:63       interval 0          see below
 156:110      interval 1
@@ -746,14 +747,138 @@ synthesis sets the real outline.
 ================
 
 After netlist freeze one functional change is taken as an ECO on the routed
-database. The engines stop comparing the ECN bits (bits 1:0 of Traffic
-Class, packet byte 1 bits 5:4). The update keeps a per-datagram ECN aggregate
-in the three reserved context bits (58:56) and drops a datagram that mixes
-Not-ECT with ECT fragments, which adds one term to the loop's discard logic.
-The gather sets CE when any fragment carried it (RFC 3168, The Addition of
-Explicit Congestion Notification to IP, section 5.3). The frozen design
-provides the reserved bits and whitespace near the engines' compare, the
-update and the gather. The ECO adds at most 150 cells, moves under 1% of the
-instances, keeps the macros and the clock tree, and puts its new flip-flops
-on existing clock leaves and scan chains. Until then the ECN bits are
-compared like the rest of the fixed header.
+database. The frozen revision compares the ECN field (bits 1:0 of Traffic
+Class, packet byte 1 bits 5:4) like the rest of the fixed header. The ECN
+revision stops comparing it, keeps a per-datagram ECN aggregate in context
+bits 58:56, discards a datagram that mixes Not-ECT with ECT fragments, and
+sets CE in the rebuilt header when any fragment carried CE (RFC 3168, The
+Addition of Explicit Congestion Notification (ECN) to IP, section 5.3). Ports,
+register map, macros and the clock tree are the same in both revisions. The
+outcomes at the ports are given in the kayagum-reasm Interface, section 6.1,
+and the ECO's own plan in the kayagum-reasm ECN ECO Plan.
+
+11.1 Aggregate
+--------------
+
+The aggregate holds one flag for each kind of codepoint that the datagram's
+merged fragments have carried. Its bits are given in the table below.
+
+=====  ================  =======================================================
+Bit    Flag              Set by a merged fragment with
+=====  ================  =======================================================
+56     ``not_ect_seen``  Not-ECT (00)
+57     ``ect_seen``      ECT(1) (01), ECT(0) (10) or CE (11)
+58     ``ce_seen``       CE (11)
+=====  ================  =======================================================
+
+A context opened by a fragment starts from the fresh word of U3, whose
+aggregate is 000, and the initialisation after a core reset writes 000 into
+every context. A fragment that is merged (rule 10 of the Interface, section 6)
+ORs its flags into the aggregate, so an open context holds 000, 001, 010 or
+110. A fragment that is dropped alone, by an earlier check or by the update,
+leaves the aggregate unchanged. When it opened the context, the context is
+written open with an aggregate of 000. The aggregate is read only while the
+context is open. A discarding step still writes the OR of the stored flags
+and the fragment's flags, so a discarding context may hold 011 or 111. A
+context freed by a timeout or a release keeps its old flags, which are never
+read, because the next fragment that opens the context takes the fresh word.
+
+11.2 Discard Term
+-----------------
+
+A fragment that reaches the open rules mixes the datagram when
+
+.. code-block:: text
+
+   ecn_mix = (not_ect_seen AND fragment is ECT(0), ECT(1) or CE)
+          OR (ect_seen     AND fragment is Not-ECT)
+
+``ecn_mix`` discards the datagram like the other discard terms: the context
+becomes discarding, its cells and the fragment's are reclaimed, and its way is
+marked discarding. It ranks below every other discard term (``NO_CELLS``,
+``TOO_LONG``, ``BEYOND_END``, ``OVERLAP`` and ``INTERVALS``), so a fragment
+that the frozen revision discards keeps the code that it counts there. The
+discard is counted under code 10, ``MISMATCH`` (counter 0x1A), which counts
+the fragments that disagree with their datagram's fixed header. The frozen
+revision counted an ECN difference there too. A counter of its own would need
+32 flip-flops, an incrementer and a read-path input, about 130 cells, which
+the ECO's limit of 150 added cells does not allow beside the rest of the
+change.
+
+11.3 Rebuilt ECN
+----------------
+
+The gather takes the rebuilt header from the datagram's first cell, which
+holds the offset-0 fragment, so the rebuilt ECN field is the offset-0
+fragment's codepoint. When ``ce_seen`` is set after the merge that completes
+the datagram, the gather writes CE (11) into packet byte 1 bits 5:4 instead.
+The reference copy's codepoint, which is the first-arriving fragment's, is not
+used. An atomic fragment is sent with its own codepoint.
+
+RFC 3168, section 5.3, asks that reassembly keep a congestion indication:
+when any fragment carries CE, the reassembled packet carries CE or is
+dropped. CE must not be set when another fragment is Not-ECT, and the
+codepoint must not change when every fragment carries the same one. A
+Not-ECT fragment marks a transport that does not take ECN, so a datagram
+that contains one is sent Not-ECT or not at all, and the router never turns
+Not-ECT into ECT or CE. Every mix of Not-ECT with another codepoint is
+discarded, with or without CE, which meets both rules without choosing a
+codepoint for the mix. A mix of ECT(0) and ECT(1) without CE is accepted,
+because both mark an ECN-capable transport, which routers treat alike (RFC
+3168, section 5), and section 5.3 fixes the codepoint only where all
+fragments agree. The offset-0 fragment's codepoint is then sent, as RFC 8200,
+section 4.5, takes the unfragmentable part from that fragment. An end system
+that gives ECT(0) and ECT(1) different meanings sees one of the two in such a
+datagram.
+
+11.4 Fragment ECN to the Loop
+-----------------------------
+
+The fragment's codepoint reaches U4 in registers that the frozen revision
+already has, because every register that is added costs cells and a place on
+a scan chain. The lookup reads it from image bits 13:12 of the request at s1.
+While the fragment is not dropped, the codepoint travels in bits 1:0 of the
+drop cause, through the lookup's result slots and head and the update's
+result queue into the U2 cause register. The lookup's head then keeps the
+request's cause unless the lookup itself drops the fragment. U2 decodes the
+codepoint into two flags, ``fragment_not_ect`` and ``fragment_ce``, which ride
+in bits 1:0 of the U3 and U4 drop-cause registers while the fragment is not
+dropped early. A cause is read only with its drop flag, so its code is never
+confused with a flag value.
+
+11.5 Timing in the Loop
+-----------------------
+
+Only U4 gains logic inside the one-cycle loop. The work is placed by stage
+as the table below shows.
+
+=====  ======================================================================
+Stage  Work of the ECN revision
+=====  ======================================================================
+U2     codepoint decoded into ``fragment_not_ect`` and ``fragment_ce``
+U3     nothing new: the fresh word carries 000, and the macro, U5 and U6
+       paths carry bits 58:56 with the rest of the word
+U4     ``ecn_mix`` formed for the stored state and for the previous result,
+       picked by the registered bypass flag, and ORed into the discard term,
+       and the aggregate's next value, the OR of the chosen flags and the
+       fragment's flags, gated by the open rules
+U5     ``ce_seen`` of the completing result copied into the send request
+=====  ======================================================================
+
+The flags come straight from flip-flops, so each ``ecn_mix`` is one AND-OR
+gate, and the term passes the bypass multiplexer and one more input of the
+discard OR. That is shorter than the 14-bit interval compares that already
+feed the same OR, so the loop's longest path does not change. Because the
+aggregate is part of the context word, same-context spacings of 1, 2 and 3
+cycles reach it through the U4 bypass and the U5 and U6 forwarding, and
+spacings of 4 or more through the macro, as for every other field.
+
+11.6 Gather
+-----------
+
+The send request gains a ``ce`` bit, taken from ``ce_seen`` for a reassembled
+datagram and 0 for an atomic fragment. It passes the send queue, the job
+queue and the read descriptor of the first cell's low half, where the
+Payload Length is patched. There the gather sets bits 13:12 of output lane 0
+to 11 when the bit is set. That half is always read at rotation 0, so the
+patch acts on output lane 0 alone.
