@@ -85,4 +85,5 @@ OpenROAD, Python 3 with pytest, and OpenROAD-flow-scripts with the ASAP7 platfor
 | `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
 | `make checks` | Four-state simulation, scan shift through every chain, SLVT share and clock slew |
 | `make early`, `make equivalence` | Sign-off's early check on the placed DEF; the proof of the placed netlist against the RTL |
+| `make eco-src`, `make eco-model-test` | The ECN revision's tree in build/eco/src, every eco/ patch applied; its model tests ([doc/eco.rst](doc/eco.rst)) |
 | `python3 scripts/cycle_match.py --base REV` | Compares the working tree with a revision, every output in every cycle of the sustained run |
