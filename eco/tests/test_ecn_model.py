@@ -263,6 +263,27 @@ def test_timeout_starts_a_new_aggregate():
     assert counts(result) == {model.EV_FRAG_IN: 3, model.EV_TIMEOUT: 1, model.EV_DGRAM_OUT: 1}
 
 
+@pytest.mark.parametrize("first, second, expected", [
+    ((ECT0, CE), (ECT0, ECT0), ECT0),
+    ((ECT1, ECT1), (NOT_ECT, NOT_ECT), NOT_ECT),
+    ((NOT_ECT, NOT_ECT), (ECT1, ECT0), ECT1),
+    ((CE, CE), (NOT_ECT, NOT_ECT), NOT_ECT),
+])
+def test_released_context_starts_a_new_aggregate(first, second, expected):
+    payload = packets.payload_bytes(32, salt=18)
+    items = [
+        frag(47, 0, payload[:16], True, first[0]),
+        frag(47, 16, payload[16:], False, first[1]),
+        Drain(),
+        frag(47, 0, payload[:16], True, second[0]),
+        frag(47, 16, payload[16:], False, second[1]),
+    ]
+    result = model.run(items)
+    before = CE if CE in first else first[0]
+    assert result.outputs == [original(payload, before), original(payload, expected)]
+    assert counts(result) == {model.EV_FRAG_IN: 4, model.EV_DGRAM_OUT: 2}
+
+
 # -----------------------------------------------------------------------------
 # Random codepoints and orders against a direct statement of the rule
 # -----------------------------------------------------------------------------
