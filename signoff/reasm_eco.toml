@@ -1,0 +1,129 @@
+# =============================================================================
+# reasm_eco.toml
+# Sign-off configuration of the ECN revision
+# =============================================================================
+
+include = ["signoff/reasm.limits.toml", "signoff/reasm.power.toml"]
+name    = "reasm_eco"
+
+# The patched tree, which make eco-src writes; its design description names
+# the copy's RTL, testbench and model
+design  = "build/eco/src/design.json"
+
+# The patched synthesis is the equivalence reference. The layout files are
+# written by the ECO on the frozen routed database.
+[files]
+synth = "build/eco/synth/reasm.v"
+def   = "build/eco/final/reasm.def"
+gds   = "build/eco/final/reasm.gds"
+
+# -----------------------------------------------------------------------------
+# Layout against the frozen routed database
+# -----------------------------------------------------------------------------
+[frozen]
+start  = "build/reasm/final/reasm.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+except = [
+  # Changed next-state functions, same names
+  "u_lookup.s1_fields*cause*",
+  "u_lookup.s6_mismatch",
+  "u_lookup.u_queue.head_n*",
+  "u_update.u3_drop_cause*",
+  "u_update.u5_state[0]",
+  "u_update.u5_state[1]",
+  "u_update.u5_state[56]",
+  "u_update.u5_state[57]",
+  "u_update.u5_state[58]",
+  "u_update.u5_discard",
+  "u_update.u5_complete",
+  "u_update.u5_key_valid",
+  "u_update.event_valid",
+  "u_update.event_code*",
+  "u_gather.g_item*entry[12]",
+  "u_gather.g_item*entry[13]",
+  # Registers that lose their only load, kept on their scan chains
+  "u_lookup.s5_unfrag[12]",
+  "u_lookup.s5_unfrag[13]",
+  # New flip-flops, each a new sink of an existing gated clock net
+  "u_update.u_send_fifo.g_entry*.value_n[74]",
+  "u_gather.g_job*.entry[64]",
+  "u_gather.read_desc[62]",
+  "u_gather.u_reads.store*[62]",
+  "u_gather.u_reads.head_data[62]",
+  # Gates of the change, placed and routed by the ECO
+  "eco_*",
+]
+reason = "the ECN revision changes these registers' next-state logic and adds 25 flip-flops on existing gated clock nets and scan chains; s5_unfrag bits 13:12 no longer feed the reference compare and stay in place so that no scan chain is restitched"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/reasm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/reasm_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros, with the project's own simulation models
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan, added after synthesis
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Structures that the final netlist holds on purpose
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch between the reg_clk flip-flops that lead scan chain 0 and its clk flip-flops"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "both resets pass through two-flop synchronizers in each domain that uses them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_port.request_level", "u_regs.u_port.hold_addr", "u_regs.u_port.hold_wdata",
+          "u_regs.u_port.hold_write", "u_regs.u_access.ack_level", "u_regs.u_access.hold_rdata"]
+modes  = ["func"]
+reason = "register port handshake: each level and each held bit has its own two-flop synchronizer, and the held bits stay stable from before the request level rises until the acknowledge level has returned"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_regs.u_port.ack_closed_n"]
+modes  = ["func"]
+reason = "the configuration reset follows the core reset through reg_clk and back into clk through a two-flop synchronizer, so the configuration is cleared only after reg_ack has closed"
