@@ -184,3 +184,166 @@ is reviewed the same way and added here.
      - ``NOT_MULT8`` drop of the fragment alone when M is set and its data
        length is not a multiple of 8 (or is 0)
      - ``drops`` (short non-final fragment)
+
+2. ECN Revision
+===============
+
+The ECN revision's ECO plan (kayagum-reasm ECN ECO Plan) was reviewed with
+the requirements alone, without the plan and the interface, so some findings
+are already answered there, and the table says where. Each finding was
+decided as below, with the same severity scale as section 1. Runs are named
+by their ``+test`` value, and model tests by their name in the revision's
+model tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ER-1
+     - The ECO copied the whole fan-in cone of each changed register from a
+       fresh synthesis. The cone of ``u5_complete`` holds the whole merge
+       loop and that of ``s6_mismatch`` the whole header compare, so several
+       hundred cells are added against the limit of 150, the loop's nets
+       carry both copies and the loop's closed placement is lost
+     - serious
+     - The ECO adds only the changed fan-in logic of the patched registers,
+       keeps and reconnects the frozen gates that still serve, and removes
+       the frozen gates that drive nothing afterwards. The edit list is
+       counted before placement, and the estimate of 88 cells is counted
+       gate by gate (ECN ECO Plan, sections 3.5 and 5)
+     - planned: the ECO's run record (cells added, removed and moved against
+       the frozen final DEF) and the frozen check of ``reasm_eco``
+   * - ER-2
+     - A context used again after a datagram with CE keeps ``ce_seen``, so
+       an ECT(0) datagram leaves as CE, after an ECT datagram a Not-ECT one
+       is discarded, and after power-up the reserved bits are unknown
+     - serious
+     - No change of rule. The Plan, section 11.1, opens every context from
+       the fresh word of U3, whose aggregate is 000, also after a release or
+       a timeout, and the initialisation writes 000 into every context after
+       a core reset (Plan, section 9). The Interface, section 6.1, gives the
+       outcome after a timeout and a core reset. The ECN ECO Plan, section
+       3.1, now gives the next-value rule
+     - ``context`` (same key after a release of CE, ECT and Not-ECT
+       datagrams, and after a timeout in mid-datagram), ``resets``
+       (datagrams after power-up from a random state and after a core reset
+       in mid-datagram); model tests
+       ``test_released_context_starts_a_new_aggregate`` and
+       ``test_timeout_starts_a_new_aggregate``
+   * - ER-3
+     - A Not-ECT offset-0 fragment and a CE last fragment: if CE does not
+       count as ECT, no mix is seen and a Not-ECT datagram leaves as CE
+     - serious
+     - No change of rule. The Plan, section 11.1, sets ``ect_seen`` for
+       ECT(1), ECT(0) and CE, and the Interface, section 6.1, discards
+       Not-ECT with any of the three. The RTL decodes only 00 as Not-ECT
+     - ``drops`` (CE with Not-ECT in both orders, also on the completing
+       fragment), ``spacing`` (CE meeting Not-ECT and the reverse at spacings
+       of 1 to 4); model test ``test_mix_discards_the_datagram_as_a_mismatch``
+   * - ER-4
+     - The mix term lands on the discard OR's last gate, a new 2:1 pick
+       loads the bypass select, the lane 0 patch sits on a path said to
+       start at a macro, and no step times the frozen paths again
+     - serious
+     - ``ecn_mix`` is formed from the bypassed word's bits 56 and 57 and
+       from U4 flip-flops, with no new pick, and joins the discard OR
+       through a new gate with the registered early terms, so the gate fed
+       by the interval compares keeps its cell and pins. The lane 0 patch
+       starts at the cell buffer's output register. The ECO times setup and
+       hold again and sizes new cells (ECN ECO Plan, sections 4 and 5)
+     - planned: the ECO's run record (slack of the U4 paths and of
+       ``g_item`` before and after) and sign-off timing of ``reasm_eco``
+   * - ER-5
+     - New flip-flops on gated clock nets whose wires are routed again as a
+       whole move the latency of every existing sink, and hold is repaired
+       on the new nets alone
+     - serious
+     - Each new sink is routed as a branch off the locked clock wire with
+       the net's routing rule, and every path of a clock net that gained a
+       sink is timed again, with the clock slew measured at the new sinks
+       (ECN ECO Plan, section 5)
+     - planned: the ECO's run record, the clock slew check, and the frozen
+       check's ``clock_tree`` item
+   * - ER-6
+     - A mix together with an overlap, a second last fragment, a reassembled
+       length over 65,535 bytes or a fifth interval has no stated code, and a
+       mix at a discarding datagram may count a second time
+     - minor
+     - No change of rule. The Interface, section 6, applies its rules in
+       order and section 6.1 lists each combination, the mix ranking below
+       every other discard term (Plan, section 11.2). A discarding datagram
+       absorbs any codepoint as ``IN_DISCARDING``. The RTL gates the mix
+       with the frozen ``open_rules`` term
+     - ``drops`` (a mix with an overlap, a second last fragment, a fragment
+       beyond the end, a length over 65,535 bytes, a fifth interval, a
+       fragment that joins four intervals, and a discarding datagram); no
+       bench case combines a mix with ``NO_CELLS``
+   * - ER-7
+     - A fragment dropped early, or an atomic fragment with an open
+       datagram's key, carries no codepoint and looks like ECT, so it
+       discards a Not-ECT datagram
+     - serious
+     - No change of rule. The Interface, section 6.1, ignores the codepoint
+       of a fragment dropped alone and leaves an open datagram alone beside
+       an atomic fragment. The RTL updates the aggregate and forms the mix
+       only under ``open_rules``, which excludes both, and U2 gives an atomic
+       fragment no flags
+     - ``drops`` (a truncated ECT fragment in a Not-ECT datagram, a
+       truncated CE opener, an ECT fragment that fails the header compare,
+       ECT, CE and Not-ECT atomic fragments beside open datagrams with their
+       key)
+   * - ER-8
+     - The patched netlist was proved only against the frozen netlist, never
+       against the patched RTL
+     - minor
+     - ``reasm_eco`` names the patched tree's design description, so
+       sign-off's RTL check proves the final netlist against the patched
+       RTL, and its equivalence check proves it against the patched
+       synthesis
+     - planned: sign-off of ``reasm_eco``
+   * - ER-9
+     - Filler cells block the placement of new cells, antenna diodes are
+       not counted, and the counts come from different runs and from a
+       fresh synthesis rather than the routed netlist
+     - minor
+     - Fill is removed before placement and inserted again after routing,
+       diodes count against the limit, and every count and slack comes from
+       the routed database that the ECO starts from, in whose netlist the
+       registers are confirmed first (ECN ECO Plan, section 5)
+     - planned: the ECO's run record
+   * - ER-10
+     - The plan both reuses the frozen forwarding for the aggregate and adds
+       a new bypass pick for it, and names too few registers for a spacing
+       of 4
+     - minor
+     - The aggregate takes the frozen paths of the context word alone: the
+       U4 bypass, U5 and U6 forwarding into U3, and the macro from a spacing
+       of 4 on. The new pick is dropped (ECN ECO Plan, section 3.1)
+     - ``spacing`` (Not-ECT meeting ECT and the reverse, CE meeting Not-ECT
+       and the reverse, and CE before the completing fragment, at spacings
+       of 1 to 4)
+   * - ER-11
+     - The offset-0 fragment arrives last with ECT(1) after an ECT(0)
+       first-arriving fragment; if the header came from the reference copy,
+       ECT(0) would leave
+     - minor
+     - No change. The Plan, sections 4.7 and 11.3, takes the rebuilt header
+       from the datagram's first cell, which holds the offset-0 fragment,
+       and the gather never reads the reference copy
+     - ``drops`` (offset-0 fragment last with ECT(0), ECT(1), CE and
+       Not-ECT after other codepoints); model test
+       ``test_offset_zero_fragment_last_gives_its_codepoint``
+   * - ER-12
+     - The read queue's depth is not given, so its flip-flop count cannot
+       be checked
+     - minor
+     - The read queue is as deep as the buffer's read latency (4): a head
+       register and three store entries, and the read descriptor makes 5
+       (ECN ECO Plan, section 3.3)
+     - run ``eco-rtl-1`` (the patched synthesis adds exactly these 5
+       flip-flops in the gather)

@@ -53,229 +53,286 @@ Timing, electrical, layout, function    the frozen design's limits, unchanged
 3. Design of the Change
 =======================
 
-3.1 Reserved Bits
------------------
+3.1 Aggregate in the Context Word
+---------------------------------
 
-The frozen netlist already holds registers for context bits 58:56 in the U4
-state register, the U5 result and the U6 write copy, and the U3 read
-multiplexer and the macro write data carry them. Synthesis keeps them because
-the macro's read data is not known to be zero. A synthesis of the frozen RTL
-at ed6576e, made for this plan with the frozen script and settings, lists
-``u_update.u4_state[58:56]``, ``u_update.u5_state[58:56]`` and
-``u_update.u6_state[58:56]``. The aggregate therefore needs no new register,
-and its forwarding for same-context spacings of 1 to 4 cycles is the frozen
-one.
+The aggregate is kept in context bits 58:56 (kayagum-reasm Plan, section
+11.1). The frozen netlist already holds registers for them in the U4 state
+register, the U5 result and the U6 write copy (``u_update.u4_state[58:56]``,
+``u_update.u5_state[58:56]`` and ``u_update.u6_state[58:56]`` in a synthesis
+of the frozen RTL), and the U3 read multiplexer and the macro write data carry
+them, because the macro's read data is not known to be zero. The aggregate
+therefore needs no new register.
+
+Its next value is written by U4 as
+
+.. code-block:: text
+
+   ecn_next = open_rules ? (stored OR fragment flags) : stored
+
+where ``stored`` is the aggregate of the context word that U4 works on. A
+fragment that opens a context works on the fresh word of U3, whose aggregate
+is 000, and the initialisation after a core reset writes 000 into every
+context, so a context that is used again after a release, a timeout or a reset
+never sees the flags of its earlier datagram. ``open_rules`` is the frozen
+term that admits a fragment to the reassembly rules: the context is open and
+of the fragment's generation, and the fragment is neither atomic nor dropped
+early.
+
+Because the aggregate is part of the context word, it reaches a fragment of
+the same context by the frozen forwarding paths, as the table below shows. No
+multiplexer is added for it.
+
+=======================  ======================================================
+Same-context spacing     Source of the aggregate at U4
+=======================  ======================================================
+1 cycle                  U4 bypass of the word from ``u5_state``
+2 cycles                 U3 forwarding from ``u5_state``
+3 cycles                 U3 forwarding from ``u6_state``
+4 cycles or more         context-state macro
+=======================  ======================================================
 
 3.2 Fragment Codepoint
 ----------------------
 
 The fragment's codepoint travels from the lookup's s1 to U4 in bits 1:0 of
-registers that carry a drop cause, while the fragment is not dropped (Plan,
-section 11.4). A new 2-bit field on that path would need 16 flip-flops with
-load multiplexers in the lookup's result slots, 16 in the update's result
-queue, their two 8:1 read multiplexers and the stage registers, about 90
-cells, which the limit does not allow beside the gather's part. The cause
-bits exist in every one of those registers in the frozen netlist
-(``u_lookup.u_queue.slot[*]``, ``u_lookup.u_queue.head_n``,
-``u_update.u_result_fifo``, ``u_update.u2_cause``, ``u_update.u3_drop_cause``
-and ``u_update.u4_drop_cause``), and no logic reads a cause without its drop
-flag.
+the registers that carry a drop cause, while the fragment is not dropped
+(kayagum-reasm Plan, section 11.4). A new 2-bit field on that path would need
+16 flip-flops in the lookup's result slots, 16 in the update's result queue,
+their read multiplexers and the stage registers, about 90 cells. The cause
+bits exist in every one of those registers in the frozen netlist, and no
+logic reads a cause without its drop flag. U2 decodes the codepoint into
+``fragment_not_ect`` and ``fragment_ce`` and gives an atomic fragment neither
+flag, so an atomic fragment that U2 drops for its cells keeps the code
+``NO_CELLS``.
 
-3.3 CE Flag
------------
+3.3 CE Flag to the Gather
+-------------------------
 
-The ``ce`` bit of a send request is new state that has no spare register. It
-is added to the 16 entries of the send queue, each on its entry's own clock
-gate, to the 4 entries of the gather's job queue on theirs, and to the
-gather's read descriptor and its read queue on the gather's gated clock. The
-frozen netlist has no register for ``send_req.hop_limit`` or bit 16 of
-``send_req.data_bytes``, because the gather does not read them, so neither
-can carry the flag.
+The CE flag of a datagram to be sent is new state that has no spare register.
+It is added as the top bit of the send queue's entries, each on its entry's
+own clock gate, passes to the gather beside the send request, and is added as
+the top bit of the gather's job entries and read descriptors. Every new bit
+is the top bit of its word, so the frozen registers keep their names and
+indices. The read queue ``u_reads`` is as deep as the buffer's read latency
+(4), which is a head register and three store entries. The flip-flops are
+listed in the table below, as a synthesis of the patched RTL shows them.
+
+=================================================  ==========
+Register                                           Flip-flops
+=================================================  ==========
+``u_update.u_send_fifo.g_entry[0:15].value_n[74]``  16
+``u_gather.g_job[0:3].entry[64]``                   4
+``u_gather.read_desc[62]``                          1
+``u_gather.u_reads.store[0:2][62]``                 3
+``u_gather.u_reads.head_data[62]``                  1
+Total                                               25
+=================================================  ==========
+
+The gather sets bits 13:12 of output lane 0 to 11 when the flag is set, in
+the first cell's low half, where Payload Length is patched. That half is
+always read at rotation 0. The path starts at the cell buffer's output
+register, not at a macro.
 
 3.4 Changed Registers
 ---------------------
 
-The registers whose next-state function changes, and the logic that is added
-to their fan-in, are listed in the table below.
+The registers whose next-state function changes keep their names. They are
+listed in the table below with the logic that the change adds to their
+fan-in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 36 10 54
 
    * - Registers
      - Unit
      - Fan-in change
-   * - ``s6_mismatch``
+   * - ``u_lookup.s6_mismatch``
      - lookup
      - bits 13:12 of lane 0 leave the difference OR
-   * - ``u_queue.slot[0:7]`` cause bits 1:0
+   * - ``u_lookup.s1_fields`` cause bits 1:0
      - lookup
-     - request image bits 13:12 when the engine did not drop
-   * - ``u_queue.head_n`` cause bits
+     - request image bits 13:12, zero for a dropped or atomic request
+   * - ``u_lookup.u_queue.head_n`` cause bits
      - lookup
      - the request's cause also when neither engine nor lookup dropped
-   * - ``u3_drop_cause[1:0]``
+   * - ``u_update.u3_drop_cause[1:0]``
      - update U2
-     - ``fragment_ce`` and ``fragment_not_ect`` decoded from the cause when
-       the fragment is not dropped early
-   * - ``u5_state[1:0]`` (state), ``u5_discard``, ``u5_complete``,
+     - ``fragment_ce`` and ``fragment_not_ect`` in the last cause code
+   * - ``u_update.u5_state[1:0]``, ``u5_discard``, ``u5_complete``,
        ``u5_key_valid``, ``event_valid``, ``event_code``
      - update U4
      - ``ecn_mix`` joins the discard term, and ``MISMATCH`` follows
        ``INTERVALS`` in the cause order
-   * - ``u5_state[58:56]``
+   * - ``u_update.u5_state[58:56]``
      - update U4
-     - OR of the chosen aggregate and the fragment's flags under the open
-       rules
-   * - ``u_send_fifo`` entries, ``ce`` (new)
-     - update U5
-     - ``u5_state[58]`` for a reassembled datagram, 0 for an atomic fragment
-   * - ``g_job[0:3].entry``, ``ce`` (new)
+     - the next value of section 3.1
+   * - ``u_gather.g_item[0:5].entry[13:12]``
      - gather
-     - the send request's ``ce``
-   * - ``read_desc``, ``u_reads`` store and head, ``ce`` (new)
-     - gather
-     - the issued job's ``ce`` on the first cell's low half
-   * - ``g_item[*].entry`` bits 13:12
-     - gather
-     - forced to 1 when the returned read's ``ce`` is set
+     - forced to 11 when the returned read's CE flag is set
+   * - ``u_lookup.s5_unfrag[13:12]``
+     - lookup
+     - no load left; kept in place on its scan chain
 
-The registers in the rows without "(new)" keep their names, so the
-equivalence proof matches them directly. Their list is confirmed, once the
-RTL patch is written, by proving the patched synthesized netlist against the frozen one: the points
-that fail are exactly the changed registers, and any other failing point is a
-fault of the patch.
+The list is confirmed by an equivalence run of the patched RTL against the
+frozen RTL, in which the points that fail are exactly these registers and
+the added ones of section 3.3 (section 7).
 
 3.5 Cells and Flip-Flops
 ------------------------
 
-The estimate is given in the table below, in cells as placed, from the
-structure of the frozen netlist. It is an estimate until the patched netlist
-is synthesized and the cones are counted.
+The ECO adds only the logic that the changed registers need beyond the
+frozen gates that still serve them (section 5). The estimate is given in the
+table below, in cells as placed, gate by gate from the change.
 
 ==============================================  ==========  ===========  =====
 Change                                          Flip-flops  Logic cells  Total
 ==============================================  ==========  ===========  =====
 Compare mask                                    0           0            0
-Codepoint into the cause, head select           0           3            3
-U2 decode into the drop cause                   0           4            4
-U4 ``ecn_mix``, bypass pick, discard OR         0           5            5
-U4 cause order                                  0           3            3
-U4 aggregate next value                         0           4            4
-U5 ``ce`` into the send request                 0           1            1
+Codepoint into the s1 cause bits                0           2            2
+Head cause select                               0           1            1
+U2 decode into the last cause code              0           4            4
+U4 ``ecn_mix`` and its gate into the discard OR 0           3            3
+U4 cause order (``event_code`` bit 2)           0           1            1
+U4 aggregate next value                         0           3            3
+U5 CE flag into the send entry                  0           1            1
 Send queue, 16 entries and read multiplexer     16          10           26
 Job queue, 4 entries and read multiplexer       4           3            7
-Read descriptor and read queue                  5           7            12
-Lane 0 patch                                    0           3            3
-Buffers and hold cells on new nets, allowance   0           20           20
+Read descriptor and read queue                  5           8            13
+Lane 0 patch                                    0           2            2
+Buffers, hold cells and antenna diodes          0           25           25
 Total                                           25          63           88
 ==============================================  ==========  ===========  =====
 
-The compare mask removes two XOR gates and one OR input, which are not
-counted against the total. The estimate leaves 62 cells of the limit. The new
-cells are placed in the whitespace near their units, so no frozen instance
-needs to move unless legalization finds no free site. The aim is no moved
-instance, against the limit of 1,131.
+The compare mask removes two XOR gates and one input of the lane's OR, which
+are not counted. The estimate leaves 62 cells of the limit. A full synthesis
+of the patched RTL is not a measure of the ECO: it gave 1,101 cells and 23
+registers more than the frozen RTL's with the same script (section 7),
+because it maps the whole design afresh. The new cells are placed in the
+whitespace near their units, and the aim is that no frozen instance moves,
+against the limit of 1,131.
 
 4. Timing
 =========
 
-The loop term is placed as the Plan, section 11.5, gives, and adds one AND-OR
-gate, the 2:1 bypass pick and one OR input beside the interval compares,
-which remain the longest inputs of the discard OR. The other additions are
-short paths between registers. The lane 0 patch adds one OR gate on two bits
-of the gather's return path, at lane 0, which the rotation leaves in place
-for the first cell. The frozen design's worst setup slack is +21.3 ps at the
-slow corner (run final-3). No timing of the patched database exists yet, so
-these statements rest on the logic depth alone until the patched database is
-timed.
+Only U4 gains logic inside the one-cycle loop. ``ecn_mix`` is one AND-OR gate
+of the bypassed word's bits 56 and 57, which load nothing else in the loop,
+and of the fragment's flags, which come from U4 flip-flops. In the ECO it
+joins the discard OR through a new gate together with the registered early
+terms (``u4_cells_missing`` and ``u4_too_long``), so the gate fed by the
+interval compares keeps its cell and its input pins and the loop's longest
+path does not change. The aggregate's next value is one AND-OR gate a bit on
+a path that ends at ``u5_state[58:56]`` without passing the compares.
+
+The lane 0 patch adds one gate on two bits between the cell buffer's output
+register and ``g_item``, a register-to-register path. The other additions are
+short paths between registers. The frozen design's worst setup slack is
++21.3 ps at the slow corner (run final-3). No timing of the patched database
+exists yet, so these statements rest on the logic depth alone until the ECO
+run reports the slack of the U4 paths and of ``g_item`` before and after.
 
 5. Database Patch
 =================
 
 The ECO starts from the frozen routed database, which ``make`` rebuilds from
-the frozen sources (layout commit 0702e63 and its final stage), and is made in
-the following steps.
+the frozen sources, and changes it as little as the logic allows. Every
+count and slack of the ECO is taken from that one database. The steps are as
+follows.
 
-1. ``make eco-src`` builds the patched tree, and synthesis runs on it with
-   the frozen script and settings, registers kept, which gives the revision's
-   synthesized netlist.
-2. The patched netlist is proved against the frozen synthesized netlist, and
-   the failing points give the changed registers of section 3.4.
-3. The fan-in cone of each changed register, up to registers, ports and
-   macro pins, is copied from the patched netlist into the database. Cells and
-   nets that are copied take an ``eco_`` prefix, and they connect to the
-   frozen nets through the names of registers, ports and macro pins, which
-   match in both netlists. Frozen gates that then drive nothing are removed.
-4. New cells are placed at the centre of their drivers and loads: the
-   compare and cause cells beside the lookup next to the reference copies,
-   the U2, U4 and U5 cells beside the update loop next to the context-state
-   macros, and the send queue, job queue and patch cells in the middle band's
-   east part and the east strip. Detailed placement runs with every frozen
-   instance locked, so only new cells move.
+1. ``make eco-src`` builds the patched tree and ``make eco-synth`` synthesizes
+   it with the frozen script and settings.
+2. The changed registers of section 3.4 and the registers of section 3.3 are
+   confirmed in the routed netlist of the frozen database.
+3. For each changed register the patched and frozen fan-in are compared gate
+   by gate, from the register back to registers, ports and macro pins. Frozen
+   gates that compute a function the patched fan-in still needs are kept and
+   reconnected, and only the gates of section 3.5 are added, with an ``eco_``
+   prefix. A frozen gate that drives nothing afterwards is removed, except
+   for flip-flops, which stay on their scan chains. The edit list is written
+   out and its cells are counted against the limit before any placement.
+4. Filler cells are removed. New cells are placed at the centre of their
+   drivers and loads, with every frozen instance locked, and legalized.
 5. Each new flip-flop is clocked from the gated clock net of its neighbours
-   (the send queue entry's, the job entry's or the gather's clock gate), so
-   no clock cell is added. Each is a scan flip-flop and is stitched into the
-   chain of the nearest ``clk`` flip-flop, between it and its successor. The
-   16 chains hold 1,919 or 1,920 flip-flops (run final-2), so the 25 new ones
-   keep them within the 10% balance.
-6. Global routing runs incrementally. The wires of every net whose pins
-   changed are removed and routed again, with detailed routing, and no other
-   net is touched on purpose. Hold and slew are repaired on the new nets
-   alone, and antenna repair and fill follow.
-7. The final DEF, GDS, netlist and parasitics are written under build/eco/,
+   (the send queue entry's, the job entry's or the gather's clock gate) and
+   stitched into the chain of the nearest ``clk`` flip-flop. The 16 chains
+   hold 1,919 or 1,920 flip-flops in the routed netlist, so 25 more keep them
+   within the 10% balance. No clock cell is added.
+6. Routing is incremental. Each new clock sink is routed as a branch off the
+   existing clock wire, with the clock net's routing rule, and the existing
+   clock wires stay locked. The signal nets whose pins changed are routed
+   again. Antenna repair follows, and its diodes count against the limit.
+7. Setup and hold are timed again on the patched database, every path of a
+   clock net that gained a sink included, new cells alone are resized or
+   buffered where a path fails, and the clock slew is measured at the new
+   sinks. Filler cells are inserted again.
+8. The final DEF, GDS, netlist and parasitics are written under build/eco/,
    and the sign-off run of section 6 follows.
 
 6. Sign-Off
 ===========
 
-The revision has its own configuration, signoff/reasm_eco.toml, with the
-name ``reasm_eco``. It includes the same locked limits
-(signoff/reasm.limits.toml) and power file as the frozen design, takes the
-patched tree's design description, its synthesized netlist as the reference
-of the equivalence check, and its final DEF and GDS. Modes, macros, scan,
-structures and crossings are those of the frozen configuration. The copy's
-design description must name the copy's RTL, testbench and model. ``make
-eco-src`` does not rewrite it yet, and must before the revision's first
-sign-off run.
+The revision has its own configuration, signoff/reasm_eco.toml, under the
+name ``reasm_eco``. It includes the same locked limits and power file as the
+frozen design and names the patched tree's design description, which
+``make eco-src`` writes with the copy's RTL, testbench and model. Its
+equivalence reference is the patched synthesized netlist, and sign-off's RTL
+check proves the final netlist against the patched RTL. Modes, macros, scan,
+structures and crossings are those of the frozen configuration. The layout
+files that it names are written by the ECO, and until then a run of the
+configuration stops at them.
 
-The configuration's ``[frozen]`` table compares the final layout with the
-frozen final DEF. Its settings are given in the table below.
+The ``[frozen]`` table compares the final layout with the frozen final DEF,
+with the settings in the table below.
 
 =============  =================================================================
 Key            Value
 =============  =================================================================
 ``start``      build/reasm/final/reasm.def, the frozen routed design
-``keep``       ports, pins, pin_order, outline and clock_tree
-``except``     the 25 new flip-flops, each named, which the clock_tree item
-               counts as added sinks on existing clock nets
-``reason``     the ECO adds flip-flops on existing gated clock nets and adds no
-               clock cell
+``keep``       ports, pins, pin_order, outline, clock_tree and logic
+``except``     the changed registers of section 3.4, the new flip-flops of
+               section 3.3 and the ``eco_`` cells
+``reason``     the change of next-state logic, and the flip-flops added on
+               existing gated clock nets and scan chains
 =============  =================================================================
 
-``placement`` and ``logic`` are not kept, because the ECO adds cells and
-changes logic by design. The limits of section 2 that sign-off does not
-measure (cells added, instances moved, macros unchanged, new flip-flops on
-existing clock nets and chains) are measured by a script of the project,
-which compares the final DEF with the frozen one and fails above a limit. The
-scan shift simulation, the four-state simulation and the clock slew check run
-on the revision as on the frozen design.
+``placement`` is not kept, because gates that drive nothing are removed. The
+limits that sign-off does not measure (cells added, instances moved, new
+flip-flops on existing clock nets and chains) are measured by a script of the
+project, which compares the final DEF with the frozen one. The scan shift
+simulation, the four-state simulation and the clock slew check run on the
+revision as on the frozen design.
 
 7. Verification
 ===============
 
-The reference model patch and its tests are in eco/, and ``make
-eco-model-test`` runs the frozen model tests and the revision's on the
-patched tree. The revision's tests fail on the frozen model and pass on the
-patched one.
+The patches are applied in name order: the model (10), the RTL (20) and the
+testbench (30). ``make eco-model-test`` runs the frozen model tests and the
+revision's on the patched tree. The testbench patch adds the cases of the
+kayagum-reasm Interface, section 6.1, to the existing runs, so the bench
+keeps its twelve runs. They are listed in the table below.
 
-The testbench patch, which is not written yet, changes the sustained run's header fault,
-which flips packet byte 1 bit 5, an ECN bit, in the frozen testbench. It
-flips a Traffic Class bit outside the ECN field instead, so that the fault
-still expects ``MISMATCH``. It adds a case for each row of the Interface,
-section 6.1, with same-context spacings of 1 to 4 cycles for a Not-ECT
-fragment meeting an ECT one and for CE. With that testbench, whose sustained
-run carries one codepoint only, the revision's RTL must match the frozen
+=================  ============================================================
+Run                ECN cases
+=================  ============================================================
+``drops``          agreeing and accepted mixes, the offset-0 fragment last,
+                   Not-ECT with ECT(0), ECT(1) or CE in both orders and on the
+                   completing fragment, a mix with each other discard term, a
+                   mix at a discarding datagram, fragments dropped alone in a
+                   Not-ECT datagram, atomic fragments beside an open datagram
+                   with their key, and the Traffic Class bits next to the ECN
+                   field still compared
+``spacing``        a mix and a CE flag at same-context spacings of 1 to 4
+                   cycles, and a mixing duplicate behind a complete datagram
+``context``        a context used again after a release and after a timeout
+``resets``         datagrams after power-up from a random state and after a
+                   core reset in mid-datagram, with the same key
+=================  ============================================================
+
+The frozen testbench's header fault flipped packet byte 1 bit 5, an ECN bit.
+It now flips bit 6, a Traffic Class bit outside the ECN field, so that the
+fault still expects ``MISMATCH``. With this testbench, whose sustained run
+carries one codepoint per datagram, the revision's RTL must match the frozen
 RTL cycle for cycle on the sustained run, with every output compared.
 
 8. Known Limits
@@ -293,6 +350,8 @@ not removed by it.
 - The drop cause registers carry the codepoint for fragments that are not
   dropped, so they toggle more than in the frozen design. No power figure of
   the revision has been made.
+- No testbench case combines a mix with ``NO_CELLS``, which needs the cell
+  buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
+  on the model tests and the RTL's cause order.
 - Nothing of the layout change has been run. The cell, move and timing
-  figures of sections 3.5 and 4 are estimates from the frozen netlist's
-  structure, and the RTL and testbench patches are not written yet.
+  figures of sections 3.5 and 4 are estimates.

@@ -858,17 +858,17 @@ Stage  Work of the ECN revision
 U2     codepoint decoded into ``fragment_not_ect`` and ``fragment_ce``
 U3     nothing new: the fresh word carries 000, and the macro, U5 and U6
        paths carry bits 58:56 with the rest of the word
-U4     ``ecn_mix`` formed for the stored state and for the previous result,
-       picked by the registered bypass flag, and ORed into the discard term,
-       and the aggregate's next value, the OR of the chosen flags and the
-       fragment's flags, gated by the open rules
+U4     ``ecn_mix`` formed from the aggregate of the bypassed context word and
+       ORed into the discard term, and the aggregate's next value, the OR of
+       that aggregate and the fragment's flags, gated by the open rules
 U5     ``ce_seen`` of the completing result copied into the send request
 =====  ======================================================================
 
-The flags come straight from flip-flops, so each ``ecn_mix`` is one AND-OR
-gate, and the term passes the bypass multiplexer and one more input of the
-discard OR. That is shorter than the 14-bit interval compares that already
-feed the same OR, so the loop's longest path does not change. Because the
+The fragment's flags come straight from flip-flops and the aggregate bits
+from the bypass multiplexer of the context word, so ``ecn_mix`` is one
+AND-OR gate, and the term takes one more input of the discard OR beside the
+registered early terms. That is shorter than the 14-bit interval compares
+that already feed the same OR, so the loop's longest path does not change. Because the
 aggregate is part of the context word, same-context spacings of 1, 2 and 3
 cycles reach it through the U4 bypass and the U5 and U6 forwarding, and
 spacings of 4 or more through the macro, as for every other field.
@@ -876,9 +876,10 @@ spacings of 4 or more through the macro, as for every other field.
 11.6 Gather
 -----------
 
-The send request gains a ``ce`` bit, taken from ``ce_seen`` for a reassembled
-datagram and 0 for an atomic fragment. It passes the send queue, the job
-queue and the read descriptor of the first cell's low half, where the
-Payload Length is patched. There the gather sets bits 13:12 of output lane 0
+The send queue's entry gains a CE flag, taken from ``ce_seen`` for a
+reassembled datagram and 0 for an atomic fragment, which reaches the gather
+beside the send request. It passes the job queue and the read descriptor of
+the first cell's low half, where the Payload Length is patched. Each new bit
+is the top bit of its register, so the frozen registers keep their names. There the gather sets bits 13:12 of output lane 0
 to 11 when the bit is set. That half is always read at rotation 0, so the
 patch acts on output lane 0 alone.
