@@ -151,17 +151,17 @@ fan-in.
    * - ``u_lookup.s6_mismatch``
      - lookup
      - bits 13:12 of lane 0 leave the difference OR
-   * - ``u_lookup.s1_fields`` cause bits 1:0
+   * - ``u_lookup.s1_fields[54:53]`` (cause bits 1:0)
      - lookup
      - request image bits 13:12, zero for a dropped or atomic request
-   * - ``u_lookup.u_queue.head_n`` cause bits
+   * - ``u_lookup.u_queue.head_n[71:67]`` (cause)
      - lookup
      - the request's cause also when neither engine nor lookup dropped
    * - ``u_update.u3_drop_cause[1:0]``
      - update U2
      - ``fragment_ce`` and ``fragment_not_ect`` in the last cause code
    * - ``u_update.u5_state[1:0]``, ``u5_discard``, ``u5_complete``,
-       ``u5_key_valid``, ``event_valid``, ``event_code``
+       ``u5_key_valid``, ``event_valid``, ``event_code[2]``
      - update U4
      - ``ecn_mix`` joins the discard term, and ``MISMATCH`` follows
        ``INTERVALS`` in the cause order
@@ -175,9 +175,10 @@ fan-in.
      - lookup
      - no load left; kept in place on its scan chain
 
-The list is confirmed by an equivalence run of the patched RTL against the
-frozen RTL, in which the points that fail are exactly these registers and
-the added ones of section 3.3 (section 7).
+The list follows from the RTL change. An equivalence run of the frozen RTL
+against the patched synthesized netlist, made to confirm it, ended undecided
+(run eco-rtl-1), so the ECO confirms it on its own difference (section 5,
+step 3).
 
 3.5 Cells and Flip-Flops
 ------------------------
@@ -208,7 +209,7 @@ Total                                           25          63           88
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. A full synthesis
 of the patched RTL is not a measure of the ECO: it gave 1,101 cells and 23
-registers more than the frozen RTL's with the same script (section 7),
+registers more than the frozen RTL's with the same script (run eco-rtl-1),
 because it maps the whole design afresh. The new cells are placed in the
 whitespace near their units, and the aim is that no frozen instance moves,
 against the limit of 1,131.
@@ -335,6 +336,12 @@ fault still expects ``MISMATCH``. With this testbench, whose sustained run
 carries one codepoint per datagram, the revision's RTL must match the frozen
 RTL cycle for cycle on the sustained run, with every output compared.
 
+In run eco-rtl-1 every bench run passed on the patched tree, the sustained
+run printed 0 ingress stall cycles and 0.9666 egress cycles per beat, and its
+output trace matched the frozen RTL's under the same testbench. The ECN cases
+fail on the frozen RTL, and the reuse and reset cases fail on a copy whose
+aggregate is not cleared.
+
 8. Known Limits
 ===============
 
@@ -354,4 +361,5 @@ not removed by it.
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
 - Nothing of the layout change has been run. The cell, move and timing
-  figures of sections 3.5 and 4 are estimates.
+  figures of sections 3.5 and 4 are estimates, and the list of changed
+  registers is not confirmed by a proof.

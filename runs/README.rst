@@ -21,6 +21,7 @@ final-2     detailed route       +18.7       0         +5.4 (FF)   0         0  
 final-2     final, extracted     +17.3       0         +4.7 (FF)   \-        \-        64.1 %     SLVT 8.4%, 16 chains of 1,919 to 1,920
 signoff-2   whole sign-off       +21.3       0         +3.7 (FF)   \-        V6 fails  \-         both modes, every corner; IR 2.64% / 2.70%
 final-3     sign-off timing      +21.3       0         +3.7 (FF)   \-        \-        \-         slack and electrical on final-3
+eco-rtl-1   synthesis, ECN       estimate    \-        \-          \-        \-        \-         78,520 synthesized, 30,896 registers
 ==========  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -543,3 +544,62 @@ replacement), and the two input drivers became ``INVx1_ASAP7_75t_SL`` and
 failing item was signoff-1's stale port-buffer pending row. The other
 checks of signoff-2 were not repeated on final-3, whose layout differs from
 final-2 in the Vt of these two cells alone.
+
+eco-rtl-1
+=========
+
+The ECN revision's RTL and testbench patches, applied by ``make eco-src`` to
+a copy of the frozen tree, and run with the frozen scripts. No layout was
+made.
+
+- Lint (``make eco-lint``) gave the same 13 warnings as ``make lint`` on the
+  frozen RTL, and no new one.
+- ``signoff run signoff/reasm_eco.toml --only lock,design,bench -j 4``
+  passed lock, design (14 of 14) and bench (16 of 16), verdict SIGNOFF
+  PARTIAL, in 16.7 s of simulation for the twelve runs. The configuration
+  ran although its DEF and GDS do not exist yet, because these checks read
+  the sources alone. The sustained run printed ``FIGURE
+  ingress_stall_cycles 0`` and ``FIGURE egress_cycles_per_beat 0.9666``.
+- The frozen RTL with the patched testbench, built with Verilator by hand,
+  printed the same output trace signature on the sustained run
+  (``8102981005e6fa24 over 24521 cycles``, egress ``decf9e4f over 17607
+  beats``), so the revision matches the frozen RTL cycle for cycle there,
+  with every output compared.
+- On the frozen RTL the patched testbench fails drops (30 failures, where
+  the run stops), spacing (17) and context (22), all in the ECN cases. Its
+  resets runs pass there, because the frozen RTL keeps no aggregate. A
+  faulty copy of the revision, in which an opening fragment keeps the
+  aggregate read from the macro and the initialisation leaves bits 58:56
+  alone, failed context (30, first at the reuse of a discarding way),
+  resets with seed 5 (30, first ``ecn after reset0``) and resets from a
+  random start with seed 2 (14, first ``ecn after power-up0``). The faulty
+  copy was not committed.
+- ``make eco-model-test`` passed 126 tests.
+- The four-state simulation of the checks, on the copy's RTL with the same
+  testbench, passed (1,032 ``clk`` samples, 14 egress beats after reset).
+- ``make eco-synth`` gave 78,520 cells, 30,896 registers and 73,982.2 um2,
+  against 77,419 cells, 30,873 registers and 73,914.3 um2 for the frozen RTL
+  with the same script. Its estimate met the clock with 0 ps to spare, where
+  the frozen RTL's missed it by 303 ps; both are synthesis estimates. The
+  register comparison (``make eco-registers``) is given below. No register
+  was renamed.
+
+==================================================  =======  ========================
+Registers                                           Count    Change
+==================================================  =======  ========================
+``u_update.u_send_fifo.g_entry[0:15].value_n[74]``  16       added, CE flag
+``u_gather.g_job[0:3].entry[64]``                   4        added, CE flag
+``u_gather.read_desc[62]``                          1        added, CE flag
+``u_gather.u_reads.store[0:2][62]``                 3        added, CE flag
+``u_gather.u_reads.head_data[62]``                  1        added, CE flag
+``u_lookup.s5_unfrag[13:12]``                       2        removed, no load left
+==================================================  =======  ========================
+
+An equivalence run of the frozen RTL against the patched synthesized
+netlist, meant to list the registers whose function changed, ended
+undecided after 240 s: no relation was found between the registers, and 394
+had no partner. The list of changed registers in the kayagum-reasm ECN ECO
+Plan, section 3.4, therefore rests on the RTL change and the register
+comparison, and is not confirmed by a proof. Coverage, mutants, gate
+simulation and every layout check were not run.
+

@@ -25,10 +25,16 @@ start  = "build/reasm/final/reasm.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 except = [
   # Changed next-state functions, same names
-  "u_lookup.s1_fields*cause*",
+  "u_lookup.s1_fields[53]",
+  "u_lookup.s1_fields[54]",
   "u_lookup.s6_mismatch",
-  "u_lookup.u_queue.head_n*",
-  "u_update.u3_drop_cause*",
+  "u_lookup.u_queue.head_n[67]",
+  "u_lookup.u_queue.head_n[68]",
+  "u_lookup.u_queue.head_n[69]",
+  "u_lookup.u_queue.head_n[70]",
+  "u_lookup.u_queue.head_n[71]",
+  "u_update.u3_drop_cause[0]",
+  "u_update.u3_drop_cause[1]",
   "u_update.u5_state[0]",
   "u_update.u5_state[1]",
   "u_update.u5_state[56]",
@@ -38,7 +44,7 @@ except = [
   "u_update.u5_complete",
   "u_update.u5_key_valid",
   "u_update.event_valid",
-  "u_update.event_code*",
+  "u_update.event_code[2]",
   "u_gather.g_item*entry[12]",
   "u_gather.g_item*entry[13]",
   # Registers that lose their only load, kept on their scan chains
