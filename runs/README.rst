@@ -566,14 +566,15 @@ made.
   beats``), so the revision matches the frozen RTL cycle for cycle there,
   with every output compared.
 - On the frozen RTL the patched testbench fails drops (30 failures, where
-  the run stops), spacing (17) and context (22), all in the ECN cases. Its
+  the run stops), spacing (17) and context (21, then the watchdog), each
+  first in the ECN cases after every frozen case had passed. Its
   resets runs pass there, because the frozen RTL keeps no aggregate. A
   faulty copy of the revision, in which an opening fragment keeps the
   aggregate read from the macro and the initialisation leaves bits 58:56
   alone, failed context (30, first at the reuse of a discarding way),
   resets with seed 5 (30, first ``ecn after reset0``) and resets from a
-  random start with seed 2 (14, first ``ecn after power-up0``). The faulty
-  copy was not committed.
+  random start with seed 2 (14, first ``ecn after power-up0``, then the
+  watchdog). The faulty copy was not committed.
 - ``make eco-model-test`` passed 126 tests.
 - The four-state simulation of the checks, on the copy's RTL with the same
   testbench, passed (1,032 ``clk`` samples, 14 egress beats after reset).
