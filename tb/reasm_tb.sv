@@ -2219,6 +2219,7 @@ module reasm_tb;
     check_all("set free again");
     test_generations();
     test_full_sets();
+    test_discarding_sets();
     timeout_window(32'd1, 2, "timeout, short tick");
     timeout_window(32'd7000, 2, "timeout, 7000-cycle tick");
     check_all("timeout windows");
@@ -2271,6 +2272,34 @@ module reasm_tb;
     end
     for (int i = 0; i < 256; i++) bench.send(bench.plan_frag(held[i], 1));
     check_all("every set full");
+  endtask
+
+  // Every way of every set discarding, then four new datagrams in each set.
+  // Each new one takes the lowest discarding way, so the fourth needs the
+  // last discarding way of its set and all 256 ways are tried in turn.
+  task automatic test_discarding_sets();
+    tb_dgram old_dgrams [256];
+    tb_dgram new_dgrams [256];
+
+    for (int set = 0; set < 64; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        old_dgrams[4 * set + w] = bench.new_dgram(set, 0, 0, $sformatf("discarding set %0d, datagram %0d", set, w));
+        bench.plan_equal(old_dgrams[4 * set + w], 16, 2, 8);
+        bench.send(bench.plan_frag(old_dgrams[4 * set + w], 0));
+        bench.send(bench.make_frag(old_dgrams[4 * set + w], 8, 16, 1'b1));
+      end
+    end
+    check_all("every way discarding");
+
+    for (int set = 0; set < 64; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        new_dgrams[4 * set + w] = bench.new_dgram(set, 0, 0, $sformatf("discarding set %0d, new datagram %0d", set, w));
+        bench.plan_equal(new_dgrams[4 * set + w], 16, 2, 8);
+        bench.send(bench.plan_frag(new_dgrams[4 * set + w], 0));
+      end
+    end
+    for (int i = 0; i < 256; i++) bench.send(bench.plan_frag(new_dgrams[i], 1));
+    check_all("every discarding way taken");
   endtask
 
   // A context opened alone is freed after more than ticks - 1 and at most
