@@ -2790,6 +2790,7 @@ module reasm_tb;
       end
     end
     bench.model_seed = seed_now;
+    for (int phase = 0; phase < 8; phase++) request_across_reset(phase);
 
     // the datapath still works
     for (int i = 0; i < 6; i++) begin
@@ -2798,6 +2799,47 @@ module reasm_tb;
       bench.send_all(d, bench.random_order());
     end
     check_all("after register transfers");
+  endtask
+
+  // A read raised while reg_rst_n is low and held after it is a new access.
+  // The port first samples it on the third reg_clk edge after the release,
+  // since the release passes a two-flop synchronizer, and reg_ack follows on
+  // the fifth or sixth edge after that, one more for a slow synchronizer.
+  task automatic request_across_reset(input int phase);
+    longint released_edge;
+    int     edges;
+
+    while (reg_busy) @(negedge reg_clk);
+    reg_busy = 1'b1;
+    off_grid();
+    #(0.6 * real'(phase));
+    reg_rst_n = 1'b0;
+    reset_assert_time = $realtime;
+    repeat (3) @(negedge reg_clk);
+    reg_write <= 1'b0;
+    reg_addr  <= REG_ID;
+    reg_wdata <= 32'h0;
+    reg_req   <= 1'b1;
+    #(reset_assert_time + RESET_MIN_NS + 0.6 * real'(phase) - $realtime);
+    reg_rst_n = 1'b1;
+    reset_release_time = $realtime;
+    released_edge = reg_edges;
+
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 20) begin
+      @(negedge reg_clk);
+      edges = int'(reg_edges - released_edge);
+    end
+    if (reg_ack !== 1'b1)
+      bench.fail($sformatf("request across a register port reset (phase %0d) never acknowledged", phase));
+    else if (edges < 8 || edges > 10)
+      bench.fail($sformatf("request across a register port reset (phase %0d) acknowledged on edge %0d after the release, not 8 to 10",
+                           phase, edges));
+    else if (reg_rdata !== ID_VALUE)
+      bench.fail($sformatf("request across a register port reset reads %08x", reg_rdata));
+    reg_req <= 1'b0;
+    while (reg_ack === 1'b1) @(negedge reg_clk);
+    reg_busy = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
