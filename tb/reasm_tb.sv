@@ -2718,6 +2718,25 @@ module reasm_tb;
         check_all($sformatf("timeouts after reset %0d", i));
       end
     end
+    contexts_across_reset();
+  endtask
+
+  // Open and discarding contexts in most sets when the core reset comes: none
+  // of them may time out or return cells after it
+  task automatic contexts_across_reset();
+    tb_dgram d;
+
+    for (int i = 0; i < 48; i++) begin
+      d = bench.new_dgram(-1, 0, 0, $sformatf("open at reset %0d", i));
+      bench.plan_equal(d, 200, 3, 200);
+      bench.send(bench.plan_frag(d, 1));
+      if (i % 4 == 3) bench.send(bench.make_frag(d, 100, 200, 1'b1));
+    end
+    check_all("contexts open before the reset");
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    wait_core_ready();
+    expire_all(0);
+    check_all("no context outlives a core reset");
   endtask
 
   // ---------------------------------------------------------------------------
