@@ -1958,6 +1958,27 @@ module reasm_tb;
     for (int k = 1; k < 6; k++) bench.send(bench.plan_frag(d, k));
     check_all("atomic and order");
     test_chains();
+    test_counter_width();
+  endtask
+
+  // Enough one-beat datagrams to carry the DGRAM_OUT counter past 16,384,
+  // so its upper bits are read as well
+  task automatic test_counter_width();
+    tb_dgram d;
+    int      sent;
+
+    sent = 0;
+    while (sent < 16400) begin
+      if (bench.ingress_queue.size() < 8) begin
+        d = bench.new_dgram(-1, 0, 0, $sformatf("counter %0d", sent));
+        bench.plan_equal(d, 8, 2, 8);
+        bench.send_all(d, 0);
+        sent++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    check_all("DGRAM_OUT past 16,384");
   endtask
 
   // ---------------------------------------------------------------------------
