@@ -2467,6 +2467,39 @@ module reasm_tb;
     end
     bench.send_all(d, 0);
     check_all("mixed beats");
+    splice_backlog();
+  endtask
+
+  // One-beat fragments that each join two intervals, back to back across
+  // datagrams, so splice jobs queue up. Drops with cells and discards just
+  // after a join fall among them, and their reclaims must wait for the
+  // splices queued ahead of them.
+  task automatic splice_backlog();
+    tb_dgram  group [12];
+    tb_packet p;
+
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        group[i] = bench.new_dgram(-1, 0, 0, $sformatf("backlog %0d.%0d", round, i));
+        bench.plan_equal(group[i], 8, 7, 8);
+      end
+      for (int k = 0; k < 7; k += 2) for (int i = 0; i < 12; i++) bench.send(bench.plan_frag(group[i], k));
+      for (int k = 1; k < 7; k += 2) begin
+        for (int i = 0; i < 12; i++) begin
+          bench.send(bench.plan_frag(group[i], k));
+          if ((i + round) % 3 == 0 && k == 1) bench.send(bench.make_frag(group[i], 8, 16, 1'b1));
+          if ((i + k) % 4 == 0) begin
+            p = bench.plan_frag(group[(i + 5) % 12], 0);
+            p.data[0] = 8'h45;
+            p.label   = {p.label, " version 4"};
+            bench.send(p);
+          end
+        end
+      end
+      check_all($sformatf("splice backlog, round %0d", round));
+    end
+    expire_all(0);
+    check_all("splice backlog timeouts");
   endtask
 
   // ---------------------------------------------------------------------------
