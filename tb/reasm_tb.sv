@@ -35,6 +35,11 @@ module reasm_tb;
   localparam int        SYNC_CYCLES       = 3;
   localparam int        NUM_CODES         = 20;
 
+  // Port trace of the sustained run on the frozen RTL (6ecacce). Every
+  // restructured revision must give it unchanged; a functional change
+  // records its new value with its cycle-match run.
+  localparam bit [63:0] WORKLOAD_PORT_TRACE = 64'hdfa2_227b_31c6_f937;
+
   localparam int KIND_MIXED = 0;   // 128 to 1,500 bytes, assorted chains
   localparam int KIND_ODD   = 1;   // 192 bytes, three beats
   localparam int KIND_CHAIN = 2;   // 128 bytes on 56-byte chains
@@ -1276,6 +1281,28 @@ module reasm_tb;
     output_cycles++;
   end
 
+  // Handshakes in every cycle and the egress bytes under tkeep, from the
+  // first cycle of s_axis_tready after reset, so the trace starts at the same
+  // point whatever the reset path's latency
+  bit [63:0]    port_trace       = 64'hcbf2_9ce4_8422_2325;
+  longint       port_cycles      = 0;
+
+  always @(negedge clk) begin
+    bit [63:0] folded;
+
+    if (outputs_known && rst_edges == 0) begin
+      folded = {62'h0, s_axis_tready === 1'b1, m_axis_tvalid === 1'b1};
+      if (m_axis_tvalid === 1'b1) begin
+        folded ^= {m_axis_tkeep[61:0], m_axis_tlast === 1'b1, 1'b0};
+        for (int k = 0; k < 64; k++) begin
+          if (m_axis_tkeep[k] === 1'b1) folded ^= 64'(m_axis_tdata[8*k +: 8]) << (8 * (k % 8));
+        end
+      end
+      port_trace = (port_trace ^ folded) * 64'h0000_0100_0000_01b3;
+      port_cycles++;
+    end
+  end
+
   always @(negedge clk) begin
     bit ready_next;
 
@@ -1703,6 +1730,9 @@ module reasm_tb;
     $display("egress trace signature %08x over %0d beats", eg_signature, eg_beats);
     $display("output trace signature %016x over %0d cycles", output_signature, output_cycles);
     check_all("workload drain");
+    bench.note($sformatf("port trace %016x over %0d cycles", port_trace, port_cycles));
+    if (port_trace != WORKLOAD_PORT_TRACE)
+      bench.fail($sformatf("port trace %016x differs from the frozen revision's %016x", port_trace, WORKLOAD_PORT_TRACE));
   endtask
 
   // ---------------------------------------------------------------------------
