@@ -543,3 +543,136 @@ replacement), and the two input drivers became ``INVx1_ASAP7_75t_SL`` and
 failing item was signoff-1's stale port-buffer pending row. The other
 checks of signoff-2 were not repeated on final-3, whose layout differs from
 final-2 in the Vt of these two cells alone.
+
+mutants-3
+=========
+
+The last whole mutant check (signoff-2) passed both bars with eight
+survivors. Each survivor was applied by hand to a scratch copy of the RTL
+outside the repository, behind a plusarg so that one bench build carried
+all of them and behaved as the design with none set, and the bench was run
+with and without it. The bench build of the scratch copy takes about six
+minutes, a run 1 to 15 seconds. The table below gives the result for each.
+
+====  ==========================================  ===========  ===========================================
+No.   Change                                      Verdict      Test that kills it, or reason
+====  ==========================================  ===========  ===========================================
+12    lookup: one way's discarding bit read as    killed       context run, every discarding way taken:
+      0 in the queried set                                     all 256 ways tried, each fails
+17    gather: free queue's read pointer, bit 0    cannot       reason below
+      inverted (reset value or next value)        change
+                                                  outputs
+18    cell manager: presented bank's round-robin  killed       workload run, port trace against the
+      mask updated in cycles with no take                      frozen revision
+22    update: a reclaim mark also set on splice   killed       spacing run, splice backlog: hangs in
+      job 3                                                    round 1
+98    cell buffer: bank 5's low macro written on  cannot       reason below
+      every access                                change
+                                                  outputs
+101   register port: request pin register not     killed       reset_transfer run, request held across
+      cleared by the register port reset                       a register port reset
+104   update: initialisation ends after its       killed in    resets runs, existing timeout check after
+      first row                                   scratch      reset 3, and the new contexts across a
+                                                               core reset; see below
+109   counters: bit 14 of DGRAM_OUT stuck at 0    killed       drops run, DGRAM_OUT past 16,384
+====  ==========================================  ===========  ===========================================
+
+The failing lines on the scratch copy, one run each:
+
+.. code-block:: text
+
+   12 (+m12=92, set 23 way 0)  egress datagram differs from discarding set 23, new datagram 3
+   18                          port trace 5cb4833e9e9a21c7 differs from the frozen revision's dfa2227b31c6f937
+   22                          ingress never took the queued packets (after splice backlog, round 0)
+   101                         request across a register port reset (phase 0) acknowledged on edge 7
+                               after the release, not 8 to 10 (all eight phases)
+   104                         timeouts after reset 3: counter EV_TIMEOUT is 3, expected 0
+   109                         DGRAM_OUT past 16,384: counter EV_DGRAM_OUT is 157, expected 16541
+
+Survivor 12 names its expression, not its set and way, so the context run
+now makes every way of every set discarding and then opens four new
+datagrams in each set. The fourth must take the set's last discarding way.
+All 256 choices of set and way were run: 252 fail in the new case and 4
+(set 9 ways 0 to 2, set 12 way 1) already failed in older cases.
+
+Survivor 109 is bit 558 of the counter array as synthesis flattens it.
+Reading the flattened counters module showed bits 575 to 544 counting
+code 2, so it is DGRAM_OUT bit 14. The drops run now sends 16,400 datagrams
+of two one-beat fragments (about 67,000 cycles, 5 s).
+
+Survivor 18 changes which bank's free cell is presented while no cell is
+taken. Both choices keep to the banks that the gather will not read soon,
+so every byte and every count stays right, and only the cycles of some
+transfers move (the egress trace signature went from decf9e4f to ad067b70).
+Only a cycle-exact check sees that. The workload run now folds both
+handshakes in every cycle and the egress bytes under tkeep, from the first
+cycle of ``s_axis_tready`` after reset, and compares the result with the
+value of the frozen RTL. A restructured revision must keep it, as the
+cycle-match rule asks. A functional change must record a new value with its
+cycle-match run.
+
+Survivor 22 needs several splice jobs queued, with job 3 older than the
+youngest, when a reclaim marks the youngest. The spurious mark then counts
+one splice pass too many, and from then on every reclaim that waits for a
+splice is released one splice early and walks a link not yet written. The
+spacing run now sends rounds of one-beat fragments that each join two
+intervals, back to back across twelve datagrams, with discards right after
+a join and version-4 drops among them. On the scratch copy the ingress
+stopped taking packets in the second round, and the run ended on its
+watchdog. The path from the spurious mark to the stop was reasoned from the
+RTL, not traced.
+
+Survivor 17 cannot change an output. The gather's free queue is popped
+whenever its head is valid, because the cell manager's ``free_ready`` is its
+``init_done``, which is high from the end of initialisation until the next
+core reset. No datagram reaches the gather before that, so the head slot is
+always free when a cell is pushed, the store behind it is never written,
+and the read pointer only selects store data that is never used (the second
+entry output is unconnected). Both readings of the mutant (reset value 1,
+or bit 0 of the next value inverted) passed all twelve runs, with the
+workload's output trace signature unchanged (8102981005e6fa24).
+
+Survivor 98 cannot change an output. With the write pin held, a read of
+bank 5's low macro also writes the row it reads, with the last write data.
+The gather reads each beat of a cell once, only after the ingress has
+written it and before the cell is freed, and a read never meets a write of
+the same bank in one cycle. The row is therefore rewritten by the ingress
+before it is read again, and the model returns the old row on the read.
+It passed all twelve runs with the same output trace signature.
+
+Survivor 104 was not reproduced as a survivor. Applied as the compare
+stuck at 1 for both ``init_busy`` and ``init_done``, and again for
+``init_done`` alone, it fails the existing timeout check after reset 3 of
+both resets runs: contexts that were open at the reset time out after it
+(3 and 12 timeouts, with cells lost). signoff-2 ran the same bench, so the
+mutant as drawn differs from both readings, and its own copy was not read. The new case in the resets
+runs leaves 48 contexts open or discarding at a core reset and then sweeps
+with ``TIMEOUT_TICKS`` at 0, so the same fault shows whatever traffic the
+random part leaves open.
+
+The bench after these changes passed every run (bench-5 below). Not
+checked: the port trace on the synthesized and routed netlists (gate
+simulation was not run here), and the draw's own copy of each mutant, since
+survivors were applied by hand from their descriptions.
+
+bench-5
+=======
+
+``make function THREADS=4`` (``signoff run --only lock,design,bench -j 4``)
+on the bench of mutants-3 passed bench 16 of 16 items in 419 s, against
+297 s before, with ``ingress_stall_cycles`` 0, ``egress_cycles_per_beat``
+0.9666 and port trace dfa2227b31c6f937 over 25,820 cycles. The runs that
+grew are listed in the table below, in ``clk`` cycles as each run prints
+them. Each run takes 1 to 5 s alone.
+
+==================================  ==========  ==========
+Run                                 Before      After
+==================================  ==========  ==========
+``test=drops``                      14,498      81,633
+``test=context``                    75,734      79,802
+``test=spacing``                    12,106      28,728
+``test=resets +seed=2``             45,464      53,633
+``test=resets +seed=5``             44,336      52,505
+``test=reset_transfer``             24,741      25,768
+``test=workload``                   26,032      26,032
+==================================  ==========  ==========
