@@ -571,9 +571,8 @@ No.   Change                                      Verdict      Test that kills i
                                                   outputs
 101   register port: request pin register not     killed       reset_transfer run, request held across
       cleared by the register port reset                       a register port reset
-104   update: initialisation ends after its       killed in    resets runs, existing timeout check after
-      first row                                   scratch      reset 3, and the new contexts across a
-                                                               core reset; see below
+104   update: ``init_done`` set after the first   killed       workload run, port trace against the
+      row of the context clearing                              frozen revision; see below
 109   counters: bit 14 of DGRAM_OUT stuck at 0    killed       drops run, DGRAM_OUT past 16,384
 ====  ==========================================  ===========  ===========================================
 
@@ -586,7 +585,7 @@ The failing lines on the scratch copy, one run each:
    22                          ingress never took the queued packets (after splice backlog, round 0)
    101                         request across a register port reset (phase 0) acknowledged on edge 7
                                after the release, not 8 to 10 (all eight phases)
-   104                         timeouts after reset 3: counter EV_TIMEOUT is 3, expected 0
+   104                         port trace 78160d5716f37ba3 differs from the frozen revision's dfa2227b31c6f937
    109                         DGRAM_OUT past 16,384: counter EV_DGRAM_OUT is 157, expected 16541
 
 Survivor 12 names its expression, not its set and way, so the context run
@@ -640,20 +639,26 @@ the same bank in one cycle. The row is therefore rewritten by the ingress
 before it is read again, and the model returns the old row on the read.
 It passed all twelve runs with the same output trace signature.
 
-Survivor 104 was not reproduced as a survivor. Applied as the compare
-stuck at 1 for both ``init_busy`` and ``init_done``, and again for
-``init_done`` alone, it fails the existing timeout check after reset 3 of
-both resets runs: contexts that were open at the reset time out after it
-(3 and 12 timeouts, with cells lost). signoff-2 ran the same bench, so the
-mutant as drawn differs from both readings, and its own copy was not read. The new case in the resets
-runs leaves 48 contexts open or discarding at a core reset and then sweeps
-with ``TIMEOUT_TICKS`` at 0, so the same fault shows whatever traffic the
-random part leaves open.
+Survivor 104 sets the update's ``init_done`` early while the context rows
+are still cleared for 128 cycles. The block's ``s_axis_tready`` still waits
+for the cell manager's fill of the same length, so the only change is that
+the update takes the sweep's timeout requests during the clearing instead
+of holding them. The sweep then runs up to seven contexts ahead for the rest
+of the run, and fragments wait behind maintenance requests in other cycles.
+The port trace of the workload run sees that (mut-3 below). On the scratch
+copy the edit for ``init_done`` alone also failed the timeout check after
+reset 3 of both resets runs, but the mutant as drawn passes both resets
+runs with or without the new case, so the scratch edit differs from the
+draw in a way that was not traced. A reading with the compare stuck at 1
+for the row clearing too fails that same check. The new case in the resets
+runs, 48 contexts open or discarding at a core reset and a sweep with
+``TIMEOUT_TICKS`` at 0 after it, makes that check independent of what the
+random traffic leaves open, but it does not kill the mutant as drawn.
 
-The bench after these changes passed every run (bench-5 below). Not
-checked: the port trace on the synthesized and routed netlists (gate
-simulation was not run here), and the draw's own copy of each mutant, since
-survivors were applied by hand from their descriptions.
+The bench after these changes passed every run (bench-5 below), and the
+mutant check then caught six of the eight (mut-3 below). Not checked: the
+port trace on the synthesized and routed netlists, since gate simulation
+was not run here.
 
 bench-5
 =======
@@ -676,3 +681,33 @@ Run                                 Before      After
 ``test=reset_transfer``             24,741      25,768
 ``test=workload``                   26,032      26,032
 ==================================  ==========  ==========
+
+mut-3
+=====
+
+``make mutants THREADS=4`` (``signoff run --only
+lock,design,coverage,mutants -j 4``) on the bench of bench-5 drew the same
+50 mutants with the same numbers as signoff-2. It passed lock 2 of 2,
+design 14 of 14, coverage 3 of 3 (1,035 s) and mutants 2 of 2 (1,481 s).
+The mutant check gives every run a CPU limit of 15 s, within which each
+run of the bench ends.
+
+============================  ============  ============  ==========
+Bar                           signoff-2     mut-3         Required
+============================  ============  ============  ==========
+All modules, caught           26 of 30      29 of 30      26 of 30
+Control logic, caught         16 of 20      19 of 20      14 of 20
+============================  ============  ============  ==========
+
+Of the eight survivors of signoff-2, the check recorded 12 caught by the
+context run (its drawn way is in set 36, where the run first failed), 18
+and 104 by the workload run, 22 by the spacing run, 101 by the
+reset_transfer run and 109 by the drops run. 17 and 98 survived, the
+two that mutants-3 shows cannot change an output:
+
+.. code-block:: text
+
+   note: survivor 17 (all): rtl/reasm_gather_queue.sv:48: bit 0 of the value after 'read_point <= advance(read_point);'
+         inverted in 'if (!rst_n) begin', in the logic of u_gather.u_frees.read_point (Yosys's $mux, pin B, bit 0 of 3)
+   note: survivor 98 (control): rtl/reasm_cellbuf.sv:100: u_cellbuf.bank_write_n[5] stuck at 0 in '!bank_write_n[b]',
+         in the logic of u_cellbuf.g_bank[5].u_low.write
