@@ -35,6 +35,11 @@ module reasm_tb;
   localparam int        SYNC_CYCLES       = 3;
   localparam int        NUM_CODES         = 20;
 
+  // Port trace of the sustained run on the frozen RTL (6ecacce). Every
+  // restructured revision must give it unchanged; a functional change
+  // records its new value with its cycle-match run.
+  localparam bit [63:0] WORKLOAD_PORT_TRACE = 64'hdfa2_227b_31c6_f937;
+
   localparam int KIND_MIXED = 0;   // 128 to 1,500 bytes, assorted chains
   localparam int KIND_ODD   = 1;   // 192 bytes, three beats
   localparam int KIND_CHAIN = 2;   // 128 bytes on 56-byte chains
@@ -1276,6 +1281,28 @@ module reasm_tb;
     output_cycles++;
   end
 
+  // Handshakes in every cycle and the egress bytes under tkeep, from the
+  // first cycle of s_axis_tready after reset, so the trace starts at the same
+  // point whatever the reset path's latency
+  bit [63:0]    port_trace       = 64'hcbf2_9ce4_8422_2325;
+  longint       port_cycles      = 0;
+
+  always @(negedge clk) begin
+    bit [63:0] folded;
+
+    if (outputs_known && rst_edges == 0) begin
+      folded = {62'h0, s_axis_tready === 1'b1, m_axis_tvalid === 1'b1};
+      if (m_axis_tvalid === 1'b1) begin
+        folded ^= {m_axis_tkeep[61:0], m_axis_tlast === 1'b1, 1'b0};
+        for (int k = 0; k < 64; k++) begin
+          if (m_axis_tkeep[k] === 1'b1) folded ^= 64'(m_axis_tdata[8*k +: 8]) << (8 * (k % 8));
+        end
+      end
+      port_trace = (port_trace ^ folded) * 64'h0000_0100_0000_01b3;
+      port_cycles++;
+    end
+  end
+
   always @(negedge clk) begin
     bit ready_next;
 
@@ -1703,6 +1730,9 @@ module reasm_tb;
     $display("egress trace signature %08x over %0d beats", eg_signature, eg_beats);
     $display("output trace signature %016x over %0d cycles", output_signature, output_cycles);
     check_all("workload drain");
+    bench.note($sformatf("port trace %016x over %0d cycles", port_trace, port_cycles));
+    if (port_trace != WORKLOAD_PORT_TRACE)
+      bench.fail($sformatf("port trace %016x differs from the frozen revision's %016x", port_trace, WORKLOAD_PORT_TRACE));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1958,6 +1988,27 @@ module reasm_tb;
     for (int k = 1; k < 6; k++) bench.send(bench.plan_frag(d, k));
     check_all("atomic and order");
     test_chains();
+    test_counter_width();
+  endtask
+
+  // Enough one-beat datagrams to carry the DGRAM_OUT counter past 16,384,
+  // so its upper bits are read as well
+  task automatic test_counter_width();
+    tb_dgram d;
+    int      sent;
+
+    sent = 0;
+    while (sent < 16400) begin
+      if (bench.ingress_queue.size() < 8) begin
+        d = bench.new_dgram(-1, 0, 0, $sformatf("counter %0d", sent));
+        bench.plan_equal(d, 8, 2, 8);
+        bench.send_all(d, 0);
+        sent++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+    check_all("DGRAM_OUT past 16,384");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2219,6 +2270,7 @@ module reasm_tb;
     check_all("set free again");
     test_generations();
     test_full_sets();
+    test_discarding_sets();
     timeout_window(32'd1, 2, "timeout, short tick");
     timeout_window(32'd7000, 2, "timeout, 7000-cycle tick");
     check_all("timeout windows");
@@ -2271,6 +2323,34 @@ module reasm_tb;
     end
     for (int i = 0; i < 256; i++) bench.send(bench.plan_frag(held[i], 1));
     check_all("every set full");
+  endtask
+
+  // Every way of every set discarding, then four new datagrams in each set.
+  // Each new one takes the lowest discarding way, so the fourth needs the
+  // last discarding way of its set and all 256 ways are tried in turn.
+  task automatic test_discarding_sets();
+    tb_dgram old_dgrams [256];
+    tb_dgram new_dgrams [256];
+
+    for (int set = 0; set < 64; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        old_dgrams[4 * set + w] = bench.new_dgram(set, 0, 0, $sformatf("discarding set %0d, datagram %0d", set, w));
+        bench.plan_equal(old_dgrams[4 * set + w], 16, 2, 8);
+        bench.send(bench.plan_frag(old_dgrams[4 * set + w], 0));
+        bench.send(bench.make_frag(old_dgrams[4 * set + w], 8, 16, 1'b1));
+      end
+    end
+    check_all("every way discarding");
+
+    for (int set = 0; set < 64; set++) begin
+      for (int w = 0; w < 4; w++) begin
+        new_dgrams[4 * set + w] = bench.new_dgram(set, 0, 0, $sformatf("discarding set %0d, new datagram %0d", set, w));
+        bench.plan_equal(new_dgrams[4 * set + w], 16, 2, 8);
+        bench.send(bench.plan_frag(new_dgrams[4 * set + w], 0));
+      end
+    end
+    for (int i = 0; i < 256; i++) bench.send(bench.plan_frag(new_dgrams[i], 1));
+    check_all("every discarding way taken");
   endtask
 
   // A context opened alone is freed after more than ticks - 1 and at most
@@ -2417,6 +2497,39 @@ module reasm_tb;
     end
     bench.send_all(d, 0);
     check_all("mixed beats");
+    splice_backlog();
+  endtask
+
+  // One-beat fragments that each join two intervals, back to back across
+  // datagrams, so splice jobs queue up. Drops with cells and discards just
+  // after a join fall among them, and their reclaims must wait for the
+  // splices queued ahead of them.
+  task automatic splice_backlog();
+    tb_dgram  group [12];
+    tb_packet p;
+
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 12; i++) begin
+        group[i] = bench.new_dgram(-1, 0, 0, $sformatf("backlog %0d.%0d", round, i));
+        bench.plan_equal(group[i], 8, 7, 8);
+      end
+      for (int k = 0; k < 7; k += 2) for (int i = 0; i < 12; i++) bench.send(bench.plan_frag(group[i], k));
+      for (int k = 1; k < 7; k += 2) begin
+        for (int i = 0; i < 12; i++) begin
+          bench.send(bench.plan_frag(group[i], k));
+          if ((i + round) % 3 == 0 && k == 1) bench.send(bench.make_frag(group[i], 8, 16, 1'b1));
+          if ((i + k) % 4 == 0) begin
+            p = bench.plan_frag(group[(i + 5) % 12], 0);
+            p.data[0] = 8'h45;
+            p.label   = {p.label, " version 4"};
+            bench.send(p);
+          end
+        end
+      end
+      check_all($sformatf("splice backlog, round %0d", round));
+    end
+    expire_all(0);
+    check_all("splice backlog timeouts");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2689,6 +2802,25 @@ module reasm_tb;
         check_all($sformatf("timeouts after reset %0d", i));
       end
     end
+    contexts_across_reset();
+  endtask
+
+  // Open and discarding contexts in most sets when the core reset comes: none
+  // of them may time out or return cells after it
+  task automatic contexts_across_reset();
+    tb_dgram d;
+
+    for (int i = 0; i < 48; i++) begin
+      d = bench.new_dgram(-1, 0, 0, $sformatf("open at reset %0d", i));
+      bench.plan_equal(d, 200, 3, 200);
+      bench.send(bench.plan_frag(d, 1));
+      if (i % 4 == 3) bench.send(bench.make_frag(d, 100, 200, 1'b1));
+    end
+    check_all("contexts open before the reset");
+    pulse_resets(1'b1, 1'b0, RESET_MIN_NS);
+    wait_core_ready();
+    expire_all(0);
+    check_all("no context outlives a core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2761,6 +2893,7 @@ module reasm_tb;
       end
     end
     bench.model_seed = seed_now;
+    for (int phase = 0; phase < 8; phase++) request_across_reset(phase);
 
     // the datapath still works
     for (int i = 0; i < 6; i++) begin
@@ -2769,6 +2902,47 @@ module reasm_tb;
       bench.send_all(d, bench.random_order());
     end
     check_all("after register transfers");
+  endtask
+
+  // A read raised while reg_rst_n is low and held after it is a new access.
+  // The port first samples it on the third reg_clk edge after the release,
+  // since the release passes a two-flop synchronizer, and reg_ack follows on
+  // the fifth or sixth edge after that, one more for a slow synchronizer.
+  task automatic request_across_reset(input int phase);
+    longint released_edge;
+    int     edges;
+
+    while (reg_busy) @(negedge reg_clk);
+    reg_busy = 1'b1;
+    off_grid();
+    #(0.6 * real'(phase));
+    reg_rst_n = 1'b0;
+    reset_assert_time = $realtime;
+    repeat (3) @(negedge reg_clk);
+    reg_write <= 1'b0;
+    reg_addr  <= REG_ID;
+    reg_wdata <= 32'h0;
+    reg_req   <= 1'b1;
+    #(reset_assert_time + RESET_MIN_NS + 0.6 * real'(phase) - $realtime);
+    reg_rst_n = 1'b1;
+    reset_release_time = $realtime;
+    released_edge = reg_edges;
+
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 20) begin
+      @(negedge reg_clk);
+      edges = int'(reg_edges - released_edge);
+    end
+    if (reg_ack !== 1'b1)
+      bench.fail($sformatf("request across a register port reset (phase %0d) never acknowledged", phase));
+    else if (edges < 8 || edges > 10)
+      bench.fail($sformatf("request across a register port reset (phase %0d) acknowledged on edge %0d after the release, not 8 to 10",
+                           phase, edges));
+    else if (reg_rdata !== ID_VALUE)
+      bench.fail($sformatf("request across a register port reset reads %08x", reg_rdata));
+    reg_req <= 1'b0;
+    while (reg_ack === 1'b1) @(negedge reg_clk);
+    reg_busy = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
