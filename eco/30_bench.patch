@@ -14,10 +14,10 @@
 +  localparam int ECT0    = 2;
 +  localparam int CE      = 3;
 +
-   localparam int KIND_MIXED = 0;   // 128 to 1,500 bytes, assorted chains
-   localparam int KIND_ODD   = 1;   // 192 bytes, three beats
-   localparam int KIND_CHAIN = 2;   // 128 bytes on 56-byte chains
-@@ -174,6 +179,8 @@
+   // Port trace of the sustained run on the frozen RTL (6ecacce). Every
+   // restructured revision must give it unchanged; a functional change
+   // records its new value with its cycle-match run.
+@@ -179,6 +184,8 @@
      int           final_end   = 0;
      byte unsigned hop         = 0;
      byte unsigned frag_nh     = 0;
@@ -26,7 +26,7 @@
      byte unsigned data [];
      int           serial      = 0;
      string        label       = "";
-@@ -394,10 +401,11 @@
+@@ -399,10 +406,11 @@
        return image;
      endfunction
  
@@ -39,7 +39,7 @@
          if (reference[8*j +: 8] != image[8*j +: 8]) return 1'b0;
        end
        for (int j = 8; j < 8 + ext_len; j++) begin
-@@ -417,9 +425,28 @@
+@@ -422,9 +430,28 @@
        c.nh_pos      = r.nh_pos;
        c.hop         = 0;
        c.frag_nh     = 0;
@@ -68,7 +68,7 @@
      function void discard(tb_context c, int code);
        count_event(code);
        c.state      = ST_DISCARDING;
-@@ -455,6 +482,7 @@
+@@ -460,6 +487,7 @@
        e.label  = c.label;
        pl = c.ext_len + c.final_end;
        for (int j = 0; j < 8; j++) e.data.push_back(c.image[8*j +: 8]);
@@ -76,7 +76,7 @@
        e.data[4] = 8'(pl >> 8);
        e.data[5] = 8'(pl);
        e.data[7] = c.hop;
-@@ -483,6 +511,7 @@
+@@ -488,6 +516,7 @@
        int         finish;
        int         join_prev;
        int         join_next;
@@ -84,7 +84,7 @@
  
        n = p.data.size();
        count_event(EV_FRAG_IN);
-@@ -606,11 +635,17 @@
+@@ -611,11 +640,17 @@
          if (c.iv_end[i] == start) join_prev = i;
          if (c.iv_start[i] == finish) join_next = i;
        end
@@ -106,7 +106,7 @@
          c.iv_start.push_back(start);
          c.iv_end.push_back(finish);
        end else if (join_prev >= 0 && join_next >= 0) begin
-@@ -627,8 +662,9 @@
+@@ -632,8 +667,9 @@
        for (int j = 0; j < r.data_len; j++) c.data[start + j] = p.data[48 + r.ext_len + j];
        c.cells += cells_of(n);
        if (start == 0) begin
@@ -118,7 +118,7 @@
        end
        if (!r.more) begin
          c.final_known = 1'b1;
-@@ -908,7 +944,7 @@
+@@ -913,7 +949,7 @@
        tb_packet copy;
        case (rnd() % 4)
          0: begin
@@ -127,7 +127,7 @@
            p.label = {p.label, " traffic class"};
            send(p);
          end
-@@ -952,6 +988,21 @@
+@@ -957,6 +993,21 @@
        foreach (list.packets[k]) send(list.packets[k]);
      endfunction
  
@@ -149,7 +149,7 @@
      function tb_packet atomic_packet(int ext_count, int ext_bytes, int length, string label);
        tb_dgram d;
        d = new_dgram(int'(rnd() % 64), ext_count, ext_bytes, label);
-@@ -1831,7 +1882,10 @@
+@@ -1861,7 +1912,10 @@
      bench.plan_sizes(d, 200, 700, 6);
      bench.send(bench.plan_frag(d, 0));
      p = bench.plan_frag(d, 1);
@@ -161,10 +161,10 @@
      bench.send(p);
      p = bench.plan_frag(d, 2);
      p.data[3] ^= 8'h01;
-@@ -1958,6 +2012,237 @@
-     for (int k = 1; k < 6; k++) bench.send(bench.plan_frag(d, k));
+@@ -1989,6 +2043,237 @@
      check_all("atomic and order");
      test_chains();
+     test_counter_width();
 +    test_ecn();
 +  endtask
 +
@@ -398,8 +398,8 @@
 +    check_all("ecn after core reset");
    endtask
  
-   // ---------------------------------------------------------------------------
-@@ -2222,6 +2507,7 @@
+   // Enough one-beat datagrams to carry the DGRAM_OUT counter past 16,384,
+@@ -2274,6 +2559,7 @@
      timeout_window(32'd1, 2, "timeout, short tick");
      timeout_window(32'd7000, 2, "timeout, 7000-cycle tick");
      check_all("timeout windows");
@@ -407,15 +407,15 @@
    endtask
  
    // Every way of one set through more than 32 generations: allocation, hits
-@@ -2417,6 +2703,7 @@
-     end
+@@ -2498,6 +2784,7 @@
      bench.send_all(d, 0);
      check_all("mixed beats");
+     splice_backlog();
 +    test_ecn_spacing();
    endtask
  
-   // ---------------------------------------------------------------------------
-@@ -2635,6 +2922,7 @@
+   // One-beat fragments that each join two intervals, back to back across
+@@ -2748,6 +3035,7 @@
      reg_expect(REG_ID, ID_VALUE, "ID after power-up");
      check_counters("power-up");
      check_status("power-up");
