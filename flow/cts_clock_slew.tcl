@@ -5,8 +5,7 @@
 # The tree builder sizes its buffers for skew and leaves some nets, mostly
 # long ones and those that took a macro's buffer or a moved port register,
 # above the clock-path slew limit at the slow corner. Each driver of such a
-# net steps up its buffer family until the net is within the aim, and one
-# already at the largest size is split. The aim
+# net steps up its buffer family until the net is within the aim. The aim
 # keeps slew_margin below the limit, for the change from placement estimates
 # to routed parasitics. Delay buffers ahead of the macros keep their size.
 
@@ -16,8 +15,7 @@ if {![regexp -line {^set_max_transition\s+-clock_path\s+([0-9.]+)} [read $constr
 }
 close $constraints
 set slew_margin 20.0
-set ::slew_aim  [expr {$slew_limit - $slew_margin}]
-set slew_aim    $::slew_aim
+set slew_aim    [expr {$slew_limit - $slew_margin}]
 set block       [ord::get_db_block]
 
 set buffer_steps {
@@ -79,85 +77,13 @@ proc next_master {master steps} {
   [ord::get_db] findMaster "[lindex $steps [expr {$at + 1}]]_$flavour"
 }
 
-# A driver already at the family's largest size hands the farther half of
-# its sinks to a new buffer placed among them. Where the net above has 10 ps
-# in hand, the new buffer is a twin of the driver on that net, so the sinks
-# keep their arrival, and a net above takes one twin a round. Elsewhere it
-# is a repeater on the net itself, which delays those sinks by one buffer.
-proc split_net {block driver net} {
-  if {[regexp {_(twin|repeater)\d+$} [$driver getName]]} {
-    return ""
-  }
-  set output ""
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  set input [$driver findITerm A]
-  if {$output eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
-    return ""
-  }
-
-  lassign [$driver getLocation] x y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set box [$iterm getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    lappend sinks [list $distance $iterm]
-  }
-  if {[llength $sinks] < 2} {
-    return ""
-  }
-  set sinks [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach entry $sinks {
-    set box [[lindex $entry 1] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-
-  set parent [$input getNet]
-  set twin [expr {[llength [$parent getBTerms]] == 0 && ![dict exists $::split_parents [$parent getName]]
-                  && [worst_sink_slew $parent] <= $::slew_aim - 10.0}]
-  if {$twin} {
-    dict set ::split_parents [$parent getName] 1
-    set name   "[$driver getName]_twin[incr ::clock_splits]"
-    set master [$driver getMaster]
-    set source $parent
-  } else {
-    regexp {_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour
-    set name   "[$driver getName]_repeater[incr ::clock_splits]"
-    set master [[ord::get_db] findMaster BUFx12f_$flavour]
-    set source $net
-  }
-  set buffer [odb::dbInst_create $block $master $name]
-  set buffer_net [odb::dbNet_create $block "${name}_out"]
-  $buffer_net setSigType CLOCK
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  foreach entry $sinks {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $buffer_net
-  }
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $buffer_net
-  return $buffer_net
-}
-
 # ------------------------------------------------------------------------------
 # Sizing rounds
 # ------------------------------------------------------------------------------
 set nets [clock_tree_nets $block]
 set resized 0
-set splits 0
-set ::clock_splits 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set ::split_parents {}
   set changed 0
   set over 0
   foreach net $nets {
@@ -172,17 +98,9 @@ for {set round 0} {$round < 4} {incr round} {
     if {$driver eq "" || [string match *_delay_* [$driver getName]]} continue
     set steps [expr {[string match INV* [[$driver getMaster] getName]] ? $inverter_steps : $buffer_steps}]
     set bigger [next_master [$driver getMaster] $steps]
-    if {$bigger ne "" && $bigger ne "NULL"} {
-      $driver swapMaster $bigger
-      incr changed
-      continue
-    }
-    set split [split_net $block $driver $net]
-    if {$split ne ""} {
-      lappend nets $split
-      incr splits
-      incr changed
-    }
+    if {$bigger eq "" || $bigger eq "NULL"} continue
+    $driver swapMaster $bigger
+    incr changed
   }
   incr resized $changed
   if {$changed == 0} break
@@ -199,9 +117,9 @@ foreach net $nets {
 }
 set report [open $::env(REPORTS_DIR)/clock_slew.txt w]
 puts $report [format "clock-path slew limit %.1f ps, aim %.1f ps at the slow corner" $slew_limit $slew_aim]
-puts $report "drivers resized or split $resized, of them split $splits, nets still over the aim [llength $left]"
+puts $report "drivers resized $resized, nets still over the aim [llength $left]"
 foreach line $left {
   puts $report "over $line"
 }
 close $report
-utl::info FLW 938 "Clock tree: $resized drivers resized or split for slew ($splits split), [llength $left] nets over [format %.1f $slew_aim] ps."
+utl::info FLW 938 "Clock tree: $resized drivers resized for slew, [llength $left] nets over [format %.1f $slew_aim] ps."
