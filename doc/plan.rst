@@ -13,7 +13,7 @@ kayagum-reasm Plan
 kayagum-reasm reassembles IPv6 fragments and validates their extension-header
 chains for one 400 Gb/s port group of the gateway. It is one flat block on
 ASAP7, clocked at 1.35 GHz (740.7 ps) at the slow corner (SS, 0.63 V, 100 C),
-and holds about 97,000 cells and 44 SRAM macros as placed. The first estimate
+and holds about 99,000 cells and 44 SRAM macros as placed. The first estimate
 was 85,000 cells, and section 4 gives the measured size against it.
 
 Fragments arrive on a 512-bit AXI4-Stream at the west edge. The ingress
@@ -140,28 +140,28 @@ Total                                                                           
 
 These unit figures are the first estimate. The measured size, with
 ``NUM_ENGINES`` at 6, the least engine count that meets the ingress goal, is
-given in the table below from run final-4, and it is the planned size from
+given in the table below from run final-5, and it is the planned size from
 here on.
 
 =====================================  ==========  ==========
 Item                                   Estimate    Measured
 =====================================  ==========  ==========
 Flip-flops                             17,000      30,873
-Other synthesized cells                68,000      46,164
-Placement repair (buffers)             in units    19,830
-As placed, taps aside                  85,000      96,867
-Clock buffers and clock gates          in units    1,507
-Hold buffers                           in units    13,366
-Routed, taps and fill aside            not given   111,953
+Other synthesized cells                68,000      49,322
+Placement repair (buffers)             in units    18,691
+As placed, taps aside                  85,000      98,886
+Clock buffers and clock gates          in units    1,381
+Hold buffers                           in units    13,343
+Routed, taps and fill aside            not given   113,510
 =====================================  ==========  ==========
 
 The size differs from the estimate for three reasons. The flip-flops are
 nearly twice the estimate, mainly because the lookup carries 512-bit reference
 images through its pipeline and the gather, the engines and the context
 update hold their state in registers. Placement repair buffers the 512-bit
-buses across the die. Of the hold buffers, 10,388 delay the scan inputs of
-neighbouring flip-flops in the shift mode, 2,739 functional flip-flop inputs,
-145 macro inputs and 94 other logic, so the early macro clock of section 8
+buses across the die. Of the hold buffers, 10,551 delay the scan inputs of
+neighbouring flip-flops in the shift mode, 2,444 functional flip-flop inputs,
+204 macro inputs and 144 other logic, so the early macro clock of section 8
 has kept the macro inputs nearly free of them.
 
 4.1 Ingress
