@@ -37,8 +37,13 @@ mutants:
 
 # The layout from a clean checkout to GDS, then every sign-off check and the
 # project's own checks
-signoff: final check-layout checks
-	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/reasm
+# The project's checks and the sign-off command both run, and either one's
+# failure fails the target
+signoff: final
+	status=0; \
+	$(MAKE) -k --no-print-directory check-layout checks || status=1; \
+	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/reasm || status=1; \
+	exit $$status
 
 # Sign-off's bump feed points, from the power grid's M9 straps
 power-sources: build/reasm/floorplan/reasm.def
