@@ -20,5 +20,25 @@ foreach port {rst_n reg_rst_n} {
   set_dont_touch [get_nets $port]
   set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction == input"]]
 }
+
+# Reset bypass select
+# Both modes hold scan_mode at a constant, so repair leaves the slew of the
+# bypasses' inverted select alone, and the single inverter that synthesis
+# gives the three bypasses, which lie far apart, broke the slew limit. Its
+# driver is sized up here.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match *u_bypass [$inst getName]]} continue
+  set net [[$inst findITerm B1] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^INVx[12]_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour]} {
+      $driver swapMaster [[ord::get_db] findMaster INVx4_$flavour]
+      utl::info FLW 960 "Reset bypass select: [$driver getName] now INVx4_$flavour."
+    }
+  }
+}
+
 global_connect
 detailed_placement
