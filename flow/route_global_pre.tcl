@@ -25,7 +25,7 @@ foreach port {rst_n reg_rst_n} {
 # Both modes hold scan_mode at a constant, so repair leaves the slew of the
 # bypasses' inverted select alone, and the single inverter that synthesis
 # gives the three bypasses, which lie far apart, broke the slew limit. Its
-# driver is sized up here.
+# driver is sized up here, and stays kept from repair as before.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match *u_bypass [$inst getName]]} continue
@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
     if {[regexp {^INVx[12]_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> flavour]} {
+      set kept [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
       $driver swapMaster [[ord::get_db] findMaster INVx4_$flavour]
+      $driver setDoNotTouch $kept
       utl::info FLW 960 "Reset bypass select: [$driver getName] now INVx4_$flavour."
     }
   }
