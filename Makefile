@@ -20,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Function
