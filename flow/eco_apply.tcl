@@ -1,0 +1,423 @@
+# ==============================================================================
+# eco_apply.tcl
+# Functional ECO on the frozen routed database
+# ==============================================================================
+
+set block_db  $::env(FROZEN_ODB)
+set edits     $::env(EDITS)
+set out       $::env(OUT)
+set platform  $::env(PLATFORM_DIR)
+set fill_cells $::env(FILL_CELLS)
+
+read_db $block_db
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+source $platform/setRC.tcl
+set report [open $out/eco_apply.txt w]
+
+proc note {text} {
+  global report
+  puts $report $text
+  puts $text
+}
+
+# ------------------------------------------------------------------------------
+# Start of the incremental session
+# ------------------------------------------------------------------------------
+# Layers and capacities of the frozen global route
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M6 0.10
+
+# The database keeps no guides. A full global route gives the incremental one
+# the demand of every other net; without it the patched nets were planned
+# through full gcells and the router could not close the gather (8,195
+# violations left).
+global_route -allow_congestion
+
+remove_fillers
+global_route -start_incremental
+
+set frozen_status {}
+foreach inst [$block getInsts] {
+  dict set frozen_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# ------------------------------------------------------------------------------
+# Edit list
+# ------------------------------------------------------------------------------
+set touched  {}
+set lost     {}
+set new      {}
+set flops    {}
+
+proc must {object what} {
+  if {$object eq "NULL" || $object eq ""} {
+    utl::error FLW 960 "ECO: $what not found."
+  }
+  return $object
+}
+
+# Net of a source: inst:NAME/PIN, port:NAME or new:NET
+proc source_net {source} {
+  set block [ord::get_db_block]
+  if {[regexp {^inst:(.*)/(\w+)$} $source -> name pin]} {
+    set iterm [must [[must [$block findInst $name] "instance $name"] findITerm $pin] "pin $name/$pin"]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "eco_[string map {\\ {} [ _ ] _ . _ $ _} $name]_$pin"]
+      $iterm connect $net
+    }
+    return $net
+  }
+  if {[regexp {^port:(.*)$} $source -> name]} {
+    return [must [[must [$block findBTerm $name] "port $name"] getNet] "net of port $name"]
+  }
+  if {[regexp {^new:(.*)$} $source -> name]} {
+    return [must [$block findNet $name] "net $name"]
+  }
+  utl::error FLW 961 "ECO: source $source is not understood."
+}
+
+# Driver of a net, through buffers
+proc logical_driver {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $driver
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] eq "NULL"} {
+      return $driver
+    }
+    set net [$input getNet]
+  }
+  return $net
+}
+
+proc reconnect {iterm net} {
+  global touched lost
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {[logical_driver $old] eq [logical_driver $net]} {
+      return 0
+    }
+    $iterm disconnect
+    dict set lost [$old getName] 1
+    dict set touched [$old getName] 1
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+  return 1
+}
+
+set file [open $edits]
+set lines [split [read $file] "\n"]
+close $file
+
+# Cells and nets first, then moved loads, then pins
+set rewired 0
+set moved   0
+foreach phase {cell net move pin} {
+  foreach line $lines {
+    if {[llength $line] == 0} continue
+    set kind [lindex $line 0]
+    if {$kind eq "flop"} { set kind cell }
+    if {$kind eq "port"} { set kind pin }
+    if {$kind ne $phase} continue
+    switch [lindex $line 0] {
+      cell {
+        lassign $line - name master
+        set inst [odb::dbInst_create $block [must [$db findMaster $master] "master $master"] $name]
+        lappend new $inst
+      }
+      flop {
+        lassign $line - name master gate
+        set inst [odb::dbInst_create $block [must [$db findMaster $master] "master $master"] $name]
+        lappend new $inst
+        lappend flops [list $inst [must [$block findInst $gate] "clock gate $gate"]]
+      }
+      net {
+        lassign $line - name inst_name pin
+        set net [odb::dbNet_create $block $name]
+        [must [[must [$block findInst $inst_name] "instance $inst_name"] findITerm $pin] "pin $pin"] connect $net
+        dict set touched $name 1
+      }
+      move {
+        lassign $line - from to
+        set old [source_net $from]
+        set net [source_net $to]
+        foreach iterm [$old getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[lsearch -exact $new $inst] >= 0} continue
+          # The scan path keeps the register's own output
+          if {[[$iterm getMTerm] getName] eq "SI"} continue
+          $iterm disconnect
+          $iterm connect $net
+          incr moved
+        }
+        foreach bterm [$old getBTerms] {
+          $bterm disconnect
+          $bterm connect $net
+          incr moved
+        }
+        dict set touched [$old getName] 1
+        dict set touched [$net getName] 1
+      }
+      pin {
+        if {[lindex $line 0] eq "port"} {
+          lassign $line - name source
+          set bterm [must [$block findBTerm $name] "port $name"]
+          set net [source_net $source]
+          set old [$bterm getNet]
+          if {$old ne "NULL" && [logical_driver $old] eq [logical_driver $net]} continue
+          $bterm disconnect
+          $bterm connect $net
+          incr rewired
+          continue
+        }
+        lassign $line - inst_name pin source
+        set inst [must [$block findInst $inst_name] "instance $inst_name"]
+        set iterm [must [$inst findITerm $pin] "pin $inst_name/$pin"]
+        incr rewired [reconnect $iterm [source_net $source]]
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Gates left without a load
+# ------------------------------------------------------------------------------
+set removed {}
+set queue [dict keys $lost]
+while {[llength $queue] > 0} {
+  set name [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loads > 0 || $driver eq ""} continue
+  set master [[$driver getMaster] getName]
+  if {[[$driver getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} $master] || [lsearch -exact $new $driver] >= 0} continue
+  set outputs 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr outputs }
+  }
+  if {$outputs != 1} continue
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [[$iterm getNet] getName]
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+  lappend removed "[$driver getName] $master"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  dict unset touched $name
+}
+
+note "edits: [llength $new] cells added, $rewired pins and $moved loads rewired, [llength $removed] cells removed"
+foreach item $removed {
+  note "removed $item"
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable and clock of the new flip-flops
+# ------------------------------------------------------------------------------
+source $::env(PROJECT_DIR)/flow/scan_trace.tcl
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaf nets of a clock gate: nets below its output, through buffers, that
+# clock flip-flops
+proc gate_leaves {gate} {
+  set leaves {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|CKBUF)} $master]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# ------------------------------------------------------------------------------
+# Placement of the new cells
+# ------------------------------------------------------------------------------
+# Each new cell starts at the centre of the other pins on its nets, the
+# frozen cells are locked while the placer legalizes, and get their own
+# status back after it.
+proc net_center {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || ![$peer isPlaced]} continue
+      lassign [center $peer] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return ""
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+foreach pass {0 1 2} {
+  foreach inst $new {
+    set place [net_center $inst]
+    if {$place eq ""} continue
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  }
+}
+
+foreach entry $flops {
+  lassign $entry flop gate
+  lassign [center $flop] x y
+
+  # Nearest leaf of the register's own clock gate
+  set best ""
+  set best_distance 0
+  foreach leaf [gate_leaves $gate] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [center [$iterm getInst]] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 962 "ECO: clock gate [$gate getName] has no leaf net for [$flop getName]."
+  }
+  [$flop findITerm CLK] connect $best
+  dict set touched [$best getName] 1
+  note [format "clock %s on %s, driver %.1f um away" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new $inst] < 0 && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_status $name]} {
+    $inst setPlacementStatus [dict get $frozen_status $name]
+  }
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Each new flip-flop takes the scan enable of its nearest scan neighbour and
+# goes into that neighbour's chain just ahead of it, on clk only.
+set stitched {}
+foreach entry $flops {
+  lassign $entry flop gate
+  lassign [center $flop] x y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new $inst] >= 0} continue
+    set si [$inst findITerm SI]
+    if {[$si getNet] eq "NULL" || [clock_port [[$inst findITerm CLK] getNet]] ne "clk"} continue
+    lassign [center $inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set si_net [[$best findITerm SI] getNet]
+  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+  [$best findITerm SI] disconnect
+  [$flop findITerm SI] connect $si_net
+  [$best findITerm SI] connect [[$flop findITerm QN] getNet]
+  foreach net [list $si_net [[$flop findITerm QN] getNet] [[$best findITerm SE] getNet]] {
+    dict set touched [$net getName] 1
+  }
+  note [format "scan %s ahead of %s, %.1f um away" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+set lengths [write_chain_report $out/scan_chains_eco.txt]
+note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Only the wires of the nets whose pins changed go; the router draws them
+# again and leaves every other wire in place.
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+note "wires destroyed on $destroyed of [dict size $touched] touched nets"
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+set faults [check_wiring]
+note "wiring faults after detailed routing: $faults"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+set names {}
+foreach inst $new {
+  lappend names [$inst getName]
+}
+set list [open $out/eco_cells.txt w]
+puts $list [join $names "\n"]
+close $list
+close $report
+write_db $out/reasm.odb
