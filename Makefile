@@ -21,6 +21,7 @@ include flow/flow.mk
 include flow/views.mk
 include tools/checks.mk
 include eco/eco.mk
+include flow/eco_layout.mk
 
 # -----------------------------------------------------------------------------
 # Function

@@ -1,0 +1,89 @@
+# ==============================================================================
+# eco_layout.mk
+# Functional ECO on the frozen routed database
+# ==============================================================================
+# Reads the frozen design's final and synthesis folders, which make rebuilds
+# from the frozen sources, and writes the ECN revision's final folder.
+# ECO_FROZEN points elsewhere for a test on a copy.
+
+ECO_FROZEN      ?= $(REASM_BUILD)
+ECO_BUILD       := build/reasm_eco
+ECO_EDIT_DIR    := $(ECO_BUILD)/edits
+ECO_ROUTE_DIR   := $(ECO_BUILD)/route
+ECO_CELL_LIMIT  ?= 150
+
+ECO_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+ECO_MACROS      := fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
+ECO_LEFS        := $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(foreach macro,$(ECO_MACROS),$(ECO_PLATFORM)/lef/$(macro).lef)
+ECO_LIBERTY     := $(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+ECO_FILL_CELLS  := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+ECO_ORFS_WORK    := $(PROJECT_DIR)/$(ECO_BUILD)/orfs
+ECO_ORFS_RESULTS := $(ECO_ORFS_WORK)/results/asap7/reasm/base
+ECO_ORFS = mkdir -p $(ECO_ORFS_WORK) && cd $(ECO_ORFS_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) FLOW_VARIANT=base \
+           PROJECT_DIR=$(PROJECT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) NUM_CORES=$(FLOW_THREADS) \
+           OPENROAD_EXE=$(PNR_EXE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+.PHONY: eco eco-edits eco-route eco-final eco-check
+
+eco: eco-check
+
+# ------------------------------------------------------------------------------
+# Edit list: the patched registers' fan-in against the frozen netlists
+# ------------------------------------------------------------------------------
+$(ECO_SYNTH)/reasm.v: $(ECO_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	$(MAKE) --no-print-directory eco-synth
+
+$(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(ECO_FROZEN)/final/reasm.def \
+                           scripts/eco_netlist.py scripts/netlist.py
+	mkdir -p $(@D)
+	python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
+	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --limit $(ECO_CELL_LIMIT) --edits $@.tmp --report $(@D)/report.txt
+	mv $@.tmp $@
+
+eco-edits: $(ECO_EDIT_DIR)/edits.txt
+
+# ------------------------------------------------------------------------------
+# Edits, placement, clock and scan, incremental route and fill
+# ------------------------------------------------------------------------------
+$(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.def flow/eco_apply.tcl flow/scan_trace.tcl
+	mkdir -p $(@D)
+	mkdir -p $(ORFS_WORK)
+	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< \
+	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)",eco_apply.tcl) > $(PROJECT_DIR)/$(@D)/eco_apply.log 2>&1 \
+	  || (tail -20 $(PROJECT_DIR)/$(@D)/eco_apply.log; false)
+	grep -E "^(edits|scan chains|wires|wiring)" $(@D)/eco_apply.txt
+
+eco-route: $(ECO_ROUTE_DIR)/reasm.odb
+
+# ------------------------------------------------------------------------------
+# Final folder, as the frozen final stage writes it
+# ------------------------------------------------------------------------------
+$(ECO_FINAL_DIR)/reasm.def: $(ECO_ROUTE_DIR)/reasm.odb $(REGFILE_LEF) flow/final_report_pre.tcl flow/report_final.tcl \
+                            flow/clock_arrival.tcl flow/scan_trace.tcl flow/save_image.tcl
+	mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ECO_ROUTE_DIR)/reasm.odb $(ECO_ORFS_RESULTS)/5_route.odb
+	cp $(FLOW_SDC) $(ECO_ORFS_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/final_report_pre.tcl
+	mkdir -p $(@D)
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $(@D)/reasm.gds
+	cp $(ECO_ORFS_RESULTS)/6_final.v $(@D)/reasm.v
+	cp $(ECO_ORFS_RESULTS)/6_final.odb $(@D)/reasm.odb
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(@D)/reasm.odb OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC),report_final.tcl) \
+	  > $(PROJECT_DIR)/$(@D)/report_final.log 2>&1
+	DEF=$(PROJECT_DIR)/$(@D)/reasm.tmp.def IMAGE=$(PROJECT_DIR)/$(@D)/reasm.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(PROJECT_DIR)/flow/save_image.tcl > $(@D)/save_image.log 2>&1
+	mv $(@D)/reasm.tmp.def $@
+
+eco-final: $(ECO_FINAL_DIR)/reasm.def
+
+# ------------------------------------------------------------------------------
+# Limits of the ECO
+# ------------------------------------------------------------------------------
+eco-check: $(ECO_FINAL_DIR)/reasm.def
+	python3 scripts/check_eco.py --frozen $(ECO_FROZEN)/final/reasm.def --eco $< \
+	  --chains $(ECO_FINAL_DIR)/scan_chains.txt --max-added $(ECO_CELL_LIMIT) --list $(ECO_FINAL_DIR)/eco_changes.txt
