@@ -402,8 +402,6 @@ note "wires destroyed on $destroyed of [dict size $touched] touched nets"
 global_connect
 global_route -end_incremental
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-set faults [check_wiring]
-note "wiring faults after detailed routing: $faults"
 
 filler_placement $fill_cells
 global_connect

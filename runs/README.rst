@@ -24,6 +24,7 @@ final-3        sign-off timing      +21.3       0         +3.7 (FF)   \-        
 cycle-match-3  synthesis            \-          \-        \-          \-        \-        \-         80,195 synthesized (77,419 before)
 views-1        hand-off views       +18.9       \-        +6.1 (FF)   \-        \-        \-         views of final-3, read back without the clock driver
 eco-rtl-1      synthesis, ECN       estimate    \-        \-          \-        \-        \-         78,520 synthesized, 30,896 registers
+eco-1          ECO detailed route   not timed   \-        \-          \-        8,195     \-         101 added, 5 removed; route not closed
 =============  ===================  ==========  ========  ==========  ========  ========  =========  =====================================
 
 place-1
@@ -761,4 +762,73 @@ had no partner. The list of changed registers in the kayagum-reasm ECN ECO
 Plan, section 3.4, therefore rests on the RTL change and the register
 comparison, and is not confirmed by a proof. Coverage, mutants, gate
 simulation and every layout check were not run.
+
+eco-1
+=====
+
+The first run of ``make eco`` on copies of the frozen final and synthesis
+folders (``ECO_FROZEN=build/frozen``, frozen database of main at 959ac26, 4
+threads), with the ECN patches of commit 4bf5e6f. It stopped in the final
+stage, because the router left the patched gather unrouted.
+
+The netlist comparison matched the patched synthesis to the frozen one by
+random simulation (4,096 patterns a net, equal values and equal supports)
+rather than by structure, because a fresh synthesis of the patched RTL
+remaps far more than the change. Compared by structure, 13,898 endpoints
+differed and the copy needed 32,180 cells. By value, 160 endpoints
+differed. Copying their fan-in gate by gate then needed 213 cells, most of
+them for the gather's rotation network behind ``g_item``. Replacing a frozen
+net at every load where the change enters (accepted only when simulation
+shows that it mends changed endpoints and breaks none) brought this to 101
+cells. The edit list and the database edits gave the figures in the table
+below.
+
+====================================  ==========================================
+Figure                                Value
+====================================  ==========================================
+Endpoints with a changed function     160 (96 of them ``g_item`` bits 13:12 of
+                                      each lane position)
+Frozen nets replaced at every load    13
+Frozen gates kept with new inputs     3
+Logic cells added                     76 (12 of them inverters)
+Flip-flops added                      25, as listed in the ECO plan
+Cells added                           101, limit 150
+Cells removed                         5, left without a load
+Pins and loads rewired                315 and 32
+New cells moved by legalization       26 over up to 12.8 um; no frozen cell
+                                      moved
+Clock leaf of each new flip-flop      its own clock gate's nearest leaf,
+                                      driver 1.1 to 27.1 um away
+Scan insertion                        ahead of the nearest ``clk`` scan
+                                      flip-flop, 0.4 to 1.9 um away
+Chains                                16 of 1,919 to 1,937 flip-flops
+Wires destroyed                       190 of 291 touched nets
+Router violations left                8,195 after three rounds
+====================================  ==========================================
+
+The detailed route did not close. It started from 8,788 violations and
+stopped at 8,195 when the count no longer fell (DRT-9910). The frozen
+database, read the same way, checks with no violation, so the violations
+come from the patch. They lie mostly in the gather (3,250 in one 40 um
+square at x 280 to 320 um, y 160 to 200 um) and in the lookup (1,367), and
+are shorts (5,810) and end-of-line rules (1,894) on M2 to M4. A full global
+route before the incremental one, and the frozen layer settings, did not
+change the count. The likely cause is the 13 replaced nets. Each moves every
+load of a frozen net in the gather's rotation network onto a new net, so
+whole fan-outs of the packing network are routed again in the most crowded
+part of the block. Patching the rotation with two OR gates ahead of it, on
+the two lane 0 bits alone, would touch far fewer wires.
+
+The final stage then stopped as it must: the extraction refused the layout
+(``RCX-0577 3287 faults of the layout``), so no final folder, timing, GDS or
+limit check of the ECO layout exists. The hold repair step is not written
+yet, since no parasitics were available to show whether it is needed.
+
+The following were not run or not checked: setup and hold timing of the
+patched database at either corner, clock slew at the new sinks, antenna
+checks, the scan shift simulation through the patched chains, a
+simulation of the patched netlist against the patched synthesis, sign-off
+(``signoff/reasm_eco.toml``) and the views. The limit check
+(``scripts/check_eco.py``) passed its good case and failed its bad one in
+tests/test_check_eco.py, and was not run on an ECO layout.
 

@@ -14,8 +14,8 @@ design  = "build/eco/src/design.json"
 # written by the ECO on the frozen routed database.
 [files]
 synth = "build/eco/synth/reasm.v"
-def   = "build/eco/final/reasm.def"
-gds   = "build/eco/final/reasm.gds"
+def   = "build/reasm_eco/final/reasm.def"
+gds   = "build/reasm_eco/final/reasm.gds"
 
 # -----------------------------------------------------------------------------
 # Layout against the frozen routed database
