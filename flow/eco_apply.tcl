@@ -9,11 +9,35 @@ set out       $::env(OUT)
 set platform  $::env(PLATFORM_DIR)
 set fill_cells $::env(FILL_CELLS)
 
+# ------------------------------------------------------------------------------
+# Libraries, database and constraints
+# ------------------------------------------------------------------------------
+# The router needs the timing views and constraints that the frozen route step
+# had. Without them the incremental route left 8,195 violations in the gather,
+# and a route of every net had not ended its first pass after 27 minutes.
+set libs $platform/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64} {
+    read_liberty -corner $corner $libs/$macro.lib
+  }
+}
+
 read_db $block_db
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 set report [open $out/eco_apply.txt w]
 
 proc note {text} {
@@ -30,12 +54,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.10
 
-# The database keeps no guides. A full global route gives the incremental one
-# the demand of every other net; without it the patched nets were planned
-# through full gcells and the router could not close the gather (8,195
-# violations left).
-global_route -allow_congestion
-
 remove_fillers
 global_route -start_incremental
 
@@ -43,6 +61,24 @@ set frozen_status {}
 foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [$inst getPlacementStatus]
 }
+
+# Pins of every signal net, to find the nets whose pins the edits change
+proc pin_sets {} {
+  set sets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "port/[$bterm getName]"
+    }
+    dict set sets [$net getName] [lsort $pins]
+  }
+  return $sets
+}
+set frozen_pins [pin_sets]
 
 # ------------------------------------------------------------------------------
 # Edit list
@@ -386,22 +422,69 @@ note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl:
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# Only the wires of the nets whose pins changed go; the router draws them
-# again and leaves every other wire in place.
-set destroyed 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Violations in a route's report
+proc violation_count {file} {
+  set handle [open $file]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Round 1: every net whose pins changed in any way, by the pin sets before and
+# after the edits, loses its wire and is routed again
+set changed {}
+dict for {name pins} [pin_sets] {
+  if {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne $pins} {
+    lappend changed $name
   }
 }
-note "wires destroyed on $destroyed of [dict size $touched] touched nets"
+set changed_file [open $out/eco_changed_nets.txt w]
+puts $changed_file [join [lsort $changed] "\n"]
+close $changed_file
+set destroyed [destroy_wires $changed]
+note "round 1: [llength $changed] nets with changed pins ([dict size $touched] touched by the edits), wires destroyed on $destroyed"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/eco_drc_1.rpt -verbose 1
+set violations [violation_count $out/eco_drc_1.rpt]
+note "round 1: $violations violations left"
+
+# Round 2, where the incremental route does not close: every net is routed
+# afresh from a full global route, as the frozen flow's route step did on the
+# same placement
+if {$violations > 0} {
+  set all {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend all [$net getName]
+  }
+  set destroyed [destroy_wires $all]
+  note "round 2: wires destroyed on $destroyed nets"
+  global_route -allow_congestion
+  detailed_route -output_drc $out/eco_drc_2.rpt -verbose 1
+  set violations [violation_count $out/eco_drc_2.rpt]
+  note "round 2: $violations violations left"
+}
 
 filler_placement $fill_cells
 global_connect
@@ -419,3 +502,7 @@ puts $list [join $names "\n"]
 close $list
 close $report
 write_db $out/reasm.odb
+
+if {$violations > 0} {
+  utl::error FLW 963 "ECO: the route ends with $violations violations."
+}

@@ -50,13 +50,14 @@ eco-edits: $(ECO_EDIT_DIR)/edits.txt
 # ------------------------------------------------------------------------------
 # Edits, placement, clock and scan, incremental route and fill
 # ------------------------------------------------------------------------------
-$(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.def flow/eco_apply.tcl flow/scan_trace.tcl
+$(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.def flow/eco_apply.tcl flow/scan_trace.tcl \
+                            $(FLOW_SDC) $(FUNC_SDC)
 	mkdir -p $(@D)
 	mkdir -p $(ORFS_WORK)
-	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< \
+	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< SDC=$(PROJECT_DIR)/$(FLOW_SDC) \
 	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)",eco_apply.tcl) > $(PROJECT_DIR)/$(@D)/eco_apply.log 2>&1 \
 	  || (tail -20 $(PROJECT_DIR)/$(@D)/eco_apply.log; false)
-	grep -E "^(edits|scan chains|wires|wiring)" $(@D)/eco_apply.txt
+	grep -E "^(edits|scan chains|round)" $(@D)/eco_apply.txt
 
 eco-route: $(ECO_ROUTE_DIR)/reasm.odb
 
