@@ -259,10 +259,16 @@ follows.
    stitched into the chain of the nearest ``clk`` flip-flop. The 16 chains
    hold 1,919 or 1,920 flip-flops in the routed netlist, so 25 more keep them
    within the 10% balance. No clock cell is added.
-6. Routing is incremental. Each new clock sink is routed as a branch off the
-   existing clock wire, with the clock net's routing rule, and the existing
-   clock wires stay locked. The signal nets whose pins changed are routed
-   again. Antenna repair follows, and its diodes count against the limit.
+6. Routing is incremental. Every net whose pins changed in any way (a load
+   added or removed, a driver changed, a new net), found by comparing each
+   net's pins before and after the edits, loses its wires and is routed
+   again. A clock leaf that gained a sink is among them and keeps its
+   routing rule, while the other clock wires stay in place. The router reads
+   the timing views and constraints, as in the frozen route step, because
+   without them it does not close a route in the gather. Should the
+   incremental route not close, every net is routed afresh on the same
+   placement. The router cures antenna violations in the same step, and any
+   diode counts against the limit.
 7. Setup and hold are timed again on the patched database, every path of a
    clock net that gained a sink included, new cells alone are resized or
    buffered where a path fails, and the clock slew is measured at the new
