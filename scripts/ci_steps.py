@@ -15,9 +15,11 @@ root = pathlib.Path(__file__).resolve().parent.parent
 logs = root / "build" / "ci"
 logs.mkdir(parents=True, exist_ok=True)
 
-threads = int(os.environ.get("THREADS", "12"))
-function_threads = max(2, threads // 3)
-flow_threads = max(2, threads - function_threads)
+# The layout runs at a fixed 8 threads, the count that the recorded layouts
+# were built at, since the router's result depends on it
+threads = int(os.environ.get("THREADS", "14"))
+flow_threads = 8
+function_threads = max(2, threads - flow_threads)
 
 # Two lanes side by side: the RTL checks, and the layout with its checks.
 # Within a lane a step may need an earlier one's result, so a lane stops at
