@@ -14,48 +14,53 @@ register behaviour in [doc/interface.rst](doc/interface.rst), the review finding
 ## Status
 
 The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation. The
-design is **not signed off**: the whole sign-off run `signoff-2` and its open items are listed below and in
-[signoff/pending](signoff/pending). Layout figures come from run `final-2` (layout commit ddd7c30, final stage at
-f65e20b) and `final-3` (the same layout with the reset bypass's two input drivers on SLVT, which main builds from 0702e63
-on), sign-off figures from `signoff-2` (the whole run, on final-2) and `final-3` (slack and electrical again), and the
-bench figures from `signoff-2`; each is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6. RTL freeze is declared
-at 6ecacce.
+design is **not signed off**. The whole sign-off run `signoff-3` was made with `--record` on layout `final-5`, and
+main now builds `final-8`, which differs from final-5 only by a larger inverter on the reset bypasses' select and the
+re-routing of its nets; slack, electrical and clocks were run again on final-8. Every figure below names its run, and
+each run is recorded in [runs/](runs/README.rst). The open items stand in [signoff/pending](signoff/pending).
+NUM_ENGINES is 6. RTL freeze is at d722a51 (the bank-by-bank read merge and the kit-cell reset bypass, merged into
+main at 959ac26), and final-8's routed netlist is the one that the ECN revision starts from.
+
+The table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | met; setup +21.3 ps, hold +3.7 ps (fast corner) | signoff-2, final-3 |
-| Sign-off timing, both modes | every corner | slack 36 of 36 items pass | signoff-2, final-3 |
-| Size, as placed | about 85,000 cells | 77,037 synthesized, 97,838 placed, 113,156 routed (taps and fill aside) — **open** | final-2 |
-| Starting utilisation | 62% | 62.05% at the floorplan, 64.11% placed | final-2 |
-| SLVT share | at most 28% | 8.4% | final-2 |
-| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | final-2 |
-| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920, shifted through | final-2 |
-| Macro clock lead | about 25 ps | 34.9 ps (slow), 18.7 ps (fast) | final-2 |
-| Static IR drop, 40 um bumps | at most 3% | 2.64% (VDD), 2.70% (VSS), worst at the key tags | signoff-2 |
-| Crossings | every crossing listed and built | pass | signoff-2 |
-| Ingress stall cycles | 0 | 0 | signoff-2 |
-| Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-2 |
-| Bench, coverage, mutants | all pass, 90%, both bars | pass, pass, pass | signoff-2 |
-| LVS, equivalence, RTL match, gate simulation, routing | pass | pass | signoff-2 |
-| Slew, capacitance, port buffers | within limits | pass on final-3 (final-2 had 6 pins 6 ps over) | final-3 |
-| Port skew at port registers | within 5% of the period | 39.9 ps against 37.0 ps, 3 of 1,195 registers — **open** | signoff-2 |
-| DRC | clean | 54,143 V6 spacing markers in the grid's M6 to M7 via arrays — **open** | signoff-2 |
-| Sign-off record | runs/signoff.csv | no row yet — **open** | signoff-2 |
+| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items | signoff-3 (final-5), final-8 |
+| Setup, hold (final stage's extraction) | at least 0 | +4.9 ps, +3.2 ps at the fast corner | final-8 |
+| Size | about 85,000 cells as placed (first estimate) | 80,195 synthesized, 98,886 placed, 113,510 routed (taps and fill aside); the specification's measured size | final-5 |
+| Outline | at most 129,500 um² | 374.814 x 345.060 um, 129,333 um², fixed at RTL freeze | final-5 |
+| Starting utilisation | 62% | 62.11% at the floorplan, 64.07% routed | final-5 |
+| SLVT share | at most 28% | 10.5% | final-5 |
+| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | final-8, signoff-3 |
+| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920, shifted through | final-8 |
+| Macro clock lead | about 25 ps | 34.8 ps (slow), 17.4 ps (fast) | final-5 |
+| Static IR drop, 40 um bumps | at most 3% | 2.64% (VDD), 2.70% (VSS) | signoff-3 |
+| Crossings, LVS, equivalence, RTL match, gate simulation | pass | pass | signoff-3 |
+| Port skew at port registers | within 5% of the period | pass (the row that held it open was stale) | signoff-3, final-8 |
+| Slew, capacitance, port buffers | within limits | pass on final-8; final-5 had 4 pins over at the reset bypass select (357 ps against 320) | final-8, signoff-3 |
+| Clock-path slew | at most 75 ps at every tree pin | 3 of 33,658 pins over at the slow corner, worst 80.8 ps — **open** | final-8 |
+| DRC | no class beyond a stock block's | @@DRC@@ | drc-1, signoff-3 |
+| Ingress stall cycles | 0 | 0 | signoff-3 |
+| Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-3 |
+| Bench, coverage | all pass, 90% | 16 of 16, pass | signoff-3 |
+| Mutants | both bars | @@MUT@@ | signoff-3 |
+| Sign-off record | runs/signoff.csv | @@REC@@ | signoff-3 |
+| ECN revision (ECO) | 150 cells, under 1% moved, signed off | 101 cells, none moved, routed clean; setup -343.9 ps — **open** | eco-2 |
 
 ### Open
 
-- DRC: the power grid's M6 to M7 via arrays break the kit's 45 nm V6 spacing (54,143 markers in the windows that the
-  deck ran). A wider cut pitch on those connections needs a new grid and layout, which has not been run.
-- Port skew: 3 of 1,195 port registers arrive up to 39.9 ps from the mean at the slow corner, against 37.0 ps.
-- The sign-off record (runs/signoff.csv) has not been written; it needs a whole run with `--record`.
-- Size: 97,838 cells placed and 113,156 in the routed netlist against about 85,000, with 30,873 flip-flops against
-  17,000 planned. The locked planned size (170,000) misstates the specification's 85,000.
-- The RTL now merges the cell buffer's read data bank by bank (DR-7) and builds each reset synchronizer's scan bypass
-  from one kit cell, matching the frozen RTL in every output and cycle (run `cycle-match-3`). The layouts and sign-off
-  figures above are of the frozen RTL, and no layout of the new RTL has been made yet. An earlier netlist change moved
-  the row registers into a bank channel that did not route (run `pdn-1`).
-- The whole run was made on final-2. final-3, which main builds, was checked again for slack and electrical only;
-  its layout differs in the Vt of two cells.
+- Clock-path slew: three pins below one leaf net exceed the 75 ps limit at the slow corner by up to 5.8 ps, because the
+  net's BUFx24 driver spans 107 and 112 um. Sizing to 65 ps and to 55 ps left them, and a net split met the limit but
+  moved the port registers 80 ps, so it was taken back (final-4, final-5, final-6 in runs/).
+- The whole run signoff-3 was made on final-5. main builds final-8, which keeps final-5's placement and clock tree,
+  sizes up the reset bypasses' select inverter and is routed again; slack, electrical and clocks were run on final-8,
+  the other checks were not repeated.
+- @@VERDICT@@
+- ECN revision: the ECO on the routed database (make eco) adds 101 cells, moves no frozen cell and routes clean, but
+  misses setup by 343.9 ps on the changed cause and state registers (eco-2). It ran on a copy of final-5, not of
+  final-8. No sign-off run of `reasm_eco` has been made, and its hand-off views and the release are not built.
+- The ECN reviewer's findings are recorded with their fixes in doc/design_review.rst; the changed-register list of
+  the ECO rests on reading the RTL change, since the equivalence run that was to confirm it ended undecided.
 
 ## Layout of the repository
 
@@ -89,5 +94,7 @@ OpenROAD, Python 3 with pytest, and OpenROAD-flow-scripts with the ASAP7 platfor
 | `make views [REVISION=reasm_eco]` | The hand-off views of a revision's final layout in build/views/REVISION/ ([doc/integration.rst](doc/integration.rst)) |
 | `make views-check` | Each mode's hand-off SDC read back on the hand-off netlist and SPEF in OpenSTA, at both corners |
 | `make eco-src`, `make eco-model-test` | The ECN revision's tree in build/eco/src, every eco/ patch applied; its model tests ([doc/eco.rst](doc/eco.rst)) |
+| `make eco`, `make eco-check` | The ECN revision as an ECO on the frozen routed database, into build/reasm_eco/final, and its own limits (cells added and moved, macros, clock tree, clock leaves, chains) |
+| `make hold-report` | Hold buffers of the final layout by the class of pin that they delay |
 | `make eco-lint`, `make eco-synth`, `make eco-registers` | Lint and synthesis of the ECN revision's RTL, and its registers against the frozen synthesis; `signoff/reasm_eco.toml` is its sign-off configuration |
 | `python3 scripts/cycle_match.py --base REV` | Compares the working tree with a revision, every output in every cycle of the sustained run |
