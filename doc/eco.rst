@@ -118,16 +118,16 @@ indices. The read queue ``u_reads`` is as deep as the buffer's read latency
 (4), which is a head register and three store entries. The flip-flops are
 listed in the table below, as a synthesis of the patched RTL shows them.
 
-=================================================  ==========
-Register                                           Flip-flops
-=================================================  ==========
+==================================================  ==========
+Register                                            Flip-flops
+==================================================  ==========
 ``u_update.u_send_fifo.g_entry[0:15].value_n[74]``  16
 ``u_gather.g_job[0:3].entry[64]``                   4
 ``u_gather.read_desc[62]``                          1
 ``u_gather.u_reads.store[0:2][62]``                 3
 ``u_gather.u_reads.head_data[62]``                  1
 Total                                               25
-=================================================  ==========
+==================================================  ==========
 
 The gather sets bits 13:12 of output lane 0 to 11 when the flag is set, in
 the first cell's low half, where Payload Length is patched. That half is
@@ -187,24 +187,24 @@ The ECO adds only the logic that the changed registers need beyond the
 frozen gates that still serve them (section 5). The estimate is given in the
 table below, in cells as placed, gate by gate from the change.
 
-==============================================  ==========  ===========  =====
-Change                                          Flip-flops  Logic cells  Total
-==============================================  ==========  ===========  =====
-Compare mask                                    0           0            0
-Codepoint into the s1 cause bits                0           2            2
-Head cause select                               0           1            1
-U2 decode into the last cause code              0           4            4
-U4 ``ecn_mix`` and its gate into the discard OR 0           3            3
-U4 cause order (``event_code`` bit 2)           0           1            1
-U4 aggregate next value                         0           3            3
-U5 CE flag into the send entry                  0           1            1
-Send queue, 16 entries and read multiplexer     16          10           26
-Job queue, 4 entries and read multiplexer       4           3            7
-Read descriptor and read queue                  5           8            13
-Lane 0 patch                                    0           2            2
-Buffers, hold cells and antenna diodes          0           25           25
-Total                                           25          63           88
-==============================================  ==========  ===========  =====
+==================================================  ==========  ===========  =====
+Change                                              Flip-flops  Logic cells  Total
+==================================================  ==========  ===========  =====
+Compare mask                                        0           0            0
+Codepoint into the s1 cause bits                    0           2            2
+Head cause select                                   0           1            1
+U2 decode into the last cause code                  0           4            4
+U4 ``ecn_mix`` and its gate into the discard OR     0           3            3
+U4 cause order (``event_code`` bit 2)               0           1            1
+U4 aggregate next value                             0           3            3
+U5 CE flag into the send entry                      0           1            1
+Send queue, 16 entries and read multiplexer         16          10           26
+Job queue, 4 entries and read multiplexer           4           3            7
+Read descriptor and read queue                      5           8            13
+Lane 0 patch                                        0           2            2
+Buffers, hold cells and antenna diodes              0           25           25
+Total                                               25          63           88
+==================================================  ==========  ===========  =====
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. A full synthesis
