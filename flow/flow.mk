@@ -6,7 +6,9 @@
 # when its own inputs change. Run from the project's root.
 
 PROJECT_DIR  := $(CURDIR)
-FLOW_THREADS ?= 6
+# Synthesis and the router give other results at another thread count, so
+# the recorded layouts are built at 8
+FLOW_THREADS ?= 8
 TOOL_THREADS := $(FLOW_THREADS)
 
 ifeq ($(origin run_synthesis),undefined)
