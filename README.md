@@ -15,8 +15,8 @@ register behaviour in [doc/interface.rst](doc/interface.rst), the review finding
 
 The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation. The
 design is **not signed off**. The whole sign-off run `signoff-3` was made with `--record` on layout `final-5`, and
-main now builds `final-8`, which differs from final-5 only by a larger inverter on the reset bypasses' select and the
-re-routing of its nets; slack, electrical and clocks were run again on final-8. Every figure below names its run, and
+main now builds `final-8`, which keeps final-5's placement and clock tree, sizes up one inverter on the reset
+bypasses' select and is routed again; slack, electrical and clocks were run again on final-8. Every figure below names its run, and
 each run is recorded in [runs/](runs/README.rst). The open items stand in [signoff/pending](signoff/pending).
 NUM_ENGINES is 6. RTL freeze is at d722a51 (the bank-by-bank read merge and the kit-cell reset bypass, merged into
 main at 959ac26), and final-8's routed netlist is the one that the ECN revision starts from.
@@ -25,7 +25,7 @@ The table gives each target against its measured figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items | signoff-3 (final-5), final-8 |
+| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items, setup +5.4 ps, hold +3.6 ps | final-8 (signoff-3 on final-5: +4.5 ps, +3.0 ps) |
 | Setup, hold (final stage's extraction) | at least 0 | +4.9 ps, +3.2 ps at the fast corner | final-8 |
 | Size | about 85,000 cells as placed (first estimate) | 80,195 synthesized, 98,886 placed, 113,510 routed (taps and fill aside); the specification's measured size | final-5 |
 | Outline | at most 129,500 um² | 374.814 x 345.060 um, 129,333 um², fixed at RTL freeze | final-5 |
@@ -36,15 +36,15 @@ The table gives each target against its measured figure.
 | Macro clock lead | about 25 ps | 34.8 ps (slow), 17.4 ps (fast) | final-5 |
 | Static IR drop, 40 um bumps | at most 3% | 2.64% (VDD), 2.70% (VSS) | signoff-3 |
 | Crossings, LVS, equivalence, RTL match, gate simulation | pass | pass | signoff-3 |
-| Port skew at port registers | within 5% of the period | pass (the row that held it open was stale) | signoff-3, final-8 |
+| Port skew at port registers | within 5% of the period (37.0 ps) | 26.7 ps (final-8), 25.6 ps (final-5) | final-8, signoff-3 |
 | Slew, capacitance, port buffers | within limits | pass on final-8; final-5 had 4 pins over at the reset bypass select (357 ps against 320) | final-8, signoff-3 |
 | Clock-path slew | at most 75 ps at every tree pin | 3 of 33,658 pins over at the slow corner, worst 80.8 ps — **open** | final-8 |
-| DRC | no class beyond a stock block's | @@DRC@@ | drc-1, signoff-3 |
+| DRC | no class beyond a stock block's | pass on two draws of 266 windows each (seed 1 and the whole run's), no V6 spacing marker left | drc-1, signoff-3 |
 | Ingress stall cycles | 0 | 0 | signoff-3 |
 | Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-3 |
 | Bench, coverage | all pass, 90% | 16 of 16, pass | signoff-3 |
-| Mutants | both bars | @@MUT@@ | signoff-3 |
-| Sign-off record | runs/signoff.csv | @@REC@@ | signoff-3 |
+| Mutants | both bars | 93.3% and 95.0% caught; survivors 17 and 98 cannot change an output, 29 (reset bypass select) has no test yet — **open** | signoff-3 |
+| Sign-off record | runs/signoff.csv | written by signoff-3 (15 figures) | signoff-3 |
 | ECN revision (ECO) | 150 cells, under 1% moved, signed off | 101 cells, none moved, routed clean; setup -343.9 ps — **open** | eco-2 |
 
 ### Open
@@ -55,7 +55,12 @@ The table gives each target against its measured figure.
 - The whole run signoff-3 was made on final-5. main builds final-8, which keeps final-5's placement and clock tree,
   sizes up the reset bypasses' select inverter and is routed again; slack, electrical and clocks were run on final-8,
   the other checks were not repeated.
-- @@VERDICT@@
+- signoff-3 ended in SIGNOFF FAIL with 25 checks passed. Electrical failed on final-5's reset bypass select, which
+  final-8 mends (electrical 13 of 13 there); clocks, drc and record failed only on pending rows that the run showed
+  stale, and those rows are gone. A whole run on final-8 has not been made.
+- Mutant 29 of signoff-3's draw, new with the restructured RTL, survives: it passes `rst_n` into the `reg_clk`
+  domain without its synchronizer on assertion. A reset case that checks `reg_ack` changing only at `reg_clk` edges
+  would catch it and has not been written.
 - ECN revision: the ECO on the routed database (make eco) adds 101 cells, moves no frozen cell and routes clean, but
   misses setup by 343.9 ps on the changed cause and state registers (eco-2). It ran on a copy of final-5, not of
   final-8. No sign-off run of `reasm_eco` has been made, and its hand-off views and the release are not built.
