@@ -59,8 +59,8 @@ The table gives each target against its measured figure.
   final-8 mends (electrical 13 of 13 there); clocks, drc and record failed only on pending rows that the run showed
   stale, and those rows are gone. A whole run on final-8 has not been made.
 - Mutant 29 of signoff-3's draw, new with the restructured RTL, survives: it passes `rst_n` into the `reg_clk`
-  domain without its synchronizer on assertion. A reset case that checks `reg_ack` changing only at `reg_clk` edges
-  would catch it and has not been written.
+  domain without its synchronizer on assertion. A bench check that `reg_ack` moves only at `reg_clk` edges did not
+  catch it (signoff-3 in runs/), and no test kills it yet.
 - ECN revision: the ECO on the routed database (make eco) adds 101 cells, moves no frozen cell and routes clean, but
   misses setup by 343.9 ps on the changed cause and state registers (eco-2). It ran on a copy of final-5, not of
   final-8. No sign-off run of `reasm_eco` has been made, and its hand-off views and the release are not built.
