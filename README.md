@@ -76,10 +76,12 @@ The table gives each target against its measured figure.
 | tb/ | Self-checking testbench (`+test=workload` is the sustained run) |
 | model/, tests/ | Python reference model, its tests, tests of the project's checks, and generated vector files |
 | constraints/ | SDC for the functional and scan-shift modes, and the layout's own |
-| flow/ | Floorplan, power grid, placement, scan, clock tree, routing and final-stage settings and scripts |
+| flow/ | Floorplan, power grid, placement, scan, clock tree, routing, final-stage, hand-off view and ECO scripts |
+| eco/ | The ECN revision's RTL, model and testbench changes as patches on a copy of the frozen tree ([doc/eco.rst](doc/eco.rst)) |
+| doc/ | Specification, interface, design review, integration notes and the ECO's plan |
 | tools/ | Everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | scripts/ | The project's own checks, the cycle-match script and the CI driver |
-| signoff/ | Sign-off configuration, locked limits and the pending list |
+| signoff/ | Sign-off configurations of both revisions, locked limits, bump feed points and the pending list |
 | runs/ | Run table and records |
 
 ## Use
