@@ -376,6 +376,109 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Weak frozen drivers of new loads
+# ------------------------------------------------------------------------------
+# A new load more than tap_reach from a weak frozen driver (xp33 to x1) gets a
+# buffer of its own, placed beside that driver, so that the frozen gate keeps
+# a short wire. eco-2's worst path had a NAND2xp33 at 661 ps of slew here.
+set tap_reach  [expr {10 * $dbu}]
+set tap_master [must [$db findMaster BUFx4_ASAP7_75t_R] "master BUFx4_ASAP7_75t_R"]
+set is_new {}
+foreach inst $new {
+  dict set is_new [$inst getName] 1
+}
+set taps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [dict exists $is_new [$driver getName]]} continue
+  if {![regexp {x(p\d+|1)_ASAP7} [[$driver getMaster] getName]]} continue
+  lassign [center $driver] driver_x driver_y
+  set far {}
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  incr taps
+  set buffer [odb::dbInst_create $block $tap_master eco_tap_$taps]
+  set tap_net [odb::dbNet_create $block eco_tap_net_$taps]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  lappend new $buffer
+  dict set is_new [$buffer getName] 1
+  dict set touched [$net getName] 1
+  dict set touched [$tap_net getName] 1
+  note [format "tap %s for %d loads of %s (%s)" [$buffer getName] [llength $far] [$driver getName] [[$driver getMaster] getName]]
+}
+note "taps: $taps buffers on weak frozen drivers"
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Setup repair of the new logic
+# ------------------------------------------------------------------------------
+# Frozen instances, clock nets and every net whose pins the edits left alone
+# are marked dont-touch, so the repair only sizes new cells and buffers nets
+# that the ECO routes again anyway. The timer reads wires estimated from the
+# placement, which read about 170 ps worse than the extraction on eco-2.
+set cell_limit $::env(CELL_LIMIT)
+set open_pins [pin_sets]
+set marked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend marked $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed_pins [expr {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne [dict get $open_pins $name]}]
+  if {([$net getSigType] eq "CLOCK" || !$changed_pins) && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend marked $net
+  }
+}
+estimate_parasitics -placement
+note [format "repair: worst setup slack before %.1f ps (placement wires)" [worst_slack -max -corner slow]]
+repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin 0
+note [format "repair: worst setup slack after %.1f ps (placement wires)" [worst_slack -max -corner slow]]
+foreach object $marked {
+  $object setDoNotTouch 0
+}
+
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    lappend new $inst
+    dict set is_new [$inst getName] 1
+    incr repaired
+  }
+}
+note "repair: $repaired cells added, [llength $new] new cells in all, limit $cell_limit"
+if {[llength $new] > $cell_limit} {
+  utl::error FLW 964 "ECO: [llength $new] new cells, over the limit of $cell_limit."
+}
+detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen_status $name]} {
