@@ -344,6 +344,30 @@ foreach pass {0 1 2} {
   }
 }
 
+# A gate whose one load is a register's data pin goes beside that register,
+# so the chain's last wire is short
+foreach inst $new {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq ""} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
+  set load [lindex $loads 0]
+  if {[[$load getMTerm] getName] ne "D" || ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
+  if {![[$load getInst] isPlaced]} continue
+  $inst setLocation {*}[center [$load getInst]]
+  $inst setPlacementStatus PLACED
+}
+
 foreach entry $flops {
   lassign $entry flop gate
   lassign [center $flop] x y
@@ -383,7 +407,7 @@ detailed_placement
 # A new load more than tap_reach from a weak frozen driver (xp33 to x1) gets a
 # buffer of its own, placed beside that driver, so that the frozen gate keeps
 # a short wire. eco-2's worst path had a NAND2xp33 at 661 ps of slew here.
-set tap_reach  [expr {10 * $dbu}]
+set tap_reach  [expr {20 * $dbu}]
 set tap_master [must [$db findMaster BUFx4_ASAP7_75t_R] "master BUFx4_ASAP7_75t_R"]
 set is_new {}
 foreach inst $new {
@@ -405,10 +429,13 @@ foreach net [$block getNets] {
   if {![regexp {x(p\d+|1)_ASAP7} [[$driver getMaster] getName]]} continue
   lassign [center $driver] driver_x driver_y
   set far {}
+  set reach 0
   foreach iterm $loads {
     lassign [center [$iterm getInst]] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_reach} {
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $tap_reach} {
       lappend far $iterm
+      set reach [expr {max($reach, $distance)}]
     }
   }
   if {[llength $far] == 0} continue
@@ -428,56 +455,10 @@ foreach net [$block getNets] {
   dict set is_new [$buffer getName] 1
   dict set touched [$net getName] 1
   dict set touched [$tap_net getName] 1
-  note [format "tap %s for %d loads of %s (%s)" [$buffer getName] [llength $far] [$driver getName] [[$driver getMaster] getName]]
+  note [format "tap %s for %d loads of %s (%s), up to %.1f um away" [$buffer getName] [llength $far] [$driver getName] \
+    [[$driver getMaster] getName] [expr {$reach / double($dbu)}]]
 }
 note "taps: $taps buffers on weak frozen drivers"
-detailed_placement
-
-# ------------------------------------------------------------------------------
-# Setup repair of the new logic
-# ------------------------------------------------------------------------------
-# Frozen instances, clock nets and every net whose pins the edits left alone
-# are marked dont-touch, so the repair only sizes new cells and buffers nets
-# that the ECO routes again anyway. The timer reads wires estimated from the
-# placement, which read about 170 ps worse than the extraction on eco-2.
-set cell_limit $::env(CELL_LIMIT)
-set open_pins [pin_sets]
-set marked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend marked $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set changed_pins [expr {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne [dict get $open_pins $name]}]
-  if {([$net getSigType] eq "CLOCK" || !$changed_pins) && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend marked $net
-  }
-}
-estimate_parasitics -placement
-note [format "repair: worst setup slack before %.1f ps (placement wires)" [worst_slack -max -corner slow]]
-repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin 0
-note [format "repair: worst setup slack after %.1f ps (placement wires)" [worst_slack -max -corner slow]]
-foreach object $marked {
-  $object setDoNotTouch 0
-}
-
-set repaired 0
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
-    lappend new $inst
-    dict set is_new [$inst getName] 1
-    incr repaired
-  }
-}
-note "repair: $repaired cells added, [llength $new] new cells in all, limit $cell_limit"
-if {[llength $new] > $cell_limit} {
-  utl::error FLW 964 "ECO: [llength $new] new cells, over the limit of $cell_limit."
-}
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -521,6 +502,80 @@ foreach entry $flops {
 }
 set lengths [write_chain_report $out/scan_chains_eco.txt]
 note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
+
+# ------------------------------------------------------------------------------
+# Setup repair of the new logic
+# ------------------------------------------------------------------------------
+# Frozen instances, clock nets and every net whose pins the edits left alone
+# are marked dont-touch, so the repair only sizes new cells and buffers nets
+# that the ECO routes again anyway. The timer reads wires estimated from the
+# placement, so the margins cover their error on the new nets. Hold comes
+# after the scan stitch, whose new shift paths are short.
+set cell_limit    $::env(CELL_LIMIT)
+set setup_margin  30
+set hold_margin   0
+set open_pins [pin_sets]
+set marked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend marked $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed_pins [expr {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne [dict get $open_pins $name]}]
+  if {([$net getSigType] eq "CLOCK" || !$changed_pins) && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend marked $net
+  }
+}
+set_dont_use $::env(DONT_USE)
+estimate_parasitics -placement
+note [format "repair: worst setup slack before %.1f ps (placement wires)" [worst_slack -max -corner slow]]
+repair_timing -setup -sequence "size,buffer,swap,vt_swap,remap" -skip_last_gasp -setup_margin $setup_margin
+note [format "repair: worst setup slack after %.1f ps (placement wires)" [worst_slack -max -corner slow]]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_status [$inst getName]]} {
+    incr added
+  }
+}
+set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
+if {$hold_room > 0} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_room
+}
+note [format "repair: worst hold slack after %.1f ps (placement wires)" [worst_slack -min -corner fast]]
+foreach object $marked {
+  $object setDoNotTouch 0
+}
+
+set repaired 0
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    lappend new $inst
+    dict set is_new [$inst getName] 1
+    incr repaired
+  }
+}
+note "repair: $repaired cells added, [llength $new] new cells in all, limit $cell_limit"
+if {[llength $new] > $cell_limit} {
+  utl::error FLW 964 "ECO: [llength $new] new cells, over the limit of $cell_limit."
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $is_new [$inst getName]] && [$inst isPlaced]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_status $name]} {
+    $inst setPlacementStatus [dict get $frozen_status $name]
+  }
+}
+check_placement
 
 # ------------------------------------------------------------------------------
 # Routing

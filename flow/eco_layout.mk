@@ -55,7 +55,8 @@ $(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.
 	mkdir -p $(@D)
 	mkdir -p $(ORFS_WORK)
 	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< SDC=$(PROJECT_DIR)/$(FLOW_SDC) \
-	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" CELL_LIMIT=$(ECO_CELL_LIMIT),eco_apply.tcl) > $(PROJECT_DIR)/$(@D)/eco_apply.log 2>&1 \
+	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" CELL_LIMIT=$(ECO_CELL_LIMIT) \
+	  DONT_USE="$(FLOW_DONT_USE)",eco_apply.tcl) > $(PROJECT_DIR)/$(@D)/eco_apply.log 2>&1 \
 	  || (tail -20 $(PROJECT_DIR)/$(@D)/eco_apply.log; false)
 	grep -E "^(edits|scan chains|round)" $(@D)/eco_apply.txt
 
