@@ -512,7 +512,7 @@ note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl:
 # placement, so the margins cover their error on the new nets. Hold comes
 # after the scan stitch, whose new shift paths are short.
 set cell_limit    $::env(CELL_LIMIT)
-set setup_margin  30
+set setup_margin  80
 set hold_margin   0
 set open_pins [pin_sets]
 set marked {}
@@ -534,7 +534,7 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE)
 estimate_parasitics -placement
 note [format "repair: worst setup slack before %.1f ps (placement wires)" [worst_slack -max -corner slow]]
-repair_timing -setup -sequence "size,buffer,swap,vt_swap,remap" -skip_last_gasp -setup_margin $setup_margin
+repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin $setup_margin
 note [format "repair: worst setup slack after %.1f ps (placement wires)" [worst_slack -max -corner slow]]
 set added 0
 foreach inst [$block getInsts] {
@@ -544,7 +544,7 @@ foreach inst [$block getInsts] {
 }
 set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
 if {$hold_room > 0} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_room
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_room
 }
 note [format "repair: worst hold slack after %.1f ps (placement wires)" [worst_slack -min -corner fast]]
 foreach object $marked {
