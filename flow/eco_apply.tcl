@@ -504,78 +504,86 @@ set lengths [write_chain_report $out/scan_chains_eco.txt]
 note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
 
 # ------------------------------------------------------------------------------
-# Setup repair of the new logic
+# Repair of the new logic
 # ------------------------------------------------------------------------------
-# Frozen instances, clock nets and every net whose pins the edits left alone
-# are marked dont-touch, so the repair only sizes new cells and buffers nets
-# that the ECO routes again anyway. The timer reads wires estimated from the
-# placement, so the margins cover their error on the new nets. Hold comes
-# after the scan stitch, whose new shift paths are short.
-set cell_limit    $::env(CELL_LIMIT)
-set setup_margin  80
-set hold_margin   0
-set open_pins [pin_sets]
-set marked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend marked $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set changed_pins [expr {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne [dict get $open_pins $name]}]
-  if {([$net getSigType] eq "CLOCK" || !$changed_pins) && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend marked $net
-  }
-}
+# Frozen instances, clock nets and every net that kept its frozen pins are
+# marked dont-touch, so the repair only sizes new cells and buffers nets that
+# the ECO routes again anyway. Hold comes after the scan stitch, whose new
+# shift paths are short.
+set cell_limit $::env(CELL_LIMIT)
 set_dont_use $::env(DONT_USE)
-estimate_parasitics -placement
-note [format "repair: worst setup slack before %.1f ps (placement wires)" [worst_slack -max -corner slow]]
-repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin $setup_margin
-note [format "repair: worst setup slack after %.1f ps (placement wires)" [worst_slack -max -corner slow]]
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_status [$inst getName]]} {
-    incr added
+
+proc repair_new_logic {wires setup_margin} {
+  global frozen_pins frozen_status is_new new cell_limit
+  set block [ord::get_db_block]
+  set open_pins [pin_sets]
+  set marked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend marked $inst
+    }
   }
-}
-set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
-if {$hold_room > 0} {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_room
-}
-note [format "repair: worst hold slack after %.1f ps (placement wires)" [worst_slack -min -corner fast]]
-foreach object $marked {
-  $object setDoNotTouch 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set kept [expr {[dict exists $frozen_pins $name] && [dict get $frozen_pins $name] eq [dict get $open_pins $name]}]
+    if {([$net getSigType] eq "CLOCK" || $kept) && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
+  }
+
+  note [format "repair on %s wires: worst setup slack before %.1f ps" $wires [worst_slack -max -corner slow]]
+  repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin $setup_margin
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen_status [$inst getName]]} {
+      incr added
+    }
+  }
+  set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
+  if {$hold_room > 0} {
+    repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_room
+  }
+  note [format "repair on %s wires: worst setup slack after %.1f ps, worst hold slack %.1f ps" $wires \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  foreach object $marked {
+    $object setDoNotTouch 0
+  }
+
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+      lappend new $inst
+      dict set is_new [$inst getName] 1
+      incr repaired
+    }
+  }
+  note "repair on $wires wires: $repaired cells added, [llength $new] new cells in all, limit $cell_limit"
+  if {[llength $new] > $cell_limit} {
+    utl::error FLW 964 "ECO: [llength $new] new cells, over the limit of $cell_limit."
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && [$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_status $name]} {
+      $inst setPlacementStatus [dict get $frozen_status $name]
+    }
+  }
+  check_placement
 }
 
-set repaired 0
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
-    lappend new $inst
-    dict set is_new [$inst getName] 1
-    incr repaired
-  }
-}
-note "repair: $repaired cells added, [llength $new] new cells in all, limit $cell_limit"
-if {[llength $new] > $cell_limit} {
-  utl::error FLW 964 "ECO: [llength $new] new cells, over the limit of $cell_limit."
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $is_new [$inst getName]] && [$inst isPlaced]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $frozen_status $name]} {
-    $inst setPlacementStatus [dict get $frozen_status $name]
-  }
-}
-check_placement
+# The placement's wire estimate read up to 50 ps better than the extraction on
+# the new paths, hence the wide margin here and a second repair on the
+# extracted wires of the first route.
+estimate_parasitics -placement
+repair_new_logic placement 80
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -626,6 +634,32 @@ global_route -end_incremental
 detailed_route -output_drc $out/eco_drc_1.rpt -verbose 1
 set violations [violation_count $out/eco_drc_1.rpt]
 note "round 1: $violations violations left"
+
+# Repair on the extracted wires of round 1. The nets of every new cell lose
+# their wires and are routed again, since a resized cell's pins move.
+if {$violations == 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_route.spef
+  read_spef $out/eco_route.spef
+  global_route -start_incremental
+  repair_new_logic extracted 10
+  set again {}
+  foreach inst $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set again [$net getName] 1
+      }
+    }
+  }
+  set destroyed [destroy_wires [dict keys $again]]
+  note "round 1, after repair: [dict size $again] nets of new cells, wires destroyed on $destroyed"
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc_1b.rpt -verbose 1
+  set violations [violation_count $out/eco_drc_1b.rpt]
+  note "round 1, after repair: $violations violations left"
+}
 
 # Round 2, where the incremental route does not close: every net is routed
 # afresh from a full global route, as the frozen flow's route step did on the
