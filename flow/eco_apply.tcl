@@ -404,9 +404,10 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Weak frozen drivers of new loads
 # ------------------------------------------------------------------------------
-# A new load more than tap_reach from a weak frozen driver (xp33 to x1) gets a
-# buffer of its own, placed beside that driver, so that the frozen gate keeps
-# a short wire. eco-2's worst path had a NAND2xp33 at 661 ps of slew here.
+# A new load more than tap_reach from a weak frozen driver (xp33 to xp67), or
+# twice that from an x1 driver, gets a buffer of its own, placed beside that
+# driver, so that the frozen gate keeps a short wire. eco-2's worst path had
+# a NAND2xp33 at 661 ps of slew here.
 set tap_reach  [expr {20 * $dbu}]
 set tap_master [must [$db findMaster BUFx4_ASAP7_75t_R] "master BUFx4_ASAP7_75t_R"]
 set is_new {}
@@ -426,14 +427,15 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || [llength $loads] == 0 || [dict exists $is_new [$driver getName]]} continue
-  if {![regexp {x(p\d+|1)_ASAP7} [[$driver getMaster] getName]]} continue
+  if {![regexp {x(p\d+|1)_ASAP7} [[$driver getMaster] getName] -> drive]} continue
+  set reach_limit [expr {$drive eq "1" ? 2 * $tap_reach : $tap_reach}]
   lassign [center $driver] driver_x driver_y
   set far {}
   set reach 0
   foreach iterm $loads {
     lassign [center [$iterm getInst]] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $tap_reach} {
+    if {$distance > $reach_limit} {
       lappend far $iterm
       set reach [expr {max($reach, $distance)}]
     }
