@@ -228,10 +228,17 @@ a path that ends at ``u5_state[58:56]`` without passing the compares.
 
 The lane 0 patch adds one gate on two bits between the cell buffer's output
 register and ``g_item``, a register-to-register path. The other additions are
-short paths between registers. The frozen design's worst setup slack is
-+21.3 ps at the slow corner (run final-3). No timing of the patched database
-exists yet, so these statements rest on the logic depth alone until the ECO
-run reports the slack of the U4 paths and of ``g_item`` before and after.
+short paths between registers.
+
+The layout runs show where these statements fail (run eco-3). The edit list
+copies the patched synthesis gate by gate, and there the discard term and
+the cause order do not stay apart from the compares. The U5 state bits pass
+four to six new gates after the loop's late terms. ``event_code[2]`` now
+depends on ``fifth``, because ``MISMATCH`` ranks below ``INTERVALS``, so a
+late loop term reaches a register that it did not reach in the frozen
+design, through two new gates. The lookup's cause bits pass up to five new
+gates after frozen gates of the queue read. The frozen design's worst setup
+slack is +4.9 ps at the slow corner (run final-8).
 
 5. Database Patch
 =================
@@ -253,7 +260,9 @@ follows.
    for flip-flops, which stay on their scan chains. The edit list is written
    out and its cells are counted against the limit before any placement.
 4. Filler cells are removed. New cells are placed at the centre of their
-   drivers and loads, with every frozen instance locked, and legalized.
+   drivers and loads, and a gate whose only load is a register's data pin
+   is placed beside that register. Every frozen instance is locked while the
+   new cells are legalized.
 5. Each new flip-flop is clocked from the gated clock net of its neighbours
    (the send queue entry's, the job entry's or the gather's clock gate) and
    stitched into the chain of the nearest ``clk`` flip-flop. The 16 chains
@@ -269,10 +278,16 @@ follows.
    incremental route not close, every net is routed afresh on the same
    placement. The router cures antenna violations in the same step, and any
    diode counts against the limit.
-7. Setup and hold are timed again on the patched database, every path of a
-   clock net that gained a sink included, new cells alone are resized or
-   buffered where a path fails, and the clock slew is measured at the new
-   sinks. Filler cells are inserted again.
+7. Before the route, a new load more than 20 um from a weak frozen driver
+   (xp33 to xp67), or more than 40 um from an x1 driver, is moved onto a
+   buffer of its own placed beside that driver, so the frozen gate keeps a
+   short wire. Setup and hold are repaired twice with every frozen instance
+   dont-touch and locked: before the route on wires estimated from the
+   placement, at an 80 ps setup margin, and after it on the extracted wires,
+   where the frozen nets on the paths that still fail may be buffered too.
+   Only new cells are resized, and only nets that are routed again get
+   buffers. The nets of every new cell are then routed again. The cell
+   limit is checked after each repair. Filler cells are inserted again.
 8. The final DEF, GDS, netlist and parasitics are written under build/eco/,
    and the sign-off run of section 6 follows.
 

@@ -515,7 +515,7 @@ note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl:
 set cell_limit $::env(CELL_LIMIT)
 set_dont_use $::env(DONT_USE)
 
-proc repair_new_logic {wires setup_margin} {
+proc repair_new_logic {wires setup_margin {open_paths 0}} {
   global frozen_pins frozen_status is_new new cell_limit
   set block [ord::get_db_block]
   set open_pins [pin_sets]
@@ -534,6 +534,22 @@ proc repair_new_logic {wires setup_margin} {
       $net setDoNotTouch 1
       lappend marked $net
     }
+  }
+
+  # Frozen nets on the paths that still fail may be buffered too. Their
+  # drivers and loads keep their size and place.
+  if {$open_paths} {
+    set opened 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $marked $net] >= 0} {
+          $net setDoNotTouch 0
+          incr opened
+        }
+      }
+    }
+    note "repair on $wires wires: $opened frozen nets on failing paths opened"
   }
 
   note [format "repair on %s wires: worst setup slack before %.1f ps" $wires [worst_slack -max -corner slow]]
@@ -644,7 +660,7 @@ if {$violations == 0} {
   write_spef $out/eco_route.spef
   read_spef $out/eco_route.spef
   global_route -start_incremental
-  repair_new_logic extracted 10
+  repair_new_logic extracted 10 1
   set again {}
   foreach inst $new {
     foreach iterm [$inst getITerms] {
