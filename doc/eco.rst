@@ -207,10 +207,11 @@ Total                                               25          63           88
 ==================================================  ==========  ===========  =====
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
-are not counted. The estimate leaves 62 cells of the limit. A full synthesis
-of the patched RTL is not a measure of the ECO: it gave 1,101 cells and 23
-registers more than the frozen RTL's with the same script (run eco-rtl-1),
-because it maps the whole design afresh. The new cells are placed in the
+are not counted. The estimate leaves 62 cells of the limit. The layout took
+101 cells for the change itself and 46 buffers for its timing (run eco-3).
+A full synthesis of the patched RTL is not a measure of the ECO: it gave
+1,101 cells and 23 registers more than the frozen RTL's with the same script
+(run eco-rtl-1), because it maps the whole design afresh. The new cells are placed in the
 whitespace near their units, and the aim is that no frozen instance moves,
 against the limit of 1,131.
 
@@ -381,6 +382,7 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- Nothing of the layout change has been run. The cell, move and timing
-  figures of sections 3.5 and 4 are estimates, and the list of changed
-  registers is not confirmed by a proof.
+- The ECO layout misses setup at the slow corner by 26.3 ps at
+  ``u_update.event_code[2]`` with 147 cells added (run eco-3), because the
+  cause order makes the event code depend on a late term of the loop
+  (section 4). The list of changed registers is not confirmed by a proof.

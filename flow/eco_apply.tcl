@@ -597,7 +597,7 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
   check_placement
 }
 
-# The placement's wire estimate read up to 50 ps better than the extraction on
+# The placement's wire estimate read up to 40 ps better than the extraction on
 # the new paths, hence the wide margin here and a second repair on the
 # extracted wires of the first route.
 estimate_parasitics -placement
