@@ -660,7 +660,7 @@ if {$violations == 0} {
   write_spef $out/eco_route.spef
   read_spef $out/eco_route.spef
   global_route -start_incremental
-  repair_new_logic extracted 10 1
+  repair_new_logic extracted 5 1
   set again {}
   foreach inst $new {
     foreach iterm [$inst getITerms] {

@@ -12,6 +12,11 @@ ECO_EDIT_DIR    := $(ECO_BUILD)/edits
 ECO_ROUTE_DIR   := $(ECO_BUILD)/route
 ECO_CELL_LIMIT  ?= 150
 
+# The frozen gate that carries the interval term fifth into the revision's
+# event code, which the cause order needs and the frozen code never read.
+# It arrives too late for two new gates (run eco-3), so it is moved past them.
+ECO_LATE_SOURCES := inst:_129517_/Y
+
 ECO_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 ECO_MACROS      := fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
 ECO_LEFS        := $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -42,7 +47,7 @@ $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(EC
 	mkdir -p $(@D)
 	python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_CELL_LIMIT) --edits $@.tmp --report $(@D)/report.txt
+	  --limit $(ECO_CELL_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 
 eco-edits: $(ECO_EDIT_DIR)/edits.txt

@@ -512,6 +512,60 @@ class Patch:
         self.lines.append(f"net {net} {name} QN")
         self.lines.append(f"pin {name} D {self.source(inst.pins['D'][0])}")
 
+    # A late frozen source on an OR gate whose one load is the B1 pin of a new
+    # AND-OR gate (A1A2A3 + B1B2) is moved past both gates:
+    #   AO(A, OR(late, rest), B2) = AO21(late, B2, AO(A, OR(rest), B2))
+    # so the late net reaches the register through one gate. This costs one
+    # cell.
+    def factor_late(self, late):
+        lines = self.lines
+        pins = defaultdict(dict)
+        masters = {}
+        for line in lines:
+            words = line.split()
+            if words[0] == "cell":
+                masters[words[1]] = words[2]
+            elif words[0] == "pin" and words[1] in masters:
+                pins[words[1]][words[2]] = words[3]
+        for name, master in masters.items():
+            match = re.match(r"^OR([3-5])x\w+?_ASAP7_75t_(\w+)$", master)
+            if not match or late not in pins[name].values():
+                continue
+            output = f"new:eco_net_{name[len('eco_'):]}"
+            loads = [(cell, pin) for cell, used in pins.items() for pin, source in used.items() if source == output]
+            if len(loads) != 1 or loads[0][1] != "B1" or "B2" not in pins[loads[0][0]] or \
+                    not re.match(r"^AO(21|22|32|33)x", masters[loads[0][0]]) or \
+                    sum(1 for line in lines if output in line.split()[2:]) != 1:
+                continue
+            gate = loads[0][0]
+            rest = [source for pin, source in sorted(pins[name].items()) if source != late]
+            or_master = f"OR{len(rest)}x1_ASAP7_75t_{match.group(2)}" if len(rest) > 1 else None
+            if or_master is None or or_master not in self.layout.directions:
+                continue
+            number = len(self.new_cells) + 1
+            factor, factor_net = f"eco_{number}", f"eco_net_{number}"
+            gate_net = f"new:eco_net_{gate[len('eco_'):]}"
+            edited = []
+            for line in lines:
+                words = line.split()
+                if words[0] == "cell" and words[1] == name:
+                    edited.append(f"cell {name} {or_master}")
+                elif words[0] == "pin" and words[1] == name:
+                    continue
+                else:
+                    edited.append(" ".join(f"new:{factor_net}" if word == gate_net else word for word in words))
+            edited += [f"pin {name} {pin} {source}" for pin, source in zip("ABCD", rest)]
+            edited += [f"cell {factor} AO21x1_ASAP7_75t_{match.group(2)}",
+                       f"net {factor_net} {factor} Y",
+                       f"pin {factor} A1 {late}",
+                       f"pin {factor} A2 {pins[gate]['B2']}",
+                       f"pin {factor} B {gate_net}"]
+            self.lines = edited
+            self.new_cells[f"factor:{late}"] = factor
+            self.served[factor] = f"late {late}"
+            return 1
+        raise EcoError(f"late source {late} is on no OR gate that feeds an AND-OR gate's B1 alone")
+
     def endpoint(self, key, pin, net):
         source = self.source(net)
         if key == "port":
@@ -695,6 +749,7 @@ def main(argv=None):
     parser.add_argument("--edits", required=True, help="edit list for the layout")
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=int, default=LIMIT_DEFAULT, help="most cells added")
+    parser.add_argument("--late", action="append", default=[], help="late frozen source to move past two new gates")
     args = parser.parse_args(argv)
 
     try:
@@ -736,6 +791,7 @@ def main(argv=None):
         for point in changed:
             if point in remaining:
                 patch.patch_endpoint(point[0], point[1], patched_points[point], frozen_points.get(point))
+        factored = sum(patch.factor_late(late) for late in args.late)
     except EcoError as error:
         print(f"eco_netlist.py: {error}", file=sys.stderr)
         return 1
@@ -751,6 +807,7 @@ def main(argv=None):
         f"reused through inverters {patch.inverted}",
         f"frozen gates kept        {len(patch.claimed)}",
         f"frozen nets replaced     {len(rewire.replaced)}",
+        f"late sources factored    {factored}",
         f"logic cells added        {len(gates)}",
         f"flip-flops added         {len(patch.new_flops)}",
         f"cells added              {added}",
@@ -764,7 +821,7 @@ def main(argv=None):
               f" {patch.served.get(name) or ''}" for key, name in patch.new_cells.items()]
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:10]))
+    print("\n".join(lines[:11]))
     if added > args.limit:
         print(f"ECO FAIL: {added} cells added, over the limit of {args.limit}")
         return 1
