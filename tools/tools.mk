@@ -41,3 +41,6 @@ endef
 
 # Repair on the routed wires, run by the flow after detailed routing
 export ROUTE_REPAIR_TCL := $(CURDIR)/tools/route_repair.tcl
+
+# Repair of the ECO's new logic, run by the ECO script
+export ECO_REPAIR_TCL := $(CURDIR)/tools/eco_repair.tcl
