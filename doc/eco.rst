@@ -208,7 +208,8 @@ Total                                               25          63           88
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The layout took
-101 cells for the change itself and 46 buffers for its timing (run eco-3).
+101 cells for the change itself, one gate that moves a late term and 44
+buffers for its timing (run eco-3).
 A full synthesis of the patched RTL is not a measure of the ECO: it gave
 1,101 cells and 23 registers more than the frozen RTL's with the same script
 (run eco-rtl-1), because it maps the whole design afresh. The new cells are placed in the
@@ -241,6 +242,13 @@ design, through two new gates. The lookup's cause bits pass up to five new
 gates after frozen gates of the queue read. The frozen design's worst setup
 slack is +4.9 ps at the slow corner (run final-8).
 
+The edit list therefore moves the frozen gate that carries ``fifth`` past
+the two new gates of the event code, as ``AO32(A, OR4(late, b, c, d), B2) =
+AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
+gate is named in flow/eco_layout.mk. The other paths are closed by buffers
+and sizing (section 5, step 7). In run eco-3 the changed registers have
++9.0 ps (``event_code[2]``) to +141.4 ps of setup slack at the slow corner.
+
 5. Database Patch
 =================
 
@@ -258,8 +266,10 @@ follows.
    gates that compute a function the patched fan-in still needs are kept and
    reconnected, and only the gates of section 3.5 are added, with an ``eco_``
    prefix. A frozen gate that drives nothing afterwards is removed, except
-   for flip-flops, which stay on their scan chains. The edit list is written
-   out and its cells are counted against the limit before any placement.
+   for flip-flops, which stay on their scan chains. A late frozen source
+   named in the make settings is moved past the new OR and AND-OR gates that
+   follow it (section 4). The edit list is written out and its cells are
+   counted against the limit before any placement.
 4. Filler cells are removed. New cells are placed at the centre of their
    drivers and loads, and a gate whose only load is a register's data pin
    is placed beside that register. Every frozen instance is locked while the
@@ -382,7 +392,8 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout misses setup at the slow corner by 26.3 ps at
-  ``u_update.event_code[2]`` with 147 cells added (run eco-3), because the
-  cause order makes the event code depend on a late term of the loop
-  (section 4). The list of changed registers is not confirmed by a proof.
+- The ECO layout meets setup and hold with 146 cells added, 4 under the
+  limit (run eco-3). Its event code path keeps 9.0 ps of setup slack only
+  because one frozen gate, named by its synthesized instance name, is moved
+  past two new gates. A new frozen netlist needs that name looked up again.
+- The list of changed registers is not confirmed by a proof.

@@ -514,6 +514,7 @@ note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl:
 # shift paths are short.
 set cell_limit $::env(CELL_LIMIT)
 set_dont_use $::env(DONT_USE)
+source $::env(ECO_REPAIR_TCL)
 
 proc repair_new_logic {wires setup_margin {open_paths 0}} {
   global frozen_pins frozen_status is_new new cell_limit
@@ -553,7 +554,7 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
   }
 
   note [format "repair on %s wires: worst setup slack before %.1f ps" $wires [worst_slack -max -corner slow]]
-  repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin $setup_margin
+  eco_repair_setup $setup_margin
   set added 0
   foreach inst [$block getInsts] {
     if {![dict exists $frozen_status [$inst getName]]} {
@@ -562,7 +563,7 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
   }
   set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
   if {$hold_room > 0} {
-    repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_room
+    eco_repair_hold $hold_room
   }
   note [format "repair on %s wires: worst setup slack after %.1f ps, worst hold slack %.1f ps" $wires \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]

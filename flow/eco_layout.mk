@@ -56,7 +56,7 @@ eco-edits: $(ECO_EDIT_DIR)/edits.txt
 # Edits, placement, clock and scan, incremental route and fill
 # ------------------------------------------------------------------------------
 $(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.def flow/eco_apply.tcl flow/scan_trace.tcl \
-                            $(FLOW_SDC) $(FUNC_SDC)
+                            $(FLOW_SDC) $(FUNC_SDC) $(ECO_REPAIR_TCL)
 	mkdir -p $(@D)
 	mkdir -p $(ORFS_WORK)
 	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< SDC=$(PROJECT_DIR)/$(FLOW_SDC) \

@@ -45,7 +45,7 @@ The table gives each target against its measured figure.
 | Bench, coverage | all pass, 90% | 16 of 16, pass | signoff-3 |
 | Mutants | both bars | @@MUT@@ | signoff-3 |
 | Sign-off record | runs/signoff.csv | @@REC@@ | signoff-3 |
-| ECN revision (ECO) | 150 cells, under 1% moved, signed off | 147 cells, none moved, routed clean; setup -26.3 ps — **open** | eco-3 |
+| ECN revision (ECO) | 150 cells, under 1% moved, signed off | 146 cells, none moved, routed clean, setup +4.9 ps, hold +1.6 ps; not signed off — **open** | eco-3 |
 
 ### Open
 
@@ -56,9 +56,9 @@ The table gives each target against its measured figure.
   sizes up the reset bypasses' select inverter and is routed again; slack, electrical and clocks were run on final-8,
   the other checks were not repeated.
 - @@VERDICT@@
-- ECN revision: the ECO on the routed database (make eco) adds 147 cells on a copy of final-8, moves no frozen cell
-  and routes clean, but misses setup by 26.3 ps at one register, `u_update.event_code[2]` (eco-3). No sign-off run of
-  `reasm_eco` has been made, and its hand-off views and the release are not built.
+- ECN revision: the ECO on the routed database (make eco) adds 146 cells on a copy of final-8, moves no frozen cell,
+  routes clean and meets setup and hold in the final stage's report (eco-3). No sign-off run of `reasm_eco` has been
+  made, and its hand-off views and the release are not built.
 - The ECN reviewer's findings are recorded with their fixes in doc/design_review.rst; the changed-register list of
   the ECO rests on reading the RTL change, since the equivalence run that was to confirm it ended undecided.
 
