@@ -344,6 +344,30 @@ foreach pass {0 1 2} {
   }
 }
 
+# A gate whose one load is a register's data pin goes beside that register,
+# so the chain's last wire is short
+foreach inst $new {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq ""} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
+  set load [lindex $loads 0]
+  if {[[$load getMTerm] getName] ne "D" || ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
+  if {![[$load getInst] isPlaced]} continue
+  $inst setLocation {*}[center [$load getInst]]
+  $inst setPlacementStatus PLACED
+}
+
 foreach entry $flops {
   lassign $entry flop gate
   lassign [center $flop] x y
@@ -375,6 +399,68 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Weak frozen drivers of new loads
+# ------------------------------------------------------------------------------
+# A new load more than tap_reach from a weak frozen driver (xp33 to xp67), or
+# twice that from an x1 driver, gets a buffer of its own, placed beside that
+# driver, so that the frozen gate keeps a short wire. eco-2's worst path had
+# a NAND2xp33 at 661 ps of slew here.
+set tap_reach  [expr {20 * $dbu}]
+set tap_master [must [$db findMaster BUFx4_ASAP7_75t_R] "master BUFx4_ASAP7_75t_R"]
+set is_new {}
+foreach inst $new {
+  dict set is_new [$inst getName] 1
+}
+set taps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [dict exists $is_new [$driver getName]]} continue
+  if {![regexp {x(p\d+|1)_ASAP7} [[$driver getMaster] getName] -> drive]} continue
+  set reach_limit [expr {$drive eq "1" ? 2 * $tap_reach : $tap_reach}]
+  lassign [center $driver] driver_x driver_y
+  set far {}
+  set reach 0
+  foreach iterm $loads {
+    lassign [center [$iterm getInst]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $reach_limit} {
+      lappend far $iterm
+      set reach [expr {max($reach, $distance)}]
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  incr taps
+  set buffer [odb::dbInst_create $block $tap_master eco_tap_$taps]
+  set tap_net [odb::dbNet_create $block eco_tap_net_$taps]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  lappend new $buffer
+  dict set is_new [$buffer getName] 1
+  dict set touched [$net getName] 1
+  dict set touched [$tap_net getName] 1
+  note [format "tap %s for %d loads of %s (%s), up to %.1f um away" [$buffer getName] [llength $far] [$driver getName] \
+    [[$driver getMaster] getName] [expr {$reach / double($dbu)}]]
+}
+note "taps: $taps buffers on weak frozen drivers"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -418,6 +504,105 @@ foreach entry $flops {
 }
 set lengths [write_chain_report $out/scan_chains_eco.txt]
 note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
+
+# ------------------------------------------------------------------------------
+# Repair of the new logic
+# ------------------------------------------------------------------------------
+# Frozen instances, clock nets and every net that kept its frozen pins are
+# marked dont-touch, so the repair only sizes new cells and buffers nets that
+# the ECO routes again anyway. Hold comes after the scan stitch, whose new
+# shift paths are short.
+set cell_limit $::env(CELL_LIMIT)
+set_dont_use $::env(DONT_USE)
+source $::env(ECO_REPAIR_TCL)
+
+proc repair_new_logic {wires setup_margin {open_paths 0}} {
+  global frozen_pins frozen_status is_new new cell_limit
+  set block [ord::get_db_block]
+  set open_pins [pin_sets]
+  set marked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend marked $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set kept [expr {[dict exists $frozen_pins $name] && [dict get $frozen_pins $name] eq [dict get $open_pins $name]}]
+    if {([$net getSigType] eq "CLOCK" || $kept) && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend marked $net
+    }
+  }
+
+  # Frozen nets on the paths that still fail may be buffered too. Their
+  # drivers and loads keep their size and place.
+  if {$open_paths} {
+    set opened 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+      foreach pin [[$path_end path] pins] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $marked $net] >= 0} {
+          $net setDoNotTouch 0
+          incr opened
+        }
+      }
+    }
+    note "repair on $wires wires: $opened frozen nets on failing paths opened"
+  }
+
+  note [format "repair on %s wires: worst setup slack before %.1f ps" $wires [worst_slack -max -corner slow]]
+  eco_repair_setup $setup_margin
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen_status [$inst getName]]} {
+      incr added
+    }
+  }
+  set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
+  if {$hold_room > 0} {
+    eco_repair_hold $hold_room
+  }
+  note [format "repair on %s wires: worst setup slack after %.1f ps, worst hold slack %.1f ps" $wires \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  foreach object $marked {
+    $object setDoNotTouch 0
+  }
+
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+      lappend new $inst
+      dict set is_new [$inst getName] 1
+      incr repaired
+    }
+  }
+  note "repair on $wires wires: $repaired cells added, [llength $new] new cells in all, limit $cell_limit"
+  if {[llength $new] > $cell_limit} {
+    utl::error FLW 964 "ECO: [llength $new] new cells, over the limit of $cell_limit."
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]] && [$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $frozen_status $name]} {
+      $inst setPlacementStatus [dict get $frozen_status $name]
+    }
+  }
+  check_placement
+}
+
+# The placement's wire estimate read up to 40 ps better than the extraction on
+# the new paths, hence the wide margin here and a second repair on the
+# extracted wires of the first route.
+estimate_parasitics -placement
+repair_new_logic placement 80
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -468,6 +653,32 @@ global_route -end_incremental
 detailed_route -output_drc $out/eco_drc_1.rpt -verbose 1
 set violations [violation_count $out/eco_drc_1.rpt]
 note "round 1: $violations violations left"
+
+# Repair on the extracted wires of round 1. The nets of every new cell lose
+# their wires and are routed again, since a resized cell's pins move.
+if {$violations == 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_route.spef
+  read_spef $out/eco_route.spef
+  global_route -start_incremental
+  repair_new_logic extracted 5 1
+  set again {}
+  foreach inst $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set again [$net getName] 1
+      }
+    }
+  }
+  set destroyed [destroy_wires [dict keys $again]]
+  note "round 1, after repair: [dict size $again] nets of new cells, wires destroyed on $destroyed"
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $out/eco_drc_1b.rpt -verbose 1
+  set violations [violation_count $out/eco_drc_1b.rpt]
+  note "round 1, after repair: $violations violations left"
+}
 
 # Round 2, where the incremental route does not close: every net is routed
 # afresh from a full global route, as the frozen flow's route step did on the

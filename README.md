@@ -45,7 +45,7 @@ The table gives each target against its measured figure.
 | Bench, coverage | all pass, 90% | 16 of 16, pass | signoff-3 |
 | Mutants | both bars | 93.3% and 95.0% caught; survivors 17 and 98 cannot change an output, 29 (reset bypass select) has no test yet — **open** | signoff-3 |
 | Sign-off record | runs/signoff.csv | written by signoff-3 (15 figures) | signoff-3 |
-| ECN revision (ECO) | 150 cells, under 1% moved, signed off | 101 cells, none moved, routed clean; setup -343.9 ps — **open** | eco-2 |
+| ECN revision (ECO) | 150 cells, under 1% moved, signed off | 146 cells, none moved, routed clean, setup +4.9 ps, hold +1.6 ps; not signed off — **open** | eco-3 |
 
 ### Open
 
@@ -61,9 +61,9 @@ The table gives each target against its measured figure.
 - Mutant 29 of signoff-3's draw, new with the restructured RTL, survives: it passes `rst_n` into the `reg_clk`
   domain without its synchronizer on assertion. A bench check that `reg_ack` moves only at `reg_clk` edges did not
   catch it (signoff-3 in runs/), and no test kills it yet.
-- ECN revision: the ECO on the routed database (make eco) adds 101 cells, moves no frozen cell and routes clean, but
-  misses setup by 343.9 ps on the changed cause and state registers (eco-2). It ran on a copy of final-5, not of
-  final-8. No sign-off run of `reasm_eco` has been made, and its hand-off views and the release are not built.
+- ECN revision: the ECO on the routed database (make eco) adds 146 cells on a copy of final-8, moves no frozen cell,
+  routes clean and meets setup and hold in the final stage's report (eco-3). No sign-off run of `reasm_eco` has been
+  made, and its hand-off views and the release are not built.
 - The ECN reviewer's findings are recorded with their fixes in doc/design_review.rst; the changed-register list of
   the ECO rests on reading the RTL change, since the equivalence run that was to confirm it ended undecided.
 
