@@ -36,14 +36,19 @@ function:
 mutants:
 	signoff run $(CONFIG) --only lock,design,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
-# The layout from a clean checkout to GDS, then every sign-off check and the
-# project's own checks
-# The project's checks and the sign-off command both run, and either one's
-# failure fails the target
-signoff: final
+# Both revisions from a clean checkout to GDS, the ECO included, then the
+# project's own checks and every sign-off check on each. Either kind of
+# failure fails the target, after all of them have run.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS := reasm reasm_eco
+
+signoff: final eco
 	status=0; \
-	$(MAKE) -k --no-print-directory check-layout checks || status=1; \
-	signoff run $(CONFIG) -j 4 --out $(BUILD)/signoff/reasm || status=1; \
+	$(MAKE) -k --no-print-directory check-layout checks eco-checks || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
 	exit $$status
 
 # Sign-off's bump feed points, from the power grid's M9 straps

@@ -94,3 +94,14 @@ eco-final: $(ECO_FINAL_DIR)/reasm.def
 eco-check: $(ECO_FINAL_DIR)/reasm.def
 	python3 scripts/check_eco.py --frozen $(ECO_FROZEN)/final/reasm.def --eco $< \
 	  --chains $(ECO_FINAL_DIR)/scan_chains.txt --max-added $(ECO_CELL_LIMIT) --list $(ECO_FINAL_DIR)/eco_changes.txt
+
+# The project's own checks on the ECO layout, each in a folder of its own
+ECO_CHECKS_BUILD := build/checks_eco
+
+.PHONY: eco-checks
+
+eco-checks: $(ECO_FINAL_DIR)/reasm.def $(ECO_SYNTH)/reasm.v
+	$(MAKE) --no-print-directory -k checks CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	  RTL_SOURCES="$(ECO_RTL_FILES)" FOUR_STATE_NETLIST=$(ECO_SYNTH)/reasm.v \
+	  SCAN_NETLIST=$(ECO_FINAL_DIR)/reasm.v FINAL_NETLIST=$(ECO_FINAL_DIR)/reasm.v PLACED_DEF=$< \
+	  FINAL_SPEF="slow=$(ECO_FINAL_DIR)/reasm.spef fast=$(ECO_FINAL_DIR)/reasm.spef"

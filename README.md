@@ -92,7 +92,7 @@ OpenROAD, Python 3 with pytest, and OpenROAD-flow-scripts with the ASAP7 platfor
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: in one lane the model tests, `signoff run --only lock,design,bench`, the four-state simulation, coverage and mutants; beside it the flow from synthesis to GDS with the floorplan check, equivalence, the early check, the layout, scan shift, netlist and SLVT checks |
-| `make signoff` | The layout from a clean checkout to GDS, the project's own checks, then the whole `signoff run` |
+| `make signoff` | Both revisions from a clean checkout to GDS (the frozen layout, then the ECO on it), the project's own checks on each, then the whole `signoff run` of `reasm` and of `reasm_eco` (`SIGNOFF_ARGS=--record` or `--release` passes through) |
 | `make function`, `make mutants` | Sign-off's design and bench checks; its coverage and mutant checks |
 | `make synth place cts route final` | The flow stage by stage; each starts from the database that the one before saved |
 | `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
