@@ -765,7 +765,10 @@ reset, so no beat is transferred while it is in reset. A packet in progress
 on the ingress is lost, and one in progress on the egress is cut without
 ``tlast``. Within 3 rising edges of ``reg_clk`` the reset reaches the
 register port, and on the next edge the handshake returns to idle and
-``reg_ack`` falls. The configuration takes its reset from a ``reg_clk``
+``reg_ack`` falls. The reset takes at least 2 of those edges, so an
+acknowledge that falls due on the first or second rising edge of ``reg_clk``
+after ``rst_n`` falls is still given, and a write acknowledged there has been
+made. The configuration takes its reset from a ``reg_clk``
 flip-flop that falls on that same edge, through a synchronizer into ``clk``,
 so the configuration, the counters and the ``clk`` side of the handshake
 enter reset within 3 ``clk`` edges after ``reg_ack`` has fallen, when it can
