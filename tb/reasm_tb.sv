@@ -2895,6 +2895,15 @@ module reasm_tb;
     bench.model_seed = seed_now;
     for (int phase = 0; phase < 8; phase++) request_across_reset(phase);
 
+    // acknowledges due on the edges around a core reset's arrival
+    for (int round = 0; round < 2; round++) begin
+      for (int due = 0; due < 3; due++) begin
+        access_into_core_reset(due, 1'b0, 32'(round));
+        if (due > 0) access_into_core_reset(due, 1'b1, 32'(round));
+      end
+    end
+    reg_read(REG_HASH_SEED, bench.model_seed);
+
     // the datapath still works
     for (int i = 0; i < 6; i++) begin
       d = bench.new_dgram(-1, -1, 0, $sformatf("after transfers %0d", i));
@@ -2943,6 +2952,102 @@ module reasm_tb;
     reg_req <= 1'b0;
     while (reg_ack === 1'b1) @(negedge reg_clk);
     reg_busy = 1'b0;
+  endtask
+
+  // rst_n falls off both clocks' edges, just before the rising edge of reg_clk
+  // on which a fifth-edge acknowledge falls due: edge 1 or 2 after the fall,
+  // or edge 0 for one already given and held by the master. A read takes
+  // TIMEOUT_TICKS at a value of its own, a write HASH_SEED.
+  task automatic access_into_core_reset(input int due, input bit write, input bit [31:0] variant);
+    bit [31:0] preset;
+    bit [31:0] written;
+    bit [31:0] value;
+    bit [31:0] data;
+    int        ack_edge;
+    int        low_edge;
+    int        edges;
+    string     label;
+
+    written = 32'h2000_0000 + 32'(due * 16) + variant;
+    preset  = 32'd100 + 32'(due * 8) + variant;
+    label   = $sformatf("%s due on edge %0d after rst_n falls (round %0d)", write ? "write" : "read", due, variant);
+    if (write) begin
+      reg_write_word(REG_HASH_SEED, 32'h0);
+    end else begin
+      reg_write_word(REG_TIMEOUT_TICKS, preset);
+    end
+
+    while (reg_busy) @(negedge reg_clk);
+    reg_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_write <= write;
+    reg_addr  <= write ? REG_HASH_SEED : REG_TIMEOUT_TICKS;
+    reg_wdata <= write ? written : 32'h0;
+    reg_req   <= 1'b1;
+
+    // the first rising edge samples the request, and the fifth acknowledges
+    repeat (6 - due) @(posedge reg_clk);
+    @(negedge reg_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    reset_assert_time = $realtime;
+
+    // each edge is judged at the falling edge after it
+    ack_edge = -1;
+    low_edge = -1;
+    if (due == 0 && reg_ack === 1'b1) begin
+      ack_edge = 0;
+      data     = reg_rdata;
+    end
+    for (int edge_index = 1; edge_index <= 9; edge_index++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1 && ack_edge < 0) begin
+        ack_edge = edge_index;
+        data     = reg_rdata;
+      end
+      if (reg_ack !== 1'b1 && ack_edge >= 0 && low_edge < 0) low_edge = edge_index;
+      // a held acknowledge stays until the second edge has been judged
+      if (ack_edge >= 0 && (due > 0 || edge_index >= 2)) reg_req <= 1'b0;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_release_time = $realtime;
+
+    // what the lower bound fixes
+    if (due == 0 && ack_edge != 0 && ack_edge != 1)
+      bench.fail($sformatf("%s: reg_ack not high on the first edge after rst_n fell", label));
+    else if (due == 0 && low_edge >= 0 && low_edge < 3)
+      bench.fail($sformatf("%s: reg_ack fell on edge %0d, before the reset can reach the port", label, low_edge));
+    else if (due == 1 && ack_edge != 1 && ack_edge != 2)
+      bench.fail($sformatf("%s: %s", label,
+                           ack_edge < 0 ? "not acknowledged before the reset" : $sformatf("acknowledged on edge %0d", ack_edge)));
+    else if (due == 2 && ack_edge >= 0 && ack_edge != 2 && ack_edge != 3)
+      bench.fail($sformatf("%s: acknowledged on edge %0d", label, ack_edge));
+
+    // a request not acknowledged in the reset is served after it
+    if (ack_edge < 0) begin
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges < 200) begin
+        @(negedge reg_clk);
+        edges++;
+      end
+      if (reg_ack !== 1'b1) bench.fail($sformatf("%s: never acknowledged after the reset", label));
+      data = reg_rdata;
+      reg_req <= 1'b0;
+    end
+    while (reg_ack === 1'b1) @(negedge reg_clk);
+    reg_busy = 1'b0;
+    wait_core_ready();
+
+    // the access as it was served: before the reset, or after it as a new one
+    if (!write && data !== (ack_edge >= 0 ? preset : TIMEOUT_RESET))
+      bench.fail($sformatf("%s: read %08x", label, data));
+    reg_read(write ? REG_HASH_SEED : REG_TIMEOUT_TICKS, value);
+    if (write && value !== (ack_edge >= 0 ? 32'h0 : written))
+      bench.fail($sformatf("%s: HASH_SEED %08x after the reset", label, value));
+    if (!write && value !== TIMEOUT_RESET)
+      bench.fail($sformatf("%s: TIMEOUT_TICKS %08x after the reset", label, value));
+    if (bench.verbose) bench.note($sformatf("%s: acknowledged on edge %0d", label, ack_edge));
   endtask
 
   // ---------------------------------------------------------------------------
