@@ -15,26 +15,26 @@ two unrelated clocks (``clk`` at 740.7 ps and ``reg_clk`` at 5 ns) and 44
 SRAM macros. The chip places it as a block from its LEF abstract, times it
 from its Liberty models or flat from its netlist and SPEF, and merges its GDS.
 
-The RTL freeze has moved to the restructured RTL, in which the cell buffer
-merges its read data bank by bank and each reset bypass is built from a kit
-cell. The restructured RTL was merged into main at commit 959ac26. The block
-is not signed off yet. The sign-off run on final-5 (signoff-3) has not
-completed, and final-5 still fails the project's clock-slew check at three
-clock pins at the slow corner, so the layout figures below can move once
-more.
+The RTL freeze is at the restructured RTL, in which the cell buffer merges
+its read data bank by bank and each reset bypass is built from a kit cell
+(merged into main at commit 959ac26). Two revisions of the block are
+described here. ``reasm`` is the frozen design, whose layout final-8 main
+builds from a clean checkout byte for byte. ``reasm_eco`` is the ECN
+revision, made by the ECO on final-8's routed database (eco-3, also rebuilt
+byte for byte). The sign-off state of each revision is given in the
+README's status table, with its run.
 
-Figures marked (L) are measured on a layout and will change when the final
-layout is rebuilt. Each names its run. The layout is final-5, the layout
-that main builds, from the flow at commit 959ac26. Run views-2 is the views
-of that commit built on final-5's final folder. The sign-off run signoff-2
-was made on final-2, an older layout of the RTL before the restructuring.
+Figures marked (L) are measured on a layout and change when a layout is
+rebuilt. Each names its run. Run views-3 is the views of ``reasm`` built on
+final-8, and views-eco-1 those of ``reasm_eco``, both from a clean clone of
+main at commit a369808.
 
 2. Outline
 ==========
 
 The outline is a rectangle with its origin at the lower-left corner. Its
-figures are given in the table below, from final-5's final DEF (DIEAREA
-and rows).
+figures are given in the table below, from final-8's final DEF (DIEAREA
+and rows). The ECN revision keeps them.
 
 ===============================  ==========================
 Item                             Value
@@ -46,7 +46,7 @@ Class in the LEF                 ``BLOCK``, no site
 ===============================  ==========================
 
 The outline is set in the flow's floorplan settings. It was taken at the
-first RTL freeze, and the restructured RTL keeps it, so final-5 has the same
+first RTL freeze, and the restructured RTL keeps it, so final-8 has the same
 die as the layouts before it.
 
 3. Pins
@@ -55,7 +55,8 @@ die as the layouts before it.
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the
 west and east edges and on M5 on the south edge. The north edge has no
 signal pin. The sides and spans are given in the table below, from the
-views-2 abstract of final-5 (L).
+views-3 abstract of final-8 (L). The views-eco-1 abstract has every pin at
+the same place.
 
 ===================================  ======  =====  ==================================
 Pins                                 Side    Layer  Span along the edge (um)
@@ -89,7 +90,7 @@ the M8 and M9 mesh cross it, and the abstract obstructs them there. The
 monitor's pins are reached on M1 to M6 from the north or the east edge. The
 block's outline stays a rectangle, so the chip's placer must be allowed to
 put the monitor inside the block's outline. The egress pins end 53.8 um
-below the corner in views-2.
+below the corner in views-3.
 
 5. Supplies and IR Drop
 =======================
@@ -143,52 +144,56 @@ block. The port budgets in the mode SDCs are counted from the mean clock
 arrival at the block's registers. The chip's clock tree should therefore
 take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
-behind each clock pin are given in the table below, measured in views-2 on
-final-5 with an ideal edge at the pin and one corner in each session (L).
+behind each clock pin are given in the table below, measured in views-3 on
+final-8 with an ideal edge at the pin and one corner in each session (L).
+views-eco-1 gives the same figures within 0.1 ps, with 25 more ``clk``
+registers (30,708).
 
 ============================================  ===============  ===============
 Arrival after the clock pin (ps)              Slow (SS)        Fast (FF)
 ============================================  ===============  ===============
-``clk``, 30,683 registers, mean               377.1            214.5
-``clk``, registers, range                     349.3 to 424.1   194.6 to 241.1
-``clk``, 1,196 port registers, mean           366.2            211.9
-``clk``, 56 macro clock pins, mean            342.3            197.2
-``reg_clk``, 190 registers, mean              164.0            98.1
+``clk``, 30,683 registers, mean               377.4            214.8
+``clk``, registers, range                     349.9 to 425.5   195.1 to 241.3
+``clk``, 1,196 port registers, mean           366.6            212.1
+``clk``, 56 macro clock pins, mean            342.4            197.2
+``reg_clk``, 190 registers, mean              164.3            98.3
 ============================================  ===============  ===============
 
 The figures are mid-way between the early and late arrival of the rising
 edge, with the 5% derate. The port registers are those that the data and
-scan ports reach or are fed from. The final stage of final-5 drives the
-clock pins with the specification's BUFx4 driver, which adds its delay and
-slew, and times both corners in one session. It measured a mean of 409.2 ps
-(SS) and 226.2 ps (FF) at the ``clk`` registers, 32.1 ps and 11.7 ps later
-than views-2. The final stage does not report ``reg_clk``, so its arrivals
-behind the driver have not been measured on final-5.
+scan ports reach or are fed from. The final stage drives the clock pins with
+the specification's BUFx4 driver, which adds its delay and slew, and times
+both corners in one session. On final-8 it measured a mean of 409.5 ps (SS)
+and 226.5 ps (FF) at the ``clk`` registers, 32.1 ps and 11.7 ps later than
+views-3. The final stage does not report ``reg_clk``, so its arrivals behind
+the driver have not been measured.
 
 The Liberty models carry the insertion delay as clock tree paths and give
-each clock pin a minimum period. Their figures in views-2, for the rising
-edge at zero input slew, are given in the table below (L).
+each clock pin a minimum period. Their figures, for the rising edge at zero
+input slew, are given in the table below (L).
 
-=================================  ================  ================
-Clock pin figure (ps)              Slow model        Fast model
-=================================  ================  ================
-``clk``, insertion delay           316.9 to 433.6    181.8 to 245.7
-``clk``, minimum period            719.4             532.1
-``reg_clk``, insertion delay       154.4 to 169.0    92.7 to 102.4
-``reg_clk``, minimum period        1,204.3           651.5
-=================================  ================  ================
+=================================  ================  ==================  ================
+Clock pin figure (ps)              Slow, views-3     Slow, views-eco-1   Fast, both
+=================================  ================  ==================  ================
+``clk``, insertion delay           316.7 to 434.9    316.6 to 435.0      182.0 to 246.0
+``clk``, minimum period            720.1             731.7               535.1
+``reg_clk``, insertion delay       154.7 to 169.5    154.7 to 169.5      92.9 to 102.7
+``reg_clk``, minimum period        1,204.4           1,204.4             651.6
+=================================  ================  ==================  ================
 
 7. Views
 ========
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
-from its final folder, in about two minutes at 2 threads (views-2). The files
-are listed in the table below, with their sizes in run views-2 (L).
+from its final folder, and ``make views views-check`` took 11 minutes
+(``reasm``) and 13 minutes (``reasm_eco``) at 2 threads, most of it in the
+read-back. The files are listed in the table below, with their sizes in
+views-3 (L). Those of views-eco-1 are within 1% of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
 ============================  ====================================  =========
-``REVISION.gds``              Final GDS, a copy                     198 MB
+``REVISION.gds``              Final GDS, a copy                     197 MB
 ``REVISION.lef``              LEF abstract, cell ``reasm``          6.3 MB
 ``REVISION.v``                Final netlist, taps and fill aside    15.5 MB
 ``REVISION_slow.lib``         Timing model, SS, 0.63 V, 100 C       3.4 MB
@@ -210,8 +215,10 @@ rest on the following:
 - The SRAM macros have a typical timing view only, derated by 10% in the
   SDC, so every figure of a path through a macro is an estimate.
 - ASAP7 has one set of extraction rules, so both SPEF files carry the same
-  extraction. Every net has the same total capacitance in both, and 40 of
-  120,843 nets split their RC networks slightly differently in views-2 (L).
+  extraction. The fast file is byte for byte the final stage's SPEF. The
+  slow file gives every net the same total capacitance, and differs from it
+  in 2,062 lines where the extractor split RC networks differently, in both
+  views-3 and views-eco-1 (L).
 - The models cover the functional mode. ``scan_en`` and ``scan_mode`` have
   no arcs there, because the mode holds them low, and ``rst_n`` and
   ``reg_rst_n`` have setup arcs only, because hold does not apply to them.
@@ -227,22 +234,23 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. In views-2 every session read its SDC without a warning.
-Its slacks are given in the table below (L).
+the SDC is read. Every session of views-3 and views-eco-1 read its SDC
+without a warning. The slacks are given in the table below (L).
 
-=========  ======  ==========  ==========
-Mode       Corner  Setup (ps)  Hold (ps)
-=========  ======  ==========  ==========
-``func``   slow    +8.5        +7.1
-``func``   fast    +162.8      +3.3
-``shift``  slow    +362.5      +7.1
-``shift``  fast    +552.8      +5.4
-=========  ======  ==========  ==========
+=========  ======  ====================  ====================
+Mode       Corner  ``reasm`` (views-3)   ``reasm_eco``
+                   setup, hold (ps)      (views-eco-1)
+=========  ======  ====================  ====================
+``func``   slow    +9.8, +5.8            +10.0, +5.7
+``func``   fast    +161.9, +3.2          +161.9, +1.5
+``shift``  slow    +368.0, +10.1         +368.0, +10.1
+``shift``  fast    +554.6, +5.4          +554.6, +5.4
+=========  ======  ====================  ====================
 
-These are read with an ideal edge at the clock pins. The final stage of
-final-5, with the BUFx4 driver on the clock pins, reports +4.6 ps of setup
-at the slow corner and +3.3 ps of hold at the fast corner. The sign-off run
-on final-5 (signoff-3) has not completed, so sign-off has not yet timed it.
+These are read with an ideal edge at the clock pins. The final stage, with
+the BUFx4 driver on the clock pins, reports +4.9 ps of setup at the slow
+corner for both revisions, and +3.2 ps (``reasm``) and +1.6 ps
+(``reasm_eco``) of hold at the fast corner.
 
 8. Revisions
 ============
@@ -254,8 +262,8 @@ revisions and the final folders that they read are given in the table below.
 ``REVISION``   Final folder                             Made by
 =============  =======================================  ==========================
 ``reasm``      ``build/reasm/final/``                   ``make final``
-``reasm_eco``  ``$(ECO_FINAL_DIR)``, by default         the ECN revision's ECO
-               ``build/reasm_eco/final/``
+``reasm_eco``  ``$(ECO_FINAL_DIR)``, by default         ``make eco``, on the frozen
+               ``build/reasm_eco/final/``               routed database
 =============  =======================================  ==========================
 
 Every final folder holds ``reasm.odb``, ``reasm.gds``, ``reasm.v`` and
@@ -263,9 +271,17 @@ Every final folder holds ``reasm.odb``, ``reasm.gds``, ``reasm.v`` and
 libraries are named ``REVISION_slow`` and ``REVISION_fast``. ``VIEWS_INPUT``
 points a revision at another folder. Make rebuilds the final layout first
 unless it is told that the final DEF is current, for example
-``make views -o build/reasm/final/reasm.def``. The ECN revision keeps the
-outline, the pins, the macros and the clock tree, so its LEF is expected to
-match the frozen design's. Its models and SPEF will differ.
+``make views -o build/reasm/final/reasm.def``.
+
+The ECN revision keeps the outline, the pins, the supply straps, the macros
+and the clock tree, so a chip placed with the frozen design's LEF takes the
+ECN revision without moving anything. Its LEF abstract differs from the
+frozen design's only in obstruction shapes of the block's own routing. Its
+netlist has 146 cells more and 5 fewer (eco-3), 25 of them flip-flops on
+existing clock leaves and scan chains, so its models and SPEF differ, and the
+chip's timing must be run again with them. The register map and the ports
+are unchanged. The behaviour that changes is given in the interface
+document's section on the ECN revision.
 
 9. Timing at the Chip
 =====================
@@ -274,32 +290,29 @@ The chip's flat timing reads the block's netlist and each corner's SPEF
 under the block's instance (``read_spef -path``). The sign-off command's
 notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
-recommend leaving that margin in the block. The final stage of final-5
-has a hold slack of +3.3 ps at the fast corner, and the views-2 read-back
-gives the same +3.3 ps in the functional mode and +5.4 ps in scan shift.
-Both are less than that margin. Flat timing at the chip can therefore show
-hold misses inside the block of up to about 2.7 ps in the functional mode
-and 0.6 ps in scan shift, and hold through the block must be judged flat,
-not from the Liberty model alone.
+recommend leaving that margin in the block. The final stage's hold slack at
+the fast corner is +3.2 ps on ``reasm`` and +1.6 ps on ``reasm_eco``, and
+the read-back gives the same in the functional mode and +5.4 ps in scan
+shift. All are less than that margin. Flat timing at the chip can therefore
+show hold misses inside the block of up to about 2.8 ps (``reasm``) and
+4.4 ps (``reasm_eco``) in the functional mode, and 0.6 ps in scan shift, so
+hold through the block must be judged flat, not from the Liberty model
+alone.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
-transitions. The project's clock-slew check on final-5 finds three clock
-pins over it at the slow corner, all below the leaf net
+transitions. The project's clock-slew check finds three clock pins over it
+at the slow corner on both revisions, all below the leaf net
 ``clknet_leaf_6_clk`` and at most 80.8 ps. A chip that applies the same
 limit in flat timing will see them.
 
 10. Not Checked
 ===============
 
-The following was not run or not checked in views-2.
+The following was not run or not checked in views-3 and views-eco-1.
 
 - No chip reads these views yet. The Liberty models have not been compared
   with flat timing at a top, and the LEF has not been checked against the
   GDS in a chip-level DRC or LVS.
-- The views of ``reasm_eco`` have not been built, because its database does
-  not exist yet.
-- The views rest on final-5, which has not passed a whole sign-off run. Its
-  sign-off run (signoff-3) has not completed, and the static drop and block
-  power of section 5 have not been measured on it.
 - The arrivals behind the ``reg_clk`` pin with the BUFx4 driver have not
-  been measured on final-5.
+  been measured.
+- The SDC generator's failure cases of views-1 were not run again.
