@@ -94,6 +94,18 @@ eco-final: $(ECO_FINAL_DIR)/reasm.def
 eco-check: $(ECO_FINAL_DIR)/reasm.def
 	python3 scripts/check_eco.py --frozen $(ECO_FROZEN)/final/reasm.def --eco $< \
 	  --chains $(ECO_FINAL_DIR)/scan_chains.txt --max-added $(ECO_CELL_LIMIT) --list $(ECO_FINAL_DIR)/eco_changes.txt
+	$(MAKE) --no-print-directory eco-verify
+
+# Every register, macro and port input of the ECO netlist against the patched
+# synthesis, simulated on two random draws of register and port values
+ECO_VERIFY_SEEDS ?= 1 2
+
+.PHONY: eco-verify
+
+eco-verify: $(ECO_FINAL_DIR)/reasm.def $(ECO_SYNTH)/reasm.v
+	python3 scripts/eco_verify.py --layout $(ECO_FINAL_DIR)/reasm.v --patched $(ECO_SYNTH)/reasm.v \
+	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --seed ,$(ECO_VERIFY_SEEDS)) \
+	  | tee $(ECO_FINAL_DIR)/eco_verify.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The project's own checks on the ECO layout, each in a folder of its own
 ECO_CHECKS_BUILD := build/checks_eco

@@ -347,7 +347,11 @@ class Patch:
             return None
         same = (SEQUENTIAL.match(inst.cell) and SEQUENTIAL.match(placed.cell)) or \
             function_of(inst.cell) == function_of(placed.cell)
-        if not same or driver[1] not in self.layout.directions[placed.cell]:
+        if not same or driver[1] not in self.layout.directions[placed.cell] or not placed.pins.get(driver[1]):
+            return None
+        # Timing repair can turn an inverter's input round, so a pin of the
+        # same name may carry the complement: take it only if it simulates equal
+        if self.simulator.value(self.layout, placed.pins[driver[1]][0]) != self.simulator.value(self.frozen, net):
             return None
         return f"inst:{database_name(inst.name)}/{driver[1]}"
 
