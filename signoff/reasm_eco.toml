@@ -50,12 +50,13 @@ except = [
   # Registers that lose their only load, kept on their scan chains
   "u_lookup.s5_unfrag[12]",
   "u_lookup.s5_unfrag[13]",
-  # New flip-flops, each a new sink of an existing gated clock net
-  "u_update.u_send_fifo.g_entry*.value_n[74]",
-  "u_gather.g_job*.entry[64]",
-  "u_gather.read_desc[62]",
-  "u_gather.u_reads.store*[62]",
-  "u_gather.u_reads.head_data[62]",
+  # New flip-flops, each a new sink of an existing gated clock net; the
+  # trailing * takes the suffix of the inferred type in the instance name
+  "u_update.u_send_fifo.g_entry*.value_n[74]*",
+  "u_gather.g_job*.entry[64]*",
+  "u_gather.read_desc[62]*",
+  "u_gather.u_reads.store*[62]*",
+  "u_gather.u_reads.head_data[62]*",
   # Gates of the change, placed and routed by the ECO
   "eco_*",
 ]
