@@ -270,6 +270,13 @@ follows.
    named in the make settings is moved past the new OR and AND-OR gates that
    follow it (section 4). The edit list is written out and its cells are
    counted against the limit before any placement.
+
+   Gates are matched by the values that they take over 4,096 random
+   patterns of the register, macro and port values, and a frozen gate is
+   found in the layout by its instance name. Timing repair in the frozen
+   flow turned the input of some inverters round, so an instance of the same
+   name can carry the complement there. A frozen gate's layout pin is
+   therefore taken only if it simulates equal to the frozen gate.
 4. Filler cells are removed. New cells are placed at the centre of their
    drivers and loads, and a gate whose only load is a register's data pin
    is placed beside that register. Every frozen instance is locked while the
@@ -299,8 +306,12 @@ follows.
    Only new cells are resized, and only nets that are routed again get
    buffers. The nets of every new cell are then routed again. The cell
    limit is checked after each repair. Filler cells are inserted again.
-8. The final DEF, GDS, netlist and parasitics are written under build/eco/,
-   and the sign-off run of section 6 follows.
+8. The final DEF, GDS, netlist and parasitics are written under build/eco/.
+   ``make eco-verify``, part of ``make eco-check``, simulates every register,
+   macro and output port input of the final netlist against the patched
+   synthesis on two draws of 4,096 random patterns, and fails on any
+   difference. The sign-off run of section 6 follows, whose equivalence and
+   RTL checks prove the same by formal means.
 
 6. Sign-Off
 ===========
@@ -392,8 +403,8 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout meets setup and hold with 146 cells added, 4 under the
-  limit (run eco-3). Its event code path keeps 9.0 ps of setup slack only
+- The ECO layout meets setup and hold with 147 cells added, 3 under the
+  limit (run eco-4). Its event code path keeps its setup slack only
   because one frozen gate, named by its synthesized instance name, is moved
   past two new gates. A new frozen netlist needs that name looked up again.
 - The list of changed registers is not confirmed by a proof.
