@@ -43,9 +43,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := reasm reasm_eco
 
-signoff: final eco
+signoff: final eco-final
 	status=0; \
-	$(MAKE) -k --no-print-directory check-layout checks eco-checks || status=1; \
+	$(MAKE) -k --no-print-directory check-layout checks eco-check eco-checks || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \

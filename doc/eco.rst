@@ -168,9 +168,10 @@ fan-in.
    * - ``u_update.u5_state[58:56]``
      - update U4
      - the next value of section 3.1
-   * - ``u_gather.g_item[0:5].entry[13:12]``
+   * - ``u_gather.g_item[0:5].entry[64k+13:64k+12]``, k = 0 to 7
      - gather
-     - forced to 11 when the returned read's CE flag is set
+     - forced to 11 when the returned read's CE flag is set, in return lane
+       0, which the rotation can place in any of the eight lanes
    * - ``u_lookup.s5_unfrag[13:12]``
      - lookup
      - no load left; kept in place on its scan chain
@@ -271,9 +272,12 @@ follows.
    follow it (section 4). The edit list is written out and its cells are
    counted against the limit before any placement.
 
-   Gates are matched by the values that they take over 4,096 random
-   patterns of the register, macro and port values, and a frozen gate is
-   found in the layout by its instance name. Timing repair in the frozen
+   Gates are matched by the values that they take over 8,192 random
+   patterns of the register, macro and port values, in eight blocks that set
+   a value to one with probabilities from 1/64 to 63/64, so that a wide AND
+   or OR still shows a change of one input. A frozen net is replaced at all
+   its loads only if every register behind it is a changed one. A frozen
+   gate is found in the layout by its instance name. Timing repair in the frozen
    flow turned the input of some inverters round, so an instance of the same
    name can carry the complement there. A frozen gate's layout pin is
    therefore taken only if it simulates equal to the frozen gate.
@@ -309,7 +313,7 @@ follows.
 8. The final DEF, GDS, netlist and parasitics are written under build/eco/.
    ``make eco-verify``, part of ``make eco-check``, simulates every register,
    macro and output port input of the final netlist against the patched
-   synthesis on two draws of 4,096 random patterns, and fails on any
+   synthesis on two other draws of the same kind, and fails on any
    difference. The sign-off run of section 6 follows, whose equivalence and
    RTL checks prove the same by formal means.
 

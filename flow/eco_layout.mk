@@ -12,6 +12,11 @@ ECO_EDIT_DIR    := $(ECO_BUILD)/edits
 ECO_ROUTE_DIR   := $(ECO_BUILD)/route
 ECO_CELL_LIMIT  ?= 150
 
+# The ECO that matches the patched synthesis needs more cells than the
+# specification allows, so the layout is built up to a higher ceiling and
+# eco-check holds it to the limit
+ECO_BUILD_LIMIT ?= 300
+
 # The frozen gate that carries the interval term fifth into the revision's
 # event code, which the cause order needs and the frozen code never read.
 # It arrives too late for two new gates (run eco-3), so it is moved past them.
@@ -47,7 +52,7 @@ $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(EC
 	mkdir -p $(@D)
 	python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_CELL_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) --edits $@.tmp --report $(@D)/report.txt
+	  --limit $(ECO_BUILD_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 
 eco-edits: $(ECO_EDIT_DIR)/edits.txt
@@ -60,7 +65,7 @@ $(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.
 	mkdir -p $(@D)
 	mkdir -p $(ORFS_WORK)
 	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< SDC=$(PROJECT_DIR)/$(FLOW_SDC) \
-	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" CELL_LIMIT=$(ECO_CELL_LIMIT) \
+	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" CELL_LIMIT=$(ECO_BUILD_LIMIT) \
 	  DONT_USE="$(FLOW_DONT_USE)",eco_apply.tcl) > $(PROJECT_DIR)/$(@D)/eco_apply.log 2>&1 \
 	  || (tail -20 $(PROJECT_DIR)/$(@D)/eco_apply.log; false)
 	grep -E "^(edits|scan chains|round)" $(@D)/eco_apply.txt
@@ -92,13 +97,17 @@ eco-final: $(ECO_FINAL_DIR)/reasm.def
 # Limits of the ECO
 # ------------------------------------------------------------------------------
 eco-check: $(ECO_FINAL_DIR)/reasm.def
+	status=0; \
 	python3 scripts/check_eco.py --frozen $(ECO_FROZEN)/final/reasm.def --eco $< \
-	  --chains $(ECO_FINAL_DIR)/scan_chains.txt --max-added $(ECO_CELL_LIMIT) --list $(ECO_FINAL_DIR)/eco_changes.txt
-	$(MAKE) --no-print-directory eco-verify
+	  --chains $(ECO_FINAL_DIR)/scan_chains.txt --max-added $(ECO_CELL_LIMIT) --list $(ECO_FINAL_DIR)/eco_changes.txt \
+	  || status=1; \
+	$(MAKE) --no-print-directory eco-verify || status=1; \
+	exit $$status
 
 # Every register, macro and port input of the ECO netlist against the patched
-# synthesis, simulated on two random draws of register and port values
-ECO_VERIFY_SEEDS ?= 1 2
+# synthesis, simulated on two random draws other than the one the edits were
+# matched on
+ECO_VERIFY_SEEDS ?= 2 3
 
 .PHONY: eco-verify
 

@@ -170,8 +170,13 @@ class Design:
 # same pattern at each port, constant and register or macro output of the same
 # name in every netlist. Nets with equal values and equal supports are taken
 # as equal; a net whose values differ surely computes another function.
-WIDTH = 4096
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
+
+# Blocks of patterns and their bias: a one with probability 1/2, or with
+# probability 2**-depth (ones False) or 1 - 2**-depth (ones True)
+BIASES = [(1, False), (1, False), (2, False), (2, True), (4, False), (4, True), (6, False), (6, True)]
+BLOCK = WIDTH // len(BIASES)
 
 
 def read_functions(liberty_paths):
@@ -211,8 +216,21 @@ class Simulator:
                 self.leaves[key] = MASK if key[1] else 0
             else:
                 generator = random.Random(f"{self.seed}:{key!r}")
-                self.leaves[key] = generator.getrandbits(WIDTH)
+                self.leaves[key] = self.biased(generator)
         return self.leaves[key]
+
+    # A wide AND or OR of unbiased values is almost always 0 or 1, which
+    # hides a change of one of its inputs. Each block of patterns therefore
+    # sets the leaves with its own probability of a one.
+    @staticmethod
+    def biased(generator):
+        value = 0
+        for block, (depth, ones) in enumerate(BIASES):
+            word = generator.getrandbits(BLOCK)
+            for _ in range(depth - 1):
+                word = word | generator.getrandbits(BLOCK) if ones else word & generator.getrandbits(BLOCK)
+            value |= word << (block * BLOCK)
+        return value
 
     @staticmethod
     def leaf(design, net):
@@ -721,8 +739,11 @@ class Rewire:
                     trial[net] = patched_net
                     before, _ = self.mismatches(self.replaced) if self.replaced else (set(), None)
                     after, affected = self.mismatches(trial)
-                    fixed = {item for item in self.fanout_points(net) if item in open_points} - after
-                    if fixed and not (after - before - open_points):
+                    # Simulation can miss a load outside the change, so a net
+                    # is replaced only if every endpoint behind it changes
+                    reach = self.fanout_points(net)
+                    fixed = {item for item in reach if item in open_points} - after
+                    if fixed and not (after - before - open_points) and reach <= set(changed):
                         self.replaced = trial
                         self.affected = affected
                         open_points -= fixed

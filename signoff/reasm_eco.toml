@@ -45,8 +45,11 @@ except = [
   "u_update.u5_key_valid",
   "u_update.event_valid",
   "u_update.event_code[2]",
-  "u_gather.g_item*entry[12]",
-  "u_gather.g_item*entry[13]",
+  # The CE patch of return lane 0 reaches every lane through the rotation
+  "u_gather.g_item*.entry[12]", "u_gather.g_item*.entry[13]", "u_gather.g_item*.entry[76]", "u_gather.g_item*.entry[77]",
+  "u_gather.g_item*.entry[140]", "u_gather.g_item*.entry[141]", "u_gather.g_item*.entry[204]", "u_gather.g_item*.entry[205]",
+  "u_gather.g_item*.entry[268]", "u_gather.g_item*.entry[269]", "u_gather.g_item*.entry[332]", "u_gather.g_item*.entry[333]",
+  "u_gather.g_item*.entry[396]", "u_gather.g_item*.entry[397]", "u_gather.g_item*.entry[460]", "u_gather.g_item*.entry[461]",
   # Registers that lose their only load, kept on their scan chains
   "u_lookup.s5_unfrag[12]",
   "u_lookup.s5_unfrag[13]",
