@@ -407,8 +407,13 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout meets setup and hold with 147 cells added, 3 under the
-  limit (run eco-4). Its event code path keeps its setup slack only
+- The ECO layout meets setup and hold, but adds 238 cells against the limit
+  of 150 (run eco-6). Its event code path keeps its setup slack only
   because one frozen gate, named by its synthesized instance name, is moved
   past two new gates. A new frozen netlist needs that name looked up again.
+- The edit list matches gates by random simulation. Sign-off's proof and the
+  ECO's own simulation on other draws still find the update's
+  ``u5_complete`` and ``u5_state[1:0]`` different from the patched
+  synthesis (runs eco-5 and eco-6), so the ECO netlist is not yet the
+  patched logic.
 - The list of changed registers is not confirmed by a proof.

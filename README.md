@@ -13,59 +13,74 @@ register behaviour in [doc/interface.rst](doc/interface.rst), the review finding
 
 ## Status
 
-The full-size design runs from RTL to a routed GDS with 16 scan chains, a clock tree and no routing violation. The
-design is **not signed off**. The whole sign-off run `signoff-3` was made with `--record` on layout `final-5`, and
-main now builds `final-8`, which keeps final-5's placement and clock tree, sizes up one inverter on the reset
-bypasses' select and is routed again; slack, electrical and clocks were run again on final-8. Every figure below names its run, and
-each run is recorded in [runs/](runs/README.rst). The open items stand in [signoff/pending](signoff/pending).
-NUM_ENGINES is 6. RTL freeze is at d722a51 (the bank-by-bank read merge and the kit-cell reset bypass, merged into
-main at 959ac26), and final-8's routed netlist is the one that the ECN revision starts from.
+Two revisions are built from this repository. `reasm` is the frozen design (RTL freeze at d722a51, merged at
+959ac26), whose layout final-8 main rebuilds byte for byte from a clean checkout. `reasm_eco` is the ECN revision of the
+specification, made as an ECO on final-8's routed database ([doc/eco.rst](doc/eco.rst)).
 
-The table gives each target against its measured figure.
+- **`reasm` is signed off by the sign-off command**: the whole run `signoff-4` with `--record`, on final-8 rebuilt in
+  a clean clone of main at daf045e, ended in SIGNOFF PASS with 28 checks passed
+  ([runs/signoff-4.txt](runs/signoff-4.txt), [runs/signoff.csv](runs/signoff.csv)). The project's own clock-slew check
+  still fails on it at three clock pins (below), so `make signoff` fails, and the item stands in
+  [signoff/pending](signoff/pending).
+- **`reasm_eco` is not signed off.** Its ECO layout (eco-6) keeps every frozen instance in place and meets setup and
+  hold, but adds 238 cells against the limit of 150, and its netlist still differs from the patched synthesis at a few
+  update registers. Its whole sign-off run is whole-eco-1.
+- Release 1.0 has not been made.
 
-| Target | Specification | Measured | Run |
+Every figure below names its run, and each run is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6.
+
+The table gives each target against its measured figure for the frozen design.
+
+| Target | Specification | Measured (`reasm`) | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items, setup +5.4 ps, hold +3.6 ps | final-8 (signoff-3 on final-5: +4.5 ps, +3.0 ps) |
-| Setup, hold (final stage's extraction) | at least 0 | +4.9 ps, +3.2 ps at the fast corner | final-8 |
-| Size | about 85,000 cells as placed (first estimate) | 80,195 synthesized, 98,886 placed, 113,510 routed (taps and fill aside); the specification's measured size | final-5 |
-| Outline | at most 129,500 um² | 374.814 x 345.060 um, 129,333 um², fixed at RTL freeze | final-5 |
-| Starting utilisation | 62% | 62.11% at the floorplan, 64.07% routed | final-5 |
-| SLVT share | at most 28% | 10.5% | final-5 |
-| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | final-8, signoff-3 |
-| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920, shifted through | final-8 |
-| Macro clock lead | about 25 ps | 34.8 ps (slow), 17.4 ps (fast) | final-5 |
-| Static IR drop, 40 um bumps | at most 3% | 2.64% (VDD), 2.70% (VSS) | signoff-3 |
-| Crossings, LVS, equivalence, RTL match, gate simulation | pass | pass | signoff-3 |
-| Port skew at port registers | within 5% of the period (37.0 ps) | 26.7 ps (final-8), 25.6 ps (final-5) | final-8, signoff-3 |
-| Slew, capacitance, port buffers | within limits | pass on final-8; final-5 had 4 pins over at the reset bypass select (357 ps against 320) | final-8, signoff-3 |
-| Clock-path slew | at most 75 ps at every tree pin | 3 of 33,658 pins over at the slow corner, worst 80.8 ps — **open** | final-8 |
-| DRC | no class beyond a stock block's | pass on two draws of 266 windows each (seed 1 and the whole run's), no V6 spacing marker left | drc-1, signoff-3 |
-| Ingress stall cycles | 0 | 0 | signoff-3 |
-| Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-3 |
-| Bench, coverage | all pass, 90% | 16 of 16, pass | signoff-3 |
-| Mutants | both bars | 93.3% and 95.0% caught; survivors 17 and 98 cannot change an output, 29 (reset bypass select) has no test yet — **open** | signoff-3 |
-| Sign-off record | runs/signoff.csv | written by signoff-3 (15 figures) | signoff-3 |
-| ECN revision (ECO) | 150 cells, under 1% moved, signed off | 146 cells, none moved, routed clean, setup +4.9 ps, hold +1.6 ps; not signed off — **open** | eco-3 |
+| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items, setup +5.4 ps, hold +3.6 ps | signoff-4 |
+| Setup, hold (final stage's extraction) | at least 0 | +4.9 ps (slow), +3.2 ps (fast) | final-8 |
+| Size | about 85,000 cells as placed (first estimate) | 80,151 synthesized, 98,886 placed, 113,510 routed (taps and fill aside); the specification's measured size | signoff-4, final-5 |
+| Outline | at most 129,500 um² | 374.814 x 345.060 um, 129,333 um², fixed at RTL freeze | signoff-4 |
+| Starting utilisation | 62% | 62.11% at the floorplan, 63.67% routed (sign-off's count) | final-5, signoff-4 |
+| SLVT share | at most 28% | 10.54% | project check on final-8 |
+| Routing | clean, signals on M1 to M7 | 0 violations, no global-route overflow | signoff-4 |
+| Scan | 16 chains within 10% | 16 chains of 1,919 to 1,920, shifted through | project check on final-8 |
+| Static IR drop, 40 um bumps | at most 3% | 2.64% (VDD), 2.70% (VSS) | signoff-4 |
+| Power, sustained run | (no limit) | 451.7 mW, 362.7 mW of it in the macros | signoff-4 |
+| Crossings, LVS, equivalence, RTL match, gate simulation | pass | pass | signoff-4 |
+| Port skew at port registers | within 5% of the period (37.0 ps) | 26.7 ps | signoff-4 |
+| Slew, capacitance, port buffers | within limits | 13 of 13 | signoff-4 |
+| Clock-path slew | at most 75 ps at every tree pin | 3 of 33,658 pins over at the slow corner, worst 80.8 ps — **open** | project check on final-8 |
+| DRC | no class beyond a stock block's | pass on 266 windows (and on seed 1's draw, drc-1, of final-5) | signoff-4 |
+| Ingress stall cycles | 0 | 0 | signoff-4 |
+| Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-4 |
+| Bench, coverage | all pass, 90% | 16 of 16; lines 99.9%, branches 99.6% | signoff-4 |
+| Mutants | both bars | 96.7% and 95.0% caught; survivors 17 and 98 cannot change an output (mutants-3) | signoff-4 |
+| Hand-off views | both corners, read back | built and read back; setup +9.8 ps, hold +3.2 ps with an ideal clock edge | views-3 |
+
+The ECN revision's figures are given in the table below.
+
+| Target | Limit | Measured (`reasm_eco`) | Run |
+|---|---|---|---|
+| Cells added by the ECO | at most 150 | 238 (211 in the edit list, the rest timing repair; 35 frozen gates removed) — **open** | eco-6 |
+| Frozen instances moved | under 1% (1,136) | 0 moved, 0 resized | eco-6 |
+| Macros, clock tree | unchanged | 44 macros, 1,364 clock cells and 1,366 clock nets unchanged | eco-6 |
+| New flip-flops | on existing clock leaves and chains, chains within 10% | 25, on leaf nets of the frozen tree; 16 chains of 1,919 to 1,937 | eco-6 |
+| Function | equal to the patched RTL | simulation differs at `u5_complete` and `u5_state[0]` on one of two draws; the proof of eco-5 found 11 update registers different — **open** | eco-5, eco-6 |
+| Setup, hold (final stage's extraction) | at least 0 | +4.9 ps (slow), +1.5 ps (fast) | eco-6 |
+| Bench with the ECN cases, on the RTL | all pass, both throughput goals | 16 of 16; 0 stall cycles, 0.9666 cycles per beat | mutants-4 (patched copy) |
+| Whole sign-off | SIGNOFF PASS | whole-eco-1 | whole-eco-1 |
 
 ### Open
 
-- Clock-path slew: three pins below one leaf net exceed the 75 ps limit at the slow corner by up to 5.8 ps, because the
-  net's BUFx24 driver spans 107 and 112 um. Sizing to 65 ps and to 55 ps left them, and a net split met the limit but
-  moved the port registers 80 ps, so it was taken back (final-4, final-5, final-6 in runs/).
-- The whole run signoff-3 was made on final-5. main builds final-8, which keeps final-5's placement and clock tree,
-  sizes up the reset bypasses' select inverter and is routed again; slack, electrical and clocks were run on final-8,
-  the other checks were not repeated.
-- signoff-3 ended in SIGNOFF FAIL with 25 checks passed. Electrical failed on final-5's reset bypass select, which
-  final-8 mends (electrical 13 of 13 there); clocks, drc and record failed only on pending rows that the run showed
-  stale, and those rows are gone. A whole run on final-8 has not been made.
-- Mutant 29 of signoff-3's draw, new with the restructured RTL, survives: it passes `rst_n` into the `reg_clk`
-  domain without its synchronizer on assertion. A bench check that `reg_ack` moves only at `reg_clk` edges did not
-  catch it (signoff-3 in runs/), and no test kills it yet.
-- ECN revision: the ECO on the routed database (make eco) adds 146 cells on a copy of final-8, moves no frozen cell,
-  routes clean and meets setup and hold in the final stage's report (eco-3). No sign-off run of `reasm_eco` has been
-  made, and its hand-off views and the release are not built.
-- The ECN reviewer's findings are recorded with their fixes in doc/design_review.rst; the changed-register list of
-  the ECO rests on reading the RTL change, since the equivalence run that was to confirm it ended undecided.
+- Clock-path slew (both revisions): three pins below one leaf net exceed the 75 ps limit at the slow corner by up to
+  5.8 ps, because the net's BUFx24 driver spans 107 and 112 um. Sizing to 65 ps and to 55 ps left them, and a net split
+  met the limit but moved the port registers 80 ps, so it was taken back (final-4, final-5, final-6 in runs/). The
+  sign-off command's own clock slew item (42.2 ps at the typical corner) passes.
+- `reasm_eco`: the ECO builds the patched logic by copying the patched synthesis's gates and reusing frozen gates
+  that simulate equal. Sign-off's proof showed that eco-3's netlist was not the patched logic (252 registers). Three
+  rounds of fixes (eco-4 to eco-6 in runs/) brought that to a few registers of the update's cause and state logic, but
+  raised the cells added to 238 against 150. A proof-based match, or a hand-written edit of the update's ECN term, is
+  the next step.
+- Release 1.0 (`signoff run --release` on both configurations and a clean clone's `make signoff`) has not been made.
+- Hold at the fast corner is +3.6 ps (`reasm`), less than the 4 to 6 ps by which flat timing at a chip can read hold
+  worse than the block alone ([doc/integration.rst](doc/integration.rst), section 9).
 
 ## Layout of the repository
 
