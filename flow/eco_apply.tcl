@@ -179,6 +179,9 @@ foreach phase {cell net move pin} {
       }
       flop {
         lassign $line - name master gate
+        # The list reading drops the escapes of the register's bus index,
+        # which the database keeps in the frozen flip-flops' names
+        set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
         set inst [odb::dbInst_create $block [must [$db findMaster $master] "master $master"] $name]
         lappend new $inst
         lappend flops [list $inst [must [$block findInst $gate] "clock gate $gate"]]

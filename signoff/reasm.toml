@@ -4,6 +4,10 @@
 # =============================================================================
 
 include = ["signoff/reasm.limits.toml", "signoff/reasm.power.toml"]
+
+# The timing audit of 139,000 endpoints used its whole 60 minutes in
+# signoff-4, and ran out of them in whole-eco-1, so every time-out is doubled
+patience = 6
 design  = "design.json"
 
 [files]
