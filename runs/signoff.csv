@@ -14,3 +14,13 @@ reasm,setup_slack_ns,0.005407
 reasm,synth_cells,80151
 reasm,timed_endpoints,139139
 reasm,wire_length_um,1.90404e+06
+reasm_eco,bench_egress_cycles_per_beat,0.9666
+reasm_eco,bench_ingress_stall_cycles,0
+reasm_eco,cell_area_um2,19277
+reasm_eco,core_area_um2,126242
+reasm_eco,die_area_um2,129333
+reasm_eco,hold_slack_ns,-0.010119
+reasm_eco,period_ns,0.7407
+reasm_eco,setup_slack_ns,0.005035
+reasm_eco,synth_cells,80837
+reasm_eco,wire_length_um,1.90931e+06

@@ -22,9 +22,11 @@ specification, made as an ECO on final-8's routed database ([doc/eco.rst](doc/ec
   ([runs/signoff-4.txt](runs/signoff-4.txt), [runs/signoff.csv](runs/signoff.csv)). The project's own clock-slew check
   still fails on it at three clock pins (below), so `make signoff` fails, and the item stands in
   [signoff/pending](signoff/pending).
-- **`reasm_eco` is not signed off.** Its ECO layout (eco-6) keeps every frozen instance in place and meets setup and
-  hold, but adds 238 cells against the limit of 150, and its netlist still differs from the patched synthesis at a few
-  update registers. Its whole sign-off run is whole-eco-1.
+- **`reasm_eco` is not signed off.** Its whole run `whole-eco-1` with `--record`, on the ECO layout eco-6 at bbccab4, ended in
+  SIGNOFF FAIL with 17 checks passed and 12 failed ([runs/whole-eco-1.txt](runs/whole-eco-1.txt)), each listed in
+  [signoff/pending](signoff/pending). The ECO keeps every frozen instance in place, but adds 238 cells against the
+  limit of 150, and six update registers still have their frozen logic, so the ECO netlist fails the proof and the
+  gate-level bench on the ECN cases.
 - Release 1.0 has not been made.
 
 Every figure below names its run, and each run is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6.
@@ -62,10 +64,11 @@ The ECN revision's figures are given in the table below.
 | Frozen instances moved | under 1% (1,136) | 0 moved, 0 resized | eco-6 |
 | Macros, clock tree | unchanged | 44 macros, 1,364 clock cells and 1,366 clock nets unchanged | eco-6 |
 | New flip-flops | on existing clock leaves and chains, chains within 10% | 25, on leaf nets of the frozen tree; 16 chains of 1,919 to 1,937 | eco-6 |
-| Function | equal to the patched RTL | simulation differs at `u5_complete` and `u5_state[0]` on one of two draws; the proof of eco-5 found 11 update registers different — **open** | eco-5, eco-6 |
+| Function | equal to the patched RTL | 6 update registers differ in the proof; the gate-level bench fails the ECN cases of three runs — **open** | whole-eco-1 |
 | Setup, hold (final stage's extraction) | at least 0 | +4.9 ps (slow), +1.5 ps (fast) | eco-6 |
-| Bench with the ECN cases, on the RTL | all pass, both throughput goals | 16 of 16; 0 stall cycles, 0.9666 cycles per beat | mutants-4 (patched copy) |
-| Whole sign-off | SIGNOFF PASS | whole-eco-1 | whole-eco-1 |
+| Bench with the ECN cases, on the patched RTL | all pass, both throughput goals | 16 of 16; 0 stall cycles, 0.9666 cycles per beat | whole-eco-1 |
+| Static drop, DRC, routing, LVS | as `reasm` | DRC, routing and LVS pass; the drop did not run | whole-eco-1 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 passed; equiv, rtl, gatesim, frozen, parasitics, slack (hold -10.1 ps), power, ir fail, and four timing-audit checks timed out — **open** | whole-eco-1 |
 
 ### Open
 
@@ -75,9 +78,11 @@ The ECN revision's figures are given in the table below.
   sign-off command's own clock slew item (42.2 ps at the typical corner) passes.
 - `reasm_eco`: the ECO builds the patched logic by copying the patched synthesis's gates and reusing frozen gates
   that simulate equal. Sign-off's proof showed that eco-3's netlist was not the patched logic (252 registers). Three
-  rounds of fixes (eco-4 to eco-6 in runs/) brought that to a few registers of the update's cause and state logic, but
-  raised the cells added to 238 against 150. A proof-based match, or a hand-written edit of the update's ECN term, is
-  the next step.
+  rounds of fixes (eco-4 to eco-6 in runs/) brought that to six registers of the update, which random patterns never
+  show changed, but raised the cells added to 238 against 150. A proof-based match, or a hand-written edit of the
+  update's ECN term, is the next step. whole-eco-1 also found the new flip-flops' names written without the escapes of
+  their bus index (88 nets without parasitics, power and drop not run) and hold misses on their scan paths; the name
+  is fixed in the ECO script, which has not been signed off since.
 - Release 1.0 (`signoff run --release` on both configurations and a clean clone's `make signoff`) has not been made.
 - Hold at the fast corner is +3.6 ps (`reasm`), less than the 4 to 6 ps by which flat timing at a chip can read hold
   worse than the block alone ([doc/integration.rst](doc/integration.rst), section 9).
