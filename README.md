@@ -9,7 +9,9 @@ register behaviour in [doc/interface.rst](doc/interface.rst), the review finding
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/final.png" width="360" alt="routed layout">
+<img src="doc/images/final.png" width="360" alt="routed layout of final-8">
+
+The picture is final-8, the signed-off layout of `reasm`, as `make doc/images/final.png` writes it from the final stage.
 
 ## Status
 
