@@ -83,8 +83,9 @@ The ECN revision's figures are given in the table below.
   rounds of fixes (eco-4 to eco-6 in runs/) brought that to six registers of the update, which random patterns never
   show changed, but raised the cells added to 238 against 150. A proof-based match, or a hand-written edit of the
   update's ECN term, is the next step. whole-eco-1 also found the new flip-flops' names written without the escapes of
-  their bus index (88 nets without parasitics, power and drop not run) and hold misses on their scan paths; the name
-  is fixed in the ECO script, which has not been signed off since.
+  their bus index (88 nets without parasitics, power and drop not run) and hold misses on their scan paths. main now
+  builds eco-7, which escapes the names: sign-off's parasitics and slack checks pass on it (hold +0.5 ps), and the
+  other checks have not been run on it.
 - Release 1.0 (`signoff run --release` on both configurations and a clean clone's `make signoff`) has not been made.
 - Hold at the fast corner is +3.6 ps (`reasm`), less than the 4 to 6 ps by which flat timing at a chip can read hold
   worse than the block alone ([doc/integration.rst](doc/integration.rst), section 9).
