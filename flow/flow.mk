@@ -44,7 +44,7 @@ ORFS = mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) --no-print-directory 
 pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/$(2)
 
-.PHONY: synth floorplan place cts route final early check-floorplan check-layout equivalence hold-report
+.PHONY: synth floorplan place cts route clock-route final early check-floorplan check-layout equivalence hold-report
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -152,14 +152,40 @@ BUFFER_ROW_HEIGHT = $(shell awk '/^MACRO fakeram7_256x256/ {found = 1} found && 
                       $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef)
 
 # ------------------------------------------------------------------------------
+# Clock route: far clock buffers moved up routed nets over the slew aim
+# ------------------------------------------------------------------------------
+# The aim keeps CLOCK_SLEW_MARGIN below the constraints' clock-path limit. A
+# moved buffer goes CLOCK_MOVE_FRACTION of the way to its net's driver and
+# becomes a CLOCK_MOVE_SIZE of its own threshold voltage. Half the way moved
+# the arrival at the net's other branches by up to 10 ps, and this fraction by
+# up to 5.7 ps at the slow corner (run final-9).
+CLOCK_ROUTE_DIR     := $(REASM_BUILD)/clock_route
+CLOCK_SLEW_MARGIN   := 5
+CLOCK_MOVE_FRACTION := 0.35
+CLOCK_MOVE_SIZE     := BUFx6f
+FILL_CELL_LIST      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                         $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+$(CLOCK_ROUTE_DIR)/reasm.odb: $(REASM_BUILD)/route/reasm.odb flow/clock_route.tcl flow/clock_arrival.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$< OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC) \
+	  SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) MOVE_FRACTION=$(CLOCK_MOVE_FRACTION) MOVE_SIZE=$(CLOCK_MOVE_SIZE) \
+	  FILL_CELLS="$(FILL_CELL_LIST)",clock_route.tcl) > $(PROJECT_DIR)/$(@D)/clock_route.log 2>&1 \
+	  || (tail -20 $(PROJECT_DIR)/$(@D)/clock_route.log; false)
+	cp $(REASM_BUILD)/route/reasm.sdc $(@D)/reasm.sdc
+	cat $(@D)/clock_route.txt
+
+clock-route: $(CLOCK_ROUTE_DIR)/reasm.odb
+
+# ------------------------------------------------------------------------------
 # Final: metal fill where the kit asks for it, reports, DEF, netlist and GDS
 # ------------------------------------------------------------------------------
 FINAL_DIR := $(REASM_BUILD)/final
 
-$(FINAL_DIR)/reasm.def: $(REASM_BUILD)/route/reasm.odb flow/final_report_pre.tcl flow/write_def.tcl flow/save_image.tcl flow/scan_trace.tcl \
+$(FINAL_DIR)/reasm.def: $(CLOCK_ROUTE_DIR)/reasm.odb flow/final_report_pre.tcl flow/write_def.tcl flow/save_image.tcl flow/scan_trace.tcl \
                         flow/report_final.tcl flow/clock_arrival.tcl
-	cp $(REASM_BUILD)/route/reasm.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(REASM_BUILD)/route/reasm.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(CLOCK_ROUTE_DIR)/reasm.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(CLOCK_ROUTE_DIR)/reasm.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/final_report_pre.tcl
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/reasm.gds
