@@ -301,10 +301,12 @@ hold through the block must be judged flat, not from the Liberty model
 alone.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
-transitions. The project's clock-slew check finds three clock pins over it
-at the slow corner on both revisions, all below the leaf net
-``clknet_leaf_6_clk`` and at most 80.8 ps. A chip that applies the same
-limit in flat timing will see them.
+transitions. On the views of final-8 and of the ECN revision, three clock
+pins below the leaf net ``clknet_leaf_6_clk`` exceed it at the slow corner
+(at most 80.8 ps), and a chip that applies the same limit in flat timing
+will see them. The frozen design's layout final-9 moves one clock buffer on
+that net and meets the limit (67.0 ps), and its views have not yet been
+written.
 
 10. Not Checked
 ===============

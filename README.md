@@ -22,8 +22,9 @@ specification, made as an ECO on final-8's routed database ([doc/eco.rst](doc/ec
 - **`reasm` is signed off by the sign-off command**: the whole run `signoff-4` with `--record`, on final-8 rebuilt in
   a clean clone of main at daf045e, ended in SIGNOFF PASS with 28 checks passed
   ([runs/signoff-4.txt](runs/signoff-4.txt), [runs/signoff.csv](runs/signoff.csv)). The project's own clock-slew check
-  still fails on it at three clock pins (below), so `make signoff` fails, and the item stands in
-  [signoff/pending](signoff/pending).
+  failed on final-8 at three clock pins. main now builds final-9, which is final-8 with one far clock buffer moved by the
+  clock-route stage: the clock-slew check passes there (worst 67.0 ps), and sign-off's parasitics, slack and electrical
+  checks pass (setup +4.9 ps, hold +3.3 ps). Its clocks check and the whole sign-off have not been run on final-9.
 - **`reasm_eco` is not signed off.** Its whole run `whole-eco-1` with `--record`, on the ECO layout eco-6 at bbccab4, ended in
   SIGNOFF FAIL with 17 checks passed and 12 failed ([runs/whole-eco-1.txt](runs/whole-eco-1.txt)), each listed in
   [signoff/pending](signoff/pending). The ECO keeps every frozen instance in place, but adds 238 cells against the
@@ -50,7 +51,7 @@ The table gives each target against its measured figure for the frozen design.
 | Crossings, LVS, equivalence, RTL match, gate simulation | pass | pass | signoff-4 |
 | Port skew at port registers | within 5% of the period (37.0 ps) | 26.7 ps | signoff-4 |
 | Slew, capacitance, port buffers | within limits | 13 of 13 | signoff-4 |
-| Clock-path slew | at most 75 ps at every tree pin | 3 of 33,658 pins over at the slow corner, worst 80.8 ps — **open** | project check on final-8 |
+| Clock-path slew | at most 75 ps at every tree pin | 0 of 33,658 pins over, worst 67.0 ps (slow), 58.7 ps (fast) | project check on final-9 |
 | DRC | no class beyond a stock block's | pass on 266 windows (and on seed 1's draw, drc-1, of final-5) | signoff-4 |
 | Ingress stall cycles | 0 | 0 | signoff-4 |
 | Egress cycles per buffer beat | at most 1.0 | 0.9666 | signoff-4 |
@@ -74,10 +75,9 @@ The ECN revision's figures are given in the table below.
 
 ### Open
 
-- Clock-path slew (both revisions): three pins below one leaf net exceed the 75 ps limit at the slow corner by up to
-  5.8 ps, because the net's BUFx24 driver spans 107 and 112 um. Sizing to 65 ps and to 55 ps left them, and a net split
-  met the limit but moved the port registers 80 ps, so it was taken back (final-4, final-5, final-6 in runs/). The
-  sign-off command's own clock slew item (42.2 ps at the typical corner) passes.
+- Clock-path slew: final-9 passes the project's check (final-9 in runs/), but the ECO layout is still built on
+  final-8's database and keeps its three pins over the limit until it is rebuilt on final-9. final-9 has not yet been
+  through sign-off's clocks check or a whole sign-off run.
 - `reasm_eco`: the ECO builds the patched logic by copying the patched synthesis's gates and reusing frozen gates
   that simulate equal. Sign-off's proof showed that eco-3's netlist was not the patched logic (252 registers). Three
   rounds of fixes (eco-4 to eco-6 in runs/) brought that to six registers of the update, which random patterns never
