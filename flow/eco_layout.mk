@@ -48,7 +48,7 @@ $(ECO_SYNTH)/reasm.v: $(ECO_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(MAKE) --no-print-directory eco-synth
 
 $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(ECO_FROZEN)/final/reasm.def \
-                           scripts/eco_netlist.py scripts/netlist.py
+                           scripts/eco_netlist.py scripts/eco_proof.py scripts/netlist.py
 	mkdir -p $(@D)
 	python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \

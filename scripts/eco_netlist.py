@@ -11,9 +11,11 @@ import random
 import re
 import sys
 from collections import defaultdict
+from types import SimpleNamespace
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from netlist import NetlistError, read_netlist  # noqa: E402
+from eco_proof import Prover, ProofError, function_texts  # noqa: E402
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|ASYNC_DFF|fake)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
@@ -204,11 +206,17 @@ def read_functions(liberty_paths):
     return functions
 
 
+# Counterexamples of failed proofs take the first patterns, so that later
+# matches see the differences that random values missed.
+PATTERNS_MAX = BLOCK
+
+
 class Simulator:
-    def __init__(self, functions, seed=1):
+    def __init__(self, functions, seed=1, patterns=()):
         self.functions = functions
         self.seed = seed
         self.leaves = {}
+        self.patterns = list(patterns)[:PATTERNS_MAX]
 
     def leaf_value(self, key):
         if key not in self.leaves:
@@ -216,7 +224,11 @@ class Simulator:
                 self.leaves[key] = MASK if key[1] else 0
             else:
                 generator = random.Random(f"{self.seed}:{key!r}")
-                self.leaves[key] = self.biased(generator)
+                value = self.biased(generator)
+                for index, pattern in enumerate(self.patterns):
+                    if key in pattern:
+                        value = value & ~(1 << index) | (pattern[key] << index)
+                self.leaves[key] = value
         return self.leaves[key]
 
     # A wide AND or OR of unbiased values is almost always 0 or 1, which
@@ -326,11 +338,14 @@ def endpoints(design):
 class Patch:
     """Builds the edit list that copies the patched fan-in into the layout."""
 
-    def __init__(self, frozen, patched, layout, simulator, scan_masters, inverter):
+    def __init__(self, frozen, patched, layout, simulator, scan_masters, inverter, prover, counterexamples):
         self.frozen = frozen
         self.patched = patched
         self.layout = layout
         self.simulator = simulator
+        self.prover = prover
+        self.counterexamples = counterexamples
+        self.proofs = {}
         self.scan_masters = scan_masters
         self.inverter = inverter
         self.frozen_by_value = defaultdict(list)
@@ -348,6 +363,18 @@ class Patch:
         self.lines = []
         self.reused = 0
         self.ties = {}
+
+    # Simulation only proposes a match; a match is taken once the solver
+    # proves it, and a counterexample joins the patterns of the next round
+    def proved(self, design_a, net_a, design_b, net_b, inverted=False):
+        key = (design_a.label, design_a.through_buffers(net_a), design_b.label,
+               design_b.through_buffers(net_b), inverted)
+        if key not in self.proofs:
+            result = self.prover.equal(design_a, net_a, design_b, net_b, inverted)
+            if isinstance(result, dict):
+                self.counterexamples.append(result)
+            self.proofs[key] = result is True
+        return self.proofs[key]
 
     # Source of a frozen net in the layout: its driver's pin there
     def layout_source(self, net):
@@ -369,20 +396,38 @@ class Patch:
             return None
         # Timing repair can turn an inverter's input round, so a pin of the
         # same name may carry the complement: take it only if it simulates equal
-        if self.simulator.value(self.layout, placed.pins[driver[1]][0]) != self.simulator.value(self.frozen, net):
+        if self.simulator.value(self.layout, placed.pins[driver[1]][0]) != self.simulator.value(self.frozen, net) or \
+                not self.proved(self.layout, placed.pins[driver[1]][0], self.frozen, net):
             return None
         return f"inst:{database_name(inst.name)}/{driver[1]}"
+
+    # A load pin of a frozen net that the layout still has, on the same net
+    def pin_usable(self, inst_name, pin, frozen_net):
+        inst = self.frozen.instances[inst_name]
+        placed = self.layout.instances.get(inst_name)
+        if placed is None or not placed.pins.get(pin):
+            return False
+        same = (SEQUENTIAL.match(inst.cell) and SEQUENTIAL.match(placed.cell)) or \
+            function_of(inst.cell) == function_of(placed.cell)
+        if not same:
+            return False
+        layout_net = placed.pins[pin][0]
+        return self.simulator.value(self.layout, layout_net) == self.simulator.value(self.frozen, frozen_net) and \
+            self.proved(self.layout, layout_net, self.frozen, frozen_net)
 
     def source(self, net, frozen_net=None):
         """The layout source of a patched net, adding cells where none serves.
 
         frozen_net is the net that the same pin has in the frozen netlist."""
+        if net in CONSTANTS:
+            return self.tie("TIEHIx1_ASAP7_75t_R" if net.endswith("1") else "TIELOx1_ASAP7_75t_R")
         net = self.patched.through_buffers(net)
         if net in self.sources:
             return self.sources[net]
         found = None
         if frozen_net is not None and \
-                self.simulator.value(self.frozen, frozen_net) == self.simulator.value(self.patched, net):
+                self.simulator.value(self.frozen, frozen_net) == self.simulator.value(self.patched, net) and \
+                self.proved(self.frozen, frozen_net, self.patched, net):
             found = self.layout_source(frozen_net)
             if found:
                 self.reused += 1
@@ -488,6 +533,8 @@ class Patch:
                     support = self.simulator.support(self.patched, net)
                 if self.simulator.support(self.frozen, candidate) != support:
                     continue
+                if not self.proved(self.frozen, candidate, self.patched, net, inverted):
+                    continue
                 self.reused += 1
                 if not inverted:
                     return found
@@ -500,6 +547,87 @@ class Patch:
                 self.inverted += 1
                 return f"new:{output}"
         return None
+
+    # One new gate of the frozen endpoint net and one other frozen net,
+    # where that gives the patched function. Returns the plan, or None.
+    TWO_INPUT = (("OR2x2_ASAP7_75t_R", "or", False), ("AND2x2_ASAP7_75t_R", "and", False),
+                 ("NOR2x1_ASAP7_75t_R", "or", True), ("NAND2x1_ASAP7_75t_R", "and", True),
+                 ("XOR2x2_ASAP7_75t_R", "xor", False), ("XNOR2x2_ASAP7_75t_R", "xor", True))
+
+    def two_input(self, frozen_net, patched_net):
+        old = self.simulator.value(self.frozen, frozen_net)
+        target = self.simulator.value(self.patched, patched_net)
+        if old == target or self.layout_source(frozen_net) is None:
+            return None
+        support = self.simulator.support(self.patched, patched_net)
+        for key in support:
+            if key[0] == "state" and key[1] not in self.frozen.registers:
+                return None
+        for cell, kind, inverted in self.TWO_INPUT:
+            if cell not in self.layout.directions:
+                continue
+            want = target ^ MASK if inverted else target
+            if kind == "or" and old & ~want & MASK or kind == "and" and want & ~old & MASK:
+                continue
+            for net in self.computable(support):
+                value = self.simulator.value(self.frozen, net)
+                if kind == "or" and (old | value) != want or kind == "and" and (old & value) != want or \
+                        kind == "xor" and (old ^ value) != want:
+                    continue
+                if net == self.frozen.through_buffers(frozen_net) or self.layout_source(net) is None:
+                    continue
+                literal = self.prover.gate(kind, (self.prover.literal(self.frozen, frozen_net),
+                                                  self.prover.literal(self.frozen, net)))
+                found = self.prover.differ([(-literal if inverted else literal,
+                                             self.prover.literal(self.patched, patched_net))])
+                if found is None:
+                    return cell, frozen_net, net
+                if found != "undecided":
+                    self.counterexamples.append(found[1])
+        return None
+
+    # Frozen nets that are functions of the given leaves alone
+    def computable(self, support):
+        if not hasattr(self, "leaf_nets"):
+            self.leaf_nets = defaultdict(list)
+            for net in self.frozen.driver:
+                if net == self.frozen.through_buffers(net):
+                    key, _ = self.simulator.leaf(self.frozen, net)
+                    if key is not None:
+                        self.leaf_nets[key].append(net)
+        found = set()
+        stack = [net for key in support for net in self.leaf_nets.get(key, [])]
+        order = []
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            order.append(net)
+            for inst_name, _ in self.frozen.loads.get(net, []):
+                inst = self.frozen.instances[inst_name]
+                if SEQUENTIAL.match(inst.cell) or TIE.match(inst.cell):
+                    continue
+                inputs = [self.frozen.through_buffers(inst.pins[pin][0]) for pin in self.frozen.input_pins(inst)
+                          if inst.pins[pin]]
+                if all(item in found or item.startswith("const:") for item in inputs):
+                    for output, nets in inst.pins.items():
+                        if self.frozen.directions[inst.cell][output] == "OUTPUT" and nets:
+                            stack.append(self.frozen.through_buffers(nets[0]))
+        return order
+
+    def two_input_edit(self, plan):
+        cell, frozen_net, net = plan
+        key = ("two", cell, self.frozen.through_buffers(frozen_net), self.frozen.through_buffers(net))
+        if key not in self.sources:
+            number = len(self.new_cells) + 1
+            name, output = f"eco_{number}", f"eco_net_{number}"
+            self.new_cells[f"two:{frozen_net}:{net}"] = name
+            self.served[name] = self.current
+            self.lines += [f"cell {name} {cell}", f"net {output} {name} Y",
+                           f"pin {name} A {self.layout_source(frozen_net)}", f"pin {name} B {self.layout_source(net)}"]
+            self.sources[key] = f"new:{output}"
+        return self.sources[key]
 
     def tie(self, cell):
         if cell not in self.ties:
@@ -614,22 +742,36 @@ class Patch:
 # Rewiring
 # -----------------------------------------------------------------------------
 # Where the change enters a cone, a frozen net is replaced by the patched
-# function at every load: the new logic is built once and the frozen gates
-# behind it are kept. A replacement is taken only if, by simulation, it makes
-# changed endpoints match the patched netlist and breaks no other one.
+# function, at every load or only at the loads whose registers all change, so
+# that the new logic is built once and the frozen gates behind it are kept.
+# Constants stand in where an input drops out of the patched function. A
+# replacement is taken only if, by simulation, it makes changed endpoints
+# match the patched netlist and breaks no other one; the proof of the whole
+# edit list comes after.
+CONSTANTS = ("const:0", "const:1")
+RANKED = 6
+
+
 class Rewire:
-    def __init__(self, frozen, patched, simulator, frozen_points, patched_points, matchable):
+    def __init__(self, frozen, patched, simulator, frozen_points, patched_points, matchable, pin_usable):
         self.frozen = frozen
         self.patched = patched
         self.simulator = simulator
         self.frozen_points = frozen_points
         self.patched_points = patched_points
         self.matchable = matchable
+        self.pin_usable = pin_usable
         self.replaced = {}
+        self.pins = {}
         self.affected = set()
         self.endpoints_of = defaultdict(list)
         for point, net in frozen_points.items():
             self.endpoints_of[frozen.through_buffers(net)].append(point)
+
+    def outputs(self, inst_name):
+        inst = self.frozen.instances[inst_name]
+        return [self.frozen.through_buffers(nets[0]) for output, nets in inst.pins.items()
+                if self.frozen.directions[inst.cell][output] == "OUTPUT" and nets]
 
     def fanout(self, nets):
         found = set()
@@ -643,12 +785,21 @@ class Rewire:
                 inst = self.frozen.instances[inst_name]
                 if SEQUENTIAL.match(inst.cell):
                     continue
-                for output, nets_out in inst.pins.items():
-                    if self.frozen.directions[inst.cell][output] == "OUTPUT" and nets_out:
-                        stack.append(self.frozen.through_buffers(nets_out[0]))
+                stack.extend(self.outputs(inst_name))
         return found
 
-    def evaluate(self, net, overrides, affected, cache):
+    def load_points(self, inst_name, pin):
+        """Endpoints that one load pin reaches."""
+        inst = self.frozen.instances[inst_name]
+        if SEQUENTIAL.match(inst.cell):
+            key = inst.name if inst.cell.startswith("fake") else register_name(inst.name)
+            return {(key, pin)}
+        points = set()
+        for current in self.fanout(self.outputs(inst_name)):
+            points.update(self.endpoints_of.get(current, []))
+        return points
+
+    def evaluate(self, net, overrides, pin_values, affected, cache):
         net = self.frozen.through_buffers(net)
         if net in overrides:
             return overrides[net]
@@ -658,23 +809,40 @@ class Rewire:
             return cache[net]
         driver = self.frozen.driver[net]
         inst = self.frozen.instances[driver[0]]
-        values = {pin: self.evaluate(inst.pins[pin][0], overrides, affected, cache) if inst.pins[pin] else 0
-                  for pin in self.frozen.input_pins(inst)}
+        values = {}
+        for pin in self.frozen.input_pins(inst):
+            if (inst.name, pin) in pin_values:
+                values[pin] = pin_values[(inst.name, pin)]
+            else:
+                values[pin] = self.evaluate(inst.pins[pin][0], overrides, pin_values, affected, cache) \
+                    if inst.pins[pin] else 0
         code = self.simulator.functions[(function_of(inst.cell), driver[1])]
         cache[net] = eval(code, {}, values) & MASK
         return cache[net]
 
-    def mismatches(self, replaced):
-        overrides = {net: self.simulator.value(self.patched, patched_net) for net, patched_net in replaced.items()}
-        affected = self.fanout(overrides)
-        cache = {}
+    def mismatches(self, replaced, pins):
+        value = lambda net: self.simulator.value(self.patched, net)
+        overrides = {net: value(patched_net) for net, patched_net in replaced.items()}
+        pin_values = {load: value(patched_net) for load, patched_net in pins.items()}
+        starts = list(overrides)
         result = set()
+        for (inst_name, pin), pin_value in pin_values.items():
+            if SEQUENTIAL.match(self.frozen.instances[inst_name].cell):
+                point = next(iter(self.load_points(inst_name, pin)))
+                if point in self.patched_points and pin_value != value(self.patched_points[point]):
+                    result.add(point)
+            else:
+                starts += self.outputs(inst_name)
+        affected = self.fanout(starts)
+        cache = {}
         for net in affected:
             for point in self.endpoints_of.get(net, []):
                 if point not in self.patched_points or (point[1] == "CLK" and point[0] != "port"):
                     continue
-                wanted = self.simulator.value(self.patched, self.patched_points[point])
-                if self.evaluate(net, overrides, affected, cache) != wanted:
+                if point[0] != "port" and (self.frozen.registers[point[0]].name, point[1]) in pin_values:
+                    continue
+                wanted = value(self.patched_points[point])
+                if self.evaluate(net, overrides, pin_values, affected, cache) != wanted:
                     result.add(point)
         return result, affected
 
@@ -719,34 +887,94 @@ class Rewire:
         visit(net, 0)
         return order
 
-    def run(self, changed, usable, tries=6):
-        open_points = set(changed)
+    # Frozen nets that read an input which the patched endpoint no longer
+    # reads: the places where a constant can cut it out
+    def dropped_inputs(self, point, cone):
+        patched_support = self.simulator.support(self.patched, self.patched_points[point])
+        dropped = set()
+        for net in reversed(cone):
+            key, inst = self.simulator.leaf(self.frozen, net)
+            if key is not None:
+                if key[0] != "const" and key not in patched_support:
+                    dropped.add(net)
+            elif function_of(inst.cell) == "INV" and self.frozen.through_buffers(inst.pins["A"][0]) in dropped:
+                dropped.add(net)
+        found = []
+        for net in cone:
+            key, inst = self.simulator.leaf(self.frozen, net)
+            if key is not None or net in dropped:
+                continue
+            if any(inst.pins[pin] and self.frozen.through_buffers(inst.pins[pin][0]) in dropped
+                   for pin in self.frozen.input_pins(inst)):
+                found.append(net)
+        return found
+
+    def attempt(self, net, patched_net, open_points, changed, together=()):
+        """Replace a frozen net at all its loads, or at those that reach
+        changed endpoints alone; True if taken. Nets in together are
+        replaced at all their loads in the same trial."""
+        before, _ = self.mismatches(self.replaced, self.pins) if self.replaced or self.pins else (set(), None)
+        reach = self.fanout_points(net)
+        for other, _ in together:
+            reach |= self.fanout_points(other)
+        if reach <= changed:
+            trial, trial_pins = dict(self.replaced), dict(self.pins)
+            trial[net] = patched_net
+            trial.update(dict(together))
+        elif together:
+            return False
+        else:
+            loads = [load for load in self.frozen.loads.get(net, [])
+                     if load not in self.pins and self.load_points(*load) and self.load_points(*load) <= changed
+                     and self.pin_usable(load[0], load[1], net)]
+            if not loads:
+                return False
+            reach = set().union(*(self.load_points(*load) for load in loads))
+            trial, trial_pins = dict(self.replaced), dict(self.pins)
+            trial_pins.update({load: patched_net for load in loads})
+        after, affected = self.mismatches(trial, trial_pins)
+        fixed = {item for item in reach if item in open_points} - after
+        if fixed and not (after - before - open_points):
+            self.replaced, self.pins = trial, trial_pins
+            self.affected = affected
+            open_points -= fixed
+            return True
+        return False
+
+    def run(self, changed, usable, solved=(), tries=6):
+        changed = set(changed)
+        open_points = set(changed) - set(solved)
         for point in sorted(changed):
             if point not in open_points or point not in self.frozen_points:
                 continue
-            candidates = self.new_nets(self.patched_points[point])[:tries]
             cone = self.frozen_cone(self.frozen_points[point])
+            done = False
+            dropped = [net for net in self.dropped_inputs(point, cone) if net not in self.replaced and usable(net)]
+            # An input that leaves the function may enter it at several gates,
+            # which must all take their constant at once
+            if 1 < len(dropped) <= 4:
+                for number in range(1 << len(dropped)):
+                    pairs = [(net, CONSTANTS[(number >> index) & 1]) for index, net in enumerate(dropped)]
+                    if self.attempt(*pairs[0], open_points, changed, together=pairs[1:]):
+                        done = True
+                        break
+            for net in dropped if not done else []:
+                for constant in CONSTANTS:
+                    if self.attempt(net, constant, open_points, changed):
+                        done = True
+                        break
+                if done:
+                    break
+            if done:
+                continue
+            candidates = self.new_nets(self.patched_points[point])[:tries]
             for patched_net in candidates:
                 value = self.simulator.value(self.patched, patched_net)
                 ranked = sorted(
                     (bin(self.simulator.value(self.frozen, net) ^ value).count("1"), net) for net in cone
                     if net not in self.replaced and usable(net))
-                done = False
-                for distance, net in ranked[:3]:
-                    if distance == 0:
-                        continue
-                    trial = dict(self.replaced)
-                    trial[net] = patched_net
-                    before, _ = self.mismatches(self.replaced) if self.replaced else (set(), None)
-                    after, affected = self.mismatches(trial)
-                    # Simulation can miss a load outside the change, so a net
-                    # is replaced only if every endpoint behind it changes
-                    reach = self.fanout_points(net)
-                    fixed = {item for item in reach if item in open_points} - after
-                    if fixed and not (after - before - open_points) and reach <= set(changed):
-                        self.replaced = trial
-                        self.affected = affected
-                        open_points -= fixed
+                for distance, net in ranked[:RANKED]:
+                    if distance and self.attempt(net, patched_net, open_points, changed):
                         done = True
                         break
                 if done:
@@ -761,8 +989,239 @@ class Rewire:
 
 
 # -----------------------------------------------------------------------------
+# Proofs
+# -----------------------------------------------------------------------------
+PROOF_BATCH = 64
+ROUNDS = 8
+SCAN_PINS = {"SE", "SI"}
+
+
+def compared(point):
+    key, pin = point
+    return pin != "CLK" and pin not in SCAN_PINS and not (key == "port" and pin.startswith("scan_out"))
+
+
+def prove_points(prover, pairs, counterexamples):
+    """Points of (point, design_a, net_a, design_b, net_b) whose nets can
+    differ, batch by batch; an undecided batch counts as differing."""
+    differ, undecided = [], []
+    items = [(point, prover.literal(a, net_a), prover.literal(b, net_b)) for point, a, net_a, b, net_b in pairs]
+    items = [item for item in items if item[1] != item[2]]
+    for start in range(0, len(items), PROOF_BATCH):
+        batch = items[start:start + PROOF_BATCH]
+        while batch:
+            found = prover.differ([(a, b) for _, a, b in batch])
+            if found is None:
+                break
+            if found == "undecided":
+                undecided += [point for point, _, _ in batch]
+                break
+            index, example = found
+            differ.append(batch[index][0])
+            counterexamples.append(example)
+            batch = batch[:index] + batch[index + 1:]
+    return differ, undecided
+
+
+def changed_points(frozen, patched, frozen_points, patched_points, simulator, prover, counterexamples):
+    """Endpoints whose function changes: those that simulate different, and
+    those that the solver shows different among the rest."""
+    changed, same = [], []
+    for point, net in sorted(patched_points.items()):
+        if point[1] == "CLK" and point[0] in frozen.registers:
+            continue
+        old = frozen_points.get(point)
+        if old is None or simulator.value(frozen, old) != simulator.value(patched, net):
+            changed.append(point)
+        else:
+            same.append((point, frozen, old, patched, net))
+    differ, undecided = prove_points(prover, same, counterexamples)
+    return sorted(changed + differ + undecided), len(differ), len(undecided)
+
+
+# The edits as the layout script applies them: cells, nets, moved loads, pins
+def apply_edits(design, lines):
+    def plain(name):
+        return name.replace("\\[", "[").replace("\\]", "]")
+
+    def net_of(source):
+        kind, rest = source.split(":", 1)
+        if kind == "new":
+            return rest
+        if kind == "port":
+            return rest
+        inst, pin = plain(rest).rsplit("/", 1)
+        return design.resolve(design.instances[inst].pins[pin][0])
+
+    def connect(inst, pin, net):
+        old = inst.pins.get(pin)
+        if old:
+            old = design.resolve(old[0])
+            design.loads[old] = [item for item in design.loads[old] if item != (inst.name, pin)]
+        inst.pins[pin] = [net]
+        design.loads[net].append((inst.name, pin))
+
+    new = set()
+    for phase in ("cell", "net", "move", "pin"):
+        for line in lines:
+            words = line.split()
+            kind = {"flop": "cell", "port": "pin"}.get(words[0], words[0])
+            if kind != phase:
+                continue
+            if words[0] in ("cell", "flop"):
+                name = plain(words[1])
+                inst = SimpleNamespace(name=name, cell=words[2], pins={})
+                design.instances[name] = inst
+                new.add(name)
+                if words[0] == "flop":
+                    design.registers[register_name(name)] = inst
+            elif words[0] == "net":
+                inst = design.instances[plain(words[2])]
+                inst.pins[words[3]] = [words[1]]
+                design.driver[words[1]] = (inst.name, words[3])
+            elif words[0] == "move":
+                old, net = net_of(words[1]), net_of(words[2])
+                for inst_name, pin in list(design.loads.get(old, [])):
+                    if inst_name not in new and pin != "SI":
+                        connect(design.instances[inst_name], pin, net)
+                for name, port in design.module.ports.items():
+                    if port.direction == "output":
+                        for bit in port.bits(name):
+                            if design.resolve(bit) == old:
+                                design.alias[bit] = net
+            elif words[0] == "pin":
+                connect(design.instances[plain(words[1])], words[2], net_of(words[3]))
+            elif words[0] == "port":
+                design.alias[words[1]] = net_of(words[2])
+            else:
+                raise EcoError(f"edit line not understood: {line}")
+    design.value_of = {}
+    return new
+
+
+def verify(layout, patched, lines, changed, prover, counterexamples):
+    """Endpoints of the edited layout that the solver shows different from the
+    patched synthesis: every changed endpoint, and every one behind an edit."""
+    new = apply_edits(layout, lines)
+    layout.label = "eco"
+    prover.literal_of.pop("eco", None)
+    touched = set(new)
+    for line in lines:
+        words = line.split()
+        if words[0] == "pin":
+            touched.add(words[1].replace("\\[", "[").replace("\\]", "]"))
+    for line in lines:
+        words = line.split()
+        if words[0] == "move":
+            source = words[2].split(":", 1)[1]
+            for inst_name, _ in layout.loads.get(layout.resolve(source), []):
+                touched.add(inst_name)
+    points = endpoints(layout)
+    reached = set()
+    stack = list(touched)
+    seen = set()
+    while stack:
+        name = stack.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        inst = layout.instances[name]
+        if SEQUENTIAL.match(inst.cell) and name not in new:
+            reached.add(name)
+            continue
+        for pin, nets in inst.pins.items():
+            if layout.directions[inst.cell].get(pin) == "OUTPUT" and nets:
+                for net in [layout.resolve(nets[0])]:
+                    for load, _ in layout.loads.get(net, []):
+                        stack.append(load)
+    patched_points = endpoints(patched)
+    wanted = set(changed)
+    for point in points:
+        inst = layout.registers.get(point[0])
+        if point[0] == "port" or (inst is not None and inst.name in seen):
+            wanted.add(point)
+    pairs, missing = [], []
+    for point in sorted(wanted):
+        if not compared(point) or point not in patched_points:
+            continue
+        if point not in points:
+            missing.append(point)
+            continue
+        pairs.append((point, layout, points[point], patched, patched_points[point]))
+    differ, undecided = prove_points(prover, pairs, counterexamples)
+    return missing, differ, undecided, len(pairs)
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
+def build(args, directions, functions, prover, patterns, changed_cache):
+    frozen = Design(args.frozen, directions, "frozen")
+    patched = Design(args.patched, directions, "patched")
+    layout = Design(args.layout, directions, "layout")
+    simulator = Simulator(functions, patterns=patterns)
+    counterexamples = []
+
+    frozen_points = endpoints(frozen)
+    patched_points = endpoints(patched)
+    if "changed" not in changed_cache:
+        changed, shown, undecided = changed_points(frozen, patched, frozen_points, patched_points,
+                                                   simulator, prover, counterexamples)
+        changed_cache.update(changed=changed, shown=shown, undecided=undecided)
+        if counterexamples:
+            return None, counterexamples
+    changed = changed_cache["changed"]
+    lost = sorted(set(frozen_points) - set(patched_points))
+
+    scan_masters = {cell for cell in directions if cell.startswith("SDFH")}
+    patch = Patch(frozen, patched, layout, simulator, scan_masters, args.inverter, prover, counterexamples)
+    for key, inst in sorted(patched.registers.items()):
+        if key not in frozen.registers:
+            patch.current = f"{key} D"
+            patch.add_flop(key, inst)
+
+    def matchable(net):
+        value = simulator.value(patched, net)
+        return value in patch.frozen_by_value or (value ^ MASK) in patch.frozen_by_value
+
+    # One gate on the endpoint where it serves, then rewiring, then copies
+    plans, tried = {}, {}
+    for point in changed:
+        if point in frozen_points and point[1] != "CLK" and point[0] not in patch.new_flops:
+            pair = (frozen.through_buffers(frozen_points[point]), patched.through_buffers(patched_points[point]))
+            if pair not in tried:
+                tried[pair] = patch.two_input(*pair)
+            if tried[pair]:
+                plans[point] = tried[pair]
+    rewire = Rewire(frozen, patched, simulator, frozen_points, patched_points, matchable, patch.pin_usable)
+    remaining = rewire.run(changed, lambda net: patch.layout_source(net) is not None, solved=plans)
+    patch.excluded = rewire.affected - set(rewire.replaced)
+    for point, plan in sorted(plans.items()):
+        if any(frozen.through_buffers(net) in patch.excluded for net in plan[1:]):
+            remaining.add(point)
+            continue
+        patch.current = f"{point[0]} {point[1]}"
+        source = patch.two_input_edit(plan)
+        if point[0] == "port":
+            patch.lines.append(f"port {point[1]} {source}")
+        else:
+            patch.lines.append(f"pin {database_name(frozen.registers[point[0]].name)} {point[1]} {source}")
+    for frozen_net, patched_net in sorted(rewire.replaced.items()):
+        patch.current = f"replace {frozen_net}"
+        source = patch.source(patched_net)
+        patch.lines.append(f"move {patch.layout_source(frozen_net)} {source}")
+    for (inst_name, pin), patched_net in sorted(rewire.pins.items()):
+        patch.current = f"replace {inst_name}/{pin}"
+        source = patch.source(patched_net)
+        patch.lines.append(f"pin {database_name(inst_name)} {pin} {source}")
+    for point in changed:
+        if point in remaining:
+            patch.patch_endpoint(point[0], point[1], patched_points[point], frozen_points.get(point))
+    factored = sum(patch.factor_late(late) for late in args.late)
+    verdict = verify(layout, patched, patch.lines, changed, prover, counterexamples)
+    return (patch, rewire, changed, lost, factored, verdict), counterexamples
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen", required=True, help="frozen synthesized netlist")
@@ -777,47 +1236,32 @@ def main(argv=None):
     parser.add_argument("--late", action="append", default=[], help="late frozen source to move past two new gates")
     args = parser.parse_args(argv)
 
+    rounds = []
     try:
         directions = read_directions(args.lef)
-        frozen = Design(args.frozen, directions, "frozen")
-        patched = Design(args.patched, directions, "patched")
-        layout = Design(args.layout, directions, "layout")
-        simulator = Simulator(read_functions(args.liberty))
-
-        frozen_points = endpoints(frozen)
-        patched_points = endpoints(patched)
-        changed = []
-        for point, net in sorted(patched_points.items()):
-            if point[1] == "CLK" and point[0] in frozen.registers:
+        functions = read_functions(args.liberty)
+        prover = Prover(function_texts(args.liberty), Simulator.leaf)
+        patterns, changed_cache = [], {}
+        for number in range(1, ROUNDS + 1):
+            result, examples = build(args, directions, functions, prover, patterns, changed_cache)
+            if result is None:
+                rounds.append(f"round {number}: {len(changed_cache['changed'])} changed endpoints, "
+                              f"{changed_cache['shown']} of them shown by the solver alone")
+                print(rounds[-1], flush=True)
+                patterns += examples
                 continue
-            new = simulator.value(patched, net)
-            old = frozen_points.get(point)
-            if old is None or simulator.value(frozen, old) != new:
-                changed.append(point)
-        lost = sorted(set(frozen_points) - set(patched_points))
-
-        scan_masters = {cell for cell in directions if cell.startswith("SDFH")}
-        patch = Patch(frozen, patched, layout, simulator, scan_masters, args.inverter)
-        for key, inst in sorted(patched.registers.items()):
-            if key not in frozen.registers:
-                patch.current = f"{key} D"
-                patch.add_flop(key, inst)
-        def matchable(net):
-            value = simulator.value(patched, net)
-            return value in patch.frozen_by_value or (value ^ MASK) in patch.frozen_by_value
-
-        rewire = Rewire(frozen, patched, simulator, frozen_points, patched_points, matchable)
-        remaining = rewire.run(changed, lambda net: patch.layout_source(net) is not None)
-        patch.excluded = rewire.affected - set(rewire.replaced)
-        for frozen_net, patched_net in sorted(rewire.replaced.items()):
-            patch.current = f"replace {frozen_net}"
-            source = patch.source(patched_net)
-            patch.lines.append(f"move {patch.layout_source(frozen_net)} {source}")
-        for point in changed:
-            if point in remaining:
-                patch.patch_endpoint(point[0], point[1], patched_points[point], frozen_points.get(point))
-        factored = sum(patch.factor_late(late) for late in args.late)
-    except EcoError as error:
+            patch, rewire, changed, lost, factored, verdict = result
+            missing, differ, undecided, checked = verdict
+            rounds.append(f"round {number}: {len(patterns)} patterns from proofs, {len(patch.lines)} edits, "
+                          f"{checked} endpoints proved, {len(differ)} differ, {len(undecided)} undecided, "
+                          f"{len(missing)} missing")
+            print(rounds[-1], flush=True)
+            if not (missing or differ or undecided):
+                break
+            if not examples or len(patterns) >= PATTERNS_MAX:
+                break
+            patterns += examples
+    except (EcoError, ProofError) as error:
         print(f"eco_netlist.py: {error}", file=sys.stderr)
         return 1
 
@@ -827,6 +1271,8 @@ def main(argv=None):
         edits.write("\n".join(patch.lines) + "\n")
     lines = [
         f"changed endpoints        {len(changed)}",
+        f"  shown by the solver    {changed_cache['shown']}",
+        f"  undecided              {changed_cache['undecided']}",
         f"endpoints lost           {len(lost)}",
         f"nets reused              {patch.reused}",
         f"reused through inverters {patch.inverted}",
@@ -837,8 +1283,13 @@ def main(argv=None):
         f"flip-flops added         {len(patch.new_flops)}",
         f"cells added              {added}",
         f"limit                    {args.limit}",
+        f"solver calls             {prover.calls}",
         "",
     ]
+    lines += rounds + [""]
+    lines += [f"differs {key} {pin}" for key, pin in differ]
+    lines += [f"missing {key} {pin}" for key, pin in missing]
+    lines += [f"undecided {key} {pin}" for key, pin in undecided]
     lines += [f"changed {key} {pin}" for key, pin in changed]
     lines += [f"lost    {key} {pin}" for key, pin in lost]
     lines += [f"flop    {key} {flop['inst'].cell}" for key, flop in sorted(patch.new_flops.items())]
@@ -846,11 +1297,16 @@ def main(argv=None):
               f" {patch.served.get(name) or ''}" for key, name in patch.new_cells.items()]
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:11]))
+    print("\n".join(lines[:14]))
+    status = 0
+    if missing or differ or undecided:
+        print(f"ECO FAIL: {len(differ)} endpoints differ from the patched synthesis, {len(undecided)} undecided, "
+              f"{len(missing)} missing, after {len(rounds)} rounds")
+        status = 1
     if added > args.limit:
         print(f"ECO FAIL: {added} cells added, over the limit of {args.limit}")
-        return 1
-    return 0
+        status = 1
+    return status
 
 
 if __name__ == "__main__":
