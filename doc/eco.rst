@@ -272,15 +272,38 @@ follows.
    follow it (section 4). The edit list is written out and its cells are
    counted against the limit before any placement.
 
-   Gates are matched by the values that they take over 8,192 random
+   The edit list is built in four ways, tried in this order for each
+   changed register:
+
+   - one new two-input gate on the register's frozen data net and one other
+     frozen net, where that gives the patched function;
+   - a constant in place of a frozen gate that reads an input which the
+     patched function no longer reads (the compare mask);
+   - a frozen net replaced by a patched net, at all its loads if every
+     register behind it is a changed one, else only at the load pins whose
+     registers all change (the lane 0 patch ahead of the rotation);
+   - the patched fan-in copied gate by gate, down to frozen nets that
+     compute the same function.
+
+   Candidates are proposed by the values that the nets take over 8,192
    patterns of the register, macro and port values, in eight blocks that set
-   a value to one with probabilities from 1/64 to 63/64, so that a wide AND
-   or OR still shows a change of one input. A frozen net is replaced at all
-   its loads only if every register behind it is a changed one. A frozen
-   gate is found in the layout by its instance name. Timing repair in the frozen
-   flow turned the input of some inverters round, so an instance of the same
-   name can carry the complement there. A frozen gate's layout pin is
-   therefore taken only if it simulates equal to the frozen gate.
+   a value to one with probabilities from 1/64 to 63/64. No match is taken on
+   simulation alone. Each reused net, each layout pin that stands for a
+   frozen net and each new gate on an endpoint is proved equal to its patched
+   net by a SAT solver, with the register, macro and port values as free
+   inputs, and a counterexample becomes a pattern. The changed registers
+   themselves are found the same way: every endpoint that simulates equal is
+   proved equal, in batches of 64. When the list is complete it is applied to
+   a copy of the routed netlist, and every changed endpoint and every
+   endpoint behind an edit is proved equal to the patched synthesis. If one
+   differs, its counterexample joins the patterns and the list is built
+   again, in at most eight rounds. A list that is not proved in full fails
+   the build.
+
+   A frozen gate is found in the layout by its instance name. Timing repair
+   in the frozen flow turned the input of some inverters round, so an
+   instance of the same name can carry the complement there, which the
+   proof of each layout pin rules out.
 4. Filler cells are removed. New cells are placed at the centre of their
    drivers and loads, and a gate whose only load is a register's data pin
    is placed beside that register. Every frozen instance is locked while the

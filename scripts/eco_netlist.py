@@ -459,7 +459,7 @@ class Patch:
         output = f"eco_net_{len(self.new_cells) + 1}"
         self.new_cells[inst.name] = name
         self.served[name] = self.current
-        self.lines.append(f"cell {name} {inst.cell}")
+        self.lines.append(f"cell {name} {self.fast(inst.cell)}")
         self.lines.append(f"net {output} {name} {driver[1]}")
         result = f"new:{output}"
         self.sources[net] = result
@@ -541,7 +541,7 @@ class Patch:
                 number = len(self.new_cells) + 1
                 name, output = f"eco_{number}", f"eco_net_{number}"
                 self.new_cells[f"inverter:{net}"] = name
-                self.lines.append(f"cell {name} {self.inverter}")
+                self.lines.append(f"cell {name} {self.fast(self.inverter)}")
                 self.lines.append(f"net {output} {name} Y")
                 self.lines.append(f"pin {name} A {found}")
                 self.inverted += 1
@@ -624,10 +624,16 @@ class Patch:
             name, output = f"eco_{number}", f"eco_net_{number}"
             self.new_cells[f"two:{frozen_net}:{net}"] = name
             self.served[name] = self.current
-            self.lines += [f"cell {name} {cell}", f"net {output} {name} Y",
+            self.lines += [f"cell {name} {self.fast(cell)}", f"net {output} {name} Y",
                            f"pin {name} A {self.layout_source(frozen_net)}", f"pin {name} B {self.layout_source(net)}"]
             self.sources[key] = f"new:{output}"
         return self.sources[key]
+
+    # New gates sit on paths that the frozen layout timed without them, so
+    # they take the fastest threshold voltage of their kind
+    def fast(self, cell):
+        faster = re.sub(r"_ASAP7_75t_(L|R)$", "_ASAP7_75t_SL", cell)
+        return faster if faster in self.layout.directions else cell
 
     def tie(self, cell):
         if cell not in self.ties:
