@@ -22,6 +22,12 @@ ECO_BUILD_LIMIT ?= 300
 # It arrives too late for two new gates (run eco-3), so it is moved past them.
 ECO_LATE_SOURCES := inst:_129517_/Y
 
+# Registers whose changed logic meets late frozen nets: one gate on the
+# endpoint or a new gate at a frozen load put up to 14 ps of new delay on
+# their paths, which repair could not take back (run eco-10), so they are
+# patched by whole-net replacement and copied gates alone
+ECO_WHOLE := u_update.* u_lookup.u_queue.* u_lookup.s1_fields*
+
 ECO_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 ECO_MACROS      := fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
 ECO_LEFS        := $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -52,7 +58,8 @@ $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(EC
 	mkdir -p $(@D)
 	python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_BUILD_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) --edits $@.tmp --report $(@D)/report.txt
+	  --limit $(ECO_BUILD_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) $(addprefix --whole ,$(ECO_WHOLE)) \
+	  --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 
 eco-edits: $(ECO_EDIT_DIR)/edits.txt

@@ -5,6 +5,7 @@
 # =============================================================================
 
 import argparse
+import fnmatch
 import gzip
 import pathlib
 import random
@@ -759,7 +760,8 @@ RANKED = 6
 
 
 class Rewire:
-    def __init__(self, frozen, patched, simulator, frozen_points, patched_points, matchable, pin_usable):
+    def __init__(self, frozen, patched, simulator, frozen_points, patched_points, matchable, pin_usable,
+                 whole=()):
         self.frozen = frozen
         self.patched = patched
         self.simulator = simulator
@@ -767,6 +769,7 @@ class Rewire:
         self.patched_points = patched_points
         self.matchable = matchable
         self.pin_usable = pin_usable
+        self.whole = set(whole)
         self.replaced = {}
         self.pins = {}
         self.affected = set()
@@ -927,7 +930,7 @@ class Rewire:
             trial, trial_pins = dict(self.replaced), dict(self.pins)
             trial[net] = patched_net
             trial.update(dict(together))
-        elif together:
+        elif together or reach & self.whole:
             return False
         else:
             loads = [load for load in self.frozen.loads.get(net, [])
@@ -955,7 +958,8 @@ class Rewire:
                 continue
             cone = self.frozen_cone(self.frozen_points[point])
             done = False
-            dropped = [net for net in self.dropped_inputs(point, cone) if net not in self.replaced and usable(net)]
+            dropped = [net for net in self.dropped_inputs(point, cone) if net not in self.replaced and usable(net)] \
+                if point not in self.whole else []
             # An input that leaves the function may enter it at several gates,
             # which must all take their constant at once
             if 1 < len(dropped) <= 4:
@@ -1191,15 +1195,18 @@ def build(args, directions, functions, prover, patterns, changed_cache):
         return value in patch.frozen_by_value or (value ^ MASK) in patch.frozen_by_value
 
     # One gate on the endpoint where it serves, then rewiring, then copies
+    # Endpoints named by --whole take only whole-net replacements and copies,
+    # which keep new gates off the late frozen nets of their paths
+    whole = {point for point in changed if any(fnmatch.fnmatchcase(point[0], pattern) for pattern in args.whole)}
     plans, tried = {}, {}
     for point in changed:
-        if point in frozen_points and point[1] != "CLK" and point[0] not in patch.new_flops:
+        if point in frozen_points and point[1] != "CLK" and point[0] not in patch.new_flops and point not in whole:
             pair = (frozen.through_buffers(frozen_points[point]), patched.through_buffers(patched_points[point]))
             if pair not in tried:
                 tried[pair] = patch.two_input(*pair)
             if tried[pair]:
                 plans[point] = tried[pair]
-    rewire = Rewire(frozen, patched, simulator, frozen_points, patched_points, matchable, patch.pin_usable)
+    rewire = Rewire(frozen, patched, simulator, frozen_points, patched_points, matchable, patch.pin_usable, whole)
     remaining = rewire.run(changed, lambda net: patch.layout_source(net) is not None, solved=plans)
     patch.excluded = rewire.affected - set(rewire.replaced)
     for point, plan in sorted(plans.items()):
@@ -1240,6 +1247,8 @@ def main(argv=None):
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=int, default=LIMIT_DEFAULT, help="most cells added")
     parser.add_argument("--late", action="append", default=[], help="late frozen source to move past two new gates")
+    parser.add_argument("--whole", action="append", default=[],
+                        help="registers (with *) patched by whole-net replacement and copies alone")
     args = parser.parse_args(argv)
 
     rounds = []
