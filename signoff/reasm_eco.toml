@@ -54,9 +54,19 @@ except = [
   "u_gather.g_item*.entry[140]", "u_gather.g_item*.entry[141]", "u_gather.g_item*.entry[204]", "u_gather.g_item*.entry[205]",
   "u_gather.g_item*.entry[268]", "u_gather.g_item*.entry[269]", "u_gather.g_item*.entry[332]", "u_gather.g_item*.entry[333]",
   "u_gather.g_item*.entry[396]", "u_gather.g_item*.entry[397]", "u_gather.g_item*.entry[460]", "u_gather.g_item*.entry[461]",
-  # Registers that lose their only load, kept on their scan chains
-  "u_lookup.s5_unfrag[12]",
-  "u_lookup.s5_unfrag[13]",
+  # Scan inputs now taken from a new flip-flop stitched ahead of them
+  "u_cellbuf.data_n[232]",
+  "u_gather.expect_first",
+  "u_gather.g_job[0].entry[28]", "u_gather.g_job[0].entry[49]", "u_gather.g_job[1].entry[44]",
+  "u_gather.g_job[3].entry[28]",
+  "u_gather.u_cells.store[4][21]",
+  "u_gather.u_reads.store[0][15]", "u_gather.u_reads.store[0][39]", "u_gather.u_reads.store[0][42]",
+  "u_gather.walk_req[3]", "u_gather.walk_req[7]", "u_gather.walk_req[17]",
+  "u_update.u_send_fifo.g_entry[6].value_n[45]", "u_update.u_send_fifo.g_entry[6].value_n[56]",
+  "u_update.u_send_fifo.g_entry[6].value_n[58]", "u_update.u_send_fifo.g_entry[7].value_n[53]",
+  "u_update.u_send_fifo.g_entry[7].value_n[56]", "u_update.u_send_fifo.g_entry[8].value_n[53]",
+  "u_update.u_send_fifo.g_entry[15].value_n[45]", "u_update.u_send_fifo.g_entry[15].value_n[49]",
+  "u_update.u_send_fifo.g_entry[15].value_n[58]",
   # New flip-flops, each a new sink of an existing gated clock net; the
   # trailing * takes the suffix of the inferred type in the instance name
   "u_update.u_send_fifo.g_entry*.value_n[74]*",
@@ -67,7 +77,7 @@ except = [
   # Gates of the change, placed and routed by the ECO
   "eco_*",
 ]
-reason = "the ECN revision changes these registers' next-state logic and adds 25 flip-flops on existing gated clock nets and scan chains; s5_unfrag bits 13:12 no longer feed the reference compare and stay in place so that no scan chain is restitched"
+reason = "the ECN revision changes these registers' next-state logic and adds 25 flip-flops on existing gated clock nets, each stitched into the scan chain of its nearest flip-flop, whose scan input it then drives"
 
 # -----------------------------------------------------------------------------
 # Modes
