@@ -178,8 +178,10 @@ fan-in.
 
 The list follows from the RTL change. An equivalence run of the frozen RTL
 against the patched synthesized netlist, made to confirm it, ended undecided
-(run eco-rtl-1), so the ECO confirms it on its own difference (section 5,
-step 3).
+(run eco-rtl-1). The ECO's edit list confirms it by proof (section 5, step
+3): 166 register, macro and port inputs change between the frozen and the
+patched synthesized netlists, six of which only the proof shows, and every
+other input that simulates equal is proved equal (run eco-8).
 
 3.5 Cells and Flip-Flops
 ------------------------
@@ -208,9 +210,12 @@ Total                                               25          63           88
 ==================================================  ==========  ===========  =====
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
-are not counted. The estimate leaves 62 cells of the limit. The layout took
-101 cells for the change itself, one gate that moves a late term and 44
-buffers for its timing (run eco-3).
+are not counted. The estimate leaves 62 cells of the limit. The proved edit
+list that main builds has 123 cells, 25 of them flip-flops, and the layout
+adds 48 more for its timing (run eco-11), so the ECO adds 171 cells against
+the limit of 150. The update's and the lookup queue's changes take more
+gates than the estimate, because they are copied from the patched synthesis
+where the smaller patches missed setup (section 4).
 A full synthesis of the patched RTL is not a measure of the ECO: it gave
 1,101 cells and 23 registers more than the frozen RTL's with the same script
 (run eco-rtl-1), because it maps the whole design afresh. The new cells are placed in the
@@ -243,7 +248,14 @@ design, through two new gates. The lookup's cause bits pass up to five new
 gates after frozen gates of the queue read. The frozen design's worst setup
 slack is +4.9 ps at the slow corner (run final-8).
 
-The edit list therefore moves the frozen gate that carries ``fifth`` past
+Patches smaller than the copies, one gate after a register's frozen data
+net or new gates at the load pins of a frozen select, put new delay after
+the latest frozen nets of these paths and missed setup by up to 14.4 ps
+(runs eco-9 and eco-10). The update's and the lookup queue's registers are
+therefore patched by whole-net replacement and copied gates alone, which the
+make setting ``ECO_WHOLE`` names.
+
+The edit list also moves the frozen gate that carries ``fifth`` past
 the two new gates of the event code, as ``AO32(A, OR4(late, b, c, d), B2) =
 AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
 gate is named in flow/eco_layout.mk. The other paths are closed by buffers
@@ -430,13 +442,13 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout meets setup and hold, but adds 238 cells against the limit
-  of 150 (run eco-6). Its event code path keeps its setup slack only
+- The ECO layout meets setup and hold, but adds 171 cells against the limit
+  of 150 (run eco-11). Its event code path keeps its setup slack only
   because one frozen gate, named by its synthesized instance name, is moved
   past two new gates. A new frozen netlist needs that name looked up again.
-- The edit list matches gates by random simulation. Sign-off's proof and the
-  ECO's own simulation on other draws still find the update's
-  ``u5_complete`` and ``u5_state[1:0]`` different from the patched
-  synthesis (runs eco-5 and eco-6), so the ECO netlist is not yet the
-  patched logic.
-- The list of changed registers is not confirmed by a proof.
+- The edit list's proof treats the register, macro and port values as free
+  inputs, so it proves more than the revision needs: a patch that is right
+  only for the reachable states is not found.
+- The frozen check's except list names the 22 flip-flops that the new
+  flip-flops are stitched ahead of. A change of the ECO's placement can
+  change them, and the list must then be written again.
