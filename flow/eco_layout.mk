@@ -28,6 +28,10 @@ ECO_LATE_SOURCES := inst:_129517_/Y
 # patched by whole-net replacement and copied gates alone
 ECO_WHOLE := u_update.* u_lookup.u_queue.* u_lookup.s1_fields*
 
+# The solver's counterexamples become patterns, so another solver can give
+# another edit list: the build names the one that eco-11 was made with
+ECO_SAT_SOLVER ?= yices-sat
+
 ECO_PLATFORM    := $(FLOW_HOME)/platforms/asap7
 ECO_MACROS      := fakeram7_256x256 fakeram_256x128 fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64
 ECO_LEFS        := $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -56,7 +60,7 @@ $(ECO_SYNTH)/reasm.v: $(ECO_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(ECO_FROZEN)/final/reasm.def \
                            scripts/eco_netlist.py scripts/eco_proof.py scripts/netlist.py
 	mkdir -p $(@D)
-	python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
+	ECO_SAT_SOLVER=$(ECO_SAT_SOLVER) python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
 	  --limit $(ECO_BUILD_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) $(addprefix --whole ,$(ECO_WHOLE)) \
 	  --edits $@.tmp --report $(@D)/report.txt

@@ -8,16 +8,27 @@ import ast
 import gzip
 import os
 import re
+import shutil
 import subprocess
 import tempfile
 
-SOLVER = os.environ.get("ECO_SAT_SOLVER", "yices-sat")
+SOLVERS = ("yices-sat", "z3")
 DRIVE = re.compile(r"^(.*?)x[0-9p]+f?_ASAP7_75t_\w+$")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d+$")
 
 
 class ProofError(Exception):
     pass
+
+
+def solver_command():
+    """The first SAT solver on the path, or the one that ECO_SAT_SOLVER names."""
+    names = [os.environ["ECO_SAT_SOLVER"]] if os.environ.get("ECO_SAT_SOLVER") else SOLVERS
+    for name in names:
+        path = shutil.which(name)
+        if path:
+            return [path, "-dimacs"] if os.path.basename(path) == "z3" else [path, "--model"]
+    raise ProofError(f"no SAT solver found on the path (tried {', '.join(names)})")
 
 
 def function_of(cell):
@@ -204,21 +215,23 @@ class Prover:
             handle.write(f"p cnf {self.count} {len(clauses)}\n")
             handle.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in clauses))
             path = handle.name
+        command = solver_command()
         try:
-            result = subprocess.run([SOLVER, "--model", path], capture_output=True, text=True, timeout=self.timeout)
+            result = subprocess.run(command + [path], capture_output=True, text=True, timeout=self.timeout)
         except subprocess.TimeoutExpired:
             self.undecided += 1
             return "undecided"
         except OSError as error:
-            raise ProofError(f"the SAT solver {SOLVER} cannot run: {error}")
+            raise ProofError(f"the SAT solver {command[0]} cannot run: {error}")
         finally:
             os.unlink(path)
-        words = result.stdout.split()
+        # yices-sat prints sat or unsat and the model; z3 the DIMACS s and v lines
+        words = [word for word in result.stdout.split() if word not in ("s", "v")]
         if not words:
             raise ProofError(f"the SAT solver printed nothing: {result.stderr.strip()[:200]}")
-        if words[0] == "unsat":
+        if words[0] in ("unsat", "UNSATISFIABLE"):
             return None
-        if words[0] != "sat":
+        if words[0] not in ("sat", "SATISFIABLE"):
             raise ProofError(f"the SAT solver printed {words[0]}")
         return {int(word) for word in words[1:] if word.lstrip("-").isdigit() and int(word) > 0}
 

@@ -32,10 +32,15 @@ TEXTS = {
 }
 
 
-@pytest.fixture
-def designs():
-    if shutil.which(eco_proof.SOLVER) is None:
-        pytest.fail(f"the SAT solver {eco_proof.SOLVER} is not installed")
+# Each solver that the ECO can use and that is installed; none fails
+INSTALLED = [name for name in eco_proof.SOLVERS if shutil.which(name)]
+
+
+@pytest.fixture(params=INSTALLED or ["none"])
+def designs(request, monkeypatch):
+    if request.param == "none":
+        pytest.fail(f"no SAT solver installed (tried {', '.join(eco_proof.SOLVERS)})")
+    monkeypatch.setenv("ECO_SAT_SOLVER", request.param)
     first = Design(str(CASES / "a.v"), DIRECTIONS, "first")
     second = Design(str(CASES / "b.v"), DIRECTIONS, "second")
     return first, second, eco_proof.Prover(TEXTS, Simulator.leaf)
@@ -69,6 +74,6 @@ def test_batch_finds_the_one_that_differs(designs):
 
 def test_missing_solver_fails(designs, monkeypatch):
     first, second, prover = designs
-    monkeypatch.setattr(eco_proof, "SOLVER", "no-such-solver")
+    monkeypatch.setenv("ECO_SAT_SOLVER", "no-such-solver")
     with pytest.raises(eco_proof.ProofError):
         prover.equal(first, "z", second, "z")
