@@ -18,25 +18,24 @@ from its Liberty models or flat from its netlist and SPEF, and merges its GDS.
 The RTL freeze is at the restructured RTL, in which the cell buffer merges
 its read data bank by bank and each reset bypass is built from a kit cell
 (merged into main at commit 959ac26). Two revisions of the block are
-described here. ``reasm`` is the frozen design, whose layout final-8 main
+described here. ``reasm`` is the frozen design, whose layout final-9 main
 builds from a clean checkout byte for byte. ``reasm_eco`` is the ECN
-revision, made by the ECO on final-8's routed database (eco-6). The ECN
-revision is not signed off, its netlist does not yet match the patched
-logic in every register, and it adds more cells than the specification
-allows (README and runs eco-4 to eco-6), so its views serve placement and
-early timing only. The sign-off state of each revision is given in the
-README's status table, with its run.
+revision, made by the ECO on final-9's routed database (eco-11). Its
+netlist is proved equal to the patched synthesis, and it adds more cells
+than the specification allows (README and runs eco-8 to eco-11). The
+sign-off state of each revision is given in the README's status table, with
+its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
-rebuilt. Each names its run. Run views-3 is the views of ``reasm`` built on
-final-8, from a clean clone of main at commit a369808, and views-eco-2
-those of ``reasm_eco`` on eco-6, in the same clone at commit bbccab4.
+rebuilt. Each names its run. Run views-4 is the views of ``reasm`` built on
+final-9, and views-eco-3 those of ``reasm_eco`` on eco-11, both in a clean
+clone of main at commit eb54366.
 
 2. Outline
 ==========
 
 The outline is a rectangle with its origin at the lower-left corner. Its
-figures are given in the table below, from final-8's final DEF (DIEAREA
+figures are given in the table below, from final-9's final DEF (DIEAREA
 and rows). The ECN revision keeps them.
 
 ===============================  ==========================
@@ -49,7 +48,7 @@ Class in the LEF                 ``BLOCK``, no site
 ===============================  ==========================
 
 The outline is set in the flow's floorplan settings. It was taken at the
-first RTL freeze, and the restructured RTL keeps it, so final-8 has the same
+first RTL freeze, and the restructured RTL keeps it, so final-9 has the same
 die as the layouts before it.
 
 3. Pins
@@ -58,7 +57,7 @@ die as the layouts before it.
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the
 west and east edges and on M5 on the south edge. The north edge has no
 signal pin. The sides and spans are given in the table below, from the
-views-3 abstract of final-8 (L). The views-eco-2 abstract has every pin at
+views-4 abstract of final-9 (L). The views-eco-3 abstract has every pin at
 the same place.
 
 ===================================  ======  =====  ==================================
@@ -93,7 +92,7 @@ the M8 and M9 mesh cross it, and the abstract obstructs them there. The
 monitor's pins are reached on M1 to M6 from the north or the east edge. The
 block's outline stays a rectangle, so the chip's placer must be allowed to
 put the monitor inside the block's outline. The egress pins end 53.8 um
-below the corner in views-3.
+below the corner in views-4.
 
 5. Supplies and IR Drop
 =======================
@@ -114,18 +113,18 @@ Below M9 the grid has an M8 mesh of the same pitch, M7 straps on a
 macros. The block's static drop was measured with ideal supplies at bump
 points on a 40 um pitch for each rail, the rails half a pitch apart, each
 point a 16 um pad over the M9 straps of its rail (216 points on ``VDD``, 192
-on ``VSS``). The results are given in the table below, from signoff-4 on
-final-8.
+on ``VSS``). The results are given in the table below, from signoff-5 on
+final-9.
 
 ==============================  ==========  ==============  ===============
 Figure                          Limit       Measured        Run
 ==============================  ==========  ==============  ===============
-Static drop, ``VDD``            3%          2.64%           signoff-4 (L)
-Static drop, ``VSS``            3%          2.70%           signoff-4 (L)
-Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-4 (L)
-Worst place                                 key tags        signoff-4 (L)
-Block power, sustained run                  451.7 mW        signoff-4 (L)
-Of which macros                             362.7 mW        signoff-4 (L)
+Static drop, ``VDD``            3%          2.64%           signoff-5 (L)
+Static drop, ``VSS``            3%          2.70%           signoff-5 (L)
+Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-5 (L)
+Worst place                                 key tags        signoff-5 (L)
+Block power, sustained run                  451.7 mW        signoff-5 (L)
+Of which macros                             362.7 mW        signoff-5 (L)
 ==============================  ==========  ==============  ===============
 
 The macro powers that the specification gives for the drop are 6 mW for
@@ -134,7 +133,7 @@ each 256x256, 3 mW for each 256x128 and 64x256, 2 mW for each two-port
 only with bumps at those points or closer. The drop of the package and the
 chip's own grid down to the bumps adds to the block's. A chip that holds the
 whole path to 3% therefore has 0.36% (``VDD``) and 0.30% (``VSS``) left for
-its own share, on signoff-4's figures. The ECN revision's drop is that of
+its own share, on signoff-5's figures. The ECN revision's drop is that of
 its sign-off run (README).
 
 6. Clocks
@@ -145,18 +144,18 @@ block. The port budgets in the mode SDCs are counted from the mean clock
 arrival at the block's registers. The chip's clock tree should therefore
 take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
-behind each clock pin are given in the table below, measured in views-3 on
-final-8 with an ideal edge at the pin and one corner in each session (L).
-views-eco-2 gives the same figures within 0.1 ps, with 25 more ``clk``
+behind each clock pin are given in the table below, measured in views-4 on
+final-9 with an ideal edge at the pin and one corner in each session (L).
+views-eco-3 gives the same figures within 0.4 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
 Arrival after the clock pin (ps)              Slow (SS)        Fast (FF)
 ============================================  ===============  ===============
-``clk``, 30,683 registers, mean               377.4            214.8
-``clk``, registers, range                     349.9 to 425.5   195.1 to 241.3
+``clk``, 30,683 registers, mean               377.4            214.7
+``clk``, registers, range                     349.9 to 425.5   195.1 to 237.2
 ``clk``, 1,196 port registers, mean           366.6            212.1
-``clk``, 56 macro clock pins, mean            342.4            197.2
+``clk``, 56 macro clock pins, mean            342.1            197.0
 ``reg_clk``, 190 registers, mean              164.3            98.3
 ============================================  ===============  ===============
 
@@ -164,20 +163,20 @@ The figures are mid-way between the early and late arrival of the rising
 edge, with the 5% derate. The port registers are those that the data and
 scan ports reach or are fed from. The final stage drives the clock pins with
 the specification's BUFx4 driver, which adds its delay and slew, and times
-both corners in one session. On final-8 it measured a mean of 409.5 ps (SS)
-and 226.5 ps (FF) at the ``clk`` registers, 32.1 ps and 11.7 ps later than
-views-3. Sign-off, with the same driver, gives a mean ``reg_clk`` arrival
-of 188.6 ps (SS) and 109.4 ps (FF) in signoff-4.
+both corners in one session. On final-9 it measured a mean of 409.5 ps (SS)
+and 226.4 ps (FF) at the ``clk`` registers, 32.1 ps and 11.7 ps later than
+views-4. Sign-off, with the same driver, gives a mean ``reg_clk`` arrival
+of 188.6 ps (SS) and 109.4 ps (FF) in signoff-5.
 
 The Liberty models carry the insertion delay as clock tree paths and give
 each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-3     Slow, views-eco-2   Fast, both
+Clock pin figure (ps)              Slow, views-4     Slow, views-eco-3   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           316.7 to 434.9    316.6 to 435.0      182.0 to 246.0
-``clk``, minimum period            720.1             735.2               535.1
+``clk``, insertion delay           316.7 to 434.9    316.8 to 435.4      182.0 to 241.9
+``clk``, minimum period            720.1             729.9               531.8
 ``reg_clk``, insertion delay       154.7 to 169.5    154.7 to 169.5      92.9 to 102.7
 ``reg_clk``, minimum period        1,204.4           1,204.4             651.6
 =================================  ================  ==================  ================
@@ -186,10 +185,10 @@ Clock pin figure (ps)              Slow, views-3     Slow, views-eco-2   Fast, b
 ========
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
-from its final folder, and ``make views views-check`` took 11 minutes
-(``reasm``) and 15 minutes (``reasm_eco``) at 2 threads, most of it in the
-read-back. The files are listed in the table below, with their sizes in
-views-3 (L). Those of views-eco-2 are within 1% of them.
+from its final folder, and ``make views views-check`` took 14 minutes for
+each revision at 2 threads, most of it in the read-back. The files are
+listed in the table below, with their sizes in views-4 (L). Those of
+views-eco-3 are within 1% of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
@@ -219,7 +218,7 @@ rest on the following:
   extraction. The fast file is byte for byte the final stage's SPEF. The
   slow file gives every net the same total capacitance, and differs from it
   in 2,062 lines where the extractor split RC networks differently, in both
-  views-3 and views-eco-2 (L).
+  views-4 and views-eco-3 (L).
 - The models cover the functional mode. ``scan_en`` and ``scan_mode`` have
   no arcs there, because the mode holds them low, and ``rst_n`` and
   ``reg_rst_n`` have setup arcs only, because hold does not apply to them.
@@ -235,22 +234,22 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-3 and views-eco-2 read its SDC
+the SDC is read. Every session of views-4 and views-eco-3 read its SDC
 without a warning. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
-Mode       Corner  ``reasm`` (views-3)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-2)
+Mode       Corner  ``reasm`` (views-4)   ``reasm_eco``
+                   setup, hold (ps)      (views-eco-3)
 =========  ======  ====================  ====================
-``func``   slow    +9.8, +5.8            +7.1, +5.7
-``func``   fast    +161.9, +3.2          +162.5, +1.4
+``func``   slow    +8.9, +5.8            +10.9, +4.9
+``func``   fast    +162.9, +3.0          +159.0, +2.1
 ``shift``  slow    +368.0, +10.1         +368.0, +10.1
 ``shift``  fast    +554.6, +5.4          +554.6, +5.4
 =========  ======  ====================  ====================
 
 These are read with an ideal edge at the clock pins. The final stage, with
-the BUFx4 driver on the clock pins, reports +4.9 ps of setup at the slow
-corner for ``reasm`` and +4.9 ps for ``reasm_eco``, and +3.2 ps and +1.5 ps
+the BUFx4 driver on the clock pins, reports +3.6 ps of setup at the slow
+corner for ``reasm`` and +6.4 ps for ``reasm_eco``, and +3.0 ps and +2.2 ps
 of hold at the fast corner.
 
 8. Revisions
@@ -278,7 +277,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 238 cells more and 35 fewer (eco-6), 25 of them flip-flops on
+netlist has 171 cells more and 6 fewer (eco-11), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -292,26 +291,24 @@ under the block's instance (``read_spef -path``). The sign-off command's
 notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
 recommend leaving that margin in the block. The final stage's hold slack at
-the fast corner is +3.2 ps on ``reasm`` and +1.5 ps on ``reasm_eco``, and
+the fast corner is +3.0 ps on ``reasm`` and +2.2 ps on ``reasm_eco``, and
 the read-back gives about the same in the functional mode and +5.4 ps in
 scan shift. All are less than that margin. Flat timing at the chip can
-therefore show hold misses inside the block of up to about 2.8 ps
-(``reasm``) and 4.5 ps (``reasm_eco``) in the functional mode, and 0.6 ps in scan shift, so
+therefore show hold misses inside the block of up to about 3.0 ps
+(``reasm``) and 3.8 ps (``reasm_eco``) in the functional mode, and 0.6 ps in scan shift, so
 hold through the block must be judged flat, not from the Liberty model
 alone.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
-transitions. On the views of final-8 and of the ECN revision, three clock
-pins below the leaf net ``clknet_leaf_6_clk`` exceed it at the slow corner
-(at most 80.8 ps), and a chip that applies the same limit in flat timing
-will see them. The frozen design's layout final-9 moves one clock buffer on
-that net and meets the limit (67.0 ps), and its views have not yet been
-written.
+transitions. final-9 and eco-11 meet it at every pin of the tree, at most
+67.0 ps at the slow corner (the project's clock slew check), after the
+clock-route stage moved one far clock buffer of ``clknet_leaf_6_clk``
+(run final-9).
 
 10. Not Checked
 ===============
 
-The following was not run or not checked in views-3 and views-eco-2.
+The following was not run or not checked in views-4 and views-eco-3.
 
 - No chip reads these views yet. The Liberty models have not been compared
   with flat timing at a top, and the LEF has not been checked against the
