@@ -246,7 +246,8 @@ depends on ``fifth``, because ``MISMATCH`` ranks below ``INTERVALS``, so a
 late loop term reaches a register that it did not reach in the frozen
 design, through two new gates. The lookup's cause bits pass up to five new
 gates after frozen gates of the queue read. The frozen design's worst setup
-slack is +4.9 ps at the slow corner (run final-8).
+slack is +3.6 ps at the slow corner in the final stage's extraction (run
+final-9).
 
 Patches smaller than the copies, one gate after a register's frozen data
 net or new gates at the load pins of a frozen select, put new delay after
@@ -259,8 +260,10 @@ The edit list also moves the frozen gate that carries ``fifth`` past
 the two new gates of the event code, as ``AO32(A, OR4(late, b, c, d), B2) =
 AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
 gate is named in flow/eco_layout.mk. The other paths are closed by buffers
-and sizing (section 5, step 7). In run eco-3 the changed registers have
-+9.0 ps (``event_code[2]``) to +141.4 ps of setup slack at the slow corner.
+and sizing (section 5, step 7). In run eco-11 the worst setup slack is +6.4
+ps at the slow corner, at a gather output register that the ECO does not
+touch, and ``event_code[2]`` and ``s1_fields[53]`` have +10.8 ps and +12.7
+ps.
 
 5. Database Patch
 =================
