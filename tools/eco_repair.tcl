@@ -10,7 +10,8 @@ proc eco_repair_setup {setup_margin} {
   repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin $setup_margin
 }
 
-# Hold buffers go only to ends that miss, up to the cells left under the limit
-proc eco_repair_hold {buffer_percent} {
-  repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $buffer_percent
+# Hold buffers go only to ends that miss the margin, up to the cells left
+# under the limit
+proc eco_repair_hold {buffer_percent hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $buffer_percent
 }
