@@ -38,7 +38,19 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The port budgets count from a register at the mean clock arrival, which the
+# SDC picks when it is read, here before any parasitics and with both corners
+# loaded. Sign-off reads it on extracted wires, one corner at a time. On the
+# frozen final layout the egress ready input reads 23 ps late in such a
+# session (-23.1 ps, against +2.8 ps with the slow corner alone), and eco-11's
+# repair spent 14 buffers on those frozen paths. No edit reaches a port, so
+# this session leaves port paths out of setup; the final report and sign-off
+# time them as ever.
+set_false_path -setup -from [all_inputs -no_clocks]
+set_false_path -setup -to [all_outputs]
 set report [open $out/eco_apply.txt w]
+file delete -force $out/eco_paths.txt
 
 proc note {text} {
   global report
@@ -404,67 +416,15 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# ------------------------------------------------------------------------------
-# Weak frozen drivers of new loads
-# ------------------------------------------------------------------------------
-# A new load more than tap_reach from a weak frozen driver (xp33 to xp67), or
-# twice that from an x1 driver, gets a buffer of its own, placed beside that
-# driver, so that the frozen gate keeps a short wire. eco-2's worst path had
-# a NAND2xp33 at 661 ps of slew here.
-set tap_reach  [expr {20 * $dbu}]
-set tap_master [must [$db findMaster BUFx4_ASAP7_75t_R] "master BUFx4_ASAP7_75t_R"]
+# New cells, for the repair and the route. Weak frozen drivers of new loads
+# get no buffer by rule: up to eco-11 each load over 20 um from an xp33 to x1
+# driver got one (13 in eco-11), but the setup repair, with the port paths
+# out of its view, buffers only the nets that timing needs (eco-12), and the
+# final report finds no slew or load limit broken.
 set is_new {}
 foreach inst $new {
   dict set is_new [$inst getName] 1
 }
-set taps 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0 || [dict exists $is_new [$driver getName]]} continue
-  if {![regexp {x(p\d+|1)_ASAP7} [[$driver getMaster] getName] -> drive]} continue
-  set reach_limit [expr {$drive eq "1" ? 2 * $tap_reach : $tap_reach}]
-  lassign [center $driver] driver_x driver_y
-  set far {}
-  set reach 0
-  foreach iterm $loads {
-    lassign [center [$iterm getInst]] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $reach_limit} {
-      lappend far $iterm
-      set reach [expr {max($reach, $distance)}]
-    }
-  }
-  if {[llength $far] == 0} continue
-
-  incr taps
-  set buffer [odb::dbInst_create $block $tap_master eco_tap_$taps]
-  set tap_net [odb::dbNet_create $block eco_tap_net_$taps]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $tap_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  $buffer setLocation $driver_x $driver_y
-  $buffer setPlacementStatus PLACED
-  lappend new $buffer
-  dict set is_new [$buffer getName] 1
-  dict set touched [$net getName] 1
-  dict set touched [$tap_net getName] 1
-  note [format "tap %s for %d loads of %s (%s), up to %.1f um away" [$buffer getName] [llength $far] [$driver getName] \
-    [[$driver getMaster] getName] [expr {$reach / double($dbu)}]]
-}
-note "taps: $taps buffers on weak frozen drivers"
-detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen_status $name]} {
@@ -516,11 +476,43 @@ note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl:
 # the ECO routes again anyway. Hold comes after the scan stitch, whose new
 # shift paths are short.
 set cell_limit $::env(CELL_LIMIT)
+
+# Hold slack kept in hand at the ends that miss: the ECO's own hold repair
+# left a scan input at +0.01 ps, which sign-off's extraction can read below 0
+set hold_margin 2.0
 set_dont_use $::env(DONT_USE)
 source $::env(ECO_REPAIR_TCL)
 
+# New cells on a path, in order
+proc new_cells_on {pins} {
+  global is_new
+  set cells {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    if {[dict exists $is_new $name] && [lsearch -exact $cells $name] < 0} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# The failing setup paths, one an endpoint, with the new cells on each
+proc report_failing {title} {
+  global out
+  set file [open $out/eco_paths.txt a]
+  puts $file [format "%s: worst setup slack %.1f ps" $title [worst_slack -max -corner slow]]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -slack_max 0] {
+    puts $file [format "%8.1f %s -> %s, new: %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]] \
+      [join [new_cells_on [[$path_end path] pins]] " "]]
+  }
+  close $file
+}
+
 proc repair_new_logic {wires setup_margin {open_paths 0}} {
-  global frozen_pins frozen_status is_new new cell_limit
+  global frozen_pins frozen_status is_new new cell_limit hold_margin
   set block [ord::get_db_block]
   set open_pins [pin_sets]
   set marked {}
@@ -544,8 +536,10 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
   # drivers and loads keep their size and place.
   if {$open_paths} {
     set opened 0
-    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
-      foreach pin [[$path_end path] pins] {
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+      set pins [[$path_end path] pins]
+      if {[llength [new_cells_on $pins]] == 0} continue
+      foreach pin $pins {
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [lsearch -exact $marked $net] >= 0} {
           $net setDoNotTouch 0
@@ -556,6 +550,7 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
     note "repair on $wires wires: $opened frozen nets on failing paths opened"
   }
 
+  report_failing "before repair on $wires wires"
   note [format "repair on %s wires: worst setup slack before %.1f ps" $wires [worst_slack -max -corner slow]]
   eco_repair_setup $setup_margin
   set added 0
@@ -566,7 +561,7 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
   }
   set hold_room [expr {100.0 * ($cell_limit - $added) / [llength [$block getInsts]]}]
   if {$hold_room > 0} {
-    eco_repair_hold $hold_room
+    eco_repair_hold $hold_room $hold_margin
   }
   note [format "repair on %s wires: worst setup slack after %.1f ps, worst hold slack %.1f ps" $wires \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
@@ -602,10 +597,12 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
 }
 
 # The placement's wire estimate read up to 40 ps better than the extraction on
-# the new paths, hence the wide margin here and a second repair on the
-# extracted wires of the first route.
+# the new paths, hence a second repair on the extracted wires of the first
+# route. The first aims 20 ps past zero: in the eco-12 trials, margins of 0,
+# 20 and 40 ps ended at +3.6 ps after the second repair with 147 to 149 new
+# cells, and 80 ps at +2.5 ps with 152.
 estimate_parasitics -placement
-repair_new_logic placement 80
+repair_new_logic placement 20
 
 # ------------------------------------------------------------------------------
 # Routing
