@@ -212,10 +212,11 @@ Total                                               25          63           88
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The proved edit
 list that main builds has 123 cells, 25 of them flip-flops, and the layout
-adds 48 more for its timing (run eco-11), so the ECO adds 171 cells against
-the limit of 150. The update's and the lookup queue's changes take more
-gates than the estimate, because they are copied from the patched synthesis
-where the smaller patches missed setup (section 4).
+adds 24 more for its timing, 20 setup and 4 hold buffers (run eco-12), so
+the ECO adds 147 cells against the limit of 150. The update's and the lookup
+queue's changes take more gates than the estimate, because they are copied
+from the patched synthesis where the smaller patches missed setup (section
+4).
 A full synthesis of the patched RTL is not a measure of the ECO: it gave
 1,101 cells and 23 registers more than the frozen RTL's with the same script
 (run eco-rtl-1), because it maps the whole design afresh. The new cells are placed in the
@@ -260,10 +261,10 @@ The edit list also moves the frozen gate that carries ``fifth`` past
 the two new gates of the event code, as ``AO32(A, OR4(late, b, c, d), B2) =
 AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
 gate is named in flow/eco_layout.mk. The other paths are closed by buffers
-and sizing (section 5, step 7). In run eco-11 the worst setup slack is +6.4
-ps at the slow corner, at a gather output register that the ECO does not
-touch, and ``event_code[2]`` and ``s1_fields[53]`` have +10.8 ps and +12.7
-ps.
+and sizing (section 5, step 7). In run eco-12 the worst setup slack is +3.6
+ps at the slow corner, at the gather output register that is also final-9's
+worst and that the ECO does not touch; the worst path through new cells ends
+at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps.
 
 5. Database Patch
 =================
@@ -338,16 +339,26 @@ follows.
    incremental route not close, every net is routed afresh on the same
    placement. The router cures antenna violations in the same step, and any
    diode counts against the limit.
-7. Before the route, a new load more than 20 um from a weak frozen driver
-   (xp33 to xp67), or more than 40 um from an x1 driver, is moved onto a
-   buffer of its own placed beside that driver, so the frozen gate keeps a
-   short wire. Setup and hold are repaired twice with every frozen instance
-   dont-touch and locked: before the route on wires estimated from the
-   placement, at an 80 ps setup margin, and after it on the extracted wires,
-   where the frozen nets on the paths that still fail may be buffered too.
-   Only new cells are resized, and only nets that are routed again get
-   buffers. The nets of every new cell are then routed again. The cell
-   limit is checked after each repair. Filler cells are inserted again.
+7. Setup and hold are repaired twice with every frozen instance dont-touch
+   and locked: before the route on wires estimated from the placement, at a
+   20 ps setup margin, and after it on the extracted wires, where the frozen
+   nets on the paths through new cells that still fail may be buffered too.
+   Hold repair keeps 2 ps in hand at the ends that miss. Only new cells are
+   resized, and only nets that are routed again get buffers. The nets of
+   every new cell are then routed again. The cell limit is checked after
+   each repair. Filler cells are inserted again.
+
+   The ECO's session loads both corners and reads the SDC before any
+   parasitics, so the port budgets' reference register, which the SDC picks
+   as it is read, is picked across both corners. Sign-off reads the SDC on
+   extracted wires at one corner at a time. On final-9 such a session reads
+   the egress ready input's paths at -23.1 ps, where the slow corner alone
+   gives +2.8 ps. No edit reaches a port, so the session leaves port paths
+   out of its setup view (a false path there, in that session only); the
+   final stage's report and sign-off time them as ever. Up to eco-11 the
+   repair spent 14 buffers on those frozen paths, and a rule put a buffer
+   beside each weak frozen driver of a far new load (13 in eco-11); with the
+   true view the repair buffers only what timing needs (run eco-12).
 8. The final DEF, GDS, netlist and parasitics are written under build/eco/.
    ``make eco-verify``, part of ``make eco-check``, simulates every register,
    macro and output port input of the final netlist against the patched
@@ -445,8 +456,9 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout meets setup and hold, but adds 171 cells against the limit
-  of 150 (run eco-11). Its event code path keeps its setup slack only
+- The ECO layout adds 147 cells against the limit of 150 (run eco-12), so
+  three are left for any later fix. Its event code path keeps its setup
+  slack only
   because one frozen gate, named by its synthesized instance name, is moved
   past two new gates. A new frozen netlist needs that name looked up again.
 - The edit list's proof treats the register, macro and port values as free
