@@ -20,16 +20,16 @@ its read data bank by bank and each reset bypass is built from a kit cell
 (merged into main at commit 959ac26). Two revisions of the block are
 described here. ``reasm`` is the frozen design, whose layout final-9 main
 builds from a clean checkout byte for byte. ``reasm_eco`` is the ECN
-revision, made by the ECO on final-9's routed database (eco-11). Its
-netlist is proved equal to the patched synthesis, and it adds more cells
-than the specification allows (README and runs eco-8 to eco-11). The
+revision, made by the ECO on final-9's routed database (eco-12). Its
+edit list is proved equal to the patched synthesis, and it adds 147 cells
+against the specification's 150 (README and runs eco-8 to eco-12). The
 sign-off state of each revision is given in the README's status table, with
 its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
 rebuilt. Each names its run. Run views-4 is the views of ``reasm`` built on
-final-9, and views-eco-3 those of ``reasm_eco`` on eco-11, both in a clean
-clone of main at commit eb54366.
+final-9 in a clean clone of main at commit eb54366, and views-eco-4 those
+of ``reasm_eco`` on eco-12 in the same clone at commit b4be18e.
 
 2. Outline
 ==========
@@ -57,7 +57,7 @@ die as the layouts before it.
 Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the
 west and east edges and on M5 on the south edge. The north edge has no
 signal pin. The sides and spans are given in the table below, from the
-views-4 abstract of final-9 (L). The views-eco-3 abstract has every pin at
+views-4 abstract of final-9 (L). The views-eco-4 abstract has every pin at
 the same place.
 
 ===================================  ======  =====  ==================================
@@ -146,7 +146,7 @@ take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
 behind each clock pin are given in the table below, measured in views-4 on
 final-9 with an ideal edge at the pin and one corner in each session (L).
-views-eco-3 gives the same figures within 0.4 ps, with 25 more ``clk``
+views-eco-4 gives the same figures within 0.2 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
@@ -173,10 +173,10 @@ each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-4     Slow, views-eco-3   Fast, both
+Clock pin figure (ps)              Slow, views-4     Slow, views-eco-4   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           316.7 to 434.9    316.8 to 435.4      182.0 to 241.9
-``clk``, minimum period            720.1             729.9               531.8
+``clk``, insertion delay           316.7 to 434.9    316.7 to 435.1      182.0 to 241.9
+``clk``, minimum period            720.1             736.5               531.8
 ``reg_clk``, insertion delay       154.7 to 169.5    154.7 to 169.5      92.9 to 102.7
 ``reg_clk``, minimum period        1,204.4           1,204.4             651.6
 =================================  ================  ==================  ================
@@ -188,7 +188,7 @@ Clock pin figure (ps)              Slow, views-4     Slow, views-eco-3   Fast, b
 from its final folder, and ``make views views-check`` took 14 minutes for
 each revision at 2 threads, most of it in the read-back. The files are
 listed in the table below, with their sizes in views-4 (L). Those of
-views-eco-3 are within 1% of them.
+views-eco-4 are within 1% of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
@@ -217,8 +217,8 @@ rest on the following:
 - ASAP7 has one set of extraction rules, so both SPEF files carry the same
   extraction. The fast file is byte for byte the final stage's SPEF. The
   slow file gives every net the same total capacitance, and differs from it
-  in 2,062 lines where the extractor split RC networks differently, in both
-  views-4 and views-eco-3 (L).
+  in 2,062 lines (views-4) and 2,074 lines (views-eco-4) where the
+  extractor split RC networks differently (L).
 - The models cover the functional mode. ``scan_en`` and ``scan_mode`` have
   no arcs there, because the mode holds them low, and ``rst_n`` and
   ``reg_rst_n`` have setup arcs only, because hold does not apply to them.
@@ -234,22 +234,22 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-4 and views-eco-3 read its SDC
+the SDC is read. Every session of views-4 and views-eco-4 read its SDC
 without a warning. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
 Mode       Corner  ``reasm`` (views-4)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-3)
+                   setup, hold (ps)      (views-eco-4)
 =========  ======  ====================  ====================
-``func``   slow    +8.9, +5.8            +10.9, +4.9
-``func``   fast    +162.9, +3.0          +159.0, +2.1
-``shift``  slow    +368.0, +10.1         +368.0, +10.1
+``func``   slow    +8.9, +5.8            +4.6, +5.9
+``func``   fast    +162.9, +3.0          +162.6, +3.0
+``shift``  slow    +368.0, +10.1         +368.0, +10.0
 ``shift``  fast    +554.6, +5.4          +554.6, +5.4
 =========  ======  ====================  ====================
 
 These are read with an ideal edge at the clock pins. The final stage, with
 the BUFx4 driver on the clock pins, reports +3.6 ps of setup at the slow
-corner for ``reasm`` and +6.4 ps for ``reasm_eco``, and +3.0 ps and +2.2 ps
+corner for ``reasm`` and +3.6 ps for ``reasm_eco``, and +3.0 ps and +3.0 ps
 of hold at the fast corner.
 
 8. Revisions
@@ -277,7 +277,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 171 cells more and 6 fewer (eco-11), 25 of them flip-flops on
+netlist has 147 cells more and 6 fewer (eco-12), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -291,16 +291,16 @@ under the block's instance (``read_spef -path``). The sign-off command's
 notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
 recommend leaving that margin in the block. The final stage's hold slack at
-the fast corner is +3.0 ps on ``reasm`` and +2.2 ps on ``reasm_eco``, and
+the fast corner is +3.0 ps on both ``reasm`` and ``reasm_eco``, and
 the read-back gives about the same in the functional mode and +5.4 ps in
 scan shift. All are less than that margin. Flat timing at the chip can
-therefore show hold misses inside the block of up to about 3.0 ps
-(``reasm``) and 3.8 ps (``reasm_eco``) in the functional mode, and 0.6 ps in scan shift, so
+therefore show hold misses inside the block of up to about 3.0 ps in the
+functional mode, on either revision, and 0.6 ps in scan shift, so
 hold through the block must be judged flat, not from the Liberty model
 alone.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
-transitions. final-9 and eco-11 meet it at every pin of the tree, at most
+transitions. final-9 and eco-12 meet it at every pin of the tree, at most
 67.0 ps at the slow corner (the project's clock slew check), after the
 clock-route stage moved one far clock buffer of ``clknet_leaf_6_clk``
 (run final-9).
@@ -308,7 +308,7 @@ clock-route stage moved one far clock buffer of ``clknet_leaf_6_clk``
 10. Not Checked
 ===============
 
-The following was not run or not checked in views-4 and views-eco-3.
+The following was not run or not checked in views-4 and views-eco-4.
 
 - No chip reads these views yet. The Liberty models have not been compared
   with flat timing at a top, and the LEF has not been checked against the
