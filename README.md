@@ -15,24 +15,29 @@ The picture is final-9, the signed-off layout of `reasm`, as `make doc/images/fi
 
 ## Status
 
+**Release 1.0 is commit 4844647.** Both revisions passed `signoff run --release` in a clean clone of main: `reasm` in
+run release-1-r at 32d04ba (the commits up to 4844647 change the ECO's script, documents and records, and remove the
+ECO's own pending row) and `reasm_eco` in run release-1-e at 4844647. The project's own checks passed on both in the
+same clone at 257c49d. `make signoff` was not run as one command: its parts ran in that clone, each by its own
+command, and agree with the figures below ([runs/README.rst](runs/README.rst), release-1-e and release 1.0).
+
 Two revisions are built from this repository. `reasm` is the frozen design (RTL freeze at d722a51, merged at
 959ac26), whose layout final-9 main rebuilds from a clean checkout. `reasm_eco` is the ECN revision of the
-specification, made as an ECO on final-9's routed database ([doc/eco.rst](doc/eco.rst)); its layout is eco-11.
+specification, made as an ECO on final-9's routed database ([doc/eco.rst](doc/eco.rst)); its layout is eco-12.
 
 - **`reasm` is signed off by the sign-off command**: the whole run `signoff-5` with `--record`, on final-9 rebuilt in a
   clean clone of main at 16505c6, ended in SIGNOFF PASS with 28 checks passed
-  ([runs/signoff-5.txt](runs/signoff-5.txt), [runs/signoff.csv](runs/signoff.csv)). The project's own checks pass on
-  final-9, the clock-path slew check included (worst 67.0 ps against 75 ps). final-9 is final-8 with one far clock
-  buffer moved by the clock-route stage; signoff-4 had signed off final-8.
-- **`reasm_eco` is signed off by the sign-off command**: the whole run `whole-eco-2` with `--record`, on eco-11,
-  ended in SIGNOFF PASS with 29 checks passed ([runs/whole-eco-2.txt](runs/whole-eco-2.txt)); a clean clone of main
-  rebuilt eco-11 with the same checksums. The ECO's edit list is proved equal to the patched synthesis at every
-  endpoint that it touches before it is written, and sign-off's equivalence, RTL and gate-level checks pass.
-- The ECO adds 171 cells against the specification's limit of 150 (123 in the proved edit list, 48 for its timing),
-  so `make eco-check` fails on that count alone; the item stands in [signoff/pending](signoff/pending) with its
-  attempts. Its other limits are met: no frozen instance moved, macros and clock tree unchanged, the 25 new flip-flops
-  on existing clock leaves and chains.
-- Release 1.0 has not been made.
+  ([runs/signoff-5.txt](runs/signoff-5.txt), [runs/signoff.csv](runs/signoff.csv)), and the release run
+  `release-1-r` with `--release` in SIGNOFF PASS with 29 ([runs/release-1-reasm.txt](runs/release-1-reasm.txt)).
+  The project's own checks pass on final-9, the clock-path slew check included (worst 67.0 ps against 75 ps).
+- **`reasm_eco` is signed off by the sign-off command**: the whole run `whole-eco-3` with `--record`, on eco-12
+  rebuilt in the same clean clone, ended in SIGNOFF PASS with 29 checks passed
+  ([runs/whole-eco-3.txt](runs/whole-eco-3.txt)), and the release run `release-1-e` with `--release` in SIGNOFF PASS with 30 ([runs/release-1-eco.txt](runs/release-1-eco.txt)). The ECO's edit
+  list is proved equal to the patched synthesis at every endpoint that it touches before it is written, and sign-off's
+  equivalence, RTL and gate-level checks pass.
+- The ECO meets its own limits: 147 cells added against 150 (123 in the proved edit list, 20 setup and 4 hold
+  buffers), no frozen instance moved or resized, macros and clock tree unchanged, the 25 new flip-flops on existing
+  clock leaves and chains (`make eco-check`, run eco-12).
 
 Every figure below names its run, and each run is recorded in [runs/](runs/README.rst). NUM_ENGINES is 6.
 
@@ -40,7 +45,7 @@ The table gives each target against its measured figure for the frozen design.
 
 | Target | Specification | Measured (`reasm`) | Run |
 |---|---|---|---|
-| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items, setup +4.9 ps, hold +3.3 ps | signoff-5 |
+| Clock, slow corner | 740.7 ps | met in both modes at every corner; slack 36 of 36 items, setup +4.9 ps, hold +3.3 ps | signoff-5, release-1-r |
 | Setup, hold (final stage's extraction) | at least 0 | +3.6 ps (slow), +3.0 ps (fast) | final-9 |
 | Size | about 85,000 cells as placed (first estimate) | 80,151 synthesized, 98,886 placed, 113,510 routed (taps and fill aside); the specification's measured size | signoff-5, final-5 |
 | Outline | at most 129,500 um² | 374.814 x 345.060 um, 129,333 um², fixed at RTL freeze | signoff-5 |
@@ -60,33 +65,33 @@ The table gives each target against its measured figure for the frozen design.
 | Bench, coverage | all pass, 90% | 16 of 16; lines 99.9%, branches 99.6% | signoff-5 |
 | Mutants | both bars | 96.7% and 95.0% caught; survivors 17 and 98 cannot change an output (mutants-3) | signoff-5 |
 | Hand-off views | both corners, read back | built and read back; setup +8.9 ps, hold +3.0 ps with an ideal clock edge | views-4 |
+| Release bars | nothing open | SIGNOFF PASS with `--release`, 29 checks; the record's 17 figures compared | release-1-r |
 
 The ECN revision's figures are given in the table below.
 
 | Target | Limit | Measured (`reasm_eco`) | Run |
 |---|---|---|---|
-| Cells added by the ECO | at most 150 | 171: 123 in the proved edit list (25 flip-flops), 32 setup, 13 wire and 3 hold buffers; 6 frozen gates removed — **open** | eco-11, whole-eco-2 |
-| Frozen instances moved | under 1% (1,136) | 0 moved, 0 resized | whole-eco-2 |
-| Macros, clock tree | unchanged | 44 macros, 1,364 clock cells and 1,366 clock nets unchanged | eco-11 |
-| New flip-flops | on existing clock leaves and chains, chains within 10% | 25, on leaf nets of the frozen tree; 16 chains of 1,919 to 1,937 | eco-11 |
-| Function | equal to the patched RTL | equivalence, RTL match and gate-level runs pass; the edit list proved at 753 endpoints | whole-eco-2, eco-11 |
-| Clock, slow corner | 740.7 ps | met in both modes at every corner; setup +6.5 ps, hold +2.0 ps | whole-eco-2 |
-| Setup, hold (final stage's extraction) | at least 0 | +6.4 ps (slow), +2.2 ps (fast) | eco-11 |
-| Clock-path slew | at most 75 ps at every tree pin | 0 of 33,683 pins over, worst 67.0 ps (slow) | project check on eco-11 |
-| Bench with the ECN cases | all pass, both throughput goals | 16 of 16; 0 stall cycles, 0.9666 cycles per beat; gate-level 24 of 24 | whole-eco-2 |
-| Port skew, static drop, power | as `reasm` | 27.1 ps; 2.64% (VDD), 2.70% (VSS); 451.7 mW | whole-eco-2 |
-| DRC, routing, LVS, crossings, mutants | as `reasm` | pass | whole-eco-2 |
-| Hand-off views | both corners, read back | built and read back; setup +10.9 ps, hold +2.1 ps with an ideal clock edge | views-eco-3 |
+| Cells added by the ECO | at most 150 | 147: 123 in the proved edit list (25 flip-flops), 20 setup and 4 hold buffers; 6 frozen gates removed | eco-12, whole-eco-3 |
+| Frozen instances moved | under 1% (1,136) | 0 moved, 0 resized | whole-eco-3 |
+| Macros, clock tree | unchanged | 44 macros, 1,364 clock cells and 1,366 clock nets unchanged | eco-12 |
+| New flip-flops | on existing clock leaves and chains, chains within 10% | 25, on leaf nets of the frozen tree; 16 chains of 1,919 to 1,937 | eco-12 |
+| Function | equal to the patched RTL | equivalence, RTL match and gate-level runs pass; the edit list proved at 753 endpoints | whole-eco-3, eco-12 |
+| Clock, slow corner | 740.7 ps | met in both modes at every corner; setup +5.5 ps, hold +3.3 ps | whole-eco-3 |
+| Setup, hold (final stage's extraction) | at least 0 | +3.6 ps (slow), +3.0 ps (fast) | eco-12 |
+| Clock-path slew | at most 75 ps at every tree pin | 0 of 33,683 pins over, worst 67.0 ps (slow) | project check on eco-12 |
+| Bench with the ECN cases | all pass, both throughput goals | 16 of 16; 0 stall cycles, 0.9666 cycles per beat; gate-level 24 of 24 | whole-eco-3 |
+| Port skew, static drop, power | as `reasm` | 26.9 ps; 2.70% at worst; 451.7 mW | whole-eco-3 |
+| DRC, routing, LVS, crossings, mutants | as `reasm` | pass | whole-eco-3 |
+| Hand-off views | both corners, read back | built and read back; setup +4.6 ps, hold +3.0 ps with an ideal clock edge | views-eco-4 |
+| Release bars | nothing open | SIGNOFF PASS with `--release`, 30 checks; the record's 17 figures compared | release-1-e |
 
 ### Open
 
-- The ECO adds 171 cells against the specification's 150 (pending row `eco-cells`). The proved edit list has 123 cells;
-  smaller patches in the update and the lookup queue (108 cells) missed setup by up to 14.4 ps behind late frozen
-  nets, and the copies that meet it bring 48 cells of timing repair (runs eco-8 to eco-11).
-- Release 1.0 (`signoff run --release` on both configurations and a clean clone's `make signoff`) has not been made.
-- Hold at the fast corner is +3.3 ps (`reasm`) and +2.0 ps (`reasm_eco`) in sign-off, less than the 4 to 6 ps by
-  which flat timing at a chip can read hold worse than the block alone
-  ([doc/integration.rst](doc/integration.rst), section 9).
+- Hold at the fast corner is +3.3 ps on both revisions in sign-off, less than the 4 to 6 ps by which flat timing at
+  a chip can read hold worse than the block alone ([doc/integration.rst](doc/integration.rst), section 9).
+- The ECO leaves 3 cells of the 150-cell limit for any later fix, and its event code path keeps its setup slack only
+  because one frozen gate, named by its synthesized instance name, is moved past two new gates
+  ([doc/eco.rst](doc/eco.rst), section 8).
 
 ## Layout of the repository
 
