@@ -7,5 +7,5 @@
 # the nets that it changes again.
 
 set platform $::env(PLATFORM_DIR)
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_args $::env(HOLD_REPAIR_ARGS) \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules"

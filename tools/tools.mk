@@ -39,6 +39,12 @@ define run_equivalence
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 bash tools/equivalence.sh
 endef
 
+# Hold repair pads only the ends that miss the flow's hold margin. Without
+# this option the repair keeps further delay in hand at ends that already
+# meet it: at global route it added 1,650 of its 1,806 buffers after the
+# worst hold slack had passed the margin (run hold-1).
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 # Repair on the routed wires, run by the flow after detailed routing
 export ROUTE_REPAIR_TCL := $(CURDIR)/tools/route_repair.tcl
 
