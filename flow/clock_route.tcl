@@ -296,6 +296,27 @@ close $drc
 extract_and_time $out/after.spef
 
 # ------------------------------------------------------------------------------
+# Timing repair after the moves
+# ------------------------------------------------------------------------------
+# A moved buffer shifts the clock at the ends below it by several ps, which
+# took fast-corner hold at shift hops across its branch from +7.0 to +4.3 ps
+# (run hold-2). Where the moves leave setup or the flow's hold margin missed,
+# the router's repair on the routed wires runs again, with the flow's
+# constraints and margins, and the fillers are laid again after it.
+set repair_added 0
+if {[worst_slack -min -corner fast] < $::env(HOLD_MARGIN) || [worst_slack -max -corner slow] < 0} {
+  remove_fillers
+  read_sdc $::env(REPAIR_SDC)
+  set count [llength [$block getInsts]]
+  source $::env(ROUTE_REPAIR_TCL)
+  set repair_added [expr {[llength [$block getInsts]] - $count}]
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract_and_time $out/after.spef
+}
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 foreach net $routed {
@@ -329,6 +350,7 @@ dict for {label shifts} $by_branch {
 puts $report [format "worst setup slack, slow, after   %7.1f ps" [worst_slack -max -corner slow]]
 puts $report [format "worst hold slack, fast, after    %7.1f ps" [worst_slack -min -corner fast]]
 puts $report "router violations on the touched nets: $violations"
+puts $report "cells added by the repair after the moves: $repair_added"
 close $report
 write_clock_report $out/clock_arrivals_after.txt clk {slow fast}
 

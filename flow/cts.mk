@@ -12,6 +12,14 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+# Once the tree stands, each chain is stitched again with the flip-flops of a
+# leaf together and the leaves latest first, in tiers of this many ps of
+# fast-corner arrival (flow/scan_order.tcl)
+export SCAN_ORDER_TIER        = 10
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 # The stock repair after the tree would time the ports against the ideal
@@ -19,4 +27,4 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 # repairs setup and hold at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC              = $(PROJECT_DIR)/constraints/reasm_flow.sdc
-export HOLD_SLACK_MARGIN      = 2
+export HOLD_SLACK_MARGIN      = 7

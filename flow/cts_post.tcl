@@ -32,6 +32,12 @@ source $::env(PROJECT_DIR)/flow/cts_port_registers.tcl
 source $::env(PROJECT_DIR)/flow/cts_clock_slew.tcl
 
 # ------------------------------------------------------------------------------
+# Scan chains in clock order
+# ------------------------------------------------------------------------------
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 set before {}
@@ -39,7 +45,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement

@@ -44,7 +44,7 @@ ORFS = mkdir -p $(ORFS_WORK) && cd $(ORFS_WORK) && $(MAKE) --no-print-directory 
 pnr_run = cd $(ORFS_WORK) && env $(1) PROJECT_DIR=$(PROJECT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
           $(PNR_EXE) -threads $(FLOW_THREADS) -exit $(PROJECT_DIR)/flow/$(2)
 
-.PHONY: synth floorplan place cts route clock-route final early check-floorplan check-layout equivalence hold-report
+.PHONY: synth floorplan place cts grt route clock-route final early check-floorplan check-layout equivalence hold-report
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -109,7 +109,7 @@ place: $(REASM_BUILD)/place/reasm.def
 # Clock tree, with setup and hold repair against the built tree
 # ------------------------------------------------------------------------------
 # Each stage starts from the database that the stage before it saved.
-CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_macro_clocks.tcl flow/cts_port_registers.tcl flow/cts_clock_slew.tcl flow/clock_arrival.tcl \
+CTS_INPUTS := tools/tools.mk flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/scan_trace.tcl flow/cts_macro_clocks.tcl flow/cts_port_registers.tcl flow/cts_clock_slew.tcl flow/clock_arrival.tcl \
               $(FLOW_SDC) $(FUNC_SDC)
 
 $(REASM_BUILD)/cts/reasm.odb: $(REASM_BUILD)/place/reasm.def $(CTS_INPUTS)
@@ -118,7 +118,7 @@ $(REASM_BUILD)/cts/reasm.odb: $(REASM_BUILD)/place/reasm.def $(CTS_INPUTS)
 	$(ORFS) do-cts
 	mkdir -p $(@D)
 	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/reasm.sdc
-	cp $(addprefix $(ORFS_REPORTS)/,cts_timing.txt clock_arrivals.txt clock_skew.txt) $(@D)/
+	cp $(addprefix $(ORFS_REPORTS)/,cts_timing.txt clock_arrivals.txt clock_skew.txt scan_order.txt scan_chains.txt) $(@D)/
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 cts: $(REASM_BUILD)/cts/reasm.odb
@@ -126,11 +126,12 @@ cts: $(REASM_BUILD)/cts/reasm.odb
 # ------------------------------------------------------------------------------
 # Routing: global route, congestion record, detailed route and filler cells
 # ------------------------------------------------------------------------------
-# Global routing stops the flow on any overflow, before detailed routing.
-ROUTE_INPUTS := flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py \
-                flow/route_detailed_post.tcl $(ROUTE_REPAIR_TCL)
+# Global routing stops the flow on any overflow, before detailed routing. Each
+# of the two keeps its database.
+GRT_INPUTS := tools/tools.mk flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py
+DRT_INPUTS := tools/tools.mk flow/route.mk flow/route_detailed_post.tcl $(ROUTE_REPAIR_TCL)
 
-$(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
+$(REASM_BUILD)/route/grt.odb: $(REASM_BUILD)/cts/reasm.odb $(GRT_INPUTS)
 	cp $(REASM_BUILD)/cts/reasm.odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(REASM_BUILD)/cts/reasm.sdc $(ORFS_RESULTS)/4_cts.sdc
 	$(ORFS) do-5_1_grt
@@ -139,6 +140,16 @@ $(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/cts/reasm.odb $(ROUTE_INPUTS)
 	grep -B2 -A14 "Final congestion report" $(ORFS_WORK)/logs/asap7/reasm/base/5_1_grt.log > $(@D)/grt_usage.txt
 	python3 flow/congestion.py --guides $(ORFS_RESULTS)/route.guide --def $(REASM_BUILD)/floorplan/reasm.def \
 	  --row-height $(BUFFER_ROW_HEIGHT) > $(@D)/congestion.txt
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/grt.sdc
+	cp $(ORFS_RESULTS)/route.guide $(@D)/route.guide
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+grt: $(REASM_BUILD)/route/grt.odb
+
+$(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/route/grt.odb $(DRT_INPUTS)
+	cp $(REASM_BUILD)/route/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(REASM_BUILD)/route/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	cp $(REASM_BUILD)/route/route.guide $(ORFS_RESULTS)/route.guide
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
 	cp $(ORFS_REPORTS)/drt_timing.txt $(@D)/drt_timing.txt
@@ -166,9 +177,15 @@ CLOCK_MOVE_SIZE     := BUFx6f
 FILL_CELL_LIST      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                          $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-$(CLOCK_ROUTE_DIR)/reasm.odb: $(REASM_BUILD)/route/reasm.odb flow/clock_route.tcl flow/clock_arrival.tcl $(FUNC_SDC)
+# The flow's hold margin, as the clock tree step sets it, for the repair that
+# follows the moves
+FLOW_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/cts.mk)
+
+$(CLOCK_ROUTE_DIR)/reasm.odb: $(REASM_BUILD)/route/reasm.odb flow/clock_route.tcl flow/clock_arrival.tcl $(FUNC_SDC) \
+                              $(FLOW_SDC) flow/cts.mk $(ROUTE_REPAIR_TCL) tools/tools.mk
 	mkdir -p $(@D)
 	$(call pnr_run,ODB=$(PROJECT_DIR)/$< OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC) \
+	  REPAIR_SDC=$(PROJECT_DIR)/$(FLOW_SDC) HOLD_MARGIN=$(FLOW_HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) \
 	  SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) MOVE_FRACTION=$(CLOCK_MOVE_FRACTION) MOVE_SIZE=$(CLOCK_MOVE_SIZE) \
 	  FILL_CELLS="$(FILL_CELL_LIST)",clock_route.tcl) > $(PROJECT_DIR)/$(@D)/clock_route.log 2>&1 \
 	  || (tail -20 $(PROJECT_DIR)/$(@D)/clock_route.log; false)
@@ -199,10 +216,18 @@ $(FINAL_DIR)/reasm.def: $(CLOCK_ROUTE_DIR)/reasm.odb flow/final_report_pre.tcl f
 
 final: $(FINAL_DIR)/reasm.def
 
-# Hold buffers by the class of pin that they delay
-hold-report: $(FINAL_DIR)/reasm.def flow/report_hold_buffers.tcl
-	$(call pnr_run,ODB=$(PROJECT_DIR)/$(FINAL_DIR)/reasm.odb,report_hold_buffers.tcl) > $(PROJECT_DIR)/$(FINAL_DIR)/hold_buffers.txt
-	tail -7 $(FINAL_DIR)/hold_buffers.txt
+# Hold buffers by the class of pin that they delay, in the final layout or,
+# with HOLD_STAGE=cts or grt, after the clock tree or at global route
+HOLD_STAGE ?= final
+HOLD_ODB_final := $(FINAL_DIR)/reasm.odb
+HOLD_ODB_cts   := $(REASM_BUILD)/cts/reasm.odb
+HOLD_ODB_grt   := $(REASM_BUILD)/route/grt.odb
+HOLD_ODB       := $(HOLD_ODB_$(HOLD_STAGE))
+
+hold-report: flow/report_hold_buffers.tcl $(if $(filter final,$(HOLD_STAGE)),$(FINAL_DIR)/reasm.def)
+	test -f $(HOLD_ODB) || (echo "No database at $(HOLD_ODB): build the stage $(HOLD_STAGE) first."; false)
+	$(call pnr_run,ODB=$(PROJECT_DIR)/$(HOLD_ODB),report_hold_buffers.tcl) > $(PROJECT_DIR)/$(dir $(HOLD_ODB))hold_buffers.txt
+	tail -7 $(dir $(HOLD_ODB))hold_buffers.txt
 
 # ------------------------------------------------------------------------------
 # Checks on the placed design

@@ -3,6 +3,28 @@
 # Timing repair and report after detailed routing
 # ==============================================================================
 
+set platform $::env(PLATFORM_DIR)
+set spef     $::env(RESULTS_DIR)/5_2_route.spef
+
+# ------------------------------------------------------------------------------
+# Port budgets on the routed wires
+# ------------------------------------------------------------------------------
+# The constraints that the stage loads were written once the clock tree
+# stood, so their port budgets count from the register that was nearest the
+# mean clock arrival on estimated wires. The final report and sign-off pick
+# that register again on extracted wires. Here the constraints are read again
+# on this extraction, so that repair times the ports as they do: with the
+# old reference, repair read the egress paths from m_axis_tready 10.5 ps
+# better than the final report (run hold-1).
+proc read_budgets_on_wires {platform spef} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  source $::env(REASM_SDC)
+}
+read_budgets_on_wires $platform $spef
+
 # ------------------------------------------------------------------------------
 # Repair on extracted wires
 # ------------------------------------------------------------------------------
@@ -16,11 +38,7 @@ if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
-set platform $::env(PLATFORM_DIR)
-set spef     $::env(RESULTS_DIR)/5_2_route.spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+read_budgets_on_wires $platform $spef
 set hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match hold* [$inst getName]]} {

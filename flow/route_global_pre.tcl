@@ -45,3 +45,20 @@ foreach inst [$block getInsts] {
 
 global_connect
 detailed_placement
+
+# Timing repair at global route
+# The stock step calls the repair with the flow's margins only; the hold
+# repair's own arguments (HOLD_REPAIR_ARGS) are added to that call here, as
+# after the clock tree. The constraints are read again on the global routes
+# first, so that the port budgets count from the register nearest the mean
+# clock arrival on these wires, as the final report and sign-off pick it on
+# theirs.
+if {[info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    estimate_parasitics -global_routing
+    set ::clock_tree_built 1
+    source $::env(REASM_SDC)
+    stock_repair_timing_helper {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+  }
+}
