@@ -17,10 +17,14 @@ ECO_CELL_LIMIT  ?= 150
 # eco-check holds it to the limit
 ECO_BUILD_LIMIT ?= 300
 
-# The frozen gate that carries the interval term fifth into the revision's
-# event code, which the cause order needs and the frozen code never read.
-# It arrives too late for two new gates (run eco-3), so it is moved past them.
-ECO_LATE_SOURCES := inst:_129517_/Y
+# The event code register, whose new OR gate takes the interval term fifth,
+# which the cause order needs and the frozen code never read. That term
+# arrives too late for two new gates (run eco-3), so it is moved past them.
+# The edit script finds it by function and connections: of the frozen inputs
+# of the new OR gates that reach this register, the one with the latest
+# estimated arrival in the frozen layout (typical cell delays from the
+# Liberty files). On final-9 that is the gate that eco-12 moved by name.
+ECO_LATE_INTO := u_update.event_code[2]
 
 # Registers whose changed logic meets late frozen nets: one gate on the
 # endpoint or a new gate at a frozen load put up to 14 ps of new delay on
@@ -62,7 +66,7 @@ $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(EC
 	mkdir -p $(@D)
 	ECO_SAT_SOLVER=$(ECO_SAT_SOLVER) python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_BUILD_LIMIT) $(addprefix --late ,$(ECO_LATE_SOURCES)) $(addprefix --whole ,$(ECO_WHOLE)) \
+	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_LATE_INTO),--late-into '$(register)') $(addprefix --whole ,$(ECO_WHOLE)) \
 	  --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 

@@ -207,6 +207,39 @@ def read_functions(liberty_paths):
     return functions
 
 
+def read_delays(liberty_paths):
+    """A typical delay of each cell family: the mean, over its arcs and
+    sizes, of the rise and fall delay at an input slew of 20 ps and a load of
+    1.44 fF (the third entry of each table index)."""
+    sums = defaultdict(lambda: [0.0, 0])
+    for path in liberty_paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell, table, rows = None, False, []
+        with opener(path, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = function_of(match.group(1))
+                    continue
+                if re.match(r"\s*cell_(rise|fall)\s*\(", line):
+                    table, rows = True, []
+                    continue
+                if table:
+                    match = re.match(r'\s*(values\s*\(\s*)?"([^"]*)"', line)
+                    if match:
+                        rows.append(match.group(2))
+                    elif re.match(r"\s*\);", line) or re.match(r"\s*}", line):
+                        if len(rows) > 2 and cell:
+                            values = [float(value) for value in rows[2].split(",")]
+                            if len(values) > 2:
+                                sums[cell][0] += values[2]
+                                sums[cell][1] += 1
+                        table = False
+    if not sums:
+        raise EcoError("no cell delays read from the Liberty files")
+    return {cell: total / count for cell, (total, count) in sums.items()}
+
+
 # Counterexamples of failed proofs take the first patterns, so that later
 # matches see the differences that random values missed.
 PATTERNS_MAX = BLOCK
@@ -356,6 +389,8 @@ class Patch:
         self.inverted = 0
         self.claimed = set()
         self.excluded = set()
+        self.arrival_cache = {}
+        self.delays = {}
         self.served = {}
         self.current = None
         self.sources = {}
@@ -674,6 +709,101 @@ class Patch:
     #   AO(A, OR(late, rest), B2) = AO21(late, B2, AO(A, OR(rest), B2))
     # so the late net reaches the register through one gate. This costs one
     # cell.
+    # The late source for a register: of the new OR gates that reach the
+    # register's data pin through new cells and moved frozen nets, the frozen
+    # input with the latest estimated arrival in the layout (layout_arrival)
+    def late_into(self, register):
+        target = self.frozen.registers.get(register)
+        if target is None:
+            raise EcoError(f"late source: no register {register} in the frozen netlist")
+        target = target.name
+        masters, pins, moves = {}, defaultdict(dict), defaultdict(list)
+        for line in self.lines:
+            words = line.split()
+            if words[0] == "cell":
+                masters[words[1]] = words[2]
+            elif words[0] == "pin" and words[1] in masters:
+                pins[words[1]][words[2]] = words[3]
+            elif words[0] == "move":
+                moves[words[2]].append(words[1])
+
+        def reaches(net, seen):
+            """A new net reaches the register's D through new cells or moved nets."""
+            if net in seen:
+                return False
+            seen.add(net)
+            for words in (line.split() for line in self.lines):
+                if words[0] == "pin" and words[3] == net and words[2] == "D" and \
+                        words[1] == database_name(target):
+                    return True
+            for cell, used in pins.items():
+                if net in used.values() and reaches(f"new:eco_net_{cell[len('eco_'):]}", seen):
+                    return True
+            for frozen in moves.get(net, []):
+                inst_name, pin = frozen[len("inst:"):].rsplit("/", 1)
+                placed = self.layout.instances.get(inst_name.replace("\\", ""))
+                if placed and any(load == (target, "D") for load in
+                                  self.layout_loads(self.layout.resolve(placed.pins[pin][0]))):
+                    return True
+            return False
+
+        candidates = []
+        for name, master in masters.items():
+            if not re.match(r"^OR[3-5]x", master):
+                continue
+            if not reaches(f"new:eco_net_{name[len('eco_'):]}", set()):
+                continue
+            for source in pins[name].values():
+                if source.startswith("inst:"):
+                    inst_name, pin = source[len("inst:"):].rsplit("/", 1)
+                    placed = self.layout.instances.get(inst_name.replace("\\", ""))
+                    if placed:
+                        candidates.append((self.layout_arrival(placed.pins[pin][0]), source))
+        if not candidates:
+            raise EcoError(f"late source: no new OR gate with a frozen input reaches {register}")
+        return max(candidates)[1]
+
+    def layout_loads(self, net):
+        """Load pins of a layout net, through buffers."""
+        found = []
+        for inst_name, pin in self.layout.loads.get(net, []):
+            inst = self.layout.instances[inst_name]
+            if BUFFER.match(inst.cell):
+                found += self.layout_loads(self.layout.resolve(inst.pins["Y"][0]))
+            else:
+                found.append((inst_name, pin))
+        return found
+
+    def layout_arrival(self, net):
+        """Estimated arrival at a layout net: the latest sum of typical cell
+        delays (read_delays) on a path from a register, port or macro."""
+        arrival = self.arrival_cache
+        start = self.layout.resolve(net)
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in arrival:
+                stack.pop()
+                continue
+            driver = self.layout.driver.get(net)
+            if driver is None or driver[0] == "port" or SEQUENTIAL.match(self.layout.instances[driver[0]].cell):
+                arrival[net] = 0.0
+                stack.pop()
+                continue
+            inst = self.layout.instances[driver[0]]
+            inputs = [self.layout.resolve(nets[0]) for pin, nets in inst.pins.items()
+                      if nets and self.layout.directions[inst.cell][pin] != "OUTPUT"]
+            waiting = [each for each in inputs if each not in arrival]
+            if waiting:
+                stack += waiting
+                continue
+            family = function_of(inst.cell)
+            if family not in self.delays:
+                raise EcoError(f"late source: no delay for the cell {inst.cell} of {inst.name}")
+            arrival[net] = self.delays[family] + max((arrival[each] for each in inputs), default=0.0)
+            stack.pop()
+        return arrival[start]
+
     def factor_late(self, late):
         lines = self.lines
         pins = defaultdict(dict)
@@ -1230,7 +1360,13 @@ def build(args, directions, functions, prover, patterns, changed_cache):
     for point in changed:
         if point in remaining:
             patch.patch_endpoint(point[0], point[1], patched_points[point], frozen_points.get(point))
-    factored = sum(patch.factor_late(late) for late in args.late)
+    patch.delays = args.delays
+    late_sources = list(args.late)
+    for register in args.late_into:
+        patch.current = f"late source into {register}"
+        late_sources.append(patch.late_into(register))
+    patch.late_sources = late_sources
+    factored = sum(patch.factor_late(late) for late in late_sources)
     verdict = verify(layout, patched, patch.lines, changed, prover, counterexamples)
     return (patch, rewire, changed, lost, factored, verdict), counterexamples
 
@@ -1247,6 +1383,8 @@ def main(argv=None):
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=int, default=LIMIT_DEFAULT, help="most cells added")
     parser.add_argument("--late", action="append", default=[], help="late frozen source to move past two new gates")
+    parser.add_argument("--late-into", action="append", default=[],
+                        help="register whose new OR gate takes its deepest frozen input as a late source")
     parser.add_argument("--whole", action="append", default=[],
                         help="registers (with *) patched by whole-net replacement and copies alone")
     args = parser.parse_args(argv)
@@ -1255,6 +1393,7 @@ def main(argv=None):
     try:
         directions = read_directions(args.lef)
         functions = read_functions(args.liberty)
+        args.delays = read_delays(args.liberty) if args.late_into else {}
         prover = Prover(function_texts(args.liberty), Simulator.leaf)
         patterns, changed_cache = [], {}
         for number in range(1, ROUNDS + 1):
@@ -1294,6 +1433,7 @@ def main(argv=None):
         f"frozen gates kept        {len(patch.claimed)}",
         f"frozen nets replaced     {len(rewire.replaced)}",
         f"late sources factored    {factored}",
+        *(f"late source              {source}" for source in patch.late_sources),
         f"logic cells added        {len(gates)}",
         f"flip-flops added         {len(patch.new_flops)}",
         f"cells added              {added}",
