@@ -258,41 +258,48 @@ foreach inst $moved {
     }
   }
 }
-set status {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $moved $inst] < 0 && [$inst isPlaced]} {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+# The moved buffers are legalized with every other cell locked, the fillers
+# laid again, and the touched nets routed again
+proc legalize_and_route {movable routed drc_report} {
+  set block [ord::get_db_block]
+  set status {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $movable $inst] < 0 && [$inst isPlaced]} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
+  detailed_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  foreach net $routed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+
+  set violations 0
+  set drc [open $drc_report]
+  while {[gets $drc line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+  return $violations
 }
-detailed_placement
-dict for {name placement} $status {
-  [$block findInst $name] setPlacementStatus $placement
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 # ------------------------------------------------------------------------------
 # Incremental route of the touched nets
 # ------------------------------------------------------------------------------
-foreach net $routed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $out/clock_route_drc.rpt -verbose 1
-
-set violations 0
-set drc [open $out/clock_route_drc.rpt]
-while {[gets $drc line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $drc
-
+set violations [legalize_and_route $moved $routed $out/clock_route_drc.rpt]
 extract_and_time $out/after.spef
 
 # ------------------------------------------------------------------------------
@@ -356,5 +363,15 @@ write_clock_report $out/clock_arrivals_after.txt clk {slow fast}
 
 if {$violations > 0} {
   utl::error FLW 974 "The clock nets routed again left $violations violations."
+}
+# A moved buffer drives a longer wire than before, so its own net is checked
+# against the limit too (in run hold-4, a move at 71.3 ps took two sinks of
+# the moved buffer's net to 92 and 113 ps)
+foreach net $routed {
+  set worst [worst_sink_slew $net slow]
+  if {$worst > $slew_limit} {
+    utl::error FLW 976 [format "Clock net %s: worst sink slew %.1f ps after the moves, over the limit of %.1f ps." \
+      [$net getName] $worst $slew_limit]
+  }
 }
 write_db $out/reasm.odb

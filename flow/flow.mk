@@ -169,9 +169,12 @@ BUFFER_ROW_HEIGHT = $(shell awk '/^MACRO fakeram7_256x256/ {found = 1} found && 
 # moved buffer goes CLOCK_MOVE_FRACTION of the way to its net's driver and
 # becomes a CLOCK_MOVE_SIZE of its own threshold voltage. Half the way moved
 # the arrival at the net's other branches by up to 10 ps, and this fraction by
-# up to 5.7 ps at the slow corner (run final-9).
+# up to 5.7 ps at the slow corner (run final-9). A move lengthens the moved
+# buffer's own net: at a margin of 5 ps, a buffer input at 71.3 ps was moved
+# and two sinks of its own net rose to 92 and 113 ps (run hold-4), so the aim
+# is 3 ps under the limit and the step fails where a moved net breaks it.
 CLOCK_ROUTE_DIR     := $(REASM_BUILD)/clock_route
-CLOCK_SLEW_MARGIN   := 5
+CLOCK_SLEW_MARGIN   := 3
 CLOCK_MOVE_FRACTION := 0.35
 CLOCK_MOVE_SIZE     := BUFx6f
 FILL_CELL_LIST      := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
