@@ -212,8 +212,9 @@ Total                                               25          63           88
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The proved edit
 list that main builds has 123 cells, 25 of them flip-flops, and the layout
-adds 24 more for its timing, 20 setup and 4 hold buffers (run eco-12), so
-the ECO adds 147 cells against the limit of 150. The update's and the lookup
+adds 26 setup buffers for its timing and no hold buffer (run eco-14, on
+final-10), so the ECO adds 149 cells against the limit of 150 (on final-9,
+eco-12 added 20 setup and 4 hold buffers, 147 cells). The update's and the lookup
 queue's changes take more gates than the estimate, because they are copied
 from the patched synthesis where the smaller patches missed setup (section
 4).
@@ -260,11 +261,18 @@ make setting ``ECO_WHOLE`` names.
 The edit list also moves the frozen gate that carries ``fifth`` past
 the two new gates of the event code, as ``AO32(A, OR4(late, b, c, d), B2) =
 AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
-gate is named in flow/eco_layout.mk. The other paths are closed by buffers
-and sizing (section 5, step 7). In run eco-12 the worst setup slack is +3.6
-ps at the slow corner, at the gather output register that is also final-9's
-worst and that the ECO does not touch; the worst path through new cells ends
-at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps.
+gate is found by its function and connections, not by its name:
+flow/eco_layout.mk names the event code register, and of the frozen inputs
+of the new OR gates that reach its data pin, the edit script takes the one
+with the latest arrival estimated from the Liberty files' typical cell
+delays in the frozen layout. On final-9 that is the gate that eco-12 named
+(estimated 782 ps against 665 ps for the OR gate's other frozen input; run
+late-1), and on final-10 the same gate. The other paths are closed by
+buffers and sizing (section 5, step 7). In run eco-12 the worst setup slack
+is +3.6 ps at the slow corner, at the gather output register that is also
+final-9's worst and that the ECO does not touch; the worst path through new
+cells ends at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps. On final-10
+(run eco-14) the worst setup slack is +7.1 ps, at the event code register.
 
 5. Database Patch
 =================
@@ -316,17 +324,23 @@ follows.
    again, in at most eight rounds. A list that is not proved in full fails
    the build.
 
-   A frozen gate is found in the layout by its instance name. Timing repair
-   in the frozen flow turned the input of some inverters round, so an
-   instance of the same name can carry the complement there, which the
-   proof of each layout pin rules out.
+   A frozen gate is found in the layout by its instance name, which the
+   frozen synthesis gives both netlists. Timing repair in the frozen flow
+   turned the input of some inverters round, so an instance of the same
+   name can carry the complement there, which the proof of each layout pin
+   rules out.
 4. Filler cells are removed. New cells are placed at the centre of their
    drivers and loads, and a gate whose only load is a register's data pin
    is placed beside that register. Every frozen instance is locked while the
    new cells are legalized.
 5. Each new flip-flop is clocked from the gated clock net of its neighbours
    (the send queue entry's, the job entry's or the gather's clock gate) and
-   stitched into the chain of the nearest ``clk`` flip-flop. The 16 chains
+   stitched into a chain just ahead of the nearest ``clk`` flip-flop on its
+   own leaf net, or of the nearest on any leaf where its leaf has none. The
+   frozen chains keep a leaf's flip-flops together, so both new shift hops
+   then stay on one leaf: with the nearest flip-flop on any leaf, the new
+   hops of eco-13 read hold down to +2.1 ps at the fast corner; in eco-14
+   all 25 new flip-flops found a neighbour on their own leaf. The 16 chains
    hold 1,919 or 1,920 flip-flops in the routed netlist, so 25 more keep them
    within the 10% balance. No clock cell is added.
 6. Routing is incremental. Every net whose pins changed in any way (a load
@@ -343,7 +357,8 @@ follows.
    and locked: before the route on wires estimated from the placement, at a
    20 ps setup margin, and after it on the extracted wires, where the frozen
    nets on the paths through new cells that still fail may be buffered too.
-   Hold repair keeps 2 ps in hand at the ends that miss. Only new cells are
+   Hold repair keeps the frozen flow's margin, 7 ps, in hand at the ends
+   that miss (2 ps up to eco-13). Only new cells are
    resized, and only nets that are routed again get buffers. The nets of
    every new cell are then routed again. The cell limit is checked after
    each repair. Filler cells are inserted again.
@@ -456,14 +471,18 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout adds 147 cells against the limit of 150 (run eco-12), so
-  three are left for any later fix. Its event code path keeps its setup
-  slack only
-  because one frozen gate, named by its synthesized instance name, is moved
-  past two new gates. A new frozen netlist needs that name looked up again.
+- The ECO layout adds 149 cells against the limit of 150 (run eco-14, on
+  final-10; 147 in eco-12 on final-9), so one is left for any later fix.
+  Its event code path keeps its setup slack only because one frozen gate is
+  moved past two new gates. The edit script finds that gate by its
+  function, connections and estimated arrival; an estimate from typical
+  cell delays, not from the layout's timing, decides between the OR gate's
+  frozen inputs, so on another frozen netlist it could pick an input that
+  is not the latest.
 - The edit list's proof treats the register, macro and port values as free
   inputs, so it proves more than the revision needs: a patch that is right
   only for the reachable states is not found.
-- The frozen check's except list names the 22 flip-flops that the new
-  flip-flops are stitched ahead of. A change of the ECO's placement can
-  change them, and the list must then be written again.
+- The frozen check's except list names the 25 flip-flops that the new
+  flip-flops are stitched ahead of. A change of the ECO's placement or of
+  the frozen chains can change them, and the list must then be written
+  again (eco-14 needed it written anew for final-10's chains).

@@ -436,23 +436,32 @@ check_placement
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Each new flip-flop takes the scan enable of its nearest scan neighbour and
-# goes into that neighbour's chain just ahead of it, on clk only.
+# Each new flip-flop takes the scan enable of its scan neighbour and goes
+# into that neighbour's chain just ahead of it, on clk only. The neighbour is
+# the nearest frozen scan flip-flop on the new flip-flop's own leaf net, or
+# the nearest on clk where the leaf has none. The frozen chains keep the
+# flip-flops of a leaf together (flow/scan_order.tcl), so both new shift hops
+# then stay on one leaf: with the nearest flip-flop on any leaf, the new
+# hops read hold down to +2.1 ps at the fast corner (run eco-13).
 set stitched {}
 foreach entry $flops {
   lassign $entry flop gate
   lassign [center $flop] x y
+  set leaf [[$flop findITerm CLK] getNet]
   set best ""
   set best_distance 0
+  set best_same 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new $inst] >= 0} continue
     set si [$inst findITerm SI]
     if {[$si getNet] eq "NULL" || [clock_port [[$inst findITerm CLK] getNet]] ne "clk"} continue
+    set same [expr {[[$inst findITerm CLK] getNet] eq $leaf}]
     lassign [center $inst] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best eq "" || $same > $best_same || ($same == $best_same && $distance < $best_distance)} {
       set best $inst
       set best_distance $distance
+      set best_same $same
     }
   }
   set si_net [[$best findITerm SI] getNet]
@@ -463,7 +472,8 @@ foreach entry $flops {
   foreach net [list $si_net [[$flop findITerm QN] getNet] [[$best findITerm SE] getNet]] {
     dict set touched [$net getName] 1
   }
-  note [format "scan %s ahead of %s, %.1f um away" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  note [format "scan %s ahead of %s, %.1f um away, %s" [$flop getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}] [expr {$best_same ? "same leaf" : "other leaf"}]]
 }
 set lengths [write_chain_report $out/scan_chains_eco.txt]
 note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
@@ -477,9 +487,9 @@ note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl:
 # shift paths are short.
 set cell_limit $::env(CELL_LIMIT)
 
-# Hold slack kept in hand at the ends that miss: the ECO's own hold repair
-# left a scan input at +0.01 ps, which sign-off's extraction can read below 0
-set hold_margin 2.0
+# Hold slack kept in hand at the ends that miss: the flow's own margin
+# (HOLD_SLACK_MARGIN of the clock tree step), as the frozen layout keeps it
+set hold_margin $::env(HOLD_MARGIN)
 set_dont_use $::env(DONT_USE)
 source $::env(ECO_REPAIR_TCL)
 

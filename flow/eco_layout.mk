@@ -76,11 +76,11 @@ eco-edits: $(ECO_EDIT_DIR)/edits.txt
 # Edits, placement, clock and scan, incremental route and fill
 # ------------------------------------------------------------------------------
 $(ECO_ROUTE_DIR)/reasm.odb: $(ECO_EDIT_DIR)/edits.txt $(ECO_FROZEN)/final/reasm.def flow/eco_apply.tcl flow/scan_trace.tcl \
-                            $(FLOW_SDC) $(FUNC_SDC) $(ECO_REPAIR_TCL)
+                            $(FLOW_SDC) $(FUNC_SDC) $(ECO_REPAIR_TCL) flow/cts.mk
 	mkdir -p $(@D)
 	mkdir -p $(ORFS_WORK)
 	$(call pnr_run,FROZEN_ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) EDITS=$(PROJECT_DIR)/$< SDC=$(PROJECT_DIR)/$(FLOW_SDC) \
-	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" CELL_LIMIT=$(ECO_BUILD_LIMIT) \
+	  OUT=$(PROJECT_DIR)/$(@D) FILL_CELLS="$(ECO_FILL_CELLS)" CELL_LIMIT=$(ECO_BUILD_LIMIT) HOLD_MARGIN=$(FLOW_HOLD_MARGIN) \
 	  DONT_USE="$(FLOW_DONT_USE)",eco_apply.tcl) > $(PROJECT_DIR)/$(@D)/eco_apply.log 2>&1 \
 	  || (tail -20 $(PROJECT_DIR)/$(@D)/eco_apply.log; false)
 	grep -E "^(edits|scan chains|round)" $(@D)/eco_apply.txt

@@ -54,19 +54,19 @@ except = [
   "u_gather.g_item*.entry[140]", "u_gather.g_item*.entry[141]", "u_gather.g_item*.entry[204]", "u_gather.g_item*.entry[205]",
   "u_gather.g_item*.entry[268]", "u_gather.g_item*.entry[269]", "u_gather.g_item*.entry[332]", "u_gather.g_item*.entry[333]",
   "u_gather.g_item*.entry[396]", "u_gather.g_item*.entry[397]", "u_gather.g_item*.entry[460]", "u_gather.g_item*.entry[461]",
-  # Scan inputs now taken from a new flip-flop stitched ahead of them
-  "u_cellbuf.data_n[232]",
-  "u_gather.expect_first",
-  "u_gather.g_job[0].entry[28]", "u_gather.g_job[0].entry[49]", "u_gather.g_job[1].entry[44]",
-  "u_gather.g_job[3].entry[28]",
-  "u_gather.u_cells.store[4][21]",
-  "u_gather.u_reads.store[0][15]", "u_gather.u_reads.store[0][39]", "u_gather.u_reads.store[0][42]",
-  "u_gather.walk_req[3]", "u_gather.walk_req[7]", "u_gather.walk_req[17]",
-  "u_update.u_send_fifo.g_entry[6].value_n[45]", "u_update.u_send_fifo.g_entry[6].value_n[56]",
-  "u_update.u_send_fifo.g_entry[6].value_n[58]", "u_update.u_send_fifo.g_entry[7].value_n[53]",
-  "u_update.u_send_fifo.g_entry[7].value_n[56]", "u_update.u_send_fifo.g_entry[8].value_n[53]",
-  "u_update.u_send_fifo.g_entry[15].value_n[45]", "u_update.u_send_fifo.g_entry[15].value_n[49]",
-  "u_update.u_send_fifo.g_entry[15].value_n[58]",
+  # Scan inputs now taken from a new flip-flop stitched ahead of them, on
+  # the same leaf net (eco-14)
+  "u_gather.g_job[0].entry[28]", "u_gather.g_job[1].entry[28]", "u_gather.g_job[2].entry[28]",
+  "u_gather.g_job[3].entry[28]", "u_gather.u_reads.store[0][17]", "u_gather.u_reads.store[0][23]",
+  "u_gather.u_reads.store[1][15]", "u_gather.u_reads.store[1][40]", "u_gather.u_reads.store[1][41]",
+  "u_update.u_send_fifo.g_entry[0].value_n[49]", "u_update.u_send_fifo.g_entry[10].value_n[45]",
+  "u_update.u_send_fifo.g_entry[11].value_n[51]", "u_update.u_send_fifo.g_entry[12].value_n[56]",
+  "u_update.u_send_fifo.g_entry[13].value_n[56]", "u_update.u_send_fifo.g_entry[14].value_n[56]",
+  "u_update.u_send_fifo.g_entry[15].value_n[51]", "u_update.u_send_fifo.g_entry[1].value_n[49]",
+  "u_update.u_send_fifo.g_entry[2].value_n[49]", "u_update.u_send_fifo.g_entry[3].value_n[56]",
+  "u_update.u_send_fifo.g_entry[4].value_n[49]", "u_update.u_send_fifo.g_entry[5].value_n[56]",
+  "u_update.u_send_fifo.g_entry[6].value_n[56]", "u_update.u_send_fifo.g_entry[7].value_n[51]",
+  "u_update.u_send_fifo.g_entry[8].value_n[41]", "u_update.u_send_fifo.g_entry[9].value_n[56]",
   # New flip-flops, each a new sink of an existing gated clock net; the
   # trailing * takes the suffix of the inferred type in the instance name
   "u_update.u_send_fifo.g_entry*.value_n[74]*",
@@ -77,7 +77,7 @@ except = [
   # Gates of the change, placed and routed by the ECO
   "eco_*",
 ]
-reason = "the ECN revision changes these registers' next-state logic and adds 25 flip-flops on existing gated clock nets, each stitched into the scan chain of its nearest flip-flop, whose scan input it then drives"
+reason = "the ECN revision changes these registers' next-state logic and adds 25 flip-flops on existing gated clock nets, each stitched into a scan chain just ahead of the nearest flip-flop on its own leaf net, whose scan input it then drives"
 
 # -----------------------------------------------------------------------------
 # Modes
