@@ -18,6 +18,9 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 # leaf together and the leaves latest first, in tiers of this many ps of
 # fast-corner arrival (flow/scan_order.tcl)
 export SCAN_ORDER_TIER        = 10
+# The flip-flops at a chain's scan_in and scan_out ends arrive within this
+# many ps of the registers' mean clock arrival, at both corners
+export SCAN_END_TOLERANCE     = 6
 
 # ------------------------------------------------------------------------------
 # Timing repair
@@ -27,4 +30,4 @@ export SCAN_ORDER_TIER        = 10
 # repairs setup and hold at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
 export REASM_SDC              = $(PROJECT_DIR)/constraints/reasm_flow.sdc
-export HOLD_SLACK_MARGIN      = 7
+export HOLD_SLACK_MARGIN      = 10

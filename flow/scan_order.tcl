@@ -14,9 +14,11 @@
 #   and each tier ends where the next, earlier one starts, so that a hop's
 #   capture clock is never more than a tier's width later than its launch;
 # - chain 0 keeps its register-port head and its lockup latch, which ends
-#   that head.
+#   that head;
+# - the flip-flops at the scan_in and scan_out ends are port registers, so
+#   each is one whose clock arrives near the registers' mean (end_flop).
 #
-# Settings: SCAN_ORDER_TIER (ps). Writes $REPORTS_DIR/scan_order.txt and the
+# Settings: SCAN_ORDER_TIER and SCAN_END_TOLERANCE (ps). Writes $REPORTS_DIR/scan_order.txt and the
 # chain report again.
 
 set block [ord::get_db_block]
@@ -182,10 +184,57 @@ proc tiers {leaves width} {
   return $tiers
 }
 
-proc order_chain {flops start width} {
+# Port registers at a chain's ends: the scan_in port feeds the first
+# flip-flop and the last drives scan_out, and port budgets count from the
+# registers' mean clock arrival, so each end takes a flip-flop whose clock
+# arrives within SCAN_END_TOLERANCE of that mean at both corners, the one
+# nearest to its pin. The hop to or from it steps across the tiers, and hold
+# repair pads it. With the latest leaf first, a chain's first flip-flop sat
+# 37.5 ps after the mean at the slow corner, over the 37.0 ps port skew
+# limit (run signoff-6).
+proc end_flop {flops point} {
+  set best ""
+  set best_distance 0
+  set nearest ""
+  set nearest_gap 0
+  foreach inst $flops {
+    set fast_gap [expr {abs([dict get $::arrival $inst] - $::mean_fast)}]
+    if {$fast_gap > 3 * $::end_tolerance && $nearest ne ""} continue
+    set slow [pin_arrival [get_pins "[$inst getName]/CLK"] $::core_clock slow]
+    set gap [expr {max($fast_gap, abs($slow - $::mean_slow))}]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $inst
+      set nearest_gap $gap
+    }
+    if {$gap > $::end_tolerance} continue
+    set d [distance [flop_place $inst] $point]
+    if {$best eq "" || $d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 924 [format "Scan chain end: no flip-flop within %.1f ps of the mean; %s is %.1f ps off." \
+      $::end_tolerance [$nearest getName] $nearest_gap]
+    return $nearest
+  }
+  return $best
+}
+
+proc order_chain {flops start width {head ""} {tail ""}} {
   set point $start
   set order {}
-  foreach tier [tiers [chain_leaves $flops] $width] {
+  if {$head ne ""} {
+    lappend order $head
+    set point [flop_place $head]
+  }
+  set rest {}
+  foreach inst $flops {
+    if {$inst ne $head && $inst ne $tail} {
+      lappend rest $inst
+    }
+  }
+  foreach tier [tiers [chain_leaves $rest] $width] {
     # Leaves of the tier nearest first, each entered at its flip-flop
     # nearest to where the chain stands
     set left $tier
@@ -207,6 +256,9 @@ proc order_chain {flops start width} {
       lappend order {*}$walk
       set left [lreplace $left $best $best]
     }
+  }
+  if {$tail ne ""} {
+    lappend order $tail
   }
   return $order
 }
@@ -313,6 +365,10 @@ foreach chain $chains {
   }
 }
 
+set ::end_tolerance $::env(SCAN_END_TOLERANCE)
+set ::mean_slow [mean_clock_arrival $::core_clock slow]
+set ::mean_fast [mean_clock_arrival $::core_clock fast]
+
 set ::swept 0
 set ::old_nets {}
 set traced_before [write_chain_report $::env(REPORTS_DIR)/scan_chains_placed.txt]
@@ -335,7 +391,26 @@ foreach chain $chains {
   if {$start eq ""} {
     utl::error FLW 923 "Chain $index: the net [$head getName] ahead of its first flip-flop has no driver."
   }
-  set order [order_chain $flops $start $tier_width]
+  # The first flip-flop is a port register where the scan_in port feeds it,
+  # not behind chain 0's lockup latch
+  set port_head 1
+  foreach iterm [$head getITerms] {
+    if {[$iterm isOutputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+      set port_head 0
+    }
+  }
+  set tail [end_flop $flops [flop_place [$out_pin getInst]]]
+  set first ""
+  if {$port_head} {
+    set others {}
+    foreach inst $flops {
+      if {$inst ne $tail} {
+        lappend others $inst
+      }
+    }
+    set first [end_flop $others $start]
+  }
+  set order [order_chain $flops $start $tier_width $first $tail]
   if {[lsort $order] ne [lsort $flops]} {
     utl::error FLW 919 "Chain $index: the new order does not hold the chain's flip-flops."
   }
