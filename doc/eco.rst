@@ -211,10 +211,12 @@ Total                                               25          63           88
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The proved edit
-list that main builds has 123 cells, 25 of them flip-flops, and the layout
-adds 26 setup buffers for its timing and no hold buffer (run eco-14, on
-final-10), so the ECO adds 149 cells against the limit of 150 (on final-9,
-eco-12 added 20 setup and 4 hold buffers, 147 cells). The update's and the lookup
+list that main builds has 125 cells, 25 of them flip-flops, and the layout
+adds 38 setup buffers for its timing and no hold buffer (run eco-16, on
+final-11), so the ECO adds 163 cells, over the limit of 150, which is an
+open item (signoff/pending, eco-cells). On final-10, eco-14 added 149 cells
+(123 and 26); on final-9, eco-12 added 147 (123, 20 setup and 4 hold
+buffers). The update's and the lookup
 queue's changes take more gates than the estimate, because they are copied
 from the patched synthesis where the smaller patches missed setup (section
 4).
@@ -264,15 +266,21 @@ AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
 gate is found by its function and connections, not by its name:
 flow/eco_layout.mk names the event code register, and of the frozen inputs
 of the new OR gates that reach its data pin, the edit script takes the one
-with the latest arrival estimated from the Liberty files' typical cell
-delays in the frozen layout. On final-9 that is the gate that eco-12 named
-(estimated 782 ps against 665 ps for the OR gate's other frozen input; run
-late-1), and on final-10 the same gate. The other paths are closed by
-buffers and sizing (section 5, step 7). In run eco-12 the worst setup slack
-is +3.6 ps at the slow corner, at the gather output register that is also
-final-9's worst and that the ECO does not touch; the worst path through new
-cells ends at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps. On final-10
-(run eco-14) the worst setup slack is +7.1 ps, at the event code register.
+with the latest arrival in the frozen layout's own timing
+(``flow/eco_arrivals.tcl``, slow corner, final-stage extraction), or, where
+none is given, estimated from the Liberty files' typical cell delays. On
+final-9 the estimate picks the gate that eco-12 named (782 ps against 665
+ps for the OR gate's other frozen input; run late-1), and on final-10 the
+same gate. On final-11 that other input, ``_129516_``, arrives at 1,002 ps
+against ``_129517_``'s 1,058 ps and still missed setup by 2.7 ps behind
+the two gates left after it (eco-15), so the register is named twice and
+both move, at one more gate. The other paths are closed by buffers and
+sizing (section 5, step 7). In run eco-12 the worst setup slack is +3.6 ps
+at the slow corner, at the gather output register that is also final-9's
+worst and that the ECO does not touch; the worst path through new cells
+ends at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps. On final-10 (run
+eco-14) the worst setup slack is +7.1 ps, at the event code register; on
+final-11 (eco-16) +2.7 ps, at ``u_update.u5_state[1]``.
 
 5. Database Patch
 =================
@@ -357,8 +365,8 @@ follows.
    and locked: before the route on wires estimated from the placement, at a
    20 ps setup margin, and after it on the extracted wires, where the frozen
    nets on the paths through new cells that still fail may be buffered too.
-   Hold repair keeps the frozen flow's margin, 7 ps, in hand at the ends
-   that miss (2 ps up to eco-13). Only new cells are
+   Hold repair keeps the frozen flow's margin (10 ps since final-11) in
+   hand at the ends that miss (2 ps up to eco-13). Only new cells are
    resized, and only nets that are routed again get buffers. The nets of
    every new cell are then routed again. The cell limit is checked after
    each repair. Filler cells are inserted again.
@@ -471,18 +479,16 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout adds 149 cells against the limit of 150 (run eco-14, on
-  final-10; 147 in eco-12 on final-9), so one is left for any later fix.
-  Its event code path keeps its setup slack only because one frozen gate is
-  moved past two new gates. The edit script finds that gate by its
-  function, connections and estimated arrival; an estimate from typical
-  cell delays, not from the layout's timing, decides between the OR gate's
-  frozen inputs, so on another frozen netlist it could pick an input that
-  is not the latest.
+- The ECO layout on final-11 adds 163 cells against the limit of 150 (run
+  eco-16); it met the limit on final-10 (149, eco-14) and on final-9 (147,
+  eco-12). Its event code path keeps its setup slack only because two
+  frozen gates are moved past new gates; the edit script finds them by
+  function, connections and the frozen layout's arrivals.
 - The edit list's proof treats the register, macro and port values as free
   inputs, so it proves more than the revision needs: a patch that is right
   only for the reachable states is not found.
-- The frozen check's except list names the 25 flip-flops that the new
+- The frozen check's except list names the 24 flip-flops (25 on final-10) that the new
   flip-flops are stitched ahead of. A change of the ECO's placement or of
   the frozen chains can change them, and the list must then be written
-  again (eco-14 needed it written anew for final-10's chains).
+  again (eco-14 and eco-16 needed it written anew for final-10's and
+  final-11's chains).

@@ -22,9 +22,11 @@ ECO_BUILD_LIMIT ?= 300
 # arrives too late for two new gates (run eco-3), so it is moved past them.
 # The edit script finds it by function and connections: of the frozen inputs
 # of the new OR gates that reach this register, the one with the latest
-# estimated arrival in the frozen layout (typical cell delays from the
-# Liberty files). On final-9 that is the gate that eco-12 moved by name.
-ECO_LATE_INTO := u_update.event_code[2]
+# arrival in the frozen layout's own timing (ECO_ARRIVALS). On final-11 the
+# OR gate's next input also arrives too late for the gates left after it
+# (run eco-15), so the register is named twice and the two latest move.
+ECO_LATE_INTO := u_update.event_code[2] u_update.event_code[2]
+ECO_ARRIVALS  := $(ECO_EDIT_DIR)/arrivals.txt
 
 # Registers whose changed logic meets late frozen nets: one gate on the
 # endpoint or a new gate at a frozen load put up to 14 ps of new delay on
@@ -61,12 +63,22 @@ eco: eco-check
 $(ECO_SYNTH)/reasm.v: $(ECO_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(MAKE) --no-print-directory eco-synth
 
+# Arrival at every gate output of the frozen layout, slow corner, from the
+# final stage's extraction
+$(ECO_ARRIVALS): $(ECO_FROZEN)/final/reasm.def flow/eco_arrivals.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	mkdir -p $(ORFS_WORK)
+	$(call pnr_run,ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) SPEF=$(abspath $(ECO_FROZEN)/final/reasm.spef) \
+	  SDC=$(PROJECT_DIR)/$(FUNC_SDC) OUT=$(PROJECT_DIR)/$@.tmp,eco_arrivals.tcl) > $(PROJECT_DIR)/$(@D)/arrivals.log 2>&1 \
+	  || (tail -20 $(PROJECT_DIR)/$(@D)/arrivals.log; false)
+	mv $@.tmp $@
+
 $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(ECO_FROZEN)/final/reasm.def \
-                           scripts/eco_netlist.py scripts/eco_proof.py scripts/netlist.py
+                           scripts/eco_netlist.py scripts/eco_proof.py scripts/netlist.py $(ECO_ARRIVALS)
 	mkdir -p $(@D)
 	ECO_SAT_SOLVER=$(ECO_SAT_SOLVER) python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_LATE_INTO),--late-into '$(register)') $(addprefix --whole ,$(ECO_WHOLE)) \
+	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_LATE_INTO),--late-into '$(register)') --arrivals $(ECO_ARRIVALS) $(addprefix --whole ,$(ECO_WHOLE)) \
 	  --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 

@@ -207,6 +207,24 @@ def read_functions(liberty_paths):
     return functions
 
 
+def read_arrivals(path):
+    """The frozen layout's arrival at each gate output, as
+    flow/eco_arrivals.tcl writes them: INSTANCE PIN PS."""
+    arrivals = {}
+    try:
+        with open(path) as lines:
+            for number, line in enumerate(lines, 1):
+                words = line.split()
+                if len(words) != 3:
+                    raise EcoError(f"arrivals {path}, line {number}: {line.strip()!r} is not INSTANCE PIN PS")
+                arrivals[(words[0], words[1])] = float(words[2])
+    except (OSError, ValueError) as error:
+        raise EcoError(f"arrivals {path}: {error}")
+    if not arrivals:
+        raise EcoError(f"arrivals {path}: no arrival")
+    return arrivals
+
+
 def read_delays(liberty_paths):
     """A typical delay of each cell family: the mean, over its arcs and
     sizes, of the rise and fall delay at an input slew of 20 ps and a load of
@@ -391,6 +409,7 @@ class Patch:
         self.excluded = set()
         self.arrival_cache = {}
         self.delays = {}
+        self.timed = {}
         self.served = {}
         self.current = None
         self.sources = {}
@@ -775,8 +794,14 @@ class Patch:
         return found
 
     def layout_arrival(self, net):
-        """Estimated arrival at a layout net: the latest sum of typical cell
-        delays (read_delays) on a path from a register, port or macro."""
+        """Arrival at a layout net: the frozen layout's own timing where
+        --arrivals gives it for the net's driver, else the latest sum of
+        typical cell delays (read_delays) on a path from a register, port
+        or macro."""
+        driver = self.layout.driver.get(self.layout.resolve(net))
+        if driver is not None and driver[0] != "port" and \
+                (driver[0].replace("\\", ""), driver[1]) in self.timed:
+            return self.timed[(driver[0].replace("\\", ""), driver[1])]
         arrival = self.arrival_cache
         start = self.layout.resolve(net)
         stack = [start]
@@ -826,8 +851,12 @@ class Patch:
                 continue
             gate = loads[0][0]
             rest = [source for pin, source in sorted(pins[name].items()) if source != late]
-            or_master = f"OR{len(rest)}x1_ASAP7_75t_{match.group(2)}" if len(rest) > 1 else None
-            if or_master is None or or_master not in self.layout.directions:
+            # The smallest OR of the remaining inputs that the kit has (OR2
+            # comes in x2 and up)
+            or_master = next((f"OR{len(rest)}x{drive}_ASAP7_75t_{match.group(2)}" for drive in ("1", "2")
+                              if f"OR{len(rest)}x{drive}_ASAP7_75t_{match.group(2)}" in self.layout.directions),
+                             None) if len(rest) > 1 else None
+            if or_master is None:
                 continue
             number = len(self.new_cells) + 1
             factor, factor_net = f"eco_{number}", f"eco_net_{number}"
@@ -1361,12 +1390,15 @@ def build(args, directions, functions, prover, patterns, changed_cache):
         if point in remaining:
             patch.patch_endpoint(point[0], point[1], patched_points[point], frozen_points.get(point))
     patch.delays = args.delays
+    patch.timed = args.timed
     late_sources = list(args.late)
+    factored = sum(patch.factor_late(late) for late in args.late)
+    # Each pick sees the edit list as the factorings before it left it
     for register in args.late_into:
         patch.current = f"late source into {register}"
         late_sources.append(patch.late_into(register))
+        factored += patch.factor_late(late_sources[-1])
     patch.late_sources = late_sources
-    factored = sum(patch.factor_late(late) for late in late_sources)
     verdict = verify(layout, patched, patch.lines, changed, prover, counterexamples)
     return (patch, rewire, changed, lost, factored, verdict), counterexamples
 
@@ -1384,7 +1416,9 @@ def main(argv=None):
     parser.add_argument("--limit", type=int, default=LIMIT_DEFAULT, help="most cells added")
     parser.add_argument("--late", action="append", default=[], help="late frozen source to move past two new gates")
     parser.add_argument("--late-into", action="append", default=[],
-                        help="register whose new OR gate takes its deepest frozen input as a late source")
+                        help="register whose new OR gate takes its latest frozen input as a late source; "
+                             "named twice, the two latest")
+    parser.add_argument("--arrivals", help="arrival at each gate output of the frozen layout (INSTANCE PIN PS)")
     parser.add_argument("--whole", action="append", default=[],
                         help="registers (with *) patched by whole-net replacement and copies alone")
     args = parser.parse_args(argv)
@@ -1394,6 +1428,7 @@ def main(argv=None):
         directions = read_directions(args.lef)
         functions = read_functions(args.liberty)
         args.delays = read_delays(args.liberty) if args.late_into else {}
+        args.timed = read_arrivals(args.arrivals) if args.arrivals else {}
         prover = Prover(function_texts(args.liberty), Simulator.leaf)
         patterns, changed_cache = [], {}
         for number in range(1, ROUNDS + 1):
