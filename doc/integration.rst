@@ -18,18 +18,24 @@ from its Liberty models or flat from its netlist and SPEF, and merges its GDS.
 The RTL freeze is at the restructured RTL, in which the cell buffer merges
 its read data bank by bank and each reset bypass is built from a kit cell
 (merged into main at commit 959ac26). Two revisions of the block are
-described here. ``reasm`` is the frozen design, whose layout final-9 main
-builds from a clean checkout byte for byte. ``reasm_eco`` is the ECN
-revision, made by the ECO on final-9's routed database (eco-12). Its
-edit list is proved equal to the patched synthesis, and it adds 147 cells
-against the specification's 150 (README and runs eco-8 to eco-12). The
+described here. ``reasm`` is the frozen design, whose layout final-11 main
+builds from a clean checkout byte for byte (release 1.1, in progress;
+release 1.0 was final-9). ``reasm_eco`` is the ECN revision, made by the
+ECO on the frozen routed database (eco-16 on final-11). Its edit list is
+proved equal to the patched synthesis; on final-11 it adds 163 cells
+against the specification's 150, an open item, where on final-10 it added
+149 (eco-14) (README and runs eco-8 to eco-16). The
 sign-off state of each revision is given in the README's status table, with
 its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
-rebuilt. Each names its run. Run views-4 is the views of ``reasm`` built on
-final-9 in a clean clone of main at commit eb54366, and views-eco-4 those
-of ``reasm_eco`` on eco-12 in the same clone at commit b4be18e.
+rebuilt. Each names its run. Run views-5 is the views of ``reasm`` built on
+final-10 at commit b437028, in a copy of the build whose final DEF equals
+the clean clone's byte for byte, and views-eco-5 those of ``reasm_eco`` on
+eco-14 in the same copy. final-10 is the layout before the chain-end change
+and the 10 ps hold margin of final-11, whose views have not been made.
+Runs views-4 and views-eco-4 are the same on final-9 and eco-12 (release
+1.0).
 
 2. Outline
 ==========
@@ -113,18 +119,18 @@ Below M9 the grid has an M8 mesh of the same pitch, M7 straps on a
 macros. The block's static drop was measured with ideal supplies at bump
 points on a 40 um pitch for each rail, the rails half a pitch apart, each
 point a 16 um pad over the M9 straps of its rail (216 points on ``VDD``, 192
-on ``VSS``). The results are given in the table below, from signoff-5 on
-final-9.
+on ``VSS``). The results are given in the table below, from signoff-7 on
+final-11 (signoff-5 on final-9 gave the same drop and 451.7 mW).
 
 ==============================  ==========  ==============  ===============
 Figure                          Limit       Measured        Run
 ==============================  ==========  ==============  ===============
-Static drop, ``VDD``            3%          2.64%           signoff-5 (L)
-Static drop, ``VSS``            3%          2.70%           signoff-5 (L)
-Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-5 (L)
-Worst place                                 key tags        signoff-5 (L)
-Block power, sustained run                  451.7 mW        signoff-5 (L)
-Of which macros                             362.7 mW        signoff-5 (L)
+Static drop, ``VDD``            3%          2.64%           signoff-7 (L)
+Static drop, ``VSS``            3%          2.70%           signoff-7 (L)
+Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-7 (L)
+Worst place                                 key tags        signoff-7 (L)
+Block power, sustained run                  451.3 mW        signoff-7 (L)
+Of which macros                             362.7 mW        signoff-7 (L)
 ==============================  ==========  ==============  ===============
 
 The macro powers that the specification gives for the drop are 6 mW for
@@ -133,7 +139,7 @@ each 256x256, 3 mW for each 256x128 and 64x256, 2 mW for each two-port
 only with bumps at those points or closer. The drop of the package and the
 chip's own grid down to the bumps adds to the block's. A chip that holds the
 whole path to 3% therefore has 0.36% (``VDD``) and 0.30% (``VSS``) left for
-its own share, on signoff-5's figures. The ECN revision's drop is that of
+its own share, on signoff-7's figures. The ECN revision's drop is that of
 its sign-off run (README).
 
 6. Clocks
@@ -144,41 +150,42 @@ block. The port budgets in the mode SDCs are counted from the mean clock
 arrival at the block's registers. The chip's clock tree should therefore
 take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
-behind each clock pin are given in the table below, measured in views-4 on
-final-9 with an ideal edge at the pin and one corner in each session (L).
-views-eco-4 gives the same figures within 0.2 ps, with 25 more ``clk``
+behind each clock pin are given in the table below, measured in views-5 on
+final-10 with an ideal edge at the pin and one corner in each session (L).
+views-eco-5 gives the same figures within 0.4 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
 Arrival after the clock pin (ps)              Slow (SS)        Fast (FF)
 ============================================  ===============  ===============
-``clk``, 30,683 registers, mean               377.4            214.7
-``clk``, registers, range                     349.9 to 425.5   195.1 to 237.2
-``clk``, 1,196 port registers, mean           366.6            212.1
-``clk``, 56 macro clock pins, mean            342.1            197.0
-``reg_clk``, 190 registers, mean              164.3            98.3
+``clk``, 30,683 registers, mean               379.8            216.3
+``clk``, registers, range                     352.1 to 432.8   196.2 to 241.4
+``clk``, 1,194 port registers, mean           368.0            213.0
+``clk``, 56 macro clock pins, mean            345.8            199.5
+``reg_clk``, 190 registers, mean              164.9            98.8
 ============================================  ===============  ===============
 
 The figures are mid-way between the early and late arrival of the rising
 edge, with the 5% derate. The port registers are those that the data and
 scan ports reach or are fed from. The final stage drives the clock pins with
 the specification's BUFx4 driver, which adds its delay and slew, and times
-both corners in one session. On final-9 it measured a mean of 409.5 ps (SS)
-and 226.4 ps (FF) at the ``clk`` registers, 32.1 ps and 11.7 ps later than
-views-4. Sign-off, with the same driver, gives a mean ``reg_clk`` arrival
-of 188.6 ps (SS) and 109.4 ps (FF) in signoff-5.
+both corners in one session. On final-10 it measured a mean of 412.4 ps (SS)
+and 228.2 ps (FF) at the ``clk`` registers, 32.6 ps and 11.9 ps later than
+views-5. Sign-off, with the same driver, gave a mean ``reg_clk`` arrival
+of 188.6 ps (SS) and 109.4 ps (FF) in signoff-5, on final-9's tree, which
+final-10 keeps.
 
 The Liberty models carry the insertion delay as clock tree paths and give
 each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-4     Slow, views-eco-4   Fast, both
+Clock pin figure (ps)              Slow, views-5     Slow, views-eco-5   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           316.7 to 434.9    316.7 to 435.1      182.0 to 241.9
-``clk``, minimum period            720.1             736.5               531.8
-``reg_clk``, insertion delay       154.7 to 169.5    154.7 to 169.5      92.9 to 102.7
-``reg_clk``, minimum period        1,204.4           1,204.4             651.6
+``clk``, insertion delay           322.8 to 442.2    322.8 to 442.6      182.9 to 246.3
+``clk``, minimum period            714.5             733.6               531.0
+``reg_clk``, insertion delay       155.4 to 170.1    155.4 to 170.1      93.5 to 103.2
+``reg_clk``, minimum period        1,236.1           1,236.1             669.9
 =================================  ================  ==================  ================
 
 7. Views
@@ -186,20 +193,20 @@ Clock pin figure (ps)              Slow, views-4     Slow, views-eco-4   Fast, b
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
 from its final folder, and ``make views views-check`` took 14 minutes for
-each revision at 2 threads, most of it in the read-back. The files are
-listed in the table below, with their sizes in views-4 (L). Those of
-views-eco-4 are within 1% of them.
+each revision at 2 threads in views-4, most of it in the read-back. The
+files are listed in the table below, with their sizes in views-5 (L). Those
+of views-eco-5 are within 1% of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
 ============================  ====================================  =========
-``REVISION.gds``              Final GDS, a copy                     197 MB
-``REVISION.lef``              LEF abstract, cell ``reasm``          6.3 MB
-``REVISION.v``                Final netlist, taps and fill aside    15.5 MB
+``REVISION.gds``              Final GDS, a copy                     195 MB
+``REVISION.lef``              LEF abstract, cell ``reasm``          6.1 MB
+``REVISION.v``                Final netlist, taps and fill aside    14.6 MB
 ``REVISION_slow.lib``         Timing model, SS, 0.63 V, 100 C       3.4 MB
 ``REVISION_fast.lib``         Timing model, FF, 0.77 V, 0 C         3.4 MB
-``REVISION_slow.spef``        Extracted parasitics                  247 MB
-``REVISION_fast.spef``        Extracted parasitics                  247 MB
+``REVISION_slow.spef``        Extracted parasitics                  248 MB
+``REVISION_fast.spef``        Extracted parasitics                  248 MB
 ``REVISION_func.sdc``         Functional mode constraints           6.2 kB
 ``REVISION_shift.sdc``        Scan shift mode constraints           5.0 kB
 ============================  ====================================  =========
@@ -217,7 +224,7 @@ rest on the following:
 - ASAP7 has one set of extraction rules, so both SPEF files carry the same
   extraction. The fast file is byte for byte the final stage's SPEF. The
   slow file gives every net the same total capacitance, and differs from it
-  in 2,062 lines (views-4) and 2,074 lines (views-eco-4) where the
+  in 1,655 lines (views-5) and 1,649 lines (views-eco-5) where the
   extractor split RC networks differently (L).
 - The models cover the functional mode. ``scan_en`` and ``scan_mode`` have
   no arcs there, because the mode holds them low, and ``rst_n`` and
@@ -234,23 +241,23 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-4 and views-eco-4 read its SDC
+the SDC is read. Every session of views-5 and views-eco-5 read its SDC
 without a warning. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
-Mode       Corner  ``reasm`` (views-4)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-4)
+Mode       Corner  ``reasm`` (views-5)   ``reasm_eco``
+                   setup, hold (ps)      (views-eco-5)
 =========  ======  ====================  ====================
-``func``   slow    +8.9, +5.8            +4.6, +5.9
-``func``   fast    +162.9, +3.0          +162.6, +3.0
-``shift``  slow    +368.0, +10.1         +368.0, +10.0
-``shift``  fast    +554.6, +5.4          +554.6, +5.4
+``func``   slow    +13.1, +13.5          +7.1, +13.5
+``func``   fast    +164.9, +7.0          +166.6, +7.0
+``shift``  slow    +486.8, +17.9         +486.8, +17.9
+``shift``  fast    +616.8, +7.3          +616.8, +7.3
 =========  ======  ====================  ====================
 
 These are read with an ideal edge at the clock pins. The final stage, with
-the BUFx4 driver on the clock pins, reports +3.6 ps of setup at the slow
-corner for ``reasm`` and +3.6 ps for ``reasm_eco``, and +3.0 ps and +3.0 ps
-of hold at the fast corner.
+the BUFx4 driver on the clock pins, reports +10.4 ps of setup at the slow
+corner for ``reasm`` and +7.1 ps for ``reasm_eco``, and +7.0 ps and +7.0 ps
+of hold at the fast corner (final-10, eco-14).
 
 8. Revisions
 ============
@@ -277,7 +284,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 147 cells more and 6 fewer (eco-12), 25 of them flip-flops on
+netlist has 149 cells more and 6 fewer (eco-14), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -290,20 +297,24 @@ The chip's flat timing reads the block's netlist and each corner's SPEF
 under the block's instance (``read_spef -path``). The sign-off command's
 notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
-recommend leaving that margin in the block. The final stage's hold slack at
-the fast corner is +3.0 ps on both ``reasm`` and ``reasm_eco``, and
-the read-back gives about the same in the functional mode and +5.4 ps in
-scan shift. All are less than that margin. Flat timing at the chip can
-therefore show hold misses inside the block of up to about 3.0 ps in the
-functional mode, on either revision, and 0.6 ps in scan shift, so
-hold through the block must be judged flat, not from the Liberty model
-alone.
+recommend leaving that margin in the block. Release 1.1 keeps it: every
+repair of the flow holds 10 ps of hold slack at the fast corner, and
+sign-off reads +6.7 ps on ``reasm`` (signoff-7, both modes) and on ``reasm_eco`` (its slack check on eco-16), so flat timing
+4 to 6 ps worse still meets hold. The final stage reads +10.1 ps on
+``reasm`` (final-11) and +9.8 ps on ``reasm_eco`` (eco-16), and the views'
+read-back +7.0 ps in the functional mode and +7.3 ps in scan shift (views-5
+and views-eco-5, on final-10 and eco-14, with 7 ps kept). Sign-off's timing
+read shift hops between flip-flops of different leaves up to 3.8 ps worse
+than the router's own timing (signoff-6), which is why the flow keeps more
+than the 6 ps that sign-off must show. ``reasm_eco`` has no whole sign-off
+run on release 1.1's layout yet. Release 1.0 (final-9, eco-12) kept 2 ps and read
++3.3 ps in sign-off.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
-transitions. final-9 and eco-12 meet it at every pin of the tree, at most
-67.0 ps at the slow corner (the project's clock slew check), after the
-clock-route stage moved one far clock buffer of ``clknet_leaf_6_clk``
-(run final-9).
+transitions. final-11 meets it at every pin of the tree, at most 70.4 ps at
+the slow corner (the project's clock slew check), after the clock-route
+stage moved one far clock buffer of ``clknet_leaf_6_clk``; final-9 and
+eco-12 read at most 67.0 ps.
 
 10. Not Checked
 ===============

@@ -162,7 +162,10 @@ update hold their state in registers. Placement repair buffers the 512-bit
 buses across the die. Of the hold buffers, 10,551 delay the scan inputs of
 neighbouring flip-flops in the shift mode, 2,444 functional flip-flop inputs,
 204 macro inputs and 144 other logic, so the early macro clock of section 8
-has kept the macro inputs nearly free of them.
+has kept the macro inputs nearly free of them. Release 1.1 stitches the
+chains again in clock order and pads only the ends that miss the hold
+margin; its layout final-11 has 2,859 hold buffers and 103,427 cells
+routed, taps and fill aside (section 8).
 
 4.1 Ingress
 -----------
@@ -642,6 +645,19 @@ each port register more than 12 ps from the mean at the slow corner is moved
 to the nearby leaf (within 40 um) whose registers arrive closest to the mean,
 behind the same clock gate and with the same polarity, at most two to a leaf.
 
+Hold is repaired with 10 ps in hand at the fast corner in every stage after
+the tree, so that sign-off reads at least 6 ps and the block keeps the 4 to
+6 ps by which flat timing at the chip can read hold worse inside a block
+(kayagum-reasm Integration, section 9); sign-off read shift hops across
+leaves up to 3.8 ps worse than the router's own timing. The repair pads
+only the ends that miss that margin. With the chains in clock order, hold
+buffers fell from 13,343 to 2,859 (run final-11): 565 on scan inputs, 2,108
+on functional flip-flop inputs, most of them on the ingress port registers,
+whose inputs have a minimum delay of 0 ps against the registers' mean
+arrival, 141 on macro inputs and 45 on other logic. Each chain's two ends
+are port registers, so they take flip-flops whose clock arrives within 6 ps
+of the mean.
+
 The clock-path transition is limited to 75 ps at every pin of the tree, in
 both modes. The limit is derived in the table below.
 
@@ -696,7 +712,12 @@ Scan replaces every flip-flop except the two stages of each synchronizer.
 The chains are stitched after placement into 16 chains balanced within 10%,
 about 1,060 flip-flops each for the planned 17,000 (a plan figure). The
 ``reg_clk`` flip-flops, about 77, lead one chain behind a lockup latch, and no
-other chain mixes clocks. LVT is the standard threshold for flip-flops, clock
+other chain mixes clocks. Once the clock tree stands, each chain keeps its
+flip-flops and is stitched again in clock order: the flip-flops of one leaf
+net stay together, and the leaves go latest first at the fast corner, in
+tiers of at most 10 ps of arrival, so that a shift hop's capture clock is
+never more than 10 ps later than its launch and about 95% of hops stay on
+one leaf (section 8). LVT is the standard threshold for flip-flops, clock
 buffers and most logic, and SLVT is used only where timing needs it, on at
 most 28% of the cells.
 

@@ -9,11 +9,67 @@ register behaviour in [doc/interface.rst](doc/interface.rst), the review finding
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/final.png" width="360" alt="routed layout of final-9">
+<img src="doc/images/final.png" width="360" alt="routed layout of final-11">
 
-The picture is final-9, the signed-off layout of `reasm`, as `make doc/images/final.png` writes it from the final stage.
+The picture is final-11, the layout of `reasm` that main builds (release 1.1), as `make doc/images/final.png` writes it from the final stage.
 
 ## Status
+
+### Release 1.1: hold recovery (in progress)
+
+Release 1.1 (issue "Release 1.1: hold recovery on both revisions") re-lays the frozen RTL with the scan chains
+stitched in clock order and the hold margin that flat chip timing needs, and rebuilds the ECN revision on it. Main
+now builds the frozen layout final-11 and the ECO layout eco-16 from a clean checkout; release 1.0's layouts (final-9,
+eco-12) are no longer what main builds. What changed since 1.0 (records in [runs/README.rst](runs/README.rst),
+sections "Release 1.1: hold recovery" to "signoff-6 and hold-6"):
+
+- Once the clock tree stands, each scan chain keeps its flip-flops and is stitched again in clock order
+  (`flow/scan_order.tcl`): a leaf's flip-flops together, leaves latest first in tiers of 10 ps at the fast corner,
+  and the two ends, which are port registers, on flip-flops within 6 ps of the registers' mean arrival.
+- Hold repair keeps 10 ps in hand at the fast corner and pads only the ends that miss it (tools/README.rst).
+- Global and detailed route read the constraints again on their own wires before repair, so the port budgets count
+  from the register that the final report and sign-off pick; the clock-route step repairs again after its moves,
+  aims 3 ps under the clock-path slew limit and fails where a moved buffer's own net breaks it.
+- The ECO stitches each new flip-flop ahead of the nearest flip-flop on its own leaf, keeps the flow's hold margin,
+  and finds the event code's late frozen sources by function, connections and the frozen layout's arrivals, not by
+  instance name ([doc/eco.rst](doc/eco.rst)).
+- No RTL or synthesis change, so no cycle-match run was needed; the RTL freeze stays at d722a51.
+
+Release 1.1's targets against the measured figures. `reasm` figures are of final-11 (main at 6e2f35e, clean clone);
+`reasm_eco` figures of eco-16 (main at d018eb0).
+
+| Target | Release 1.0 (`reasm`) | `reasm`, release 1.1 | `reasm_eco`, release 1.1 | Runs |
+|---|---|---|---|---|
+| 1. Hold at the fast corner, both modes: at least +6.0 ps in the final stage and in sign-off | +3.0 ps final, +3.3 ps sign-off | +10.1 ps final; +6.7 ps sign-off (func and shift) | +9.8 ps final; +6.7 ps in sign-off's slack check | final-11, signoff-7, eco-16, eco16-slack |
+| 2. Hold buffers: at most 2,000 on scan inputs, 6,500 in all | 10,551 and 13,343 | 565 and 2,859 (141 macro, 2,108 flip-flop data, 45 other) | 2,859 frozen, none added | final-11 (`make hold-report`), eco-16 |
+| 3. Setup | +3.6 ps final, +4.9 ps sign-off | +6.0 ps final, +10.9 ps sign-off | +2.7 ps final, +6.6 ps in sign-off's slack check | final-11, signoff-7, eco-16, eco16-slack |
+| 3. Port skew (at most 37.0 ps) | 26.7 ps | 26.1 ps | not run | signoff-7 |
+| 3. Clock-path slew (at most 75 ps) | 67.0 ps | 70.4 ps at the slow corner (margin 4.6 ps) | not run | project check on final-11 |
+| 3. Static drop, DRC, routing, outline, SLVT, chains | pass; SLVT 10.54%; chains 1,919 to 1,920 | pass (drop 2.64% VDD, 2.70% VSS; DRC on 266 windows; no overflow, 0 violations; 129,333 um²); SLVT 11.23%; chains 1,919 to 1,920 | chains 1,919 to 1,939 | signoff-7, project checks |
+| 3. Power of the sustained run, lower than 451.7 mW | 451.7 mW (362.7 macros, 89.0 logic) | 451.3 mW (362.7 macros, 88.5 logic) | not run | signoff-7 |
+| 3. Cell area, lower | 19,252 um² (sign-off) | 18,465 um² (sign-off); design area 79,594 um² against 80,381 um² in the final stage | not run | signoff-7, final-11 |
+| 4. ECO: at most 150 cells added, under 1% moved, macros and tree unchanged, new flip-flops on existing leaves and chains | 147, 0 moved | \- | **163 cells, over the limit** (125 proved edits, 38 setup buffers); 0 moved, 0 resized; macros and tree unchanged; 25 flip-flops on existing leaves, each beside a flip-flop of its own leaf | eco-16 (`make eco-check`) |
+| Whole sign-off with `--record` | SIGNOFF PASS (signoff-5, whole-eco-3) | **SIGNOFF PASS**, 28 checks ([runs/signoff-7.txt](runs/signoff-7.txt), [runs/signoff.csv](runs/signoff.csv)) | not run; `--only slack,electrical` passes | signoff-7, eco16-slack |
+
+Open in release 1.1:
+
+- **ECO cell limit missed on final-11**: eco-16 adds 163 cells against 150 (row `eco-cells` in `signoff/pending`). The
+  same script added 149 on final-10 (eco-14), which main built before the chain ends and the 10 ps margin; two
+  attempts on final-11 are recorded (eco-15, eco-16), a third is owed before the target stands as missed.
+- **`reasm_eco` has no whole sign-off run on release 1.1's layout**; its frozen check (`--only frozen`) and its slack
+  and electrical checks (`--only slack,electrical`, run eco16-slack: setup +6.6 ps, hold +6.7 ps) pass on eco-16.
+- **Release run not made**: a clean clone's `make signoff SIGNOFF_ARGS=--release` as one command has not been run for
+  1.1, so release 1.1 is not marked.
+- Sign-off reads shift hops across leaves up to 3.8 ps worse than the router's own timing (signoff-6), so the flow
+  keeps 10 ps to leave +6.7 ps in sign-off; hold inside the block at a chip can still read 4 to 6 ps worse
+  ([doc/integration.rst](doc/integration.rst), section 9).
+- Power fell by 0.4 mW only (451.3 against 451.7 mW; logic 88.5 against 89.0 mW): the hold buffers taken out toggled
+  little in the functional run, and the chains' new shift wires load the flip-flops' outputs (wire 1.948 m against
+  1.904 m in signoff-5).
+
+### Release 1.0 (commit 4844647)
+
+The figures of this subsection are release 1.0's, of final-9 and eco-12, which main built up to ed1181b.
 
 **Release 1.0 is commit 4844647.** Both revisions passed `signoff run --release` in a clean clone of main: `reasm` in
 run release-1-r at 32d04ba (the commits up to 4844647 change the ECO's script, documents and records, and remove the
@@ -85,13 +141,9 @@ The ECN revision's figures are given in the table below.
 | Hand-off views | both corners, read back | built and read back; setup +4.6 ps, hold +3.0 ps with an ideal clock edge | views-eco-4 |
 | Release bars | nothing open | SIGNOFF PASS with `--release`, 30 checks; the record's 17 figures compared | release-1-e |
 
-### Open
-
-- Hold at the fast corner is +3.3 ps on both revisions in sign-off, less than the 4 to 6 ps by which flat timing at
-  a chip can read hold worse than the block alone ([doc/integration.rst](doc/integration.rst), section 9).
-- The ECO leaves 3 cells of the 150-cell limit for any later fix, and its event code path keeps its setup slack only
-  because one frozen gate, named by its synthesized instance name, is moved past two new gates
-  ([doc/eco.rst](doc/eco.rst), section 8).
+Release 1.0 left open that hold at the fast corner was +3.3 ps in sign-off on both revisions, under the 4 to 6 ps by
+which flat chip timing can read hold worse, and that the ECO's event code path rested on a gate named by its
+instance name; release 1.1 addresses both.
 
 ## Layout of the repository
 
@@ -121,7 +173,7 @@ OpenROAD-flow-scripts with the ASAP7 platform.
 | `make ci` | The test command: in one lane the model tests, `signoff run --only lock,design,bench`, the four-state simulation, coverage and mutants; beside it the flow from synthesis to GDS with the floorplan check, equivalence, the early check, the layout, scan shift, netlist and SLVT checks |
 | `make signoff` | Both revisions from a clean checkout to GDS (the frozen layout, then the ECO on it), the project's own checks on each, then the whole `signoff run` of `reasm` and of `reasm_eco` (`SIGNOFF_ARGS=--record` or `--release` passes through) |
 | `make function`, `make mutants` | Sign-off's design and bench checks; its coverage and mutant checks |
-| `make synth place cts route clock-route final` | The flow stage by stage; each starts from the database that the one before saved |
+| `make synth place cts grt route clock-route final` | The flow stage by stage; each starts from the database that the one before saved (`grt` is global route, `route` detailed route) |
 | `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
 | `make checks` | Four-state simulation, scan shift through every chain, SLVT share and clock slew |
 | `make early`, `make equivalence` | Sign-off's early check on the placed DEF; the proof of the placed netlist against the RTL |
@@ -129,6 +181,6 @@ OpenROAD-flow-scripts with the ASAP7 platform.
 | `make views-check` | Each mode's hand-off SDC read back on the hand-off netlist and SPEF in OpenSTA, at both corners |
 | `make eco-src`, `make eco-model-test` | The ECN revision's tree in build/eco/src, every eco/ patch applied; its model tests ([doc/eco.rst](doc/eco.rst)) |
 | `make eco`, `make eco-check` | The ECN revision as an ECO on the frozen routed database, into build/reasm_eco/final, with its edit list proved against the patched synthesis, and its own limits (cells added and moved, macros, clock tree, clock leaves, chains) |
-| `make hold-report` | Hold buffers of the final layout by the class of pin that they delay |
+| `make hold-report [HOLD_STAGE=cts\|grt]` | Hold buffers by the class of pin that they delay, in the final layout or after the clock tree or global route |
 | `make eco-lint`, `make eco-synth`, `make eco-registers` | Lint and synthesis of the ECN revision's RTL, and its registers against the frozen synthesis; `signoff/reasm_eco.toml` is its sign-off configuration |
 | `python3 scripts/cycle_match.py --base REV` | Compares the working tree with a revision, every output in every cycle of the sustained run |
