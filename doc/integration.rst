@@ -29,13 +29,12 @@ sign-off state of each revision is given in the README's status table, with
 its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
-rebuilt. Each names its run. Run views-5 is the views of ``reasm`` built on
-final-10 at commit b437028, in a copy of the build whose final DEF equals
-the clean clone's byte for byte, and views-eco-5 those of ``reasm_eco`` on
-eco-14 in the same copy. final-10 is the layout before the chain-end change
-and the 10 ps hold margin of final-11, whose views have not been made.
-Runs views-4 and views-eco-4 are the same on final-9 and eco-12 (release
-1.0).
+rebuilt. Each names its run. Run views-6 is the views of ``reasm`` built on
+final-11 at commit e2d0d58, in a copy of the build whose final DEF equals
+the clean clone's byte for byte, and views-eco-6 those of ``reasm_eco`` on
+eco-16 in the same copy. Runs views-5 and views-eco-5 are the same on
+final-10 and eco-14, and views-4 and views-eco-4 on final-9 and eco-12
+(release 1.0).
 
 2. Outline
 ==========
@@ -150,42 +149,42 @@ block. The port budgets in the mode SDCs are counted from the mean clock
 arrival at the block's registers. The chip's clock tree should therefore
 take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
-behind each clock pin are given in the table below, measured in views-5 on
-final-10 with an ideal edge at the pin and one corner in each session (L).
-views-eco-5 gives the same figures within 0.4 ps, with 25 more ``clk``
+behind each clock pin are given in the table below, measured in views-6 on
+final-11 with an ideal edge at the pin and one corner in each session (L).
+views-eco-6 gives the same figures within 0.3 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
 Arrival after the clock pin (ps)              Slow (SS)        Fast (FF)
 ============================================  ===============  ===============
-``clk``, 30,683 registers, mean               379.8            216.3
-``clk``, registers, range                     352.1 to 432.8   196.2 to 241.4
-``clk``, 1,194 port registers, mean           368.0            213.0
-``clk``, 56 macro clock pins, mean            345.8            199.5
-``reg_clk``, 190 registers, mean              164.9            98.8
+``clk``, 30,683 registers, mean               378.0            215.2
+``clk``, registers, range                     349.8 to 424.8   195.1 to 239.0
+``clk``, 1,196 port registers, mean           366.6            212.1
+``clk``, 56 macro clock pins, mean            342.6            197.5
+``reg_clk``, 190 registers, mean              164.5            98.3
 ============================================  ===============  ===============
 
 The figures are mid-way between the early and late arrival of the rising
 edge, with the 5% derate. The port registers are those that the data and
 scan ports reach or are fed from. The final stage drives the clock pins with
 the specification's BUFx4 driver, which adds its delay and slew, and times
-both corners in one session. On final-10 it measured a mean of 412.4 ps (SS)
-and 228.2 ps (FF) at the ``clk`` registers, 32.6 ps and 11.9 ps later than
-views-5. Sign-off, with the same driver, gave a mean ``reg_clk`` arrival
+both corners in one session. On final-11 it measured a mean of 410.0 ps (SS)
+and 226.8 ps (FF) at the ``clk`` registers, 32.0 ps and 11.6 ps later than
+views-6. Sign-off, with the same driver, gave a mean ``reg_clk`` arrival
 of 188.6 ps (SS) and 109.4 ps (FF) in signoff-5, on final-9's tree, which
-final-10 keeps.
+final-11 keeps.
 
 The Liberty models carry the insertion delay as clock tree paths and give
 each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-5     Slow, views-eco-5   Fast, both
+Clock pin figure (ps)              Slow, views-6     Slow, views-eco-6   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           322.8 to 442.2    322.8 to 442.6      182.9 to 246.3
-``clk``, minimum period            714.5             733.6               531.0
-``reg_clk``, insertion delay       155.4 to 170.1    155.4 to 170.1      93.5 to 103.2
-``reg_clk``, minimum period        1,236.1           1,236.1             669.9
+``clk``, insertion delay           317.1 to 434.2    317.1 to 434.4      182.8 to 243.6
+``clk``, minimum period            712.5             738.0               541.4
+``reg_clk``, insertion delay       155.0 to 169.6    155.0 to 169.6      93.0 to 102.7
+``reg_clk``, minimum period        1,225.3           1,225.3             662.9
 =================================  ================  ==================  ================
 
 7. Views
@@ -193,20 +192,20 @@ Clock pin figure (ps)              Slow, views-5     Slow, views-eco-5   Fast, b
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
 from its final folder, and ``make views views-check`` took 14 minutes for
-each revision at 2 threads in views-4, most of it in the read-back. The
-files are listed in the table below, with their sizes in views-5 (L). Those
-of views-eco-5 are within 1% of them.
+each revision at 2 threads in views-4 (11 minutes at 8 threads in views-6),
+most of it in the read-back. The files are listed in the table below, with
+their sizes in views-6 (L). Those of views-eco-6 are within 1% of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
 ============================  ====================================  =========
-``REVISION.gds``              Final GDS, a copy                     195 MB
-``REVISION.lef``              LEF abstract, cell ``reasm``          6.1 MB
-``REVISION.v``                Final netlist, taps and fill aside    14.6 MB
+``REVISION.gds``              Final GDS, a copy                     196 MB
+``REVISION.lef``              LEF abstract, cell ``reasm``          6.2 MB
+``REVISION.v``                Final netlist, taps and fill aside    14.7 MB
 ``REVISION_slow.lib``         Timing model, SS, 0.63 V, 100 C       3.4 MB
 ``REVISION_fast.lib``         Timing model, FF, 0.77 V, 0 C         3.4 MB
-``REVISION_slow.spef``        Extracted parasitics                  248 MB
-``REVISION_fast.spef``        Extracted parasitics                  248 MB
+``REVISION_slow.spef``        Extracted parasitics                  250 MB
+``REVISION_fast.spef``        Extracted parasitics                  250 MB
 ``REVISION_func.sdc``         Functional mode constraints           6.2 kB
 ``REVISION_shift.sdc``        Scan shift mode constraints           5.0 kB
 ============================  ====================================  =========
@@ -224,8 +223,8 @@ rest on the following:
 - ASAP7 has one set of extraction rules, so both SPEF files carry the same
   extraction. The fast file is byte for byte the final stage's SPEF. The
   slow file gives every net the same total capacitance, and differs from it
-  in 1,655 lines (views-5) and 1,649 lines (views-eco-5) where the
-  extractor split RC networks differently (L).
+  in 585 lines (views-6 and views-eco-6) where the extractor split RC
+  networks differently (L).
 - The models cover the functional mode. ``scan_en`` and ``scan_mode`` have
   no arcs there, because the mode holds them low, and ``rst_n`` and
   ``reg_rst_n`` have setup arcs only, because hold does not apply to them.
@@ -241,23 +240,24 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-5 and views-eco-5 read its SDC
+the SDC is read. Every session of views-6 and views-eco-6 read its SDC
 without a warning. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
-Mode       Corner  ``reasm`` (views-5)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-5)
+Mode       Corner  ``reasm`` (views-6)   ``reasm_eco``
+                   setup, hold (ps)      (views-eco-6)
 =========  ======  ====================  ====================
-``func``   slow    +13.1, +13.5          +7.1, +13.5
-``func``   fast    +164.9, +7.0          +166.6, +7.0
-``shift``  slow    +486.8, +17.9         +486.8, +17.9
-``shift``  fast    +616.8, +7.3          +616.8, +7.3
+``func``   slow    +9.6, +24.0           +9.4, +23.5
+``func``   fast    +161.8, +10.1         +161.3, +9.8
+``shift``  slow    +470.8, +24.3         +470.8, +24.3
+``shift``  fast    +619.5, +10.4         +619.5, +10.4
 =========  ======  ====================  ====================
 
 These are read with an ideal edge at the clock pins. The final stage, with
-the BUFx4 driver on the clock pins, reports +10.4 ps of setup at the slow
-corner for ``reasm`` and +7.1 ps for ``reasm_eco``, and +7.0 ps and +7.0 ps
-of hold at the fast corner (final-10, eco-14).
+the BUFx4 driver on the clock pins, reports +6.0 ps of setup at the slow
+corner for ``reasm`` and +2.7 ps for ``reasm_eco``, and +10.1 ps and +9.8 ps
+of hold at the fast corner (final-11, eco-16). Sign-off reads hold +6.7 ps
+on both (signoff-7, eco16-slack).
 
 8. Revisions
 ============
@@ -284,7 +284,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 149 cells more and 6 fewer (eco-14), 25 of them flip-flops on
+netlist has 163 cells more and 6 fewer (eco-16), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -302,8 +302,8 @@ repair of the flow holds 10 ps of hold slack at the fast corner, and
 sign-off reads +6.7 ps on ``reasm`` (signoff-7, both modes) and on ``reasm_eco`` (its slack check on eco-16), so flat timing
 4 to 6 ps worse still meets hold. The final stage reads +10.1 ps on
 ``reasm`` (final-11) and +9.8 ps on ``reasm_eco`` (eco-16), and the views'
-read-back +7.0 ps in the functional mode and +7.3 ps in scan shift (views-5
-and views-eco-5, on final-10 and eco-14, with 7 ps kept). Sign-off's timing
+read-back +10.1 and +9.8 ps in the functional mode and +10.4 ps in scan
+shift (views-6, views-eco-6). Sign-off's timing
 read shift hops between flip-flops of different leaves up to 3.8 ps worse
 than the router's own timing (signoff-6), which is why the flow keeps more
 than the 6 ps that sign-off must show. ``reasm_eco`` has no whole sign-off

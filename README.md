@@ -49,6 +49,7 @@ Release 1.1's targets against the measured figures. `reasm` figures are of final
 | 3. Power of the sustained run, lower than 451.7 mW | 451.7 mW (362.7 macros, 89.0 logic) | 451.3 mW (362.7 macros, 88.5 logic) | not run | signoff-7 |
 | 3. Cell area, lower | 19,252 um² (sign-off) | 18,465 um² (sign-off); design area 79,594 um² against 80,381 um² in the final stage | not run | signoff-7, final-11 |
 | 4. ECO: at most 150 cells added, under 1% moved, macros and tree unchanged, new flip-flops on existing leaves and chains | 147, 0 moved | \- | **163 cells, over the limit** (125 proved edits, 38 setup buffers); 0 moved, 0 resized; macros and tree unchanged; 25 flip-flops on existing leaves, each beside a flip-flop of its own leaf | eco-16 (`make eco-check`) |
+| Hand-off views, both corners, read back | setup +8.9 ps, hold +3.0 ps (views-4) | setup +9.6 ps, hold +10.1 ps | setup +9.4 ps, hold +9.8 ps | views-6, views-eco-6 |
 | Whole sign-off with `--record` | SIGNOFF PASS (signoff-5, whole-eco-3) | **SIGNOFF PASS**, 28 checks ([runs/signoff-7.txt](runs/signoff-7.txt), [runs/signoff.csv](runs/signoff.csv)) | not run; `--only slack,electrical` passes | signoff-7, eco16-slack |
 
 Open in release 1.1:
