@@ -20,13 +20,24 @@ ECO_BUILD_LIMIT ?= 300
 # The event code register, whose new OR gate takes the interval term fifth,
 # which the cause order needs and the frozen code never read. That term
 # arrives too late for two new gates (run eco-3), so it is moved past them.
-# The edit script finds it by function and connections: of the frozen inputs
-# of the new OR gates that reach this register, the one with the latest
-# arrival in the frozen layout's own timing (ECO_ARRIVALS). On final-11 the
-# OR gate's next input also arrives too late for the gates left after it
-# (run eco-15), so the register is named twice and the two latest move.
-ECO_LATE_INTO := u_update.event_code[2] u_update.event_code[2]
+# The edit script finds it by function and connections: of the inputs of
+# the new OR gates that reach this register, the one with the latest arrival
+# (a frozen net's in the frozen layout's own timing, ECO_ARRIVALS; a new
+# net's from its inputs and typical cell delays). On final-11 the OR gate's
+# next input also arrives too late for the gates left after it (run eco-15),
+# and a new net after them was the latest into the register on the extracted
+# wires (eco-16), so the register is named three times and the three latest
+# move. The third leaves an OR2 with one input, whose cell becomes the moved
+# AND-OR gate: no cell is added.
+ECO_LATE_INTO := u_update.event_code[2] u_update.event_code[2] u_update.event_code[2]
 ECO_ARRIVALS  := $(ECO_EDIT_DIR)/arrivals.txt
+
+# Registers whose new OR-AND gate takes a chain of new OR gates on one OR
+# group: the group's terms are sorted by arrival, the latest go onto the
+# group's own pins and the rest onto one OR gate, which takes the cell of the
+# chain's last OR gate. On final-11 u5_state[1]'s worst path ran from a late
+# frozen net through an OR4, an OR3, an OA331 and an AO32 (eco-16).
+ECO_GROUP_INTO := u_update.u5_state[1]
 
 # Registers whose changed logic meets late frozen nets: one gate on the
 # endpoint or a new gate at a frozen load put up to 14 ps of new delay on
@@ -78,7 +89,8 @@ $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(EC
 	mkdir -p $(@D)
 	ECO_SAT_SOLVER=$(ECO_SAT_SOLVER) python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_LATE_INTO),--late-into '$(register)') --arrivals $(ECO_ARRIVALS) $(addprefix --whole ,$(ECO_WHOLE)) \
+	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_LATE_INTO),--late-into '$(register)') \
+	  $(foreach register,$(ECO_GROUP_INTO),--group-into '$(register)') --arrivals $(ECO_ARRIVALS) $(addprefix --whole ,$(ECO_WHOLE)) \
 	  --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 

@@ -723,19 +723,17 @@ class Patch:
         self.lines.append(f"net {net} {name} QN")
         self.lines.append(f"pin {name} D {self.source(inst.pins['D'][0])}")
 
-    # A late frozen source on an OR gate whose one load is the B1 pin of a new
+    # A late source on an OR gate whose one load is the B1 pin of a new
     # AND-OR gate (A1A2A3 + B1B2) is moved past both gates:
     #   AO(A, OR(late, rest), B2) = AO21(late, B2, AO(A, OR(rest), B2))
     # so the late net reaches the register through one gate. This costs one
-    # cell.
+    # cell, or none where one input is left beside the late one.
     # The late source for a register: of the new OR gates that reach the
-    # register's data pin through new cells and moved frozen nets, the frozen
-    # input with the latest estimated arrival in the layout (layout_arrival)
-    def late_into(self, register):
-        target = self.frozen.registers.get(register)
-        if target is None:
-            raise EcoError(f"late source: no register {register} in the frozen netlist")
-        target = target.name
+    # register's data pin through new cells and moved frozen nets, the input
+    # with the latest arrival (source_arrival)
+    def edit_graph(self):
+        """New cells' masters and pins, and the moved frozen nets, of the
+        edit list as it stands."""
         masters, pins, moves = {}, defaultdict(dict), defaultdict(list)
         for line in self.lines:
             words = line.split()
@@ -745,42 +743,79 @@ class Patch:
                 pins[words[1]][words[2]] = words[3]
             elif words[0] == "move":
                 moves[words[2]].append(words[1])
+        return masters, pins, moves
 
-        def reaches(net, seen):
-            """A new net reaches the register's D through new cells or moved nets."""
-            if net in seen:
-                return False
-            seen.add(net)
-            for words in (line.split() for line in self.lines):
-                if words[0] == "pin" and words[3] == net and words[2] == "D" and \
-                        words[1] == database_name(target):
-                    return True
-            for cell, used in pins.items():
-                if net in used.values() and reaches(f"new:eco_net_{cell[len('eco_'):]}", seen):
-                    return True
-            for frozen in moves.get(net, []):
-                inst_name, pin = frozen[len("inst:"):].rsplit("/", 1)
-                placed = self.layout.instances.get(inst_name.replace("\\", ""))
-                if placed and any(load == (target, "D") for load in
-                                  self.layout_loads(self.layout.resolve(placed.pins[pin][0]))):
-                    return True
+    def register_target(self, register):
+        target = self.frozen.registers.get(register)
+        if target is None:
+            raise EcoError(f"late source: no register {register} in the frozen netlist")
+        return target.name
+
+    def reaches(self, net, target, graph, seen):
+        """A new net reaches the register's D through new cells or moved nets."""
+        masters, pins, moves = graph
+        if net in seen:
             return False
+        seen.add(net)
+        for words in (line.split() for line in self.lines):
+            if words[0] == "pin" and words[3] == net and words[2] == "D" and \
+                    words[1] == database_name(target):
+                return True
+        for cell, used in pins.items():
+            if net in used.values() and self.reaches(f"new:eco_net_{cell[len('eco_'):]}", target, graph, seen):
+                return True
+        for frozen in moves.get(net, []):
+            inst_name, pin = frozen[len("inst:"):].rsplit("/", 1)
+            placed = self.layout.instances.get(inst_name.replace("\\", ""))
+            if placed and any(load == (target, "D") for load in
+                              self.layout_loads(self.layout.resolve(placed.pins[pin][0]))):
+                return True
+        return False
+
+    def late_into(self, register):
+        target = self.register_target(register)
+        graph = self.edit_graph()
+        masters, pins, moves = graph
+        reaches = lambda net, seen: self.reaches(net, target, graph, seen)  # noqa: E731
 
         candidates = []
         for name, master in masters.items():
-            if not re.match(r"^OR[3-5]x", master):
+            if not re.match(r"^OR[2-5]x", master):
                 continue
             if not reaches(f"new:eco_net_{name[len('eco_'):]}", set()):
                 continue
             for source in pins[name].values():
-                if source.startswith("inst:"):
-                    inst_name, pin = source[len("inst:"):].rsplit("/", 1)
-                    placed = self.layout.instances.get(inst_name.replace("\\", ""))
-                    if placed:
-                        candidates.append((self.layout_arrival(placed.pins[pin][0]), source))
+                arrival = self.source_arrival(source, masters, pins)
+                if arrival is not None:
+                    candidates.append((arrival, source))
         if not candidates:
-            raise EcoError(f"late source: no new OR gate with a frozen input reaches {register}")
+            raise EcoError(f"late source: no new OR gate with a timed input reaches {register}")
         return max(candidates)[1]
+
+    def source_arrival(self, source, masters, pins, seen=None):
+        """Arrival at a source of the edit list: a frozen net's from
+        layout_arrival, a new gate's output as the latest of its inputs plus
+        the typical delay of its family (read_delays); None for a tie or a
+        port."""
+        if source.startswith("inst:"):
+            inst_name, pin = source[len("inst:"):].rsplit("/", 1)
+            placed = self.layout.instances.get(inst_name.replace("\\", ""))
+            return self.layout_arrival(placed.pins[pin][0]) if placed else None
+        if not source.startswith("new:eco_net_"):
+            return None
+        cell = f"eco_{source[len('new:eco_net_'):]}"
+        if cell not in masters:
+            return None
+        seen = set() if seen is None else seen
+        if cell in seen:
+            raise EcoError(f"late source: the new gate {cell} is on a loop")
+        seen.add(cell)
+        family = function_of(masters[cell])
+        if family not in self.delays:
+            raise EcoError(f"late source: no delay for the cell {masters[cell]} of {cell}")
+        inputs = [self.source_arrival(each, masters, pins, seen) for each in pins[cell].values()]
+        seen.discard(cell)
+        return self.delays[family] + max((each for each in inputs if each is not None), default=0.0)
 
     def layout_loads(self, net):
         """Load pins of a layout net, through buffers."""
@@ -840,7 +875,7 @@ class Patch:
             elif words[0] == "pin" and words[1] in masters:
                 pins[words[1]][words[2]] = words[3]
         for name, master in masters.items():
-            match = re.match(r"^OR([3-5])x\w+?_ASAP7_75t_(\w+)$", master)
+            match = re.match(r"^OR([2-5])x\w+?_ASAP7_75t_(\w+)$", master)
             if not match or late not in pins[name].values():
                 continue
             output = f"new:eco_net_{name[len('eco_'):]}"
@@ -856,31 +891,131 @@ class Patch:
             or_master = next((f"OR{len(rest)}x{drive}_ASAP7_75t_{match.group(2)}" for drive in ("1", "2")
                               if f"OR{len(rest)}x{drive}_ASAP7_75t_{match.group(2)}" in self.layout.directions),
                              None) if len(rest) > 1 else None
-            if or_master is None:
+            if or_master is None and len(rest) != 1:
                 continue
-            number = len(self.new_cells) + 1
-            factor, factor_net = f"eco_{number}", f"eco_net_{number}"
             gate_net = f"new:eco_net_{gate[len('eco_'):]}"
             edited = []
-            for line in lines:
-                words = line.split()
-                if words[0] == "cell" and words[1] == name:
-                    edited.append(f"cell {name} {or_master}")
-                elif words[0] == "pin" and words[1] == name:
-                    continue
-                else:
+            if or_master is None:
+                # One input is left: it goes to B1 itself, and the OR gate's
+                # cell and net become the AO21, so no cell is added
+                factor, factor_net = name, f"eco_net_{name[len('eco_'):]}"
+                for line in lines:
+                    words = line.split()
+                    if words[0] in ("cell", "pin") and words[1] == name or line == f"net {factor_net} {name} Y":
+                        continue
+                    if words[0] == "pin" and words[1] == gate and words[2] == "B1":
+                        edited.append(f"pin {gate} B1 {rest[0]}")
+                        continue
                     edited.append(" ".join(f"new:{factor_net}" if word == gate_net else word for word in words))
-            edited += [f"pin {name} {pin} {source}" for pin, source in zip("ABCD", rest)]
+            else:
+                number = len(self.new_cells) + 1
+                factor, factor_net = f"eco_{number}", f"eco_net_{number}"
+                for line in lines:
+                    words = line.split()
+                    if words[0] == "cell" and words[1] == name:
+                        edited.append(f"cell {name} {or_master}")
+                    elif words[0] == "pin" and words[1] == name:
+                        continue
+                    else:
+                        edited.append(" ".join(f"new:{factor_net}" if word == gate_net else word for word in words))
+                edited += [f"pin {name} {pin} {source}" for pin, source in zip("ABCD", rest)]
             edited += [f"cell {factor} AO21x1_ASAP7_75t_{match.group(2)}",
                        f"net {factor_net} {factor} Y",
                        f"pin {factor} A1 {late}",
                        f"pin {factor} A2 {pins[gate]['B2']}",
                        f"pin {factor} B {gate_net}"]
             self.lines = edited
-            self.new_cells[f"factor:{late}"] = factor
+            if factor != name:
+                self.new_cells[f"factor:{late}"] = factor
             self.served[factor] = f"late {late}"
             return 1
         raise EcoError(f"late source {late} is on no OR gate that feeds an AND-OR gate's B1 alone")
+
+    # An OR group of a new OR-AND gate (OA331 is (A1+A2+A3)(B1+B2+B3)C1)
+    # that reaches the register and takes a new OR gate of one load on one of
+    # its pins is rebuilt by arrival: its terms, gathered through the new OR
+    # gates below it, go latest first onto the group's own pins, and the rest
+    # onto one OR gate on the group's last pin, which takes the cell of the
+    # one-load OR gate. An OR gate with other loads stays for them. The group
+    # is the one with the latest term of those that reach the register. No
+    # cell is added; an OR gate that is left without a load goes.
+    def rebalance_group(self, register):
+        target = self.register_target(register)
+        graph = self.edit_graph()
+        masters, pins, moves = graph
+        outputs = {f"new:eco_net_{name[len('eco_'):]}": name for name in masters}
+        uses = defaultdict(int)
+        for line in self.lines:
+            for word in line.split()[2:]:
+                if word in outputs:
+                    uses[word] += 1
+
+        def is_or(source):
+            return source in outputs and re.match(r"^OR[2-5]x", masters[outputs[source]])
+
+        def terms(source):
+            if not is_or(source):
+                return [source]
+            return [term for pin, each in sorted(pins[outputs[source]].items()) for term in terms(each)]
+
+        def freed(source):
+            """One-load OR gates on a group pin, and those below them."""
+            if not is_or(source) or uses[source] != 1:
+                return []
+            return [outputs[source]] + [cell for each in pins[outputs[source]].values() for cell in freed(each)]
+
+        candidates, seen = [], []
+        for gate, master in masters.items():
+            shape = re.match(r"^OA(\d+)x", master)
+            if not shape or not self.reaches(f"new:eco_net_{gate[len('eco_'):]}", target, graph, set()):
+                continue
+            seen.append(gate)
+            for group in "ABCD"[:len(shape.group(1))]:
+                group_pins = sorted(pin for pin in pins[gate] if pin[0] == group)
+                cells = [cell for pin in group_pins for cell in freed(pins[gate][pin])]
+                if len(group_pins) < 2 or not cells:
+                    continue
+                gathered = []
+                for pin in group_pins:
+                    gathered += [term for term in terms(pins[gate][pin]) if term not in gathered]
+                arrivals = {term: self.source_arrival(term, masters, pins) for term in gathered}
+                if any(arrival is None for arrival in arrivals.values()):
+                    seen[-1] += f" (group {group}: a term without arrival)"
+                    continue
+                candidates.append((max(arrivals.values()), gate, group, group_pins, cells, gathered, arrivals))
+        if not candidates:
+            # An earlier round's edit list may lack the gate: main() fails
+            # only if the last round's does
+            return {"register": register, "missing": f"no new OR-AND gate that reaches {register} takes a "
+                                                      f"one-load OR gate (gates that reach it: {', '.join(seen) or 'none'})"}
+        _, gate, group, group_pins, cells, gathered, arrivals = max(candidates)
+        order = sorted(gathered, key=lambda term: -arrivals[term])
+        direct, rest = order[:len(group_pins) - 1], order[len(group_pins) - 1:]
+        if len(rest) > 5:
+            raise EcoError(f"OR group of {gate}: {len(rest)} terms left for one OR gate")
+        reused = cells[0]
+        vt = re.match(r"^OR\dx\w+?_ASAP7_75t_(\w+)$", masters[reused]).group(1)
+        edited = [line for line in self.lines
+                  if not (line.split()[0] in ("cell", "pin") and line.split()[1] in cells[1:])
+                  and not (line.split()[0] == "net" and line.split()[2] in cells[1:])
+                  and not (line.split()[0] == "pin" and line.split()[1] in (gate, reused)
+                           and (line.split()[1] == reused or line.split()[2] in group_pins))]
+        if len(rest) == 1:
+            # One term left: no OR gate is needed
+            edited = [line for line in edited if not (line.split()[0] in ("cell", "net") and
+                                                       (line.split()[1] == reused or line.split()[2] == reused))]
+            cells, sources = cells, direct + rest
+        else:
+            edited = [f"cell {reused} OR{len(rest)}x{'2' if len(rest) == 2 else '1'}_ASAP7_75t_{vt}"
+                      if line.split()[0] == "cell" and line.split()[1] == reused else line for line in edited]
+            edited += [f"pin {reused} {pin} {term}" for pin, term in zip("ABCDE", rest)]
+            cells, sources = cells[1:], direct + [f"new:eco_net_{reused[len('eco_'):]}"]
+        edited += [f"pin {gate} {pin} {source}" for pin, source in zip(group_pins, sources)]
+        self.lines = edited
+        for key in [key for key, name in self.new_cells.items() if name in cells]:
+            del self.new_cells[key]
+        self.served[reused] = f"OR group of {gate}"
+        return {"register": register, "gate": gate, "group": group, "direct": direct, "rest": rest, "removed": cells}
 
     def endpoint(self, key, pin, net):
         source = self.source(net)
@@ -1399,6 +1534,8 @@ def build(args, directions, functions, prover, patterns, changed_cache):
         late_sources.append(patch.late_into(register))
         factored += patch.factor_late(late_sources[-1])
     patch.late_sources = late_sources
+    # After every factoring: a group rebuild may take cells out of the list
+    patch.groups = [patch.rebalance_group(register) for register in args.group_into]
     verdict = verify(layout, patched, patch.lines, changed, prover, counterexamples)
     return (patch, rewire, changed, lost, factored, verdict), counterexamples
 
@@ -1418,6 +1555,8 @@ def main(argv=None):
     parser.add_argument("--late-into", action="append", default=[],
                         help="register whose new OR gate takes its latest frozen input as a late source; "
                              "named twice, the two latest")
+    parser.add_argument("--group-into", action="append", default=[],
+                        help="register whose new OR-AND gate's OR group is rebuilt by arrival")
     parser.add_argument("--arrivals", help="arrival at each gate output of the frozen layout (INSTANCE PIN PS)")
     parser.add_argument("--whole", action="append", default=[],
                         help="registers (with *) patched by whole-net replacement and copies alone")
@@ -1427,7 +1566,7 @@ def main(argv=None):
     try:
         directions = read_directions(args.lef)
         functions = read_functions(args.liberty)
-        args.delays = read_delays(args.liberty) if args.late_into else {}
+        args.delays = read_delays(args.liberty) if args.late_into or args.group_into else {}
         args.timed = read_arrivals(args.arrivals) if args.arrivals else {}
         prover = Prover(function_texts(args.liberty), Simulator.leaf)
         patterns, changed_cache = [], {}
@@ -1454,6 +1593,10 @@ def main(argv=None):
         print(f"eco_netlist.py: {error}", file=sys.stderr)
         return 1
 
+    for group in patch.groups:
+        if "missing" in group:
+            print(f"eco_netlist.py: OR group: {group['missing']}", file=sys.stderr)
+            return 1
     gates = [name for key, name in patch.new_cells.items()]
     added = len(gates) + len(patch.new_flops)
     with open(args.edits, "w") as edits:
@@ -1469,6 +1612,9 @@ def main(argv=None):
         f"frozen nets replaced     {len(rewire.replaced)}",
         f"late sources factored    {factored}",
         *(f"late source              {source}" for source in patch.late_sources),
+        *(f"OR group                 {group['gate']} {group['group']}: {' '.join(group['direct'])} direct, "
+          f"{' '.join(group['rest'])} on one OR gate, {len(group['removed'])} cells removed"
+          for group in patch.groups),
         f"logic cells added        {len(gates)}",
         f"flip-flops added         {len(patch.new_flops)}",
         f"cells added              {added}",
