@@ -37,18 +37,22 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
 # Both revisions from a clean checkout to GDS, the ECO included, then the
-# project's own checks and every sign-off check on each. Either kind of
-# failure fails the target, after all of them have run.
+# project's own checks and every sign-off check on each. The ECO layout and
+# the own checks are built beside the frozen revision's sign-off run, which
+# reads none of their files; the ECN revision's run waits for them. Either
+# kind of failure fails the target, after all of them have run.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS := reasm reasm_eco
 
-signoff: final eco-final
+signoff: final
 	status=0; \
-	$(MAKE) -k --no-print-directory check-layout checks eco-check eco-checks || status=1; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
+	( $(MAKE) --no-print-directory eco-final && \
+	  $(MAKE) -k --no-print-directory check-layout checks eco-check eco-checks ) > $(BUILD)/signoff-side.log 2>&1 & \
+	side=$$!; \
+	signoff run signoff/reasm.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/reasm || status=1; \
+	if ! wait $$side; then status=1; echo "ECO layout or own checks failed: $(BUILD)/signoff-side.log"; \
+	  tail -40 $(BUILD)/signoff-side.log; fi; \
+	signoff run signoff/reasm_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/reasm_eco || status=1; \
 	exit $$status
 
 # Sign-off's bump feed points, from the power grid's M9 straps
