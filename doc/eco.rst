@@ -211,12 +211,18 @@ Total                                               25          63           88
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The proved edit
-list that main builds has 125 cells, 25 of them flip-flops, and the layout
-adds 38 setup buffers for its timing and no hold buffer (run eco-16, on
-final-11), so the ECO adds 163 cells, over the limit of 150, which is an
-open item (signoff/pending, eco-cells). On final-10, eco-14 added 149 cells
-(123 and 26); on final-9, eco-12 added 147 (123, 20 setup and 4 hold
-buffers). The update's and the lookup
+list that main builds has 125 cells, 25 of them flip-flops and 29 of them
+inverters (21 for frozen nets reused in their complement), and the layout
+adds 33 setup buffers for its timing and no hold buffer (run eco-17, on
+final-11), so the ECO adds 158 cells, over the limit of 150, which is an
+open item (signoff/pending, eco-cells). Of the 33 buffers, 22 come on the
+placement's wires, for the lookup queue's and the update's new paths, which
+read up to -199.5 ps before repair, and 10 of those are inverter pairs on
+frozen flip-flop outputs that feed new gates; 11 come on the extracted
+wires, for the event code's frozen path (section 4). On final-11 the
+earlier edit lists added 164 (eco-15) and 163 (eco-16); on final-10, eco-14
+added 149 cells (123 and 26); on final-9, eco-12 added 147 (123, 20 setup
+and 4 hold buffers). The update's and the lookup
 queue's changes take more gates than the estimate, because they are copied
 from the patched synthesis where the smaller patches missed setup (section
 4).
@@ -274,13 +280,33 @@ ps for the OR gate's other frozen input; run late-1), and on final-10 the
 same gate. On final-11 that other input, ``_129516_``, arrives at 1,002 ps
 against ``_129517_``'s 1,058 ps and still missed setup by 2.7 ps behind
 the two gates left after it (eco-15), so the register is named twice and
-both move, at one more gate. The other paths are closed by buffers and
+both move, at one more gate. On the extracted wires of eco-16 the event
+code's worst path then ran through a new net, the output of the AOI21 that
+carries the frozen ``_129922_``, and an OR2 into the AND-OR gate, so the
+script counts new nets too, by their inputs' arrival and the typical cell
+delays, and a third pick moves that net: the OR2 keeps one input, which
+goes to the AND-OR gate itself, and its cell becomes the moved AO21, so no
+cell is added (eco-17).
+
+``u_update.u5_state[1]`` took the same late frozen net ``_129516_``
+through an OR4, an OR3, an OA331 and an AO32 (eco-16, +2.7 ps after 16
+buffers). The OA331's second OR group is ``B1 + B2 + B3`` with ``B1`` the
+OR3 of the OR4 and two frozen nets, and ``B2`` and ``B3`` one net. The
+script gathers the group's seven terms through the new OR gates, sorts
+them by arrival, puts the two latest (``_123955_`` and ``_130344_``) on
+two of the group's pins and the other five on one OR5 on the third, which
+takes the OR3's cell; the OR4 stays for its other two loads. flow/eco_layout.mk
+names the register (``ECO_GROUP_INTO``); the OA gate is the one whose
+group takes a new one-load OR gate and holds the latest term of those that
+reach the register. ``_129516_`` then passes an OR5, the OA331 and the AO32,
+and no cell is added. The other paths are closed by buffers and
 sizing (section 5, step 7). In run eco-12 the worst setup slack is +3.6 ps
 at the slow corner, at the gather output register that is also final-9's
 worst and that the ECO does not touch; the worst path through new cells
 ends at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps. On final-10 (run
 eco-14) the worst setup slack is +7.1 ps, at the event code register; on
-final-11 (eco-16) +2.7 ps, at ``u_update.u5_state[1]``.
+final-11 (eco-16) +2.7 ps, at ``u_update.u5_state[1]``, and in eco-17
++4.5 ps.
 
 5. Database Patch
 =================
@@ -479,11 +505,17 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout on final-11 adds 163 cells against the limit of 150 (run
-  eco-16); it met the limit on final-10 (149, eco-14) and on final-9 (147,
-  eco-12). Its event code path keeps its setup slack only because two
-  frozen gates are moved past new gates; the edit script finds them by
-  function, connections and the frozen layout's arrivals.
+- The ECO layout on final-11 adds 158 cells against the limit of 150 (run
+  eco-17, the third attempt on final-11 after eco-15 and eco-16); it met the
+  limit on final-10 (149, eco-14) and on final-9 (147, eco-12). Its event
+  code path keeps its setup slack only because two frozen gates and one new
+  net are moved past new gates, and ``u_update.u5_state[1]``'s only because
+  its OR group is rebuilt by arrival; the edit script finds them by
+  function, connections and arrival. The new nets' arrivals are estimates
+  from typical cell delays (``eco_net_74``: 986.9 ps, against 975.5 ps in
+  eco-16's final timing), and a new gate's place and wires are not in them,
+  so on another frozen layout the order of the OR group's terms may not be
+  the layout's.
 - The edit list's proof treats the register, macro and port values as free
   inputs, so it proves more than the revision needs: a patch that is right
   only for the reachable states is not found.
@@ -491,4 +523,4 @@ not removed by it.
   flip-flops are stitched ahead of. A change of the ECO's placement or of
   the frozen chains can change them, and the list must then be written
   again (eco-14 and eco-16 needed it written anew for final-10's and
-  final-11's chains).
+  final-11's chains; eco-17 stitches its flip-flops ahead of the same 24).

@@ -21,18 +21,19 @@ its read data bank by bank and each reset bypass is built from a kit cell
 described here. ``reasm`` is the frozen design, whose layout final-11 main
 builds from a clean checkout byte for byte (release 1.1, in progress;
 release 1.0 was final-9). ``reasm_eco`` is the ECN revision, made by the
-ECO on the frozen routed database (eco-16 on final-11). Its edit list is
-proved equal to the patched synthesis; on final-11 it adds 163 cells
+ECO on the frozen routed database (eco-17 on final-11). Its edit list is
+proved equal to the patched synthesis; on final-11 it adds 158 cells
 against the specification's 150, an open item, where on final-10 it added
-149 (eco-14) (README and runs eco-8 to eco-16). The
+149 (eco-14) (README and runs eco-8 to eco-17). The
 sign-off state of each revision is given in the README's status table, with
 its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
 rebuilt. Each names its run. Run views-6 is the views of ``reasm`` built on
 final-11 at commit e2d0d58, in a copy of the build whose final DEF equals
-the clean clone's byte for byte, and views-eco-6 those of ``reasm_eco`` on
-eco-16 in the same copy. Runs views-5 and views-eco-5 are the same on
+the clean clone's byte for byte, and views-eco-7 those of ``reasm_eco`` on
+eco-17, built in the clean clone r12 at 98e0bd1 (views-eco-6 were of
+eco-16). Runs views-5 and views-eco-5 are the same on
 final-10 and eco-14, and views-4 and views-eco-4 on final-9 and eco-12
 (release 1.0).
 
@@ -151,7 +152,7 @@ take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
 behind each clock pin are given in the table below, measured in views-6 on
 final-11 with an ideal edge at the pin and one corner in each session (L).
-views-eco-6 gives the same figures within 0.3 ps, with 25 more ``clk``
+views-eco-7 gives the same figures within 0.6 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
@@ -179,10 +180,10 @@ each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-6     Slow, views-eco-6   Fast, both
+Clock pin figure (ps)              Slow, views-6     Slow, views-eco-7   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           317.1 to 434.2    317.1 to 434.4      182.8 to 243.6
-``clk``, minimum period            712.5             738.0               541.4
+``clk``, insertion delay           317.1 to 434.2    317.2 to 434.8      182.8 to 243.6
+``clk``, minimum period            712.5             736.2               541.4
 ``reg_clk``, insertion delay       155.0 to 169.6    155.0 to 169.6      93.0 to 102.7
 ``reg_clk``, minimum period        1,225.3           1,225.3             662.9
 =================================  ================  ==================  ================
@@ -194,7 +195,7 @@ Clock pin figure (ps)              Slow, views-6     Slow, views-eco-6   Fast, b
 from its final folder, and ``make views views-check`` took 14 minutes for
 each revision at 2 threads in views-4 (11 minutes at 8 threads in views-6),
 most of it in the read-back. The files are listed in the table below, with
-their sizes in views-6 (L). Those of views-eco-6 are within 1% of them.
+their sizes in views-6 (L). Those of views-eco-7 are within 1% of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
@@ -240,24 +241,24 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-6 and views-eco-6 read its SDC
+the SDC is read. Every session of views-6 and views-eco-7 read its SDC
 without a warning. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
 Mode       Corner  ``reasm`` (views-6)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-6)
+                   setup, hold (ps)      (views-eco-7)
 =========  ======  ====================  ====================
-``func``   slow    +9.6, +24.0           +9.4, +23.5
-``func``   fast    +161.8, +10.1         +161.3, +9.8
+``func``   slow    +9.6, +24.0           +9.3, +23.7
+``func``   fast    +161.8, +10.1         +161.3, +9.6
 ``shift``  slow    +470.8, +24.3         +470.8, +24.3
 ``shift``  fast    +619.5, +10.4         +619.5, +10.4
 =========  ======  ====================  ====================
 
 These are read with an ideal edge at the clock pins. The final stage, with
 the BUFx4 driver on the clock pins, reports +6.0 ps of setup at the slow
-corner for ``reasm`` and +2.7 ps for ``reasm_eco``, and +10.1 ps and +9.8 ps
-of hold at the fast corner (final-11, eco-16). Sign-off reads hold +6.7 ps
-on both (signoff-7, eco16-slack).
+corner for ``reasm`` and +4.5 ps for ``reasm_eco``, and +10.1 ps and +9.6 ps
+of hold at the fast corner (final-11, eco-17). Sign-off reads hold +6.7 ps
+on both (signoff-7, whole-eco-4).
 
 8. Revisions
 ============
@@ -284,7 +285,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 163 cells more and 6 fewer (eco-16), 25 of them flip-flops on
+netlist has 158 cells more and 6 fewer (eco-17), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -299,15 +300,15 @@ notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
 recommend leaving that margin in the block. Release 1.1 keeps it: every
 repair of the flow holds 10 ps of hold slack at the fast corner, and
-sign-off reads +6.7 ps on ``reasm`` (signoff-7, both modes) and on ``reasm_eco`` (its slack check on eco-16), so flat timing
+sign-off reads +6.7 ps on ``reasm`` (signoff-7) and on ``reasm_eco``
+(whole-eco-4), both modes, so flat timing
 4 to 6 ps worse still meets hold. The final stage reads +10.1 ps on
-``reasm`` (final-11) and +9.8 ps on ``reasm_eco`` (eco-16), and the views'
-read-back +10.1 and +9.8 ps in the functional mode and +10.4 ps in scan
-shift (views-6, views-eco-6). Sign-off's timing
+``reasm`` (final-11) and +9.6 ps on ``reasm_eco`` (eco-17), and the views'
+read-back +10.1 and +9.6 ps in the functional mode and +10.4 ps in scan
+shift (views-6, views-eco-7). Sign-off's timing
 read shift hops between flip-flops of different leaves up to 3.8 ps worse
 than the router's own timing (signoff-6), which is why the flow keeps more
-than the 6 ps that sign-off must show. ``reasm_eco`` has no whole sign-off
-run on release 1.1's layout yet. Release 1.0 (final-9, eco-12) kept 2 ps and read
+than the 6 ps that sign-off must show. Release 1.0 (final-9, eco-12) kept 2 ps and read
 +3.3 ps in sign-off.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path

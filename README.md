@@ -19,9 +19,10 @@ The picture is final-11, the layout of `reasm` that main builds (release 1.1), a
 
 Release 1.1 (issue "Release 1.1: hold recovery on both revisions") re-lays the frozen RTL with the scan chains
 stitched in clock order and the hold margin that flat chip timing needs, and rebuilds the ECN revision on it. Main
-now builds the frozen layout final-11 and the ECO layout eco-16 from a clean checkout; release 1.0's layouts (final-9,
+now builds the frozen layout final-11 and the ECO layout eco-17 from a clean checkout (clean clone r12 at 98e0bd1:
+final DEF md5 8b462b73..., ECO DEF md5 e1ffaf11..., the same as the trial copy's); release 1.0's layouts (final-9,
 eco-12) are no longer what main builds. What changed since 1.0 (records in [runs/README.rst](runs/README.rst),
-sections "Release 1.1: hold recovery" to "signoff-6 and hold-6"):
+sections "Release 1.1: hold recovery" to "eco-17 and its trials"):
 
 - Once the clock tree stands, each scan chain keeps its flip-flops and is stitched again in clock order
   (`flow/scan_order.tcl`): a leaf's flip-flops together, leaves latest first in tiers of 10 ps at the fast corner,
@@ -31,34 +32,36 @@ sections "Release 1.1: hold recovery" to "signoff-6 and hold-6"):
   from the register that the final report and sign-off pick; the clock-route step repairs again after its moves,
   aims 3 ps under the clock-path slew limit and fails where a moved buffer's own net breaks it.
 - The ECO stitches each new flip-flop ahead of the nearest flip-flop on its own leaf, keeps the flow's hold margin,
-  and finds the event code's late frozen sources by function, connections and the frozen layout's arrivals, not by
-  instance name ([doc/eco.rst](doc/eco.rst)).
+  and finds the event code's late sources by function, connections and arrival (the frozen layout's own timing, and
+  typical cell delays for new nets), not by instance name; it moves three of them, and rebuilds
+  `u_update.u5_state[1]`'s OR group by arrival, at no cell ([doc/eco.rst](doc/eco.rst), section 4).
+- `make signoff` builds the ECO layout and the own checks beside the frozen revision's sign-off run.
 - No RTL or synthesis change, so no cycle-match run was needed; the RTL freeze stays at d722a51.
 
 Release 1.1's targets against the measured figures. `reasm` figures are of final-11 (main at 6e2f35e, clean clone);
-`reasm_eco` figures of eco-16 (main at d018eb0).
+`reasm_eco` figures of eco-17 (main at 98e0bd1, clean clone r12).
 
 | Target | Release 1.0 (`reasm`) | `reasm`, release 1.1 | `reasm_eco`, release 1.1 | Runs |
 |---|---|---|---|---|
-| 1. Hold at the fast corner, both modes: at least +6.0 ps in the final stage and in sign-off | +3.0 ps final, +3.3 ps sign-off | +10.1 ps final; +6.7 ps sign-off (func and shift) | +9.8 ps final; +6.7 ps in sign-off's slack check | final-11, signoff-7, eco-16, eco16-slack |
-| 2. Hold buffers: at most 2,000 on scan inputs, 6,500 in all | 10,551 and 13,343 | 565 and 2,859 (141 macro, 2,108 flip-flop data, 45 other) | 2,859 frozen, none added | final-11 (`make hold-report`), eco-16 |
-| 3. Setup | +3.6 ps final, +4.9 ps sign-off | +6.0 ps final, +10.9 ps sign-off | +2.7 ps final, +6.6 ps in sign-off's slack check | final-11, signoff-7, eco-16, eco16-slack |
-| 3. Port skew (at most 37.0 ps) | 26.7 ps | 26.1 ps | not run | signoff-7 |
-| 3. Clock-path slew (at most 75 ps) | 67.0 ps | 70.4 ps at the slow corner (margin 4.6 ps) | not run | project check on final-11 |
-| 3. Static drop, DRC, routing, outline, SLVT, chains | pass; SLVT 10.54%; chains 1,919 to 1,920 | pass (drop 2.64% VDD, 2.70% VSS; DRC on 266 windows; no overflow, 0 violations; 129,333 um²); SLVT 11.23%; chains 1,919 to 1,920 | chains 1,919 to 1,939 | signoff-7, project checks |
-| 3. Power of the sustained run, lower than 451.7 mW | 451.7 mW (362.7 macros, 89.0 logic) | 451.3 mW (362.7 macros, 88.5 logic) | not run | signoff-7 |
-| 3. Cell area, lower | 19,252 um² (sign-off) | 18,465 um² (sign-off); design area 79,594 um² against 80,381 um² in the final stage | not run | signoff-7, final-11 |
-| 4. ECO: at most 150 cells added, under 1% moved, macros and tree unchanged, new flip-flops on existing leaves and chains | 147, 0 moved | \- | **163 cells, over the limit** (125 proved edits, 38 setup buffers); 0 moved, 0 resized; macros and tree unchanged; 25 flip-flops on existing leaves, each beside a flip-flop of its own leaf | eco-16 (`make eco-check`) |
-| Hand-off views, both corners, read back | setup +8.9 ps, hold +3.0 ps (views-4) | setup +9.6 ps, hold +10.1 ps | setup +9.4 ps, hold +9.8 ps | views-6, views-eco-6 |
-| Whole sign-off with `--record` | SIGNOFF PASS (signoff-5, whole-eco-3) | **SIGNOFF PASS**, 28 checks ([runs/signoff-7.txt](runs/signoff-7.txt), [runs/signoff.csv](runs/signoff.csv)) | not run; `--only slack,electrical` passes | signoff-7, eco16-slack |
+| 1. Hold at the fast corner, both modes: at least +6.0 ps in the final stage and in sign-off | +3.0 ps final, +3.3 ps sign-off | +10.1 ps final; +6.7 ps sign-off (func and shift) | +9.6 ps final; +6.7 ps sign-off (func and shift) | final-11, signoff-7, eco-17, whole-eco-4 |
+| 2. Hold buffers: at most 2,000 on scan inputs, 6,500 in all | 10,551 and 13,343 | 565 and 2,859 (141 macro, 2,108 flip-flop data, 45 other) | 2,859 frozen, none added | final-11 (`make hold-report`), eco-17 |
+| 3. Setup | +3.6 ps final, +4.9 ps sign-off | +6.0 ps final, +10.9 ps sign-off | +4.5 ps final, +8.4 ps sign-off | final-11, signoff-7, eco-17, whole-eco-4 |
+| 3. Port skew (at most 37.0 ps) | 26.7 ps | 26.1 ps | 26.1 ps | signoff-7, whole-eco-4 |
+| 3. Clock-path slew (at most 75 ps) | 67.0 ps | 70.4 ps at the slow corner (margin 4.6 ps) | 70.4 ps (margin 4.6 ps) | project check on final-11 and eco-17 |
+| 3. Static drop, DRC, routing, outline, SLVT, chains | pass; SLVT 10.54%; chains 1,919 to 1,920 | pass (drop 2.64% VDD, 2.70% VSS; DRC on 266 windows; no overflow, 0 violations; 129,333 um²); SLVT 11.23%; chains 1,919 to 1,920 | pass (drop 2.64% VDD, 2.70% VSS; DRC on 266 windows; no overflow, 0 violations; 129,333 um²); SLVT 11.25%; chains 1,919 to 1,939 | signoff-7, whole-eco-4, project checks |
+| 3. Power of the sustained run, lower than 451.7 mW | 451.7 mW (362.7 macros, 89.0 logic) | 451.3 mW (362.7 macros, 88.5 logic) | 451.3 mW (362.8 macros, 88.6 logic) | signoff-7, whole-eco-4 |
+| 3. Cell area, lower | 19,252 um² (sign-off) | 18,465 um² (sign-off); design area 79,594 um² against 80,381 um² in the final stage | 18,486 um² (19,272 um² in release 1.0) | signoff-7, final-11, whole-eco-4 |
+| 4. ECO: at most 150 cells added, under 1% moved, macros and tree unchanged, new flip-flops on existing leaves and chains | 147, 0 moved | \- | **158 cells, over the limit** (125 proved edits, 33 setup buffers); 0 moved, 0 resized; macros and tree unchanged; 25 flip-flops on existing leaves, each beside a flip-flop of its own leaf; the target stands as missed after three attempts (eco-15, eco-16, eco-17) | eco-17 (`make eco-check`) |
+| Hand-off views, both corners, read back | setup +8.9 ps, hold +3.0 ps (views-4) | setup +9.6 ps, hold +10.1 ps | setup +9.3 ps, hold +9.6 ps | views-6, views-eco-7 |
+| Whole sign-off with `--record` | SIGNOFF PASS (signoff-5, whole-eco-3) | **SIGNOFF PASS**, 28 checks ([runs/signoff-7.txt](runs/signoff-7.txt), [runs/signoff.csv](runs/signoff.csv)) | **SIGNOFF PASS**, 29 checks ([runs/whole-eco-4.txt](runs/whole-eco-4.txt), [runs/signoff.csv](runs/signoff.csv)) | signoff-7, whole-eco-4 |
 
 Open in release 1.1:
 
-- **ECO cell limit missed on final-11**: eco-16 adds 163 cells against 150 (row `eco-cells` in `signoff/pending`). The
-  same script added 149 on final-10 (eco-14), which main built before the chain ends and the 10 ps margin; two
-  attempts on final-11 are recorded (eco-15, eco-16), a third is owed before the target stands as missed.
-- **`reasm_eco` has no whole sign-off run on release 1.1's layout**; its frozen check (`--only frozen`) and its slack
-  and electrical checks (`--only slack,electrical`, run eco16-slack: setup +6.6 ps, hold +6.7 ps) pass on eco-16.
+- **ECO cell limit missed on final-11**: eco-17 adds 158 cells against 150 (row `eco-cells` in `signoff/pending`):
+  125 in the proved edit list and 33 setup buffers, 10 of them inverter pairs on frozen flip-flop outputs. The same
+  script's earlier edit list added 149 on final-10 (eco-14), which main built before the chain ends and the 10 ps
+  margin. Three attempts on final-11 are recorded (eco-15: 164, eco-16: 163, eco-17: 158), so the target stands as
+  missed for release 1.1.
 - **Release run not made**: a clean clone's `make signoff SIGNOFF_ARGS=--release` as one command has not been run for
   1.1, so release 1.1 is not marked.
 - Sign-off reads shift hops across leaves up to 3.8 ps worse than the router's own timing (signoff-6), so the flow
@@ -172,7 +175,7 @@ OpenROAD-flow-scripts with the ASAP7 platform.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: in one lane the model tests, `signoff run --only lock,design,bench`, the four-state simulation, coverage and mutants; beside it the flow from synthesis to GDS with the floorplan check, equivalence, the early check, the layout, scan shift, netlist and SLVT checks |
-| `make signoff` | Both revisions from a clean checkout to GDS (the frozen layout, then the ECO on it), the project's own checks on each, then the whole `signoff run` of `reasm` and of `reasm_eco` (`SIGNOFF_ARGS=--record` or `--release` passes through) |
+| `make signoff` | Both revisions from a clean checkout to GDS and every check on each: the frozen layout, then the whole `signoff run` of `reasm` while the ECO layout and the project's own checks of both revisions are built beside it, then the whole `signoff run` of `reasm_eco` (`SIGNOFF_ARGS=--record` or `--release` passes through); the side jobs' log is `build/signoff-side.log` |
 | `make function`, `make mutants` | Sign-off's design and bench checks; its coverage and mutant checks |
 | `make synth place cts grt route clock-route final` | The flow stage by stage; each starts from the database that the one before saved (`grt` is global route, `route` detailed route) |
 | `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
