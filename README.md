@@ -15,7 +15,14 @@ The picture is final-11, the layout of `reasm` that main builds (release 1.1), a
 
 ## Status
 
-### Release 1.1: hold recovery (in progress)
+### Release 1.1: hold recovery (commit 002ccd5)
+
+**Release 1.1 is commit 002ccd5.** A clean clone of it ran `make signoff SIGNOFF_ARGS=--release` as one command
+(run r13, 13:28 to 16:44, 196 minutes): `reasm` on final-11 ended in SIGNOFF PASS with 29 checks (release-11-r,
+[runs/release-11-reasm.txt](runs/release-11-reasm.txt)) and `reasm_eco` on eco-17 in SIGNOFF PASS with 30 (release-11-e,
+[runs/release-11-eco.txt](runs/release-11-eco.txt)), each with its record compared; the command failed (recipe status 1, make's exit
+status 2) because the project's own ECO check fails on the cell count (158 against 150), the one target missed. Its figures
+equal those below.
 
 Release 1.1 (issue "Release 1.1: hold recovery on both revisions") re-lays the frozen RTL with the scan chains
 stitched in clock order and the hold margin that flat chip timing needs, and rebuilds the ECN revision on it. Main
@@ -53,6 +60,7 @@ Release 1.1's targets against the measured figures. `reasm` figures are of final
 | 3. Cell area, lower | 19,252 um² (sign-off) | 18,465 um² (sign-off); design area 79,594 um² against 80,381 um² in the final stage | 18,486 um² (19,272 um² in release 1.0) | signoff-7, final-11, whole-eco-4 |
 | 4. ECO: at most 150 cells added, under 1% moved, macros and tree unchanged, new flip-flops on existing leaves and chains | 147, 0 moved | \- | **158 cells, over the limit** (125 proved edits, 33 setup buffers); 0 moved, 0 resized; macros and tree unchanged; 25 flip-flops on existing leaves, each beside a flip-flop of its own leaf; the target stands as missed after three attempts (eco-15, eco-16, eco-17) | eco-17 (`make eco-check`) |
 | Hand-off views, both corners, read back | setup +8.9 ps, hold +3.0 ps (views-4) | setup +9.6 ps, hold +10.1 ps | setup +9.3 ps, hold +9.6 ps | views-6, views-eco-7 |
+| Release run (`make signoff SIGNOFF_ARGS=--release`) | SIGNOFF PASS (release-1-r, release-1-e) | **SIGNOFF PASS**, 29 checks, record 17 of 17 | **SIGNOFF PASS**, 30 checks, record 17 of 17 | release-11-r, release-11-e |
 | Whole sign-off with `--record` | SIGNOFF PASS (signoff-5, whole-eco-3) | **SIGNOFF PASS**, 28 checks ([runs/signoff-7.txt](runs/signoff-7.txt), [runs/signoff.csv](runs/signoff.csv)) | **SIGNOFF PASS**, 29 checks ([runs/whole-eco-4.txt](runs/whole-eco-4.txt), [runs/signoff.csv](runs/signoff.csv)) | signoff-7, whole-eco-4 |
 
 Open in release 1.1:
@@ -62,8 +70,6 @@ Open in release 1.1:
   script's earlier edit list added 149 on final-10 (eco-14), which main built before the chain ends and the 10 ps
   margin. Three attempts on final-11 are recorded (eco-15: 164, eco-16: 163, eco-17: 158), so the target stands as
   missed for release 1.1.
-- **Release run not made**: a clean clone's `make signoff SIGNOFF_ARGS=--release` as one command has not been run for
-  1.1, so release 1.1 is not marked.
 - Sign-off reads shift hops across leaves up to 3.8 ps worse than the router's own timing (signoff-6), so the flow
   keeps 10 ps to leave +6.7 ps in sign-off; hold inside the block at a chip can still read 4 to 6 ps worse
   ([doc/integration.rst](doc/integration.rst), section 9).
