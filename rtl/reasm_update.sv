@@ -628,8 +628,13 @@ module reasm_update
   );
     state_terms_t terms;
 
+    // A stored interval that meets the fragment on both sides is empty at
+    // the fragment's start, and so is the fragment: both are last fragments
+    // of under 8 bytes, whose finish is rounded down. It counts as the next
+    // neighbour alone, so the join keeps it with the fragment's chain ahead
+    // of its own, and a discard reclaims both.
     for (int i = 0; i < 4; i++) begin
-      terms.prev_hit[i] = valid[i] && intervals[i].finish == 14'(start);
+      terms.prev_hit[i] = valid[i] && intervals[i].finish == 14'(start) && 14'(intervals[i].start) != finish;
       terms.next_hit[i] = valid[i] && 14'(intervals[i].start) == finish;
       terms.overlap[i]  = valid[i] && 14'(start) < intervals[i].finish && 14'(intervals[i].start) < finish;
       terms.past_end[i] = valid[i] && intervals[i].finish > finish;
