@@ -90,6 +90,11 @@ set_output_delay {*}$register_clock -min 0.0    $register_out
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 740.7
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 740.7
 
-# Hold does not apply between the two clocks on functional crossings
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Hold does not apply where a functional crossing is captured: every word
+# and level crosses into a two-flop synchronizer, whose first stage is a
+# plain flip-flop in no chain. The exception names those data pins alone, so
+# chain 0's hop from its lockup latch (reg_clk) to the first clk flip-flop
+# keeps its hold check.
+set synchronizer_inputs [get_pins {*.meta$_DFF_P_/D}]
+set_false_path -hold -from [get_clocks clk]     -to $synchronizer_inputs
+set_false_path -hold -from [get_clocks reg_clk] -to $synchronizer_inputs
