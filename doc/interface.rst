@@ -419,9 +419,9 @@ drain goal of the Plan, section 6, is one egress cycle per buffer beat with
 8. Drops and Counters
 =====================
 
-Every packet counts ``FRAG_IN`` once, when its last beat is accepted. It then
-gets at most one further outcome: one drop code, ``ATOMIC_OUT`` when it is
-sent as an atomic fragment, or no code when it is merged. A datagram counts
+Every packet counts ``FRAG_IN`` once. It then gets at most one further
+outcome: one drop code, ``ATOMIC_OUT`` when it is sent as an atomic
+fragment, or no code when it is merged. A datagram counts
 ``DGRAM_OUT`` once when its last beat leaves, and a context counts
 ``TIMEOUT`` once when it is freed by the timeout. The drop causes are listed
 in the table below from the highest priority down, and a packet that meets
@@ -566,14 +566,14 @@ cells when the cell manager has no free cell at one of its even beats, and
 the rest of it is then not stored. Beats beyond 2,048 bytes are never stored.
 The counted outcomes are given in the table below.
 
-======  ==========  ===============  ============================================
+======  ==========  ===============  ==================================================================
 Code    Counter     Name             Counted when
-======  ==========  ===============  ============================================
-1       0x11        ``FRAG_IN``      the last beat of any packet is accepted
+======  ==========  ===============  ==================================================================
+1       0x11        ``FRAG_IN``      the ingress takes the last beat of any packet from its skid buffer
 2       0x12        ``DGRAM_OUT``    the last beat of a reassembled datagram leaves
 3       0x13        ``ATOMIC_OUT``   the last beat of an atomic fragment leaves
 19      0x23        ``TIMEOUT``      an open or discarding context is freed
-======  ==========  ===============  ============================================
+======  ==========  ===============  ==================================================================
 
 9. Ageing and Timeouts
 ======================
@@ -623,14 +623,22 @@ samples ``reg_req`` high are used.
 -----------
 
 Every input is sampled on a rising edge of ``reg_clk`` and every output
-changes just after one. ``reg_ack`` rises on the fifth rising edge of
-``reg_clk`` after the edge that first samples ``reg_req`` high, or on the
-sixth when a synchronizer takes an extra edge. This figure is derived from
-the design for the two clocks at their functional periods. ``reg_ack`` falls
-on the edge after the one that first samples ``reg_req`` low. A request that
-is raised before the previous access's acknowledge has cleared across the
-crossing waits for it, so the master needs no timing rule beyond the four
-phases.
+changes just after one. ``reg_clk`` runs at 5 ns in the functional mode, and
+it may stop between accesses (section 12.4). The figures of this section and
+of section 12.4 hold for that period, with ``clk`` at 740.7 ps, and other
+``reg_clk`` periods are outside this specification.
+
+``reg_ack`` rises on the fifth rising edge of ``reg_clk`` after the edge that
+first samples ``reg_req`` high, or on the sixth when a synchronizer takes an
+extra edge. ``reg_ack`` falls on the edge after the one that first samples
+``reg_req`` low. A request that is raised before the previous access's
+acknowledge has cleared across the crossing waits for it, so the master
+needs no timing rule beyond the four phases. The request level falls when
+``reg_ack`` rises, and the ``clk`` side lowers the acknowledge within 4
+``clk`` cycles, so the acknowledge has cleared by the time ``reg_ack`` falls.
+The figure of the fifth or sixth edge therefore holds for every access that
+keeps the four phases, also for one raised on the edge after ``reg_ack``
+falls.
 
 10.3 Register Map
 -----------------
@@ -648,7 +656,9 @@ Address     Name               Access  Reset        Content
                                                     values below 4,096 act as 4,096
 0x03        ``TIMEOUT_TICKS``  RW      0x0000_00C8  bits 7:0 timeout in ticks, bits 31:8 read zero
 0x04        ``STATUS``         RO      \-           bit 0 initialisation done, bits 26:16 free cells
-                                                    (section 5.2)
+                                                    (section 5.2). Bits 26:16 are valid once bit 0
+                                                    reads 1. The free cells include those that the
+                                                    gather has read ahead of the egress (section 11.7)
 0x11..0x23  ``COUNT_n``        RO      0x0000_0000  counter of outcome code ``n = address - 0x10``,
                                                     32 bits, wraps
 ==========  =================  ======  ===========  ================================================
@@ -659,7 +669,10 @@ the write. It should be written while no datagram is open, because a datagram
 that was opened under the old seed is then looked up in another set and
 treated as a new datagram, while its first context times out. The
 configuration and the counters are reset by the core reset only. A counter
-read during traffic can miss outcomes of the last few cycles.
+read during traffic can miss outcomes of the last few cycles. While
+``s_axis_tready`` is low, ``FRAG_IN`` can lag the packets transferred on the
+ingress by up to two, because their last beats wait in the skid buffer until
+the ingress takes them.
 
 11. Where Requests Meet
 =======================
@@ -698,10 +711,17 @@ new datagram.
 A complete datagram's way is freed when the gather has read the datagram
 (section 5.2). That is after the fragment that completed it, and may be long
 before its last beat is transferred on the egress, when the egress is held,
-or a few cycles after it. A fragment of a new datagram that is looked up in
-that set while the release is on its way may be refused (``NO_CONTEXT``) or
-may take the freed way. Both outcomes are correct, so a check must accept
-either for a lookup into a full set that holds a complete datagram.
+or a few cycles after it. The gather reads a bounded number of outputs ahead
+of a held egress (section 11.7), and a complete datagram with at least that
+many ahead of it keeps its way while the egress stays held.
+
+A way is marked discarding when the update writes the discarding fragment's
+result, a few cycles after the lookup of a packet that follows that fragment.
+A fragment of a new datagram that is looked up in a full set while the
+release of one of its ways, or the discard of the datagram that holds one, is
+still in progress may be refused (``NO_CONTEXT``) or may take that way. Both
+outcomes are correct, so a check must accept either for a lookup into a full
+set that holds a complete datagram or one that is being discarded.
 
 11.4 Release or Timeout and a Fragment in Flight
 ------------------------------------------------
@@ -739,13 +759,42 @@ datagrams, whose writes have all finished, so no read sees stale data.
 11.7 Egress Held
 ----------------
 
-While ``m_axis_tready`` is low, complete datagrams and atomic fragments wait
-in the gather (up to 4) and behind it in the send queue (16). When both are full, the update takes no further
-fragment, its input queues and the lookup fill, the engines stay busy, and
-``s_axis_tready`` falls. No packet is dropped for that reason. Complete
-datagrams keep their cells, so other flows can meet the cell reserve and its
-drops (section 5.2 and section 8). Timeouts continue meanwhile, and
-fragments for a waiting complete datagram are dropped alone (``LATE``).
+While ``m_axis_tready`` is low, complete datagrams and atomic fragments
+(outputs) wait in the gather and behind it in the send queue (16 outputs).
+The gather holds up to 4 outputs that it has not finished reading, and ahead
+of them the buffer beats that it has read, in the places given in the table
+below.
+
+==================================================  =====
+Place                                               Beats
+==================================================  =====
+Egress output register                              1
+Egress skid buffer                                  2
+Packer                                              1
+Read queue, reads in flight to the buffer included  6
+Read issued and not yet taken by the buffer         1
+Total                                               11
+==================================================  =====
+
+Each beat of the first three places holds data of one output only. A
+reassembled datagram has at least two fragments, each in cells of its own, so
+one with no data in those beats takes at least two of the 7 reads. The gather
+therefore reads at most 11 outputs, or 7 reassembled datagrams (4 in those
+beats and 3 in the reads), ahead of a held egress. It releases a datagram's
+context when it issues the datagram's last read (section 11.3), and frees
+each cell when the cell's last read returns. The free cells that ``STATUS``
+reports thus include up to 38 cells of returned beats: up to 6 in the read
+queue, and up to 8 in each of the other 4 beats when every fragment carries 8
+bytes. Datagrams of two short fragments that leave in one beat each give 13
+cells, and datagrams of 1,000 bytes give 5.
+
+When the send queue is full and the gather holds 4 outputs that it has not
+finished reading, the update takes no further fragment, its input queues and
+the lookup fill, the engines stay busy, and ``s_axis_tready`` falls. No
+packet is dropped for that reason. Complete datagrams keep their cells until
+the gather reads them, so other flows can meet the cell reserve and its drops
+(section 5.2 and section 8). Timeouts continue meanwhile, and fragments for a
+waiting complete datagram are dropped alone (``LATE``).
 
 11.8 Counters
 -------------
@@ -777,17 +826,18 @@ for an access whose register the reset has already cleared, and a write that
 was acknowledged has been made before the reset clears it. ``reg_rdata``
 keeps its value.
 
-After ``rst_n`` rises, every context is free, every way invalid with
-generation 0, all 1,024 cells free (``STATUS`` reads 1,022, because the ingress
-holds two for its next packet), the counters zero, the configuration at
-its reset values, the time stamp zero and the sweep at context 0.
-``s_axis_tready`` rises when the initialisation is done, at most 300 ``clk``
-cycles after ``rst_n`` rises (about 130 cycles after the core reset is
-released, which is a figure of the design). The first beat accepted then starts a packet, so a
-source that was not reset with the block must resume at a packet boundary,
-and a continuation is taken as a packet of its own. A register request that
-is still raised when the reset ends is served as a new access after it, so a
-write done before the reset may be done again and then stands.
+After a core reset that meets section 12.4, every context is free, every way
+invalid with generation 0, all 1,024 cells free (``STATUS`` reads 1,022,
+because the ingress holds two for its next packet), the counters zero, the
+configuration at its reset values, the time stamp zero and the sweep at
+context 0. ``s_axis_tready`` rises when the initialisation is done, at most
+300 ``clk`` cycles after ``rst_n`` rises (about 130 cycles after the core
+reset is released, which is a figure of the design). The first beat accepted
+then starts a packet, so a source that was not reset with the block must
+resume at a packet boundary, and a continuation is taken as a packet of its
+own. A register request that is still raised when the reset ends is served as
+a new access after it, so a write done before the reset may be done again and
+then stands.
 
 12.2 Register Port Reset Alone
 ------------------------------
@@ -810,11 +860,12 @@ is either not made or cleared.
 12.4 Minimum Length
 -------------------
 
-Each reset must stay low for at least 8 ``reg_clk`` periods (40 ns). That
-covers the longest chain of clocks, synchronizers and handshake steps that
-it must clear, which is derived for each reset in the table below with 3
-edges for every synchronizer (two stages and one edge for a metastable first
-stage).
+Each reset must stay low for at least 8 ``reg_clk`` periods (40 ns), and
+``reg_clk`` must run for at least 8 of its periods within every assertion of
+either reset, power-up included. That covers the longest chain of clocks,
+synchronizers and handshake steps that it must clear, which is derived for
+each reset in the table below with 3 edges for every synchronizer (two stages
+and one edge for a metastable first stage).
 
 .. list-table::
    :header-rows: 1
@@ -844,10 +895,24 @@ stage).
 
 The ``clk`` domain itself needs 3 edges (2.2 ns) to enter reset, so 40 ns
 covers it too, and the handshake is idle on both sides when either reset
-ends. A start from any state is covered too, because every control flip-flop
-either has a synchronous reset or is loaded, within a few cycles of the
-reset, from flip-flops that have one, and the synchronizers flush in two
-edges. In scan mode the reset pins drive the logic directly.
+ends.
+
+The configuration, the counters and the ``clk`` side of the handshake enter
+and leave the core reset through a ``reg_clk`` flip-flop (section 12.1), so a
+core reset completes only while ``reg_clk`` runs. ``reg_clk`` must also run
+for 4 periods after ``rst_n`` rises, and ``s_axis_tready`` does not rise
+before it has. Without those edges the configuration and the counters can
+stay in reset, with ``s_axis_tready`` low, or can miss the reset and keep
+their earlier or power-up values while ``STATUS`` bit 0 reads 1. Outside a
+core reset and those 4 periods, ``reg_clk`` may stop between register
+accesses. The block carries on with its traffic and serves the next access
+once ``reg_clk`` runs again.
+
+A start from any state is covered when ``reg_clk`` runs as above, because
+every control flip-flop either has a synchronous reset or is loaded, within
+a few cycles of the reset, from flip-flops that have one, and the
+synchronizers flush in two edges. In scan mode the reset pins drive the
+logic directly.
 
 12.5 First Access After a Reset
 -------------------------------
