@@ -142,8 +142,11 @@ whole path to 3% therefore has 0.36% (``VDD``) and 0.30% (``VSS``) left for
 its own share, on signoff-7's figures. The ECN revision's drop is that of
 its sign-off run (README).
 
-6. Clocks
-=========
+6. Clocks and Resets
+====================
+
+6.1 Clock Trees
+---------------
 
 Both clocks enter on the south edge, and each drives its own tree inside the
 block. The port budgets in the mode SDCs are counted from the mean clock
@@ -187,6 +190,24 @@ Clock pin figure (ps)              Slow, views-6     Slow, views-eco-7   Fast, b
 ``reg_clk``, insertion delay       155.0 to 169.6    155.0 to 169.6      93.0 to 102.7
 ``reg_clk``, minimum period        1,225.3           1,225.3             662.9
 =================================  ================  ==================  ================
+
+6.2 Resets
+----------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port, each through
+synchronizers in the domains that use it (kayagum-reasm Interface, section
+12). Each must stay low for at least 8 ``reg_clk`` periods (40 ns) with both
+clocks running. The core reset also depends on ``reg_clk``, because the
+configuration, the counters and the ``clk`` side of the register handshake
+enter and leave it through a ``reg_clk`` flip-flop. ``reg_clk`` must
+therefore run for at least 8 of its periods within every ``rst_n`` assertion,
+power-up included, and for 4 periods after ``rst_n`` rises. A chip that
+starts ``reg_clk`` only after the power-up reset can find ``s_axis_tready``
+held low until ``reg_clk`` starts, or the block taking traffic with its
+configuration and counters never reset while ``STATUS`` bit 0 reads 1,
+depending on that flip-flop's power-up value. Outside a core reset and those
+4 periods, ``reg_clk`` may stop between register accesses. The block carries
+on with its traffic and serves the next access once ``reg_clk`` runs again.
 
 7. Views
 ========
