@@ -17,27 +17,17 @@ ECO_CELL_LIMIT  ?= 150
 # eco-check holds it to the limit
 ECO_BUILD_LIMIT ?= 300
 
-# The event code register, whose new OR gate takes the interval term fifth,
-# which the cause order needs and the frozen code never read. That term
-# arrives too late for two new gates (run eco-3), so it is moved past them.
-# The edit script finds it by function and connections: of the inputs of
-# the new OR gates that reach this register, the one with the latest arrival
-# (a frozen net's in the frozen layout's own timing, ECO_ARRIVALS; a new
-# net's from its inputs and typical cell delays). On final-11 the OR gate's
-# next input also arrives too late for the gates left after it (run eco-15),
-# and a new net after them was the latest into the register on the extracted
-# wires (eco-16), so the register is named three times and the three latest
-# move. The third leaves an OR2 with one input, whose cell becomes the moved
-# AND-OR gate: no cell is added.
-ECO_LATE_INTO := u_update.event_code[2] u_update.event_code[2] u_update.event_code[2]
-ECO_ARRIVALS  := $(ECO_EDIT_DIR)/arrivals.txt
-
-# Registers whose new OR-AND gate takes a chain of new OR gates on one OR
-# group: the group's terms are sorted by arrival, the latest go onto the
-# group's own pins and the rest onto one OR gate, which takes the cell of the
-# chain's last OR gate. On final-11 u5_state[1]'s worst path ran from a late
-# frozen net through an OR4, an OR3, an OA331 and an AO32 (eco-16).
-ECO_GROUP_INTO := u_update.u5_state[1]
+# Registers whose late sources are moved past their new gates (--late-into,
+# once a source) and whose OR groups are rebuilt by arrival (--group-into).
+# Both rewrites serve the edit list of final-11 (runs eco-15 to eco-17, main
+# at c40f9e3). On final-12 the patched synthesis copies the event code's
+# bit 2 whole, and neither shape occurs: the latest source into that
+# register feeds no AND-OR gate's B1 alone, and no new OR-AND gate that
+# reaches u5_state[1] takes a one-load OR gate (run eco-18). The edit script
+# stops on a rewrite that finds no shape, so both lists are empty.
+ECO_LATE_INTO  :=
+ECO_GROUP_INTO :=
+ECO_ARRIVALS   := $(ECO_EDIT_DIR)/arrivals.txt
 
 # Registers whose changed logic meets late frozen nets: one gate on the
 # endpoint or a new gate at a frozen load put up to 14 ps of new delay on
