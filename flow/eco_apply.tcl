@@ -707,6 +707,43 @@ if {$violations > 0} {
   note "round 2: $violations violations left"
 }
 
+# ------------------------------------------------------------------------------
+# Threshold swap on the routed wires
+# ------------------------------------------------------------------------------
+# Sign-off's extraction read the new logic of u3_drop_cause[1] 12 ps slower
+# than this session's on the same routed wires, where it missed by 0.1 ps
+# through a new LVT AO332 (run eco-18), so the aim is 15 ps. New cells on
+# paths that end under the aim on the last route take the SLVT cell of their
+# function and size, whose pins and obstructions are those of the cell they
+# replace, so no wire moves and no cell is added.
+set swap_aim 15.0
+if {$violations == 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_swap.spef
+  read_spef $out/eco_swap.spef
+  note [format "threshold swap: worst setup slack before %.1f ps, worst hold slack %.1f ps" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  set swapped {}
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set count [llength $swapped]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+                        -slack_max $swap_aim] {
+      foreach name [new_cells_on [[$path_end path] pins]] {
+        set inst [$block findInst $name]
+        if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> function vt]} continue
+        if {[regexp {x1p|xp} $function] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $function]} continue
+        set faster [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        lappend swapped $name
+      }
+    }
+    if {[llength $swapped] == $count} break
+  }
+  note [format "threshold swap: %d new cells to SLVT, worst setup slack after %.1f ps, worst hold slack %.1f ps" \
+    [llength $swapped] [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement
