@@ -412,9 +412,9 @@
      check_all("mixed beats");
      splice_backlog();
 +    test_ecn_spacing();
+     test_repeated_last();
    endtask
  
-   // One-beat fragments that each join two intervals, back to back across
 @@ -2748,6 +3035,7 @@
      reg_expect(REG_ID, ID_VALUE, "ID after power-up");
      check_counters("power-up");

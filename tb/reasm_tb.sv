@@ -2498,6 +2498,7 @@ module reasm_tb;
     bench.send_all(d, 0);
     check_all("mixed beats");
     splice_backlog();
+    test_repeated_last();
   endtask
 
   // One-beat fragments that each join two intervals, back to back across
@@ -2530,6 +2531,82 @@ module reasm_tb;
     end
     expire_all(0);
     check_all("splice backlog timeouts");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Last fragment of under 8 bytes repeated at one offset
+  // ---------------------------------------------------------------------------
+  // Both copies end inside one 8-byte unit at offset 800, so each is stored
+  // as an empty interval at the same start. The repeat is discarded
+  // (BEYOND_END) and both copies must return their cells.
+  task automatic last_pair(input tb_dgram d, input int first_length, input int second_length,
+                           input int second_hop, input int gap);
+    tb_packet p;
+
+    // idle ahead of the pair, so every engine is free and the gap holds
+    p = bench.make_frag(d, 800, first_length, 1'b0);
+    p.delay = 24;
+    bench.send(p);
+
+    if (second_hop >= 0) d.hop = 8'(second_hop);
+    p = bench.make_frag(d, 800, second_length, 1'b0);
+    p.delay = gap;
+    p.label = $sformatf("%s again, gap %0d", p.label, gap);
+    bench.send(p);
+  endtask
+
+  task automatic test_repeated_last();
+    int      gaps [$];
+    int      short_gaps [$];
+    tb_dgram d;
+    int      first_set;
+
+    gaps       = '{0, 1, 2, 3, 4, 5, 6, 8, 12, 20, 40};
+    short_gaps = '{0, 1, 2, 3, 4, 12};
+    in_stall_cycles = 0;
+    in_count_stalls = 1'b1;
+
+    // 51-byte copies, no extension header
+    foreach (gaps[i]) begin
+      d = bench.new_dgram(-1, 0, 0, $sformatf("repeated last %0d", i));
+      d.frag_nh = 8'd17;
+      bench.fill_payload(d, 808);
+      if (i == 0) first_set = bench.dgram_set(d);
+      last_pair(d, 3, 3, -1, gaps[i]);
+    end
+
+    // extension headers, another length, another Hop Limit
+    foreach (short_gaps[i]) begin
+      d = bench.new_dgram(-1, 1, 8, $sformatf("repeated last, one header %0d", i));
+      bench.fill_payload(d, 808);
+      last_pair(d, 3, 3, -1, short_gaps[i]);
+      d = bench.new_dgram(-1, 7, 56, $sformatf("repeated last, seven headers %0d", i));
+      bench.fill_payload(d, 808);
+      last_pair(d, 7, 7, -1, short_gaps[i]);
+      d = bench.new_dgram(-1, 0, 0, $sformatf("repeated last, longer %0d", i));
+      bench.fill_payload(d, 808);
+      last_pair(d, 3, 7, -1, short_gaps[i]);
+      d = bench.new_dgram(-1, 2, 24, $sformatf("repeated last, shorter %0d", i));
+      bench.fill_payload(d, 808);
+      last_pair(d, 6, 1, -1, short_gaps[i]);
+      d = bench.new_dgram(-1, 0, 0, $sformatf("repeated last, hop limit %0d", i));
+      bench.fill_payload(d, 808);
+      last_pair(d, 3, 3, (int'(d.hop) + 1) % 256, short_gaps[i]);
+    end
+    wait_ingress_done();
+    in_count_stalls = 1'b0;
+    if (in_stall_cycles != 0)
+      bench.fail($sformatf("ingress stalled %0d cycles, so the gaps of the repeated last fragments moved", in_stall_cycles));
+    check_all("repeated last fragments");
+
+    expire_all(0);
+    check_all("repeated last fragments timed out");
+
+    // an ordinary datagram in a set that held one of the pairs
+    d = bench.new_dgram(first_set, 0, 0, "after repeated last");
+    bench.plan_sizes(d, 200, 900, 2);
+    bench.send_all(d, 0);
+    check_all("datagram after repeated last fragments");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3073,6 +3150,7 @@ module reasm_tb;
       "long":           test_long();
       "context":        test_context();
       "spacing":        test_spacing();
+      "repeated_last":  test_repeated_last();
       "full":           test_full();
       "egress":         test_egress();
       "mixed":          test_mixed();
