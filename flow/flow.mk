@@ -217,7 +217,10 @@ $(FINAL_DIR)/reasm.def: $(CLOCK_ROUTE_DIR)/reasm.odb flow/final_report_pre.tcl f
 	  openroad -no_splash -exit $(PROJECT_DIR)/flow/save_image.tcl > $(@D)/save_image.log 2>&1
 	mv $(@D)/reasm.tmp.def $@
 
+# Negative slack at either corner fails, unless signoff/pending lists it with
+# its figure
 final: $(FINAL_DIR)/reasm.def
+	python3 scripts/check_slack.py --timing $(FINAL_DIR)/timing.txt --pending signoff/pending
 
 # Hold buffers by the class of pin that they delay, in the final layout or,
 # with HOLD_STAGE=cts or grt, after the clock tree or at global route

@@ -42,6 +42,7 @@ read_sdc $::env(SDC)
 # ------------------------------------------------------------------------------
 set report [open $out/timing.txt w]
 puts $report [format "worst setup slack, slow   %9.1f ps" [worst_slack -max -corner slow]]
+puts $report [format "worst setup slack, fast   %9.1f ps" [worst_slack -max -corner fast]]
 puts $report [format "total negative slack      %9.1f ps" [total_negative_slack -max -corner slow]]
 puts $report [format "worst hold slack, fast    %9.1f ps" [worst_slack -min -corner fast]]
 puts $report [format "worst hold slack, slow    %9.1f ps" [worst_slack -min -corner slow]]
