@@ -840,7 +840,9 @@ figures. The synthesized netlist, with its flip-flops counted at their scan
 size, gave a core of 370.494 x 340.740 um at 62%, and at RTL freeze that
 outline was fixed. The die, with a 2.16 um margin on each side, is 374.814 x
 345.060 um (129,333 um²), within the 129,500 um² that the specification
-allows, and the utilisation now follows the netlist.
+allows. The utilisation at the floorplan now follows the netlist and must stay
+within 0.5 points of 62%. That band, about 620 um² of cell area, absorbs RTL
+fixes made after the freeze, and a larger change needs a new outline.
 
 11. ECN Revision
 ================

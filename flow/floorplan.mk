@@ -13,6 +13,11 @@ export REASM_DIE_AREA_MAX   = 129500
 export REASM_KEEPOUT        = 40.0
 export REASM_CORE_MARGIN    = 2.16
 
+# Starting utilisation, in percent of the core less the keep-out, and the
+# band around it that the fixed outline allows
+REASM_UTILISATION           = 62
+REASM_UTILISATION_TOLERANCE = 0.5
+
 export PRE_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/floorplan_outline.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/floorplan.tcl
 

@@ -5,7 +5,8 @@
 # ==============================================================================
 """Holds a placed or routed DEF, the chain report and the flow's settings to
 the floorplan and scan targets: outline and die area, keep-out, pin sides, macro
-orientation, routing layers, scan flip-flops and chains, and the SLVT share.
+orientation, routing layers, scan flip-flops and chains, the SLVT share and
+the starting utilisation.
 Exits 1 on any miss."""
 
 import argparse
@@ -200,6 +201,10 @@ def check_outline(floorplan, placed, settings, sizes, classes, misses):
     aspect = width / height
     print(f"outline: core {width:.3f} x {height:.3f} um, die {die_area:.0f} um2, aspect {aspect:.2f}")
     print(f"utilisation: {start:.2f}% at the floorplan, {now:.2f}% placed")
+    target = float(settings["REASM_UTILISATION"])
+    tolerance = float(settings["REASM_UTILISATION_TOLERANCE"])
+    if abs(start - target) > tolerance:
+        misses.append(f"utilisation {start:.2f}% at the floorplan, not within {tolerance:g} points of {target:g}%")
     if abs(width - fixed[0]) > OUTLINE_SLACK or abs(height - fixed[1]) > OUTLINE_SLACK:
         misses.append(f"core {width:.3f} x {height:.3f} um, not the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
     if die_area > limit:

@@ -6,6 +6,8 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
 
 import check_floorplan  # noqa: E402
@@ -31,6 +33,8 @@ export REASM_DIE_AREA_MAX = 9000
 export REASM_KEEPOUT     = 10.0
 export REASM_CORE_MARGIN = 2.0
 export MAX_ROUTING_LAYER = M7
+REASM_UTILISATION = 62
+REASM_UTILISATION_TOLERANCE = 0.5
 """
 
 # A 100 um die: a buffer inside the north-east keep-out, an M3 wire across
@@ -94,6 +98,7 @@ def test_bad_layout_fails(tmp_path, capsys):
     assert any("1 scan chains, not 16" in miss for miss in found)
     assert any("not the fixed 80.000 x 80.000 um" in miss for miss in found)
     assert any("die area 10000 um2 over 9000 um2" in miss for miss in found)
+    assert any("utilisation 2.20% at the floorplan, not within 0.5 points of 62%" in miss for miss in found)
 
 
 def test_fixed_outline_passes(tmp_path):
@@ -101,6 +106,7 @@ def test_fixed_outline_passes(tmp_path):
     settings = check_floorplan.read_settings(str(tmp_path / "config.mk"))
     settings["REASM_CORE_SIZE"] = "96.000 96.000"
     settings["REASM_DIE_AREA_MAX"] = "10000"
+    settings["REASM_UTILISATION"] = "2.2"
     sizes, classes = check_floorplan.read_lef_sizes(str(tmp_path / "platform"))
     design = check_floorplan.read_def(str(tmp_path / "reasm.def"))
     found = []
@@ -132,3 +138,36 @@ def test_bad_chains_fail():
     assert any("stand in two places" in miss for miss in found)
     assert any("in no chain" in miss for miss in found)
     assert any("synchronizer stage u_sync.meta$" in miss for miss in found)
+
+
+def outline_misses(folder, utilisation, tolerance="0.5"):
+    settings = check_floorplan.read_settings(str(folder / "config.mk"))
+    settings.update(REASM_CORE_SIZE="96.000 96.000", REASM_DIE_AREA_MAX="10000",
+                    REASM_UTILISATION=utilisation, REASM_UTILISATION_TOLERANCE=tolerance)
+    sizes, classes = check_floorplan.read_lef_sizes(str(folder / "platform"))
+    design = check_floorplan.read_def(str(folder / "reasm.def"))
+    found = []
+    check_floorplan.check_outline(design, design, settings, sizes, classes, found)
+    return found
+
+
+def test_utilisation_off_target_fails(tmp_path):
+    # The test layout starts at 2.20%: 200.67 um2 of cells and macro over
+    # a 96 um core less its 10 um keep-out
+    write_inputs(tmp_path, GOOD_CHAINS)
+    assert outline_misses(tmp_path, "1.6") == ["utilisation 2.20% at the floorplan, not within 0.5 points of 1.6%"]
+    assert outline_misses(tmp_path, "2.8") == ["utilisation 2.20% at the floorplan, not within 0.5 points of 2.8%"]
+    assert outline_misses(tmp_path, "2.0", tolerance="0.1") != []
+
+
+def test_utilisation_within_tolerance_passes(tmp_path):
+    write_inputs(tmp_path, GOOD_CHAINS)
+    assert outline_misses(tmp_path, "1.75") == []
+    assert outline_misses(tmp_path, "2.65") == []
+
+
+def test_utilisation_without_its_tolerance_fails(tmp_path):
+    arguments = write_inputs(tmp_path, GOOD_CHAINS)
+    (tmp_path / "config.mk").write_text(CONFIG.replace("REASM_UTILISATION_TOLERANCE = 0.5\n", ""))
+    with pytest.raises(KeyError):
+        check_floorplan.main(arguments)
