@@ -324,6 +324,13 @@ if {[worst_slack -min -corner fast] < $::env(HOLD_MARGIN) || [worst_slack -max -
 }
 
 # ------------------------------------------------------------------------------
+# Router violations after the last route
+# ------------------------------------------------------------------------------
+# The repair routes the nets that it changes again, after the count on the
+# touched nets above, so the whole layout is checked once more
+drt::check_drc -output_file $out/check_drc.rpt
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 foreach net $routed {

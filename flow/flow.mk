@@ -127,7 +127,9 @@ cts: $(REASM_BUILD)/cts/reasm.odb
 # Routing: global route, congestion record, detailed route and filler cells
 # ------------------------------------------------------------------------------
 # Global routing stops the flow on any overflow, before detailed routing. Each
-# of the two keeps its database.
+# of the two keeps its database. Detailed routing stops it on any violation in
+# the router's report or in the check of the whole layout after the routed
+# repair, which routes nets again.
 GRT_INPUTS := tools/tools.mk flow/route.mk flow/route_global_pre.tcl flow/route_global_post.tcl flow/congestion.py
 DRT_INPUTS := tools/tools.mk flow/route.mk flow/route_detailed_post.tcl $(ROUTE_REPAIR_TCL)
 
@@ -150,10 +152,13 @@ $(REASM_BUILD)/route/reasm.odb: $(REASM_BUILD)/route/grt.odb $(DRT_INPUTS)
 	cp $(REASM_BUILD)/route/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(REASM_BUILD)/route/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	cp $(REASM_BUILD)/route/route.guide $(ORFS_RESULTS)/route.guide
+	rm -f $(ORFS_REPORTS)/5_route_drc.rpt $(ORFS_REPORTS)/5_route_check_drc.rpt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	cp $(ORFS_REPORTS)/5_route_check_drc.rpt $(@D)/check_drc.rpt
 	cp $(ORFS_REPORTS)/drt_timing.txt $(@D)/drt_timing.txt
 	cp $(ORFS_RESULTS)/5_route.sdc $(@D)/reasm.sdc
+	python3 scripts/check_drc.py $(@D)/drc.rpt $(@D)/check_drc.rpt
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
 route: $(REASM_BUILD)/route/reasm.odb
@@ -172,7 +177,9 @@ BUFFER_ROW_HEIGHT = $(shell awk '/^MACRO fakeram7_256x256/ {found = 1} found && 
 # up to 5.7 ps at the slow corner (run final-9). A move lengthens the moved
 # buffer's own net: at a margin of 5 ps, a buffer input at 71.3 ps was moved
 # and two sinks of its own net rose to 92 and 113 ps (run hold-4), so the aim
-# is 3 ps under the limit and the step fails where a moved net breaks it.
+# is 3 ps under the limit and the step fails where a moved net breaks it. It
+# also fails on any router violation, on the touched nets after their route or
+# in the whole layout after the repair that follows.
 CLOCK_ROUTE_DIR     := $(REASM_BUILD)/clock_route
 CLOCK_SLEW_MARGIN   := 3
 CLOCK_MOVE_FRACTION := 0.35
@@ -187,6 +194,7 @@ FLOW_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/ct
 $(CLOCK_ROUTE_DIR)/reasm.odb: $(REASM_BUILD)/route/reasm.odb flow/clock_route.tcl flow/clock_arrival.tcl $(FUNC_SDC) \
                               $(FLOW_SDC) flow/cts.mk $(ROUTE_REPAIR_TCL) tools/tools.mk
 	mkdir -p $(@D)
+	rm -f $(@D)/clock_route_drc.rpt $(@D)/check_drc.rpt
 	$(call pnr_run,ODB=$(PROJECT_DIR)/$< OUT=$(PROJECT_DIR)/$(@D) SDC=$(PROJECT_DIR)/$(FUNC_SDC) \
 	  REPAIR_SDC=$(PROJECT_DIR)/$(FLOW_SDC) HOLD_MARGIN=$(FLOW_HOLD_MARGIN) ROUTE_HOLD_MARGIN=$(FLOW_HOLD_MARGIN) \
 	  SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) MOVE_FRACTION=$(CLOCK_MOVE_FRACTION) MOVE_SIZE=$(CLOCK_MOVE_SIZE) \
@@ -194,6 +202,7 @@ $(CLOCK_ROUTE_DIR)/reasm.odb: $(REASM_BUILD)/route/reasm.odb flow/clock_route.tc
 	  || (tail -20 $(PROJECT_DIR)/$(@D)/clock_route.log; false)
 	cp $(REASM_BUILD)/route/reasm.sdc $(@D)/reasm.sdc
 	cat $(@D)/clock_route.txt
+	python3 scripts/check_drc.py $(@D)/clock_route_drc.rpt $(@D)/check_drc.rpt
 
 clock-route: $(CLOCK_ROUTE_DIR)/reasm.odb
 

@@ -36,6 +36,13 @@ if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Router violations after the repair
+# ------------------------------------------------------------------------------
+# The repair routes the nets that it changed again after the router's own
+# report was written, so the whole layout is checked once more
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_check_drc.rpt
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 read_budgets_on_wires $platform $spef
