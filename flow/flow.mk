@@ -258,9 +258,17 @@ check-layout: $(FINAL_DIR)/reasm.def
 	python3 scripts/check_floorplan.py --placed $< --floorplan $(REASM_BUILD)/floorplan/reasm.def \
 	  --config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --chains $(FINAL_DIR)/scan_chains.txt
 
-# Proof of the placed netlist against the RTL
-equivalence: $(REASM_BUILD)/place/reasm.v
-	$(call run_equivalence,reasm,$(RTL_FILES),$(PROJECT_DIR)/$<,$(PROJECT_DIR)/$(SYNTH_DIR)/stages,$(PROJECT_DIR)/$(REASM_BUILD)/equivalence)
+# Proof of the final netlist against the RTL, or with EQUIVALENCE_STAGE=place
+# of the placed one
+EQUIVALENCE_STAGE ?= final
+EQUIVALENCE_NEEDS_final   := $(FINAL_DIR)/reasm.def
+EQUIVALENCE_NEEDS_place   := $(REASM_BUILD)/place/reasm.v
+EQUIVALENCE_NETLIST_final := $(FINAL_DIR)/reasm.v
+EQUIVALENCE_NETLIST_place := $(REASM_BUILD)/place/reasm.v
+
+equivalence: $(EQUIVALENCE_NEEDS_$(EQUIVALENCE_STAGE))
+	test -f $(EQUIVALENCE_NETLIST_$(EQUIVALENCE_STAGE)) || (echo "No netlist for the stage $(EQUIVALENCE_STAGE)."; false)
+	$(call run_equivalence,reasm,$(RTL_FILES),$(PROJECT_DIR)/$(EQUIVALENCE_NETLIST_$(EQUIVALENCE_STAGE)),$(PROJECT_DIR)/$(SYNTH_DIR)/stages,$(PROJECT_DIR)/$(REASM_BUILD)/equivalence/$(EQUIVALENCE_STAGE))
 
 $(REASM_BUILD)/place/reasm.v: $(REASM_BUILD)/place/reasm.def
 	$(call pnr_run,ODB=$(PROJECT_DIR)/$(REASM_BUILD)/place/reasm.odb VERILOG=$(PROJECT_DIR)/$@,write_verilog.tcl)
