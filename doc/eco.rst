@@ -211,18 +211,14 @@ Total                                               25          63           88
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The proved edit
-list that main builds has 125 cells, 25 of them flip-flops and 29 of them
-inverters (21 for frozen nets reused in their complement), and the layout
-adds 33 setup buffers for its timing and no hold buffer (run eco-17, on
-final-11), so the ECO adds 158 cells, over the limit of 150, which is an
-open item (signoff/pending, eco-cells). Of the 33 buffers, 22 come on the
-placement's wires, for the lookup queue's and the update's new paths, which
-read up to -199.5 ps before repair, and 10 of those are inverter pairs on
-frozen flip-flop outputs that feed new gates; 11 come on the extracted
-wires, for the event code's frozen path (section 4). On final-11 the
-earlier edit lists added 164 (eco-15) and 163 (eco-16); on final-10, eco-14
-added 149 cells (123 and 26); on final-9, eco-12 added 147 (123, 20 setup
-and 4 hold buffers). The update's and the lookup
+list that main builds on final-12 has 184 cells, 25 of them flip-flops, and
+44 of its logic cells replace the data net of ``u_update.event_code[2]``
+whole; the layout adds 105 setup buffers for its timing and no hold buffer
+(run eco-18), so the ECO adds 289 cells, over the limit of 150, which is an
+open item (signoff/pending, eco-cells). On final-11 the same script added
+158 (eco-17: 125 and 33 setup buffers), where one new OR gate patched the
+event code; on final-10, eco-14 added 149 cells (123 and 26); on final-9,
+eco-12 added 147 (123, 20 setup and 4 hold buffers). The update's and the lookup
 queue's changes take more gates than the estimate, because they are copied
 from the patched synthesis where the smaller patches missed setup (section
 4).
@@ -307,6 +303,20 @@ ends at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps. On final-10 (run
 eco-14) the worst setup slack is +7.1 ps, at the event code register; on
 final-11 (eco-16) +2.7 ps, at ``u_update.u5_state[1]``, and in eco-17
 +4.5 ps.
+
+On final-12, the layout of the mended merge loop, neither rewrite finds its
+shape: the edit list replaces the event code's data net whole (44 new
+cells), so its latest source feeds no AND-OR gate's ``B1`` alone, and no new
+OR-AND gate that reaches ``u5_state[1]`` takes a one-load OR gate (runs
+eco18-t1 to eco18-t4). flow/eco_layout.mk therefore names no register for
+either, and both stay in the edit script. The new paths through the
+update's copied gates read -174.4 ps on the placement's wires before repair,
+and 105 buffers close them. Sign-off's extraction read the new logic into
+``u_update.u3_drop_cause[1]`` 12 ps slower than the router's session, so the
+ECO's last step gives the new cells on paths under 15 ps the SLVT cell of
+their function and size, which has the same pins and obstructions (section
+5, step 8). In eco-18 the final stage reads -1.2 ps at
+``u_update.event_code[2]``, through frozen gates after new SLVT ones.
 
 5. Database Patch
 =================
@@ -408,7 +418,13 @@ follows.
    repair spent 14 buffers on those frozen paths, and a rule put a buffer
    beside each weak frozen driver of a far new load (13 in eco-11); with the
    true view the repair buffers only what timing needs (run eco-12).
-8. The final DEF, GDS, netlist and parasitics are written under build/eco/.
+8. After the last route the session times the routed wires, and every new
+   cell on a path that ends less than 15 ps above zero takes the SLVT cell
+   of its function and size. Both cells have the same pins and
+   obstructions, so no wire changes and no cell is added. The aim covers
+   the 12 ps by which sign-off's extraction read a new path slower than
+   this session (run eco-18).
+9. The final DEF, GDS, netlist and parasitics are written under build/eco/.
    ``make eco-verify``, part of ``make eco-check``, simulates every register,
    macro and output port input of the final netlist against the patched
    synthesis on two other draws of the same kind, and fails on any
@@ -505,22 +521,22 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout on final-11 adds 158 cells against the limit of 150 (run
-  eco-17, the third attempt on final-11 after eco-15 and eco-16); it met the
-  limit on final-10 (149, eco-14) and on final-9 (147, eco-12). Its event
-  code path keeps its setup slack only because two frozen gates and one new
-  net are moved past new gates, and ``u_update.u5_state[1]``'s only because
-  its OR group is rebuilt by arrival; the edit script finds them by
-  function, connections and arrival. The new nets' arrivals are estimates
-  from typical cell delays (``eco_net_74``: 986.9 ps, against 975.5 ps in
-  eco-16's final timing), and a new gate's place and wires are not in them,
-  so on another frozen layout the order of the OR group's terms may not be
-  the layout's.
+- The ECO layout on final-12 adds 289 cells against the limit of 150 (run
+  eco-18). It met the limit on final-10 (149, eco-14) and on final-9 (147,
+  eco-12), and missed it on final-11 (158, eco-17). Its edit list copies
+  the patched synthesis wherever the frozen netlist has no equal net, so its
+  size follows how far two syntheses of nearly the same RTL differ: on
+  final-12 the event code's data net is copied whole (44 cells) and its new
+  paths need 105 repair buffers. Its final stage reads -1.2 ps of setup at
+  ``u_update.event_code[2]``, on a path whose new cells are SLVT already.
+  The late-source and OR-group rewrites, which held the event code's and
+  ``u_update.u5_state[1]``'s setup on final-11, find nothing to rewrite on
+  final-12.
 - The edit list's proof treats the register, macro and port values as free
   inputs, so it proves more than the revision needs: a patch that is right
   only for the reachable states is not found.
 - The frozen check's except list names the 24 flip-flops (25 on final-10) that the new
   flip-flops are stitched ahead of. A change of the ECO's placement or of
   the frozen chains can change them, and the list must then be written
-  again (eco-14 and eco-16 needed it written anew for final-10's and
-  final-11's chains; eco-17 stitches its flip-flops ahead of the same 24).
+  again (eco-14, eco-16 and eco-18 needed it written anew for final-10's,
+  final-11's and final-12's chains).

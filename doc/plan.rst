@@ -164,8 +164,8 @@ neighbouring flip-flops in the shift mode, 2,444 functional flip-flop inputs,
 204 macro inputs and 144 other logic, so the early macro clock of section 8
 has kept the macro inputs nearly free of them. Release 1.1 stitches the
 chains again in clock order and pads only the ends that miss the hold
-margin; its layout final-11 has 2,859 hold buffers and 103,427 cells
-routed, taps and fill aside (section 8).
+margin; the layout of the current RTL, final-12, has 3,845 hold buffers
+and 105,503 cells routed, taps and fill aside (section 8).
 
 4.1 Ingress
 -----------
@@ -651,10 +651,11 @@ the tree, so that sign-off reads at least 6 ps and the block keeps the 4 to
 (kayagum-reasm Integration, section 9); sign-off read shift hops across
 leaves up to 3.8 ps worse than the router's own timing. The repair pads
 only the ends that miss that margin. With the chains in clock order, hold
-buffers fell from 13,343 to 2,859 (run final-11): 565 on scan inputs, 2,108
-on functional flip-flop inputs, most of them on the ingress port registers,
-whose inputs have a minimum delay of 0 ps against the registers' mean
-arrival, 141 on macro inputs and 45 on other logic. Each chain's two ends
+buffers fell from 13,343 to 2,859 (run final-11), and the current layout
+has 3,845 (run final-12): 590 on scan inputs, 2,988 on functional
+flip-flop inputs, most of them on the ingress port registers, whose inputs
+have a minimum delay of 0 ps against the registers' mean arrival, 226 on
+macro inputs and 41 on other logic. Each chain's two ends
 are port registers, so they take flip-flops whose clock arrives within 6 ps
 of the mean.
 
