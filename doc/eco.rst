@@ -216,7 +216,7 @@ list that main builds on final-12 has 184 cells, 25 of them flip-flops, and
 whole; the layout adds 105 setup buffers for its timing and no hold buffer
 (run eco-18), so the ECO adds 289 cells, over the limit of 150, which is an
 open item (signoff/pending, eco-cells). On final-11 the same script added
-158 (eco-17: 125 and 33 setup buffers), where one new OR gate patched the
+158 (eco-17: 125 and 33 setup buffers), where a few new gates patched the
 event code; on final-10, eco-14 added 149 cells (123 and 26); on final-9,
 eco-12 added 147 (123, 20 setup and 4 hold buffers). The update's and the lookup
 queue's changes take more gates than the estimate, because they are copied
@@ -532,6 +532,11 @@ not removed by it.
   The late-source and OR-group rewrites, which held the event code's and
   ``u_update.u5_state[1]``'s setup on final-11, find nothing to rewrite on
   final-12.
+- The ECO keeps every clock buffer in place and size, so a new flip-flop
+  placed far from its leaf's driver loads that leaf with its wire. On
+  final-12 the new ``u_update.u_send_fifo.g_entry[11].value_n[74]`` joins
+  its leaf 36.3 um from the driver, and the leaf's 24 clock pins read up to
+  78.7 ps at the slow corner against the 75 ps limit (run eco18-checks).
 - The edit list's proof treats the register, macro and port values as free
   inputs, so it proves more than the revision needs: a patch that is right
   only for the reachable states is not found.

@@ -17,25 +17,25 @@ from its Liberty models or flat from its netlist and SPEF, and merges its GDS.
 
 The RTL freeze is at the restructured RTL, in which the cell buffer merges
 its read data bank by bank and each reset bypass is built from a kit cell
-(merged into main at commit 959ac26). Two revisions of the block are
-described here. ``reasm`` is the frozen design, whose layout final-11 main
-builds from a clean checkout byte for byte (release 1.1, in progress;
-release 1.0 was final-9). ``reasm_eco`` is the ECN revision, made by the
-ECO on the frozen routed database (eco-17 on final-11). Its edit list is
-proved equal to the patched synthesis; on final-11 it adds 158 cells
-against the specification's 150, an open item, where on final-10 it added
-149 (eco-14) (README and runs eco-8 to eco-17). The
+(merged into main at commit 959ac26), with the merge loop's mend for
+repeated short last fragments (commit 44a0f80). Two revisions of the block
+are described here. ``reasm`` is the frozen design, whose layout final-12
+main builds from a clean checkout byte for byte (release 1.1 was final-11,
+release 1.0 final-9). ``reasm_eco`` is the ECN revision, made by the ECO on
+the frozen routed database (eco-18 on final-12). Its edit list is proved
+equal to the patched synthesis; on final-12 it adds 289 cells against the
+specification's 150, an open item, where on final-11 it added 158 (eco-17)
+and on final-10 149 (eco-14) (README and runs eco-8 to eco-18). The
 sign-off state of each revision is given in the README's status table, with
 its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
-rebuilt. Each names its run. Run views-6 is the views of ``reasm`` built on
-final-11 at commit e2d0d58, in a copy of the build whose final DEF equals
-the clean clone's byte for byte, and views-eco-7 those of ``reasm_eco`` on
-eco-17, built in the clean clone r12 at 98e0bd1 (views-eco-6 were of
-eco-16). Runs views-5 and views-eco-5 are the same on
-final-10 and eco-14, and views-4 and views-eco-4 on final-9 and eco-12
-(release 1.0).
+rebuilt. Each names its run. Runs views-7 and views-eco-8 are the views of
+``reasm`` on final-12 and of ``reasm_eco`` on eco-18, built in the clean
+clone of CI trial ci-10 at 80d4eb9, whose final DEF is final-12's byte for
+byte. Runs views-6 and views-eco-7 are the same on final-11 and eco-17
+(release 1.1), views-5 and views-eco-5 on final-10 and eco-14, and views-4
+and views-eco-4 on final-9 and eco-12 (release 1.0).
 
 2. Outline
 ==========
@@ -119,18 +119,18 @@ Below M9 the grid has an M8 mesh of the same pitch, M7 straps on a
 macros. The block's static drop was measured with ideal supplies at bump
 points on a 40 um pitch for each rail, the rails half a pitch apart, each
 point a 16 um pad over the M9 straps of its rail (216 points on ``VDD``, 192
-on ``VSS``). The results are given in the table below, from signoff-7 on
-final-11 (signoff-5 on final-9 gave the same drop and 451.7 mW).
+on ``VSS``). The results are given in the table below, from signoff-8 on
+final-12 (signoff-7 on final-11 gave the same drop and 451.3 mW).
 
 ==============================  ==========  ==============  ===============
 Figure                          Limit       Measured        Run
 ==============================  ==========  ==============  ===============
-Static drop, ``VDD``            3%          2.64%           signoff-7 (L)
-Static drop, ``VSS``            3%          2.70%           signoff-7 (L)
-Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-7 (L)
-Worst place                                 key tags        signoff-7 (L)
-Block power, sustained run                  451.3 mW        signoff-7 (L)
-Of which macros                             362.7 mW        signoff-7 (L)
+Static drop, ``VDD``            3%          2.64%           signoff-8 (L)
+Static drop, ``VSS``            3%          2.70%           signoff-8 (L)
+Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-8 (L)
+Worst place                                 key tags        signoff-8 (L)
+Block power, sustained run                  451.6 mW        signoff-8 (L)
+Of which macros                             362.7 mW        signoff-8 (L)
 ==============================  ==========  ==============  ===============
 
 The macro powers that the specification gives for the drop are 6 mW for
@@ -139,7 +139,7 @@ each 256x256, 3 mW for each 256x128 and 64x256, 2 mW for each two-port
 only with bumps at those points or closer. The drop of the package and the
 chip's own grid down to the bumps adds to the block's. A chip that holds the
 whole path to 3% therefore has 0.36% (``VDD``) and 0.30% (``VSS``) left for
-its own share, on signoff-7's figures. The ECN revision's drop is that of
+its own share, on signoff-8's figures. The ECN revision's drop is that of
 its sign-off run (README).
 
 6. Clocks and Resets
@@ -153,43 +153,49 @@ block. The port budgets in the mode SDCs are counted from the mean clock
 arrival at the block's registers. The chip's clock tree should therefore
 take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
-behind each clock pin are given in the table below, measured in views-6 on
-final-11 with an ideal edge at the pin and one corner in each session (L).
-views-eco-7 gives the same figures within 0.6 ps, with 25 more ``clk``
+behind each clock pin are given in the table below, measured in views-7 on
+final-12 with an ideal edge at the pin and one corner in each session (L).
+views-eco-8 gives the same figures within 0.2 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
 Arrival after the clock pin (ps)              Slow (SS)        Fast (FF)
 ============================================  ===============  ===============
-``clk``, 30,683 registers, mean               378.0            215.2
-``clk``, registers, range                     349.8 to 424.8   195.1 to 239.0
-``clk``, 1,196 port registers, mean           366.6            212.1
-``clk``, 56 macro clock pins, mean            342.6            197.5
-``reg_clk``, 190 registers, mean              164.5            98.3
+``clk``, 30,683 registers, mean               388.4            226.1
+``clk``, registers, range                     364.3 to 461.1   211.6 to 250.4
+``clk``, 1,196 port registers, mean           383.7            224.2
+``clk``, 56 macro clock pins, mean            357.7            209.7
+``reg_clk``, 190 registers, mean              115.8            68.9
 ============================================  ===============  ===============
 
 The figures are mid-way between the early and late arrival of the rising
 edge, with the 5% derate. The port registers are those that the data and
 scan ports reach or are fed from. The final stage drives the clock pins with
 the specification's BUFx4 driver, which adds its delay and slew, and times
-both corners in one session. On final-11 it measured a mean of 410.0 ps (SS)
-and 226.8 ps (FF) at the ``clk`` registers, 32.0 ps and 11.6 ps later than
-views-6. Sign-off, with the same driver, gave a mean ``reg_clk`` arrival
-of 188.6 ps (SS) and 109.4 ps (FF) in signoff-5, on final-9's tree, which
-final-11 keeps.
+both corners in one session. On final-12 it measured a mean of 420.4 ps (SS)
+and 237.8 ps (FF) at the ``clk`` registers, 32.0 ps and 11.7 ps later than
+views-7. Sign-off, with the same driver, gave a mean ``reg_clk`` arrival
+of 140.3 ps (SS) and 80.1 ps (FF) in signoff-8.
 
 The Liberty models carry the insertion delay as clock tree paths and give
 each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-6     Slow, views-eco-7   Fast, both
+Clock pin figure (ps)              Slow, views-7     Slow, views-eco-8   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           317.1 to 434.2    317.2 to 434.8      182.8 to 243.6
-``clk``, minimum period            712.5             736.2               541.4
-``reg_clk``, insertion delay       155.0 to 169.6    155.0 to 169.6      93.0 to 102.7
-``reg_clk``, minimum period        1,225.3           1,225.3             662.9
+``clk``, insertion delay           312.5 to 471.8    312.5 to 471.9      185.9 to 255.3
+``clk``, minimum period            731.8             **741.9**           536.0
+``reg_clk``, insertion delay       109.8 to 120.5    109.8 to 120.5      62.4 to 72.8
+``reg_clk``, minimum period        922.1             922.1               524.2
 =================================  ================  ==================  ================
+
+The ``reasm_eco`` model's minimum ``clk`` period at the slow corner is 1.2 ps
+longer than the specification's 740.7 ps. It comes from the ECO's final
+stage, which reads -1.2 ps at ``u_update.event_code[2]`` on the router's
+extraction, where sign-off reads that path at +13.7 ps (run eco18-slack).
+A chip that times the block from its Liberty model at the slow corner sees
+that miss (README, open items).
 
 6.2 Resets
 ----------
@@ -214,9 +220,10 @@ on with its traffic and serves the next access once ``reg_clk`` runs again.
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
 from its final folder, and ``make views views-check`` took 14 minutes for
-each revision at 2 threads in views-4 (11 minutes at 8 threads in views-6),
+each revision at 2 threads in views-4 (15 minutes at 3 threads in views-7),
 most of it in the read-back. The files are listed in the table below, with
-their sizes in views-6 (L). Those of views-eco-7 are within 1% of them.
+their sizes in views-6 (L). Those of views-7 and views-eco-8 are within 2%
+of them.
 
 ============================  ====================================  =========
 File                          Content                               Size
@@ -262,24 +269,28 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-6 and views-eco-7 read its SDC
-without a warning. The slacks are given in the table below (L).
+the SDC is read. Every session of views-7 and views-eco-8 read its SDC
+without a warning, the shift SDC's exception on the synchronizers' data pins
+included. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
-Mode       Corner  ``reasm`` (views-6)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-7)
+Mode       Corner  ``reasm`` (views-7)   ``reasm_eco``
+                   setup, hold (ps)      (views-eco-8)
 =========  ======  ====================  ====================
-``func``   slow    +9.6, +24.0           +9.3, +23.7
-``func``   fast    +161.8, +10.1         +161.3, +9.6
-``shift``  slow    +470.8, +24.3         +470.8, +24.3
-``shift``  fast    +619.5, +10.4         +619.5, +10.4
+``func``   slow    +9.8, +16.6           +3.9, +16.6
+``func``   fast    +160.6, +10.1         +161.5, +7.9
+``shift``  slow    +446.0, +23.3         +446.0, +23.3
+``shift``  fast    +581.0, +10.4         +581.0, +10.4
 =========  ======  ====================  ====================
 
-These are read with an ideal edge at the clock pins. The final stage, with
-the BUFx4 driver on the clock pins, reports +6.0 ps of setup at the slow
-corner for ``reasm`` and +4.5 ps for ``reasm_eco``, and +10.1 ps and +9.6 ps
-of hold at the fast corner (final-11, eco-17). Sign-off reads hold +6.7 ps
-on both (signoff-7, whole-eco-4).
+These are read with an ideal edge at the clock pins. In the shift mode the
+worst setup is now chain 0's hop from its lockup latch to the first ``clk``
+flip-flop, which the exception between the clocks no longer covers. The
+final stage, with the BUFx4 driver on the clock pins, reports +8.9 ps of
+setup at the slow corner for ``reasm`` and -1.2 ps for ``reasm_eco``, and
++10.1 ps and +7.8 ps of hold at the fast corner (final-12, eco-18).
+Sign-off reads hold +7.3 ps on ``reasm`` (signoff-8) and ECO_HOLD_PS on
+``reasm_eco`` (whole-eco-5).
 
 8. Revisions
 ============
@@ -306,7 +317,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 158 cells more and 6 fewer (eco-17), 25 of them flip-flops on
+netlist has 289 cells more and 15 fewer (eco-18), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -321,22 +332,26 @@ notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
 recommend leaving that margin in the block. Release 1.1 keeps it: every
 repair of the flow holds 10 ps of hold slack at the fast corner, and
-sign-off reads +6.7 ps on ``reasm`` (signoff-7) and on ``reasm_eco``
-(whole-eco-4), both modes, so flat timing
-4 to 6 ps worse still meets hold. The final stage reads +10.1 ps on
-``reasm`` (final-11) and +9.6 ps on ``reasm_eco`` (eco-17), and the views'
-read-back +10.1 and +9.6 ps in the functional mode and +10.4 ps in scan
-shift (views-6, views-eco-7). Sign-off's timing
+sign-off reads +7.3 ps on ``reasm`` (signoff-8) and ECO_HOLD_PS on
+``reasm_eco`` (whole-eco-5), both modes, so flat timing 4 to 6 ps worse
+still meets hold on ``reasm``. The final stage reads +10.1 ps on ``reasm``
+(final-12) and +7.8 ps on ``reasm_eco`` (eco-18), under the flow's 10 ps
+margin, and the views' read-back
++10.1 and +7.9 ps in the functional mode and +10.4 ps in scan shift
+(views-7, views-eco-8). Sign-off's timing
 read shift hops between flip-flops of different leaves up to 3.8 ps worse
 than the router's own timing (signoff-6), which is why the flow keeps more
 than the 6 ps that sign-off must show. Release 1.0 (final-9, eco-12) kept 2 ps and read
 +3.3 ps in sign-off.
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
-transitions. final-11 meets it at every pin of the tree, at most 70.4 ps at
-the slow corner (the project's clock slew check), after the clock-route
-stage moved one far clock buffer of ``clknet_leaf_6_clk``; final-9 and
-eco-12 read at most 67.0 ps.
+transitions. final-12 meets it at every pin of the tree, at most 64.9 ps at
+the slow corner (the project's clock slew check, margin 10.1 ps); final-11
+read at most 70.4 ps, and final-9 and eco-12 67.0 ps. eco-18 does not meet
+it: the 24 clock pins of the leaf net of
+``u_update.u_send_fifo.g_entry[11]``, which one of the ECO's new flip-flops
+joins far from the leaf's driver, read up to 78.7 ps at the slow corner, an
+open item (README).
 
 10. Not Checked
 ===============
