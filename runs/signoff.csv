@@ -1,19 +1,19 @@
 name,figure,value
 reasm,bench_egress_cycles_per_beat,0.9666
 reasm,bench_ingress_stall_cycles,0
-reasm,cell_area_um2,18465.2
+reasm,cell_area_um2,18578.5
 reasm,core_area_um2,126242
 reasm,die_area_um2,129333
-reasm,excepted_endpoints,320
+reasm,excepted_endpoints,319
 reasm,exceptions,15
-reasm,hold_slack_ns,0.006689
+reasm,hold_slack_ns,0.007308
 reasm,max_delays_ns,0.7407
 reasm,period_ns,0.7407
-reasm,power_mw,451.263
-reasm,setup_slack_ns,0.010866
-reasm,synth_cells,80151
+reasm,power_mw,451.65
+reasm,setup_slack_ns,0.016663
+reasm,synth_cells,80204
 reasm,timed_endpoints,139139
-reasm,wire_length_um,1.94755e+06
+reasm,wire_length_um,1.95203e+06
 reasm_eco,bench_egress_cycles_per_beat,0.9666
 reasm_eco,bench_ingress_stall_cycles,0
 reasm_eco,cell_area_um2,18485.9
