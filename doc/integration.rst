@@ -289,7 +289,7 @@ flip-flop, which the exception between the clocks no longer covers. The
 final stage, with the BUFx4 driver on the clock pins, reports +8.9 ps of
 setup at the slow corner for ``reasm`` and -1.2 ps for ``reasm_eco``, and
 +10.1 ps and +7.8 ps of hold at the fast corner (final-12, eco-18).
-Sign-off reads hold +7.3 ps on ``reasm`` (signoff-8) and ECO_HOLD_PS on
+Sign-off reads hold +7.3 ps on ``reasm`` (signoff-8) and +7.0 ps on
 ``reasm_eco`` (whole-eco-5).
 
 8. Revisions
@@ -332,7 +332,7 @@ notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
 recommend leaving that margin in the block. Release 1.1 keeps it: every
 repair of the flow holds 10 ps of hold slack at the fast corner, and
-sign-off reads +7.3 ps on ``reasm`` (signoff-8) and ECO_HOLD_PS on
+sign-off reads +7.3 ps on ``reasm`` (signoff-8) and +7.0 ps on
 ``reasm_eco`` (whole-eco-5), both modes, so flat timing 4 to 6 ps worse
 still meets hold on ``reasm``. The final stage reads +10.1 ps on ``reasm``
 (final-12) and +7.8 ps on ``reasm_eco`` (eco-18), under the flow's 10 ps

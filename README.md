@@ -9,13 +9,80 @@ register behaviour in [doc/interface.rst](doc/interface.rst), the review finding
 [doc/design_review.rst](doc/design_review.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-<img src="doc/images/final.png" width="360" alt="routed layout of final-11">
+<img src="doc/images/final.png" width="360" alt="routed layout of final-12">
 
-The picture is final-11, the layout of `reasm` that main builds (release 1.1), as `make doc/images/final.png` writes it from the final stage.
+The picture is final-12, the layout of `reasm` that main builds, as `make doc/images/final.png` writes it from the final stage.
 
 ## Status
 
+### Current layouts: final-12 and eco-18 (figures of runs on main from 44a0f80 to ff10840)
+
+Main builds the frozen layout final-12 and the ECO layout eco-18. They differ from release 1.1 (final-11, eco-17) in
+three ways, each recorded in [runs/README.rst](runs/README.rst), section "final-12, eco-18 and the short last fragment":
+
+- **Merge loop mended.** Two last fragments of 1 to 7 data bytes at one offset are both stored as the empty interval
+  at that offset, and the second one matched the first as both neighbours, so the discard that follows freed none
+  of their cells: each such pair kept 2 cells until a core reset. The previous-neighbour term now leaves out a slot
+  that is also the next neighbour (44a0f80), in the one function that serves every same-context spacing. The
+  bench's spacing run ends with 41 such pairs at gaps of 0 to 40 cycles and checks STATUS and the counters after the
+  discards and after a timeout (repeated-1: it fails on the RTL before the mend, 940 free cells against 1,022). The
+  sustained run is unchanged, every output in every cycle (cycle-match-4). The RTL freeze moves to 44a0f80, and the
+  ECN revision takes the same mend, since its patch leaves that logic as it is.
+- **CI gates.** The route and clock-route stages fail on any router violation, counted again on the whole layout
+  after the last reroute of each; `make final` fails on negative setup or hold at either corner unless
+  `signoff/pending` lists it with its figure; CI proves the final netlist equal to the RTL; the floorplan check
+  fails when the starting utilisation is not within 0.5 points of 62% (Plan, section 10.2). Each gate was seen to
+  fail on a bad input (gates-1 and tests/).
+- **Shift-mode hold between the clocks.** The shift constraints' hold exception names the synchronizers' first-stage
+  data pins instead of the two clocks, so chain 0's hop from its `reg_clk` lockup latch to the first `clk`
+  flip-flop is timed in sign-off and in the hand-off shift SDC (shift-1: +4,922.5 ps at the fast corner).
+
+A clean clone of main at 80d4eb9 ran `.ci/run` with an empty HOME (ci-10, 31.7 minutes beside a sign-off run): 16
+steps passed, and its flow rebuilt final-12 byte for byte (final DEF md5 b0c6a98f..., netlist md5 cb3633bb...);
+`make eco-final` in the same clone rebuilt eco-18 byte for byte (ECO DEF md5 ee69ff9a...).
+
+The targets against the measured figures of final-12 and eco-18 are given below.
+
+| Target | Limit | `reasm` (final-12) | `reasm_eco` (eco-18) | Runs |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; the bench with the new case passes too | **SIGNOFF PASS**, 29 checks | signoff-8, signoff-8-tb, whole-eco-5 |
+| Setup, slow corner, sign-off | at least 0 | +16.7 ps | +13.7 ps | signoff-8, whole-eco-5 |
+| Hold, fast corner, sign-off, both modes | at least +6.0 ps | +7.3 ps | +7.0 ps | signoff-8, whole-eco-5 |
+| Setup and hold, final stage | at least 0 | +8.9 ps, +10.1 ps | **-1.2 ps**, +7.8 ps | final-12, eco-18 |
+| Port skew | at most 37.0 ps | 27.9 ps | 27.7 ps | signoff-8, whole-eco-5 |
+| Static drop | at most 3% | 2.64% VDD, 2.70% VSS | 2.64% VDD, 2.70% VSS | signoff-8, whole-eco-5 |
+| Power, sustained run | (no limit) | 451.6 mW (362.7 mW macros) | 451.7 mW (362.7 mW macros) | signoff-8, whole-eco-5 |
+| Cell area | (lower) | 18,579 um² | 18,611 um² | signoff-8, whole-eco-5 |
+| Hold buffers | at most 2,000 on scan inputs, 6,500 in all | 590 and 3,845 | none added | final-12 (`make hold-report`), eco-18 |
+| Clock-path slew | at most 75 ps | 64.9 ps (margin 10.1 ps) | **78.7 ps, over the limit** at the 24 pins of one leaf (margin -3.7 ps) | project checks |
+| SLVT share | at most 28% | 9.55% | 9.63% | project checks |
+| Scan | 16 chains within 10% | 1,919 to 1,920 | 1,919 to 1,932 | project checks, eco-18 |
+| Starting utilisation | 62% within 0.5 points | 62.14% | as `reasm` | final-12 |
+| ECO cells added | at most 150 | \- | **289, over the limit** (184 proved edits, 105 setup buffers); 1 frozen instance moved, 0 resized | eco-18 (`make eco-check`) |
+| Bench with the new case | all pass | 16 of 16, gate-level 24 of 24, coverage and mutants pass | 16 of 16, gate-level 24 of 24, coverage passes; mutants 96.7% and 95.0% | signoff-8-tb, whole-eco-5 |
+| Hand-off views, read back | both corners | setup +9.8 ps, hold +10.1 ps, every SDC read back without a warning | setup +3.9 ps, hold +7.9 ps; **`clk` minimum period 741.9 ps in the slow model**, 1.2 ps over the period | views-7, views-eco-8 |
+
+Open on main:
+
+- **ECO cell limit missed on final-12**: eco-18 adds 289 cells against 150 (row `eco-cells` in `signoff/pending`). The
+  new synthesis of the mended RTL shares less with the patched synthesis than final-11's did: the edit list replaces
+  the input net of `u_update.event_code[2]` whole (44 cells, where eco-17 added a few new gates to the frozen cone), and the
+  new paths through the update's copied gates need 105 repair buffers. The rewrites that kept eco-17 at 158 find no
+  shape to rewrite on final-12 (eco18-t1 to eco18-t4); they stay in the edit script and ran on final-11 at c40f9e3.
+- **ECO final stage -1.2 ps**: the ECO's final stage reads -1.2 ps of setup at `u_update.event_code[2]`, through
+  frozen gates after new SLVT ones, and the ECN revision's slow Liberty model, made from it, gives the `clk` pin a
+  minimum period of 741.9 ps against 740.7 ps (views-eco-8). Sign-off reads that path at +13.7 ps (eco18-slack)
+  and is the judge of the block; a chip that times the revision from its Liberty model sees the miss. No gate holds
+  the ECO's final stage to zero as `make final` holds the frozen one.
+- **ECO clock-path slew 78.7 ps** against 75 ps, at the 24 clock pins of the leaf net of
+  `u_update.u_send_fifo.g_entry[11]` (the project's clock slew check on eco-18; row `eco-clock-slew`): the ECO's new
+  flip-flop `g_entry[11].value_n[74]` joins that leaf 36.3 um from its driver, and the ECO keeps every clock buffer.
+  final-12 itself reads 64.9 ps. A nearer place for the new flip-flop needs a new ECO layout and sign-off run.
+- The ECO's hold in its final stage is +7.8 ps, under the flow's 10 ps margin and above the 6.0 ps target.
+
 ### Release 1.1: hold recovery (commit 002ccd5)
+
+The figures of this subsection are release 1.1's, of final-11 and eco-17, which main built up to c40f9e3.
 
 **Release 1.1 is commit 002ccd5.** A clean clone of it ran `make signoff SIGNOFF_ARGS=--release` as one command
 (run r13, 13:28 to 16:44, 196 minutes): `reasm` on final-11 ended in SIGNOFF PASS with 29 checks (release-11-r,
@@ -24,11 +91,10 @@ The picture is final-11, the layout of `reasm` that main builds (release 1.1), a
 status 2) because the project's own ECO check fails on the cell count (158 against 150), the one target missed. Its figures
 equal those below.
 
-Release 1.1 (issue "Release 1.1: hold recovery on both revisions") re-lays the frozen RTL with the scan chains
-stitched in clock order and the hold margin that flat chip timing needs, and rebuilds the ECN revision on it. Main
-now builds the frozen layout final-11 and the ECO layout eco-17 from a clean checkout (clean clone r12 at 98e0bd1:
-final DEF md5 8b462b73..., ECO DEF md5 e1ffaf11..., the same as the trial copy's); release 1.0's layouts (final-9,
-eco-12) are no longer what main builds. What changed since 1.0 (records in [runs/README.rst](runs/README.rst),
+Release 1.1 re-lays the frozen RTL with the scan chains stitched in clock order and the hold margin that flat chip
+timing needs, and rebuilds the ECN revision on it. At release 1.1 main built the frozen layout final-11 and the ECO
+layout eco-17 from a clean checkout (clean clone r12 at 98e0bd1: final DEF md5 8b462b73..., ECO DEF md5
+e1ffaf11..., the same as the trial copy's). What changed since 1.0 (records in [runs/README.rst](runs/README.rst),
 sections "Release 1.1: hold recovery" to "eco-17 and its trials"):
 
 - Once the clock tree stands, each scan chain keeps its flip-flops and is stitched again in clock order
@@ -63,7 +129,7 @@ Release 1.1's targets against the measured figures. `reasm` figures are of final
 | Release run (`make signoff SIGNOFF_ARGS=--release`) | SIGNOFF PASS (release-1-r, release-1-e) | **SIGNOFF PASS**, 29 checks, record 17 of 17 | **SIGNOFF PASS**, 30 checks, record 17 of 17 | release-11-r, release-11-e |
 | Whole sign-off with `--record` | SIGNOFF PASS (signoff-5, whole-eco-3) | **SIGNOFF PASS**, 28 checks ([runs/signoff-7.txt](runs/signoff-7.txt), [runs/signoff.csv](runs/signoff.csv)) | **SIGNOFF PASS**, 29 checks ([runs/whole-eco-4.txt](runs/whole-eco-4.txt), [runs/signoff.csv](runs/signoff.csv)) | signoff-7, whole-eco-4 |
 
-Open in release 1.1:
+Open at release 1.1:
 
 - **ECO cell limit missed on final-11**: eco-17 adds 158 cells against 150 (row `eco-cells` in `signoff/pending`):
   125 in the proved edit list and 33 setup buffers, 10 of them inverter pairs on frozen flip-flop outputs. The same
