@@ -6,7 +6,11 @@
 # The setup moves leave out cell moves and the clock tree changes of the
 # repair's last step, so no frozen instance moves.
 
+# The ECO counts cells, not area: sizing, threshold swaps and rebuilt new
+# cones go first, at a high price on period, and buffers only after them
 proc eco_repair_setup {setup_margin} {
+  set_opt_config -area_per_period 30
+  repair_timing -setup -sequence "size,swap,vt_swap,remap" -skip_last_gasp -setup_margin $setup_margin
   repair_timing -setup -sequence "size,buffer,swap,vt_swap" -skip_last_gasp -setup_margin $setup_margin
 }
 
