@@ -210,23 +210,18 @@ Total                                               25          63           88
 ==================================================  ==========  ===========  =====
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
-are not counted. The estimate leaves 62 cells of the limit. The proved edit
-list that main builds on final-12 has 184 cells, 25 of them flip-flops, and
-44 of its logic cells replace the data net of ``u_update.event_code[2]``
-whole; the layout adds 105 setup buffers for its timing and no hold buffer
-(run eco-18), so the ECO adds 289 cells, over the limit of 150, which is an
-open item (signoff/pending, eco-cells). On final-11 the same script added
-158 (eco-17: 125 and 33 setup buffers), where a few new gates patched the
-event code; on final-10, eco-14 added 149 cells (123 and 26); on final-9,
-eco-12 added 147 (123, 20 setup and 4 hold buffers). The update's and the lookup
-queue's changes take more gates than the estimate, because they are copied
-from the patched synthesis where the smaller patches missed setup (section
-4).
-A full synthesis of the patched RTL is not a measure of the ECO: it gave
-1,101 cells and 23 registers more than the frozen RTL's with the same script
-(run eco-rtl-1), because it maps the whole design afresh. The new cells are placed in the
-whitespace near their units, and the aim is that no frozen instance moves,
-against the limit of 1,131.
+are not counted. The estimate leaves 62 cells of the limit. The layout on
+final-12 adds @CELLS@ cells (@EDITS@ in the proved edit list, 25 of them
+flip-flops, and @REPAIR@ added by timing repair), over the limit of 150,
+which is an open item (signoff/pending, eco-cells). The edit list copies
+the patched synthesis wherever the frozen netlist has no equal net, and
+the update's changed registers need more gates than the estimate, because
+the event code and the loop's registers are copied whole from the patched
+synthesis (section 4). A full synthesis of the patched RTL is not a measure
+of the ECO: it gave 1,101 cells and 23 registers more than the frozen RTL's
+with the same script (run eco-rtl-1), because it maps the whole design
+afresh. The new cells are placed in the whitespace near their units, and
+the aim is that no frozen instance moves, against the limit of 1,131.
 
 4. Timing
 =========
@@ -244,79 +239,29 @@ The lane 0 patch adds one gate on two bits between the cell buffer's output
 register and ``g_item``, a register-to-register path. The other additions are
 short paths between registers.
 
-The layout runs show where these statements fail (run eco-3). The edit list
-copies the patched synthesis gate by gate, and there the discard term and
-the cause order do not stay apart from the compares. The U5 state bits pass
-four to six new gates after the loop's late terms. ``event_code[2]`` now
-depends on ``fifth``, because ``MISMATCH`` ranks below ``INTERVALS``, so a
-late loop term reaches a register that it did not reach in the frozen
-design, through two new gates. The lookup's cause bits pass up to five new
-gates after frozen gates of the queue read. The frozen design's worst setup
-slack is +3.6 ps at the slow corner in the final stage's extraction (run
-final-9).
+The layout shows where these statements fail. The edit list copies the
+patched synthesis gate by gate, and there the discard term and the cause
+order do not stay apart from the compares. ``event_code[2]`` now depends
+on the loop's late compare terms, because ``MISMATCH`` ranks below
+``INTERVALS`` and a datagram that no other term discards takes it, so its
+data net is replaced by a copy of about 44 gates, whose first gates the
+loop's other changed registers share. On the placement's wires these paths
+read down to -194 ps before repair. One gate on the frozen data net of a
+loop register, fed by new nets, does not help here, since those nets are
+copies of the same late terms (run eco19-t1).
 
-Patches smaller than the copies, one gate after a register's frozen data
-net or new gates at the load pins of a frozen select, put new delay after
-the latest frozen nets of these paths and missed setup by up to 14.4 ps
-(runs eco-9 and eco-10). The update's and the lookup queue's registers are
-therefore patched by whole-net replacement and copied gates alone, which the
-make setting ``ECO_WHOLE`` names.
+Registers whose frozen paths leave room take one new gate on their frozen
+data net instead, fed by frozen nets or by copies of patched nets (section
+5, step 3). These are ``u_update.u3_drop_cause[1:0]``,
+``u_update.u5_state[58:56]`` and ``u_lookup.s1_fields[54:53]``, with 99 to
+307 ps of setup at the slow corner in final-12.
 
-The edit list also moves the frozen gate that carries ``fifth`` past
-the two new gates of the event code, as ``AO32(A, OR4(late, b, c, d), B2) =
-AO21(late, B2, AO32(A, OR3(b, c, d), B2))``, at the cost of one gate. The
-gate is found by its function and connections, not by its name:
-flow/eco_layout.mk names the event code register, and of the frozen inputs
-of the new OR gates that reach its data pin, the edit script takes the one
-with the latest arrival in the frozen layout's own timing
-(``flow/eco_arrivals.tcl``, slow corner, final-stage extraction), or, where
-none is given, estimated from the Liberty files' typical cell delays. On
-final-9 the estimate picks the gate that eco-12 named (782 ps against 665
-ps for the OR gate's other frozen input; run late-1), and on final-10 the
-same gate. On final-11 that other input, ``_129516_``, arrives at 1,002 ps
-against ``_129517_``'s 1,058 ps and still missed setup by 2.7 ps behind
-the two gates left after it (eco-15), so the register is named twice and
-both move, at one more gate. On the extracted wires of eco-16 the event
-code's worst path then ran through a new net, the output of the AOI21 that
-carries the frozen ``_129922_``, and an OR2 into the AND-OR gate, so the
-script counts new nets too, by their inputs' arrival and the typical cell
-delays, and a third pick moves that net: the OR2 keeps one input, which
-goes to the AND-OR gate itself, and its cell becomes the moved AO21, so no
-cell is added (eco-17).
-
-``u_update.u5_state[1]`` took the same late frozen net ``_129516_``
-through an OR4, an OR3, an OA331 and an AO32 (eco-16, +2.7 ps after 16
-buffers). The OA331's second OR group is ``B1 + B2 + B3`` with ``B1`` the
-OR3 of the OR4 and two frozen nets, and ``B2`` and ``B3`` one net. The
-script gathers the group's seven terms through the new OR gates, sorts
-them by arrival, puts the two latest (``_123955_`` and ``_130344_``) on
-two of the group's pins and the other five on one OR5 on the third, which
-takes the OR3's cell; the OR4 stays for its other two loads. flow/eco_layout.mk
-names the register (``ECO_GROUP_INTO``); the OA gate is the one whose
-group takes a new one-load OR gate and holds the latest term of those that
-reach the register. ``_129516_`` then passes an OR5, the OA331 and the AO32,
-and no cell is added. The other paths are closed by buffers and
-sizing (section 5, step 7). In run eco-12 the worst setup slack is +3.6 ps
-at the slow corner, at the gather output register that is also final-9's
-worst and that the ECO does not touch; the worst path through new cells
-ends at ``u_lookup.u_queue.head_n[71]`` with +4.2 ps. On final-10 (run
-eco-14) the worst setup slack is +7.1 ps, at the event code register; on
-final-11 (eco-16) +2.7 ps, at ``u_update.u5_state[1]``, and in eco-17
-+4.5 ps.
-
-On final-12, the layout of the mended merge loop, neither rewrite finds its
-shape: the edit list replaces the event code's data net whole (44 new
-cells), so its latest source feeds no AND-OR gate's ``B1`` alone, and no new
-OR-AND gate that reaches ``u5_state[1]`` takes a one-load OR gate (runs
-eco18-t1 to eco18-t4). flow/eco_layout.mk therefore names no register for
-either, and both stay in the edit script. The new paths through the
-update's copied gates read -174.4 ps on the placement's wires before repair,
-and 105 buffers close them. Sign-off's extraction read the new logic into
-``u_update.u3_drop_cause[1]`` 12 ps slower than the router's session, so the
-ECO's last step gives the new cells on paths under 15 ps the SLVT cell of
-their function and size, which has the same pins and obstructions (section
-5, step 8). In eco-18 the final stage reads -1.2 ps at
-``u_update.event_code[2]``, through frozen gates after new SLVT ones.
+Timing repair then sizes the new cells, swaps their threshold voltage and
+rebuilds the copied cones, with area priced low against period because the
+ECO counts cells and not area, and adds buffers only after that (section
+5, step 7). The update's copies keep the worst path of the revision, at
+``u_update.event_code[2]``, where the final stage reads @SETUP@ ps, which
+is an open item (signoff/pending, eco-final-setup-slow).
 
 5. Database Patch
 =================
@@ -335,14 +280,21 @@ follows.
    gates that compute a function the patched fan-in still needs are kept and
    reconnected, and only the gates of section 3.5 are added, with an ``eco_``
    prefix. A frozen gate that drives nothing afterwards is removed, except
-   for flip-flops, which stay on their scan chains. A late frozen source
-   named in the make settings is moved past the new OR and AND-OR gates that
-   follow it (section 4). The edit list is written out and its cells are
-   counted against the limit before any placement.
+   for flip-flops, which stay on their scan chains. The edit list is written
+   out and its cells are counted against the limit before any placement.
 
-   The edit list is built in four ways, tried in this order for each
+   The edit list is built in five ways, tried in this order for each
    changed register:
 
+   - for the registers that the make settings name (``ECO_ENDPOINT``), one
+     new gate on the register's frozen data net (AND, OR, NAND, NOR, AND3,
+     OR3, AND-OR or OR-AND) with one or two other nets, frozen nets or
+     copies of patched nets, where that gives the patched function. The
+     change at such a register is rare on random values, so candidates are
+     judged on about 240 values that the solver draws where the two
+     functions differ and where each is 1 or 0, ranked by the cells that
+     their copies add (counted by a trial copy for the 12 best), and proved
+     in that order, a counterexample joining the values for the next pick;
    - one new two-input gate on the register's frozen data net and one other
      frozen net, where that gives the patched function;
    - a constant in place of a frozen gate that reads an input which the
@@ -375,8 +327,12 @@ follows.
    rules out.
 4. Filler cells are removed. New cells are placed at the centre of their
    drivers and loads, and a gate whose only load is a register's data pin
-   is placed beside that register. Every frozen instance is locked while the
-   new cells are legalized.
+   is placed beside that register. A new flip-flop is placed beside the
+   sink of its clock leaf that stands nearest to the leaf's driver, so its
+   clock wire stays inside the leaf's spread (placed at the centre of its
+   data nets, a flip-flop of eco-18 joined its leaf 36.3 um from the driver
+   and broke the clock-path slew limit). Every frozen instance is locked
+   while the new cells are legalized.
 5. Each new flip-flop is clocked from the gated clock net of its neighbours
    (the send queue entry's, the job entry's or the gather's clock gate) and
    stitched into a chain just ahead of the nearest ``clk`` flip-flop on its
@@ -401,11 +357,15 @@ follows.
    and locked: before the route on wires estimated from the placement, at a
    20 ps setup margin, and after it on the extracted wires, where the frozen
    nets on the paths through new cells that still fail may be buffered too.
-   Hold repair keeps the frozen flow's margin (10 ps since final-11) in
-   hand at the ends that miss (2 ps up to eco-13). Only new cells are
+   Each setup repair first sizes the new cells, swaps their threshold
+   voltage and rebuilds the copied cones, with 1% of period priced at 30%
+   of area, and buffers only what is left (eco19-t3: 265 cells against the
+   289 of eco-18, on the same edit list). Hold repair keeps the frozen
+   flow's margin of 10 ps in hand at the ends that miss. Only new cells are
    resized, and only nets that are routed again get buffers. The nets of
-   every new cell are then routed again. The cell limit is checked after
-   each repair. Filler cells are inserted again.
+   every new cell are then routed again. A rebuilt cone can take new cells
+   out, so the new cells are counted again, and checked against the limit,
+   after each repair. Filler cells are inserted again.
 
    The ECO's session loads both corners and reads the SDC before any
    parasitics, so the port budgets' reference register, which the SDC picks

@@ -359,30 +359,6 @@ foreach pass {0 1 2} {
   }
 }
 
-# A gate whose one load is a register's data pin goes beside that register,
-# so the chain's last wire is short
-foreach inst $new {
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output [$iterm getNet]
-    }
-  }
-  if {$output eq ""} continue
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
-  set load [lindex $loads 0]
-  if {[[$load getMTerm] getName] ne "D" || ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
-  if {![[$load getInst] isPlaced]} continue
-  $inst setLocation {*}[center [$load getInst]]
-  $inst setPlacementStatus PLACED
-}
-
 foreach entry $flops {
   lassign $entry flop gate
   lassign [center $flop] x y
@@ -406,7 +382,59 @@ foreach entry $flops {
   }
   [$flop findITerm CLK] connect $best
   dict set touched [$best getName] 1
-  note [format "clock %s on %s, driver %.1f um away" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  # The flip-flop goes beside the leaf's sink nearest to the leaf's driver,
+  # inside the leaf's own spread, so its clock wire adds little to the
+  # leaf's load: placed at the centre of its data nets, a new flip-flop of
+  # eco-18 joined its leaf 36.3 um from the driver, and the leaf's clock
+  # pins read 78.7 ps of transition against 75 ps
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lassign [center $driver] leaf_x leaf_y
+  set near ""
+  set near_distance 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $flop} continue
+    lassign [center [$iterm getInst]] sink_x sink_y
+    set distance [expr {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y)}]
+    if {$near eq "" || $distance < $near_distance} {
+      set near [$iterm getInst]
+      set near_distance $distance
+    }
+  }
+  if {$near ne ""} {
+    $flop setLocation {*}[center $near]
+    $flop setPlacementStatus PLACED
+  }
+  note [format "clock %s on %s, placed beside %s, %.1f um from the leaf's driver" [$flop getName] [$best getName] \
+    [expr {$near eq "" ? "its data nets" : [$near getName]}] [expr {$near_distance / double($dbu)}]]
+}
+
+
+# A gate whose one load is a register's data pin goes beside that register,
+# so the chain's last wire is short
+foreach inst $new {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq ""} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL"} continue
+  set load [lindex $loads 0]
+  if {[[$load getMTerm] getName] ne "D" || ![regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} continue
+  if {![[$load getInst] isPlaced]} continue
+  $inst setLocation {*}[center [$load getInst]]
+  $inst setPlacementStatus PLACED
 }
 
 foreach inst [$block getInsts] {
@@ -579,9 +607,12 @@ proc repair_new_logic {wires setup_margin {open_paths 0}} {
     $object setDoNotTouch 0
   }
 
-  set repaired 0
+  # Rebuilt cones can take new cells out, so the list is read again
+  set repaired [expr {-[llength $new]}]
+  set new {}
+  set is_new {}
   foreach inst [$block getInsts] {
-    if {![dict exists $frozen_status [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    if {![dict exists $frozen_status [$inst getName]]} {
       lappend new $inst
       dict set is_new [$inst getName] 1
       incr repaired

@@ -17,17 +17,14 @@ ECO_CELL_LIMIT  ?= 150
 # eco-check holds it to the limit
 ECO_BUILD_LIMIT ?= 300
 
-# Registers whose late sources are moved past their new gates (--late-into,
-# once a source) and whose OR groups are rebuilt by arrival (--group-into).
-# Both rewrites serve the edit list of final-11 (runs eco-15 to eco-17, main
-# at c40f9e3). On final-12 the patched synthesis copies the event code's
-# bit 2 whole, and neither shape occurs: the latest source into that
-# register feeds no AND-OR gate's B1 alone, and no new OR-AND gate that
-# reaches u5_state[1] takes a one-load OR gate (run eco-18). The edit script
-# stops on a rewrite that finds no shape, so both lists are empty.
-ECO_LATE_INTO  :=
-ECO_GROUP_INTO :=
-ECO_ARRIVALS   := $(ECO_EDIT_DIR)/arrivals.txt
+# Registers whose data net takes one new gate, fed by copies of patched nets
+# or by frozen nets, ahead of any other patch. Their frozen paths leave 99 to
+# 307 ps of setup at the slow corner (final-12). The update's loop registers
+# take whole copies instead: with endpoint gates, their copies share the
+# event code's late compare terms and read -157 ps before the repair on
+# extracted wires (run eco19-t1)
+ECO_ENDPOINT := u_update.u3_drop_cause* u_lookup.s1_fields* u_update.u5_state[56] u_update.u5_state[57] \
+                u_update.u5_state[58]
 
 # Registers whose changed logic meets late frozen nets: one gate on the
 # endpoint or a new gate at a frozen load put up to 14 ps of new delay on
@@ -64,23 +61,12 @@ eco: eco-check
 $(ECO_SYNTH)/reasm.v: $(ECO_PATCHES) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(MAKE) --no-print-directory eco-synth
 
-# Arrival at every gate output of the frozen layout, slow corner, from the
-# final stage's extraction
-$(ECO_ARRIVALS): $(ECO_FROZEN)/final/reasm.def flow/eco_arrivals.tcl $(FUNC_SDC)
-	mkdir -p $(@D)
-	mkdir -p $(ORFS_WORK)
-	$(call pnr_run,ODB=$(abspath $(ECO_FROZEN)/final/reasm.odb) SPEF=$(abspath $(ECO_FROZEN)/final/reasm.spef) \
-	  SDC=$(PROJECT_DIR)/$(FUNC_SDC) OUT=$(PROJECT_DIR)/$@.tmp,eco_arrivals.tcl) > $(PROJECT_DIR)/$(@D)/arrivals.log 2>&1 \
-	  || (tail -20 $(PROJECT_DIR)/$(@D)/arrivals.log; false)
-	mv $@.tmp $@
-
 $(ECO_EDIT_DIR)/edits.txt: $(ECO_SYNTH)/reasm.v $(ECO_FROZEN)/synth/reasm.v $(ECO_FROZEN)/final/reasm.def \
-                           scripts/eco_netlist.py scripts/eco_proof.py scripts/netlist.py $(ECO_ARRIVALS)
+                           scripts/eco_netlist.py scripts/eco_proof.py scripts/netlist.py
 	mkdir -p $(@D)
 	ECO_SAT_SOLVER=$(ECO_SAT_SOLVER) python3 scripts/eco_netlist.py --frozen $(ECO_FROZEN)/synth/reasm.v --patched $(ECO_SYNTH)/reasm.v \
 	  --layout $(ECO_FROZEN)/final/reasm.v $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_LATE_INTO),--late-into '$(register)') \
-	  $(foreach register,$(ECO_GROUP_INTO),--group-into '$(register)') --arrivals $(ECO_ARRIVALS) $(addprefix --whole ,$(ECO_WHOLE)) \
+	  --limit $(ECO_BUILD_LIMIT) $(foreach register,$(ECO_ENDPOINT),--endpoint '$(register)') $(foreach register,$(ECO_WHOLE),--whole '$(register)') \
 	  --edits $@.tmp --report $(@D)/report.txt
 	mv $@.tmp $@
 
@@ -120,7 +106,10 @@ $(ECO_FINAL_DIR)/reasm.def: $(ECO_ROUTE_DIR)/reasm.odb $(REGFILE_LEF) flow/final
 	  openroad -no_splash -exit $(PROJECT_DIR)/flow/save_image.tcl > $(@D)/save_image.log 2>&1
 	mv $(@D)/reasm.tmp.def $@
 
+# Negative slack at either corner fails, unless signoff/pending lists it
+# under eco-final-setup-slow and so on, with its figure
 eco-final: $(ECO_FINAL_DIR)/reasm.def
+	python3 scripts/check_slack.py --timing $(ECO_FINAL_DIR)/timing.txt --pending signoff/pending --rows eco-final
 
 # ------------------------------------------------------------------------------
 # Limits of the ECO

@@ -10,16 +10,16 @@ import argparse
 import re
 import sys
 
-CORNERS = {
-    ("setup", "slow"): "final-setup-slow",
-    ("setup", "fast"): "final-setup-fast",
-    ("hold", "fast"): "final-hold-fast",
-    ("hold", "slow"): "final-hold-slow",
-}
+CHECKS = (("setup", "slow"), ("setup", "fast"), ("hold", "fast"), ("hold", "slow"))
 SLACK_LINE = re.compile(r"^worst (setup|hold) slack, (slow|fast) +(-?\d+\.\d+) ps$")
 TOTAL_LINE = re.compile(r"^total negative slack +-?\d+\.\d+ ps$")
-TIMING_KEY = re.compile(r"^final-(setup|hold)")
 ROW_FIGURE = re.compile(r"^(-\d+(?:\.\d+)?) ps(?:\s|[,;.]|$)")
+
+
+# Row names of a layout's final stage: final-setup-slow and so on for the
+# frozen design, eco-final-setup-slow for the ECN revision
+def row_names(prefix):
+    return {(check, corner): f"{prefix}-{check}-{corner}" for check, corner in CHECKS}
 
 
 class ReadError(Exception):
@@ -40,19 +40,20 @@ def read_timing(text, source="timing report"):
         if key in slacks:
             raise ReadError(f"{source}:{number}: {key[0]} slack at the {key[1]} corner given twice")
         slacks[key] = float(found.group(3))
-    missing = [f"{check} at the {corner} corner" for check, corner in CORNERS if (check, corner) not in slacks]
+    missing = [f"{check} at the {corner} corner" for check, corner in CHECKS if (check, corner) not in slacks]
     if missing:
         raise ReadError(f"{source} gives no worst slack for {', '.join(missing)}")
     return slacks
 
 
-def read_pending(text, source="pending list"):
+def read_pending(text, source="pending list", prefix="final"):
     """Figures of the final-stage timing rows; other rows are left alone."""
     figures = {}
-    known = set(CORNERS.values())
+    known = set(row_names(prefix).values())
+    timing_key = re.compile(rf"^{re.escape(prefix)}-(setup|hold)")
     for number, line in enumerate(text.splitlines(), 1):
         words = line.split(None, 1)
-        if not words or words[0].startswith("#") or not TIMING_KEY.match(words[0]):
+        if not words or words[0].startswith("#") or not timing_key.match(words[0]):
             continue
         key = words[0]
         if key not in known:
@@ -66,10 +67,10 @@ def read_pending(text, source="pending list"):
     return figures
 
 
-def judge(slacks, figures):
+def judge(slacks, figures, prefix="final"):
     """Lines of the verdict, and the misses among them."""
     lines, misses = [], []
-    for (check, corner), key in CORNERS.items():
+    for (check, corner), key in row_names(prefix).items():
         slack = slacks[(check, corner)]
         listed = figures.get(key)
         line = f"{check:5s} {corner:4s} {slack:9.1f} ps"
@@ -90,18 +91,19 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--timing", required=True, help="timing.txt of the final stage")
     parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--rows", default="final", help="prefix of the pending rows (final, eco-final)")
     arguments = parser.parse_args(argv)
 
     try:
         with open(arguments.timing) as handle:
             slacks = read_timing(handle.read(), arguments.timing)
         with open(arguments.pending) as handle:
-            figures = read_pending(handle.read(), arguments.pending)
+            figures = read_pending(handle.read(), arguments.pending, arguments.rows)
     except (OSError, ReadError) as error:
         print(f"SLACK FAIL: {error}")
         return 1
 
-    lines, misses = judge(slacks, figures)
+    lines, misses = judge(slacks, figures, arguments.rows)
     for line in lines:
         print(line)
     for miss in misses:

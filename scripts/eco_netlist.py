@@ -5,6 +5,8 @@
 # =============================================================================
 
 import argparse
+import ast
+import copy
 import fnmatch
 import gzip
 import pathlib
@@ -207,57 +209,6 @@ def read_functions(liberty_paths):
     return functions
 
 
-def read_arrivals(path):
-    """The frozen layout's arrival at each gate output, as
-    flow/eco_arrivals.tcl writes them: INSTANCE PIN PS."""
-    arrivals = {}
-    try:
-        with open(path) as lines:
-            for number, line in enumerate(lines, 1):
-                words = line.split()
-                if len(words) != 3:
-                    raise EcoError(f"arrivals {path}, line {number}: {line.strip()!r} is not INSTANCE PIN PS")
-                arrivals[(words[0], words[1])] = float(words[2])
-    except (OSError, ValueError) as error:
-        raise EcoError(f"arrivals {path}: {error}")
-    if not arrivals:
-        raise EcoError(f"arrivals {path}: no arrival")
-    return arrivals
-
-
-def read_delays(liberty_paths):
-    """A typical delay of each cell family: the mean, over its arcs and
-    sizes, of the rise and fall delay at an input slew of 20 ps and a load of
-    1.44 fF (the third entry of each table index)."""
-    sums = defaultdict(lambda: [0.0, 0])
-    for path in liberty_paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        cell, table, rows = None, False, []
-        with opener(path, "rt") as liberty:
-            for line in liberty:
-                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
-                if match:
-                    cell = function_of(match.group(1))
-                    continue
-                if re.match(r"\s*cell_(rise|fall)\s*\(", line):
-                    table, rows = True, []
-                    continue
-                if table:
-                    match = re.match(r'\s*(values\s*\(\s*)?"([^"]*)"', line)
-                    if match:
-                        rows.append(match.group(2))
-                    elif re.match(r"\s*\);", line) or re.match(r"\s*}", line):
-                        if len(rows) > 2 and cell:
-                            values = [float(value) for value in rows[2].split(",")]
-                            if len(values) > 2:
-                                sums[cell][0] += values[2]
-                                sums[cell][1] += 1
-                        table = False
-    if not sums:
-        raise EcoError("no cell delays read from the Liberty files")
-    return {cell: total / count for cell, (total, count) in sums.items()}
-
-
 # Counterexamples of failed proofs take the first patterns, so that later
 # matches see the differences that random values missed.
 PATTERNS_MAX = BLOCK
@@ -407,9 +358,6 @@ class Patch:
         self.inverted = 0
         self.claimed = set()
         self.excluded = set()
-        self.arrival_cache = {}
-        self.delays = {}
-        self.timed = {}
         self.served = {}
         self.current = None
         self.sources = {}
@@ -418,6 +366,7 @@ class Patch:
         self.lines = []
         self.reused = 0
         self.ties = {}
+        self.copy_costs = {}
 
     # Simulation only proposes a match; a match is taken once the solver
     # proves it, and a counterexample joins the patterns of the next round
@@ -641,6 +590,290 @@ class Patch:
                     self.counterexamples.append(found[1])
         return None
 
+    # One new gate on the frozen endpoint net and one or two other nets,
+    # where that gives the patched function: frozen nets as they are, or
+    # patched nets copied down to the nets that the frozen netlist has, so
+    # the new logic stays off the frozen endpoint's path but for the one
+    # gate. The change at such an endpoint is rare on random values, so the
+    # candidates are judged on values that the solver draws where the two
+    # functions differ and where the patched one is 1 or 0, and ranked by the
+    # cells that they add; the first that the solver proves is taken.
+    # Returns the plan, or None.
+    ENDPOINT_CONE = 20000
+    ENDPOINT_TRIES = 3
+    ENDPOINT_COSTED = 12
+    ENDPOINT_ROUNDS = 16
+    ENDPOINT_DRAWS = 240
+    ENDPOINT_PAIRS = 150
+    # (cell, pins of the frozen net and the others, form) where form gives
+    # the gate's function of the frozen net f and the others a, b
+    ENDPOINT_CELLS = (("AND2x2_ASAP7_75t_R", "A B", "f & a"), ("OR2x2_ASAP7_75t_R", "A B", "f | a"),
+                      ("NAND2x1_ASAP7_75t_R", "A B", "~(f & a)"), ("NOR2x1_ASAP7_75t_R", "A B", "~(f | a)"),
+                      ("AND3x1_ASAP7_75t_R", "A B C", "f & a & b"), ("OR3x1_ASAP7_75t_R", "A B C", "f | a | b"),
+                      ("OA21x2_ASAP7_75t_R", "B A1 A2", "f & (a | b)"),
+                      ("AO21x1_ASAP7_75t_R", "B A1 A2", "f | (a & b)"))
+
+    def copy_estimate(self, net, limit):
+        """Cells that a copy of the patched net adds, or None over the limit."""
+        needed, seen, stack = 0, set(), [net]
+        while stack:
+            current = self.patched.through_buffers(stack.pop())
+            if current in seen or current in CONSTANTS:
+                continue
+            seen.add(current)
+            if current in self.sources:
+                continue
+            value = self.simulator.value(self.patched, current)
+            if value in self.frozen_by_value:
+                continue
+            if (value ^ MASK) in self.frozen_by_value:
+                needed += 1
+            else:
+                key, inst = self.simulator.leaf(self.patched, current)
+                if key is not None:
+                    if key[0] == "state" and key[1] not in self.frozen.registers:
+                        return None
+                    continue
+                needed += 1
+                stack += [inst.pins[pin][0] for pin in self.patched.input_pins(inst) if inst.pins[pin]]
+            if needed > limit:
+                return None
+        return needed
+
+    def draws(self, literals, wanted):
+        """Leaf values where each of the wanted literals holds, drawn by the
+        solver as a random walk: each draw flips a few leaves of the last
+        one, so the leaves that the literal doesn't need take both values."""
+        clauses, leaves = self.prover.cone_clauses(list(literals) + list(wanted))
+        leaves = sorted(leaves)
+        generator = random.Random(f"draw:{literals}")
+        found = []
+        for literal in wanted:
+            last = None
+            for _ in range(self.ENDPOINT_DRAWS // len(wanted)):
+                units = []
+                if last is not None:
+                    flipped = generator.sample(leaves, min(len(leaves), generator.choice((1, 2, 4, 8, 16))))
+                    units = [(-var if var in last else var,) for var in flipped]
+                model = self.prover.solve(clauses + [(literal,)] + units)
+                if model is None or model == "undecided":
+                    if last is None:
+                        break
+                    continue
+                last = model
+                found.append(self.prover.counterexample(model, leaves))
+        return found
+
+    def local_values(self, design, nets, patterns):
+        saved = design.value_of
+        design.value_of = {}
+        simulator = Simulator(self.simulator.functions, seed=self.simulator.seed, patterns=patterns)
+        try:
+            return {net: simulator.value(design, net) for net in nets}
+        finally:
+            design.value_of = saved
+
+    def endpoint_gate(self, frozen_net, patched_net, limit=30):
+        frozen_net = self.frozen.through_buffers(frozen_net)
+        if self.layout_source(frozen_net) is None:
+            return None
+        endpoint = self.patched.through_buffers(patched_net)
+        old_literal = self.prover.literal(self.frozen, frozen_net)
+        new_literal = self.prover.literal(self.patched, endpoint)
+        if old_literal == new_literal:
+            return None
+        xor = self.prover.gate("xor", (old_literal, new_literal))
+        patterns = self.draws([old_literal, new_literal],
+                              [xor, xor, new_literal, -new_literal, old_literal, -old_literal])
+        if not patterns:
+            return None
+        cone, seen, queue = [], {endpoint}, [endpoint]
+        while queue and len(cone) < self.ENDPOINT_CONE:
+            current = queue.pop(0)
+            key, inst = self.simulator.leaf(self.patched, current)
+            if key is not None:
+                continue
+            for pin in self.patched.input_pins(inst):
+                if inst.pins[pin]:
+                    item = self.patched.through_buffers(inst.pins[pin][0])
+                    if item not in seen and item not in CONSTANTS:
+                        seen.add(item)
+                        cone.append(item)
+                        queue.append(item)
+        # Frozen nets of the two functions' leaves alone
+        support = self.simulator.support(self.patched, endpoint) | self.simulator.support(self.frozen, frozen_net)
+        frozen_nets = list(dict.fromkeys(self.computable(sorted(support)) + [frozen_net]))
+        for _ in range(self.ENDPOINT_ROUNDS):
+            candidates = self.endpoint_candidates(frozen_net, endpoint, cone, frozen_nets, patterns, limit)
+            # The estimate counts a net as free where the frozen netlist has
+            # its values, so the leading candidates are costed by a trial copy
+            ranked = []
+            for candidate in candidates:
+                cost, cell, pins, form, others = candidate
+                # A frozen net serves only where the layout has it
+                if any(design == "frozen" and not self.layout_source(net) for (design, net), _ in others):
+                    continue
+                exact = self.copy_cost([net for (design, net), _ in others if design == "patched"])
+                if exact is None:
+                    continue
+                ranked.append((exact + sum(sign for _, sign in others), len(ranked), candidate))
+                if len(ranked) >= self.ENDPOINT_COSTED:
+                    break
+            examples = []
+            tries = 0
+            for exact, _, candidate in sorted(ranked):
+                cost, cell, pins, form, others = candidate
+                cost = exact
+                tries += 1
+                if tries > self.ENDPOINT_TRIES:
+                    break
+                operands = {"f": old_literal}
+                for name, ((design, net), sign) in zip("ab", others):
+                    literal = self.prover.literal(self.frozen if design == "frozen" else self.patched, net)
+                    operands[name] = -literal if sign else literal
+                literal = self.prover.expression(ast.parse(form, mode="eval").body, operands)
+                found = self.prover.differ([(literal, new_literal)])
+                if found is None:
+                    return ("endpoint", cell, frozen_net, pins, form, others, cost)
+                if found != "undecided":
+                    examples.append(found[1])
+            if not examples:
+                return None
+            patterns += examples
+        return None
+
+    # Cells that copies of the patched nets add, with the edit list as it
+    # stands; the list is put back as it was
+    SANDBOX = ("lines", "new_cells", "sources", "served", "new_flops", "claimed", "ties", "counterexamples")
+
+    def copy_cost(self, nets):
+        saved = {name: copy.copy(getattr(self, name)) for name in self.SANDBOX}
+        counts = (self.reused, self.inverted)
+        try:
+            for net in nets:
+                self.source(net)
+            return len(self.new_cells) + len(self.new_flops) - len(saved["new_cells"]) - len(saved["new_flops"])
+        except EcoError:
+            return None
+        finally:
+            for name, value in saved.items():
+                setattr(self, name, value)
+            self.reused, self.inverted = counts
+
+    def endpoint_holds(self, plan, patched_net):
+        _, _, frozen_net, _, form, others, _ = plan
+        operands = {"f": self.prover.literal(self.frozen, frozen_net)}
+        for name, ((design, net), sign) in zip("ab", others):
+            literal = self.prover.literal(self.frozen if design == "frozen" else self.patched, net)
+            operands[name] = -literal if sign else literal
+        literal = self.prover.expression(ast.parse(form, mode="eval").body, operands)
+        return self.prover.differ([(literal, self.prover.literal(self.patched, patched_net))]) is None
+
+    def endpoint_candidates(self, frozen_net, endpoint, cone, frozen_nets, patterns, limit):
+        values = {("frozen", net): value for net, value in
+                  self.local_values(self.frozen, frozen_nets, patterns).items()}
+        values.update({("patched", net): value for net, value in
+                       self.local_values(self.patched, cone + [endpoint], patterns).items()})
+        old, target = values[("frozen", frozen_net)], values[("patched", endpoint)]
+
+        # Cost of each usable net, with either sign
+        costs = {}
+        for key in values:
+            design, net = key
+            if design == "frozen":
+                if net == frozen_net:
+                    continue
+                cost = 0
+            else:
+                if net == endpoint:
+                    continue
+                if net not in self.copy_costs:
+                    self.copy_costs[net] = self.copy_estimate(net, limit)
+                cost = self.copy_costs[net]
+                if cost is None:
+                    continue
+            costs[key] = cost
+
+        candidates = []
+        for cell, pins, form in self.ENDPOINT_CELLS:
+            if cell not in self.layout.directions:
+                continue
+            inverted = form.startswith("~")
+            want = target ^ MASK if inverted else target
+            body = form.lstrip("~(").rstrip(")") if inverted else form
+            if body.startswith("f & "):
+                if want & ~old & MASK:
+                    continue
+                on1, on0 = want, old & ~want & MASK
+            else:
+                if old & ~want & MASK:
+                    continue
+                on1, on0 = want & ~old & MASK, ~want & MASK
+            others = body[4:]
+            # The other nets' function N must be 1 on on1 and 0 on on0
+            if others == "a":
+                for key, cost in costs.items():
+                    for sign in (False, True):
+                        value = values[key] ^ MASK if sign else values[key]
+                        if value & on1 == on1 and not value & on0:
+                            candidates.append((cost + sign, cell, pins, form, ((key, sign),)))
+                continue
+            # Two nets: each one of an AND covers on1, each one of an OR is 0 on on0
+            conjunction = "&" in others
+            useful = []
+            for key, cost in costs.items():
+                for sign in (False, True):
+                    value = values[key] ^ MASK if sign else values[key]
+                    if conjunction and value & on1 == on1:
+                        useful.append((-bin(~value & on0 & MASK).count("1"), cost + sign, key, sign, value))
+                    elif not conjunction and not value & on0 and value & on1:
+                        useful.append((-bin(value & on1).count("1"), cost + sign, key, sign, value))
+            # The new function comes from the patched nets, so all of them
+            # stay in the running, beside the frozen nets that serve best
+            useful.sort(key=lambda item: (item[0], item[1]))
+            useful = [item for item in useful if item[2][0] == "patched"] + \
+                [item for item in useful if item[2][0] == "frozen"][:self.ENDPOINT_PAIRS]
+            for i, first in enumerate(useful):
+                for second in useful[i + 1:]:
+                    if first[2] == second[2]:
+                        continue
+                    value = first[4] & second[4] if conjunction else first[4] | second[4]
+                    if value & on1 == on1 and not value & on0:
+                        candidates.append((first[1] + second[1] + 1, cell, pins, form,
+                                           ((first[2], first[3]), (second[2], second[3]))))
+        candidates.sort(key=lambda item: (item[0], len(item[4])))
+        return candidates
+
+    def other_source(self, design, net, sign):
+        source = self.layout_source(net) if design == "frozen" else self.source(net)
+        if not sign:
+            return source
+        key = ("complement", design, net)
+        if key not in self.sources:
+            number = len(self.new_cells) + 1
+            name, output = f"eco_{number}", f"eco_net_{number}"
+            self.new_cells[f"complement:{design}:{net}"] = name
+            self.served[name] = self.current
+            self.lines += [f"cell {name} {self.fast(self.inverter)}", f"net {output} {name} Y",
+                           f"pin {name} A {source}"]
+            self.sources[key] = f"new:{output}"
+        return self.sources[key]
+
+    def endpoint_edit(self, plan):
+        _, cell, frozen_net, pins, form, others, _ = plan
+        key = ("endpoint", cell, frozen_net, others)
+        if key not in self.sources:
+            inputs = [self.layout_source(frozen_net)] + [self.other_source(design, net, sign)
+                                                         for (design, net), sign in others]
+            number = len(self.new_cells) + 1
+            name, output = f"eco_{number}", f"eco_net_{number}"
+            self.new_cells[f"endpoint:{frozen_net}:{others}"] = name
+            self.served[name] = self.current
+            self.lines += [f"cell {name} {self.fast(cell)}", f"net {output} {name} Y"]
+            self.lines += [f"pin {name} {pin} {source}" for pin, source in zip(pins.split(), inputs)]
+            self.sources[key] = f"new:{output}"
+        return self.sources[key]
+
     # Frozen nets that are functions of the given leaves alone
     def computable(self, support):
         if not hasattr(self, "leaf_nets"):
@@ -722,300 +955,6 @@ class Patch:
         self.lines.append(f"flop {name} {master} {database_name(gate_inst.name)}")
         self.lines.append(f"net {net} {name} QN")
         self.lines.append(f"pin {name} D {self.source(inst.pins['D'][0])}")
-
-    # A late source on an OR gate whose one load is the B1 pin of a new
-    # AND-OR gate (A1A2A3 + B1B2) is moved past both gates:
-    #   AO(A, OR(late, rest), B2) = AO21(late, B2, AO(A, OR(rest), B2))
-    # so the late net reaches the register through one gate. This costs one
-    # cell, or none where one input is left beside the late one.
-    # The late source for a register: of the new OR gates that reach the
-    # register's data pin through new cells and moved frozen nets, the input
-    # with the latest arrival (source_arrival)
-    def edit_graph(self):
-        """New cells' masters and pins, and the moved frozen nets, of the
-        edit list as it stands."""
-        masters, pins, moves = {}, defaultdict(dict), defaultdict(list)
-        for line in self.lines:
-            words = line.split()
-            if words[0] == "cell":
-                masters[words[1]] = words[2]
-            elif words[0] == "pin" and words[1] in masters:
-                pins[words[1]][words[2]] = words[3]
-            elif words[0] == "move":
-                moves[words[2]].append(words[1])
-        return masters, pins, moves
-
-    def register_target(self, register):
-        target = self.frozen.registers.get(register)
-        if target is None:
-            raise EcoError(f"late source: no register {register} in the frozen netlist")
-        return target.name
-
-    def reaches(self, net, target, graph, seen):
-        """A new net reaches the register's D through new cells or moved nets."""
-        masters, pins, moves = graph
-        if net in seen:
-            return False
-        seen.add(net)
-        for words in (line.split() for line in self.lines):
-            if words[0] == "pin" and words[3] == net and words[2] == "D" and \
-                    words[1] == database_name(target):
-                return True
-        for cell, used in pins.items():
-            if net in used.values() and self.reaches(f"new:eco_net_{cell[len('eco_'):]}", target, graph, seen):
-                return True
-        for frozen in moves.get(net, []):
-            inst_name, pin = frozen[len("inst:"):].rsplit("/", 1)
-            placed = self.layout.instances.get(inst_name.replace("\\", ""))
-            if placed and any(load == (target, "D") for load in
-                              self.layout_loads(self.layout.resolve(placed.pins[pin][0]))):
-                return True
-        return False
-
-    def late_into(self, register):
-        target = self.register_target(register)
-        graph = self.edit_graph()
-        masters, pins, moves = graph
-        reaches = lambda net, seen: self.reaches(net, target, graph, seen)  # noqa: E731
-
-        candidates = []
-        for name, master in masters.items():
-            if not re.match(r"^OR[2-5]x", master):
-                continue
-            if not reaches(f"new:eco_net_{name[len('eco_'):]}", set()):
-                continue
-            for source in pins[name].values():
-                arrival = self.source_arrival(source, masters, pins)
-                if arrival is not None:
-                    candidates.append((arrival, source))
-        if not candidates:
-            raise EcoError(f"late source: no new OR gate with a timed input reaches {register}")
-        return max(candidates)[1]
-
-    def source_arrival(self, source, masters, pins, seen=None):
-        """Arrival at a source of the edit list: a frozen net's from
-        layout_arrival, a new gate's output as the latest of its inputs plus
-        the typical delay of its family (read_delays); None for a tie or a
-        port."""
-        if source.startswith("inst:"):
-            inst_name, pin = source[len("inst:"):].rsplit("/", 1)
-            placed = self.layout.instances.get(inst_name.replace("\\", ""))
-            return self.layout_arrival(placed.pins[pin][0]) if placed else None
-        if not source.startswith("new:eco_net_"):
-            return None
-        cell = f"eco_{source[len('new:eco_net_'):]}"
-        if cell not in masters:
-            return None
-        seen = set() if seen is None else seen
-        if cell in seen:
-            raise EcoError(f"late source: the new gate {cell} is on a loop")
-        seen.add(cell)
-        family = function_of(masters[cell])
-        if family not in self.delays:
-            raise EcoError(f"late source: no delay for the cell {masters[cell]} of {cell}")
-        inputs = [self.source_arrival(each, masters, pins, seen) for each in pins[cell].values()]
-        seen.discard(cell)
-        return self.delays[family] + max((each for each in inputs if each is not None), default=0.0)
-
-    def layout_loads(self, net):
-        """Load pins of a layout net, through buffers."""
-        found = []
-        for inst_name, pin in self.layout.loads.get(net, []):
-            inst = self.layout.instances[inst_name]
-            if BUFFER.match(inst.cell):
-                found += self.layout_loads(self.layout.resolve(inst.pins["Y"][0]))
-            else:
-                found.append((inst_name, pin))
-        return found
-
-    def layout_arrival(self, net):
-        """Arrival at a layout net: the frozen layout's own timing where
-        --arrivals gives it for the net's driver, else the latest sum of
-        typical cell delays (read_delays) on a path from a register, port
-        or macro."""
-        driver = self.layout.driver.get(self.layout.resolve(net))
-        if driver is not None and driver[0] != "port" and \
-                (driver[0].replace("\\", ""), driver[1]) in self.timed:
-            return self.timed[(driver[0].replace("\\", ""), driver[1])]
-        arrival = self.arrival_cache
-        start = self.layout.resolve(net)
-        stack = [start]
-        while stack:
-            net = stack[-1]
-            if net in arrival:
-                stack.pop()
-                continue
-            driver = self.layout.driver.get(net)
-            if driver is None or driver[0] == "port" or SEQUENTIAL.match(self.layout.instances[driver[0]].cell):
-                arrival[net] = 0.0
-                stack.pop()
-                continue
-            inst = self.layout.instances[driver[0]]
-            inputs = [self.layout.resolve(nets[0]) for pin, nets in inst.pins.items()
-                      if nets and self.layout.directions[inst.cell][pin] != "OUTPUT"]
-            waiting = [each for each in inputs if each not in arrival]
-            if waiting:
-                stack += waiting
-                continue
-            family = function_of(inst.cell)
-            if family not in self.delays:
-                raise EcoError(f"late source: no delay for the cell {inst.cell} of {inst.name}")
-            arrival[net] = self.delays[family] + max((arrival[each] for each in inputs), default=0.0)
-            stack.pop()
-        return arrival[start]
-
-    def factor_late(self, late):
-        lines = self.lines
-        pins = defaultdict(dict)
-        masters = {}
-        for line in lines:
-            words = line.split()
-            if words[0] == "cell":
-                masters[words[1]] = words[2]
-            elif words[0] == "pin" and words[1] in masters:
-                pins[words[1]][words[2]] = words[3]
-        for name, master in masters.items():
-            match = re.match(r"^OR([2-5])x\w+?_ASAP7_75t_(\w+)$", master)
-            if not match or late not in pins[name].values():
-                continue
-            output = f"new:eco_net_{name[len('eco_'):]}"
-            loads = [(cell, pin) for cell, used in pins.items() for pin, source in used.items() if source == output]
-            if len(loads) != 1 or loads[0][1] != "B1" or "B2" not in pins[loads[0][0]] or \
-                    not re.match(r"^AO(21|22|32|33)x", masters[loads[0][0]]) or \
-                    sum(1 for line in lines if output in line.split()[2:]) != 1:
-                continue
-            gate = loads[0][0]
-            rest = [source for pin, source in sorted(pins[name].items()) if source != late]
-            # The smallest OR of the remaining inputs that the kit has (OR2
-            # comes in x2 and up)
-            or_master = next((f"OR{len(rest)}x{drive}_ASAP7_75t_{match.group(2)}" for drive in ("1", "2")
-                              if f"OR{len(rest)}x{drive}_ASAP7_75t_{match.group(2)}" in self.layout.directions),
-                             None) if len(rest) > 1 else None
-            if or_master is None and len(rest) != 1:
-                continue
-            gate_net = f"new:eco_net_{gate[len('eco_'):]}"
-            edited = []
-            if or_master is None:
-                # One input is left: it goes to B1 itself, and the OR gate's
-                # cell and net become the AO21, so no cell is added
-                factor, factor_net = name, f"eco_net_{name[len('eco_'):]}"
-                for line in lines:
-                    words = line.split()
-                    if words[0] in ("cell", "pin") and words[1] == name or line == f"net {factor_net} {name} Y":
-                        continue
-                    if words[0] == "pin" and words[1] == gate and words[2] == "B1":
-                        edited.append(f"pin {gate} B1 {rest[0]}")
-                        continue
-                    edited.append(" ".join(f"new:{factor_net}" if word == gate_net else word for word in words))
-            else:
-                number = len(self.new_cells) + 1
-                factor, factor_net = f"eco_{number}", f"eco_net_{number}"
-                for line in lines:
-                    words = line.split()
-                    if words[0] == "cell" and words[1] == name:
-                        edited.append(f"cell {name} {or_master}")
-                    elif words[0] == "pin" and words[1] == name:
-                        continue
-                    else:
-                        edited.append(" ".join(f"new:{factor_net}" if word == gate_net else word for word in words))
-                edited += [f"pin {name} {pin} {source}" for pin, source in zip("ABCD", rest)]
-            edited += [f"cell {factor} AO21x1_ASAP7_75t_{match.group(2)}",
-                       f"net {factor_net} {factor} Y",
-                       f"pin {factor} A1 {late}",
-                       f"pin {factor} A2 {pins[gate]['B2']}",
-                       f"pin {factor} B {gate_net}"]
-            self.lines = edited
-            if factor != name:
-                self.new_cells[f"factor:{late}"] = factor
-            self.served[factor] = f"late {late}"
-            return 1
-        raise EcoError(f"late source {late} is on no OR gate that feeds an AND-OR gate's B1 alone")
-
-    # An OR group of a new OR-AND gate (OA331 is (A1+A2+A3)(B1+B2+B3)C1)
-    # that reaches the register and takes a new OR gate of one load on one of
-    # its pins is rebuilt by arrival: its terms, gathered through the new OR
-    # gates below it, go latest first onto the group's own pins, and the rest
-    # onto one OR gate on the group's last pin, which takes the cell of the
-    # one-load OR gate. An OR gate with other loads stays for them. The group
-    # is the one with the latest term of those that reach the register. No
-    # cell is added; an OR gate that is left without a load goes.
-    def rebalance_group(self, register):
-        target = self.register_target(register)
-        graph = self.edit_graph()
-        masters, pins, moves = graph
-        outputs = {f"new:eco_net_{name[len('eco_'):]}": name for name in masters}
-        uses = defaultdict(int)
-        for line in self.lines:
-            for word in line.split()[2:]:
-                if word in outputs:
-                    uses[word] += 1
-
-        def is_or(source):
-            return source in outputs and re.match(r"^OR[2-5]x", masters[outputs[source]])
-
-        def terms(source):
-            if not is_or(source):
-                return [source]
-            return [term for pin, each in sorted(pins[outputs[source]].items()) for term in terms(each)]
-
-        def freed(source):
-            """One-load OR gates on a group pin, and those below them."""
-            if not is_or(source) or uses[source] != 1:
-                return []
-            return [outputs[source]] + [cell for each in pins[outputs[source]].values() for cell in freed(each)]
-
-        candidates, seen = [], []
-        for gate, master in masters.items():
-            shape = re.match(r"^OA(\d+)x", master)
-            if not shape or not self.reaches(f"new:eco_net_{gate[len('eco_'):]}", target, graph, set()):
-                continue
-            seen.append(gate)
-            for group in "ABCD"[:len(shape.group(1))]:
-                group_pins = sorted(pin for pin in pins[gate] if pin[0] == group)
-                cells = [cell for pin in group_pins for cell in freed(pins[gate][pin])]
-                if len(group_pins) < 2 or not cells:
-                    continue
-                gathered = []
-                for pin in group_pins:
-                    gathered += [term for term in terms(pins[gate][pin]) if term not in gathered]
-                arrivals = {term: self.source_arrival(term, masters, pins) for term in gathered}
-                if any(arrival is None for arrival in arrivals.values()):
-                    seen[-1] += f" (group {group}: a term without arrival)"
-                    continue
-                candidates.append((max(arrivals.values()), gate, group, group_pins, cells, gathered, arrivals))
-        if not candidates:
-            # An earlier round's edit list may lack the gate: main() fails
-            # only if the last round's does
-            return {"register": register, "missing": f"no new OR-AND gate that reaches {register} takes a "
-                                                      f"one-load OR gate (gates that reach it: {', '.join(seen) or 'none'})"}
-        _, gate, group, group_pins, cells, gathered, arrivals = max(candidates)
-        order = sorted(gathered, key=lambda term: -arrivals[term])
-        direct, rest = order[:len(group_pins) - 1], order[len(group_pins) - 1:]
-        if len(rest) > 5:
-            raise EcoError(f"OR group of {gate}: {len(rest)} terms left for one OR gate")
-        reused = cells[0]
-        vt = re.match(r"^OR\dx\w+?_ASAP7_75t_(\w+)$", masters[reused]).group(1)
-        edited = [line for line in self.lines
-                  if not (line.split()[0] in ("cell", "pin") and line.split()[1] in cells[1:])
-                  and not (line.split()[0] == "net" and line.split()[2] in cells[1:])
-                  and not (line.split()[0] == "pin" and line.split()[1] in (gate, reused)
-                           and (line.split()[1] == reused or line.split()[2] in group_pins))]
-        if len(rest) == 1:
-            # One term left: no OR gate is needed
-            edited = [line for line in edited if not (line.split()[0] in ("cell", "net") and
-                                                       (line.split()[1] == reused or line.split()[2] == reused))]
-            cells, sources = cells, direct + rest
-        else:
-            edited = [f"cell {reused} OR{len(rest)}x{'2' if len(rest) == 2 else '1'}_ASAP7_75t_{vt}"
-                      if line.split()[0] == "cell" and line.split()[1] == reused else line for line in edited]
-            edited += [f"pin {reused} {pin} {term}" for pin, term in zip("ABCDE", rest)]
-            cells, sources = cells[1:], direct + [f"new:eco_net_{reused[len('eco_'):]}"]
-        edited += [f"pin {gate} {pin} {source}" for pin, source in zip(group_pins, sources)]
-        self.lines = edited
-        for key in [key for key, name in self.new_cells.items() if name in cells]:
-            del self.new_cells[key]
-        self.served[reused] = f"OR group of {gate}"
-        return {"register": register, "gate": gate, "group": group, "direct": direct, "rest": rest, "removed": cells}
 
     def endpoint(self, key, pin, net):
         source = self.source(net)
@@ -1493,7 +1432,24 @@ def build(args, directions, functions, prover, patterns, changed_cache):
     # which keep new gates off the late frozen nets of their paths
     whole = {point for point in changed if any(fnmatch.fnmatchcase(point[0], pattern) for pattern in args.whole)}
     plans, tried = {}, {}
+    # Endpoints named by --endpoint take one gate on their frozen data net
+    # and a copied patched net first, since their frozen paths leave room
+    for point in sorted(changed):
+        if point in frozen_points and point[1] != "CLK" and point[0] not in patch.new_flops and \
+                any(fnmatch.fnmatchcase(point[0], pattern) for pattern in args.endpoint):
+            patch.current = f"{point[0]} {point[1]}"
+            # A plan of an earlier round stands if the solver still proves it
+            cached = changed_cache.setdefault("endpoint", {})
+            plan = cached.get(point)
+            if point not in cached or plan and not patch.endpoint_holds(plan, patched_points[point]):
+                plan = cached[point] = patch.endpoint_gate(frozen_points[point], patched_points[point])
+            if plan:
+                plans[point] = plan
+            print(f"endpoint {point[0]} {point[1]}: {'one gate' if plan else 'no gate'}", flush=True)
+    patch.endpoint_plans = {point: plan for point, plan in plans.items()}
     for point in changed:
+        if point in plans:
+            continue
         if point in frozen_points and point[1] != "CLK" and point[0] not in patch.new_flops and point not in whole:
             pair = (frozen.through_buffers(frozen_points[point]), patched.through_buffers(patched_points[point]))
             if pair not in tried:
@@ -1504,11 +1460,13 @@ def build(args, directions, functions, prover, patterns, changed_cache):
     remaining = rewire.run(changed, lambda net: patch.layout_source(net) is not None, solved=plans)
     patch.excluded = rewire.affected - set(rewire.replaced)
     for point, plan in sorted(plans.items()):
-        if any(frozen.through_buffers(net) in patch.excluded for net in plan[1:]):
+        frozen_nets = [plan[2]] + [net for (design, net), _ in plan[5] if design == "frozen"] \
+            if plan[0] == "endpoint" else plan[1:]
+        if any(frozen.through_buffers(net) in patch.excluded for net in frozen_nets):
             remaining.add(point)
             continue
         patch.current = f"{point[0]} {point[1]}"
-        source = patch.two_input_edit(plan)
+        source = patch.endpoint_edit(plan) if plan[0] == "endpoint" else patch.two_input_edit(plan)
         if point[0] == "port":
             patch.lines.append(f"port {point[1]} {source}")
         else:
@@ -1524,20 +1482,8 @@ def build(args, directions, functions, prover, patterns, changed_cache):
     for point in changed:
         if point in remaining:
             patch.patch_endpoint(point[0], point[1], patched_points[point], frozen_points.get(point))
-    patch.delays = args.delays
-    patch.timed = args.timed
-    late_sources = list(args.late)
-    factored = sum(patch.factor_late(late) for late in args.late)
-    # Each pick sees the edit list as the factorings before it left it
-    for register in args.late_into:
-        patch.current = f"late source into {register}"
-        late_sources.append(patch.late_into(register))
-        factored += patch.factor_late(late_sources[-1])
-    patch.late_sources = late_sources
-    # After every factoring: a group rebuild may take cells out of the list
-    patch.groups = [patch.rebalance_group(register) for register in args.group_into]
     verdict = verify(layout, patched, patch.lines, changed, prover, counterexamples)
-    return (patch, rewire, changed, lost, factored, verdict), counterexamples
+    return (patch, rewire, changed, lost, verdict), counterexamples
 
 
 def main(argv=None):
@@ -1551,13 +1497,9 @@ def main(argv=None):
     parser.add_argument("--edits", required=True, help="edit list for the layout")
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=int, default=LIMIT_DEFAULT, help="most cells added")
-    parser.add_argument("--late", action="append", default=[], help="late frozen source to move past two new gates")
-    parser.add_argument("--late-into", action="append", default=[],
-                        help="register whose new OR gate takes its latest frozen input as a late source; "
-                             "named twice, the two latest")
-    parser.add_argument("--group-into", action="append", default=[],
-                        help="register whose new OR-AND gate's OR group is rebuilt by arrival")
-    parser.add_argument("--arrivals", help="arrival at each gate output of the frozen layout (INSTANCE PIN PS)")
+    parser.add_argument("--endpoint", action="append", default=[],
+                        help="registers (with *) that take one gate on their frozen data net and a copied "
+                             "patched net first")
     parser.add_argument("--whole", action="append", default=[],
                         help="registers (with *) patched by whole-net replacement and copies alone")
     args = parser.parse_args(argv)
@@ -1566,8 +1508,6 @@ def main(argv=None):
     try:
         directions = read_directions(args.lef)
         functions = read_functions(args.liberty)
-        args.delays = read_delays(args.liberty) if args.late_into or args.group_into else {}
-        args.timed = read_arrivals(args.arrivals) if args.arrivals else {}
         prover = Prover(function_texts(args.liberty), Simulator.leaf)
         patterns, changed_cache = [], {}
         for number in range(1, ROUNDS + 1):
@@ -1578,7 +1518,7 @@ def main(argv=None):
                 print(rounds[-1], flush=True)
                 patterns += examples
                 continue
-            patch, rewire, changed, lost, factored, verdict = result
+            patch, rewire, changed, lost, verdict = result
             missing, differ, undecided, checked = verdict
             rounds.append(f"round {number}: {len(patterns)} patterns from proofs, {len(patch.lines)} edits, "
                           f"{checked} endpoints proved, {len(differ)} differ, {len(undecided)} undecided, "
@@ -1593,10 +1533,6 @@ def main(argv=None):
         print(f"eco_netlist.py: {error}", file=sys.stderr)
         return 1
 
-    for group in patch.groups:
-        if "missing" in group:
-            print(f"eco_netlist.py: OR group: {group['missing']}", file=sys.stderr)
-            return 1
     gates = [name for key, name in patch.new_cells.items()]
     added = len(gates) + len(patch.new_flops)
     with open(args.edits, "w") as edits:
@@ -1610,11 +1546,7 @@ def main(argv=None):
         f"reused through inverters {patch.inverted}",
         f"frozen gates kept        {len(patch.claimed)}",
         f"frozen nets replaced     {len(rewire.replaced)}",
-        f"late sources factored    {factored}",
-        *(f"late source              {source}" for source in patch.late_sources),
-        *(f"OR group                 {group['gate']} {group['group']}: {' '.join(group['direct'])} direct, "
-          f"{' '.join(group['rest'])} on one OR gate, {len(group['removed'])} cells removed"
-          for group in patch.groups),
+        f"endpoint gates           {len(patch.endpoint_plans)}",
         f"logic cells added        {len(gates)}",
         f"flip-flops added         {len(patch.new_flops)}",
         f"cells added              {added}",
@@ -1623,6 +1555,9 @@ def main(argv=None):
         "",
     ]
     lines += rounds + [""]
+    lines += [f"endpoint {key} {pin} {plan[1]} {plan[4]} with "
+              + " ".join(f"{'~' if sign else ''}{design}:{net}" for (design, net), sign in plan[5])
+              + f", about {plan[6]} cells" for (key, pin), plan in sorted(patch.endpoint_plans.items())]
     lines += [f"differs {key} {pin}" for key, pin in differ]
     lines += [f"missing {key} {pin}" for key, pin in missing]
     lines += [f"undecided {key} {pin}" for key, pin in undecided]

@@ -211,9 +211,14 @@ class Prover:
     def solve(self, clauses):
         """None if unsatisfiable, else the model as a set of true variables."""
         self.calls += 1
+        # The solver numbers the query's own variables from 1, since its
+        # model lists every variable of the header
+        variables = sorted({abs(literal) for clause in clauses for literal in clause})
+        number = {var: index for index, var in enumerate(variables, 1)}
         with tempfile.NamedTemporaryFile("w", suffix=".cnf", delete=False) as handle:
-            handle.write(f"p cnf {self.count} {len(clauses)}\n")
-            handle.write("".join(" ".join(map(str, clause)) + " 0\n" for clause in clauses))
+            handle.write(f"p cnf {len(variables)} {len(clauses)}\n")
+            handle.write("".join(" ".join(str(number[literal] if literal > 0 else -number[-literal])
+                                          for literal in clause) + " 0\n" for clause in clauses))
             path = handle.name
         command = solver_command()
         try:
@@ -233,7 +238,7 @@ class Prover:
             return None
         if words[0] not in ("sat", "SATISFIABLE"):
             raise ProofError(f"the SAT solver printed {words[0]}")
-        return {int(word) for word in words[1:] if word.lstrip("-").isdigit() and int(word) > 0}
+        return {variables[int(word) - 1] for word in words[1:] if word.lstrip("-").isdigit() and int(word) > 0}
 
     def counterexample(self, model, leaves):
         return {self.key_of_var[var]: int(var in model) for var in leaves}

@@ -55,18 +55,18 @@ except = [
   "u_gather.g_item*.entry[268]", "u_gather.g_item*.entry[269]", "u_gather.g_item*.entry[332]", "u_gather.g_item*.entry[333]",
   "u_gather.g_item*.entry[396]", "u_gather.g_item*.entry[397]", "u_gather.g_item*.entry[460]", "u_gather.g_item*.entry[461]",
   # Scan inputs now taken from a new flip-flop stitched ahead of them, on
-  # the same leaf net (eco-18)
-  "u_gather.g_job[0].entry[27]", "u_gather.g_job[1].entry[27]", "u_gather.g_job[2].entry[27]",
-  "u_gather.g_job[3].entry[27]", "u_gather.u_reads.store[0][41]", "u_gather.u_reads.store[1][23]",
-  "u_gather.u_reads.store[1][41]", "u_gather.u_reads.store[1][43]", "u_update.u_send_fifo.g_entry[0].value_n[72]",
-  "u_update.u_send_fifo.g_entry[10].value_n[72]", "u_update.u_send_fifo.g_entry[11].value_n[72]",
-  "u_update.u_send_fifo.g_entry[12].value_n[19]", "u_update.u_send_fifo.g_entry[13].value_n[49]",
-  "u_update.u_send_fifo.g_entry[14].value_n[47]", "u_update.u_send_fifo.g_entry[15].value_n[49]",
-  "u_update.u_send_fifo.g_entry[1].value_n[72]", "u_update.u_send_fifo.g_entry[2].value_n[19]",
-  "u_update.u_send_fifo.g_entry[3].value_n[72]", "u_update.u_send_fifo.g_entry[4].value_n[72]",
-  "u_update.u_send_fifo.g_entry[5].value_n[49]", "u_update.u_send_fifo.g_entry[6].value_n[19]",
-  "u_update.u_send_fifo.g_entry[7].value_n[72]", "u_update.u_send_fifo.g_entry[8].value_n[72]",
-  "u_update.u_send_fifo.g_entry[9].value_n[72]",
+  # the same leaf net (eco-19)
+  "u_gather.g_job[0].entry[4]", "u_gather.g_job[1].entry[4]", "u_gather.g_job[2].entry[6]",
+  "u_gather.g_job[3].entry[6]", "u_gather.u_reads.head_data[26]", "u_gather.u_reads.store[0][23]",
+  "u_gather.u_reads.store[1][27]", "u_update.u_send_fifo.g_entry[0].value_n[44]",
+  "u_update.u_send_fifo.g_entry[10].value_n[44]", "u_update.u_send_fifo.g_entry[11].value_n[45]",
+  "u_update.u_send_fifo.g_entry[12].value_n[24]", "u_update.u_send_fifo.g_entry[13].value_n[40]",
+  "u_update.u_send_fifo.g_entry[14].value_n[47]", "u_update.u_send_fifo.g_entry[15].value_n[44]",
+  "u_update.u_send_fifo.g_entry[1].value_n[39]", "u_update.u_send_fifo.g_entry[2].value_n[25]",
+  "u_update.u_send_fifo.g_entry[3].value_n[47]", "u_update.u_send_fifo.g_entry[4].value_n[48]",
+  "u_update.u_send_fifo.g_entry[5].value_n[53]", "u_update.u_send_fifo.g_entry[6].value_n[40]",
+  "u_update.u_send_fifo.g_entry[7].value_n[48]", "u_update.u_send_fifo.g_entry[8].value_n[48]",
+  "u_update.u_send_fifo.g_entry[9].value_n[47]",
   # New flip-flops, each a new sink of an existing gated clock net; the
   # trailing * takes the suffix of the inferred type in the instance name
   "u_update.u_send_fifo.g_entry*.value_n[74]*",

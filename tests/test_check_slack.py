@@ -31,10 +31,11 @@ reasm:drc     tool: a row of the sign-off command's own
 """
 
 
-def run(tmp_path, timing, pending):
+def run(tmp_path, timing, pending, rows=None):
     (tmp_path / "timing.txt").write_text(timing)
     (tmp_path / "pending").write_text(pending)
-    return check_slack.main(["--timing", str(tmp_path / "timing.txt"), "--pending", str(tmp_path / "pending")])
+    prefix = ["--rows", rows] if rows else []
+    return check_slack.main(["--timing", str(tmp_path / "timing.txt"), "--pending", str(tmp_path / "pending")] + prefix)
 
 
 # -----------------------------------------------------------------------------
@@ -121,3 +122,24 @@ def test_missing_report_fails(tmp_path, capsys):
 def test_project_pending_list_reads():
     text = (ROOT / "signoff" / "pending").read_text()
     assert isinstance(check_slack.read_pending(text), dict)
+
+
+# -----------------------------------------------------------------------------
+# The ECN revision's rows
+# -----------------------------------------------------------------------------
+def test_eco_miss_not_listed_fails(tmp_path, capsys):
+    pending = PENDING + "final-setup-slow  -7.4 ps, a row of the frozen design's\n"
+    assert run(tmp_path, LATE, pending, rows="eco-final") == 1
+    assert "no eco-final-setup-slow row lists it" in capsys.readouterr().out
+
+
+def test_eco_miss_listed_passes(tmp_path, capsys):
+    pending = PENDING + "eco-final-setup-slow  -7.4 ps at the event code\n"
+    assert run(tmp_path, LATE, pending, rows="eco-final") == 0
+    assert "listed as eco-final-setup-slow" in capsys.readouterr().out
+
+
+def test_eco_row_leaves_the_frozen_check_alone(tmp_path, capsys):
+    pending = PENDING + "eco-final-setup-slow  -7.4 ps at the event code\n"
+    assert run(tmp_path, LATE, pending) == 1
+    assert "no final-setup-slow row lists it" in capsys.readouterr().out

@@ -14,10 +14,9 @@ from types import SimpleNamespace
 
 import pytest
 
-ROOT = pathlib.Path(__file__).resolve().parents[1]
-sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from eco_netlist import EcoError, Patch  # noqa: E402
+from eco_rewrites import EcoError, RewritePatch as Patch  # noqa: E402
 
 GATES = {
     "INV": lambda p: not p["A"],
