@@ -211,8 +211,8 @@ Total                                               25          63           88
 
 The compare mask removes two XOR gates and one input of the lane's OR, which
 are not counted. The estimate leaves 62 cells of the limit. The layout on
-final-12 adds @CELLS@ cells (@EDITS@ in the proved edit list, 25 of them
-flip-flops, and @REPAIR@ added by timing repair), over the limit of 150,
+final-12 (eco-19) adds 248 cells (177 in the proved edit list, 25 of them
+flip-flops, and 71 added by timing repair), over the limit of 150,
 which is an open item (signoff/pending, eco-cells). The edit list copies
 the patched synthesis wherever the frozen netlist has no equal net, and
 the update's changed registers need more gates than the estimate, because
@@ -246,7 +246,7 @@ on the loop's late compare terms, because ``MISMATCH`` ranks below
 ``INTERVALS`` and a datagram that no other term discards takes it, so its
 data net is replaced by a copy of about 44 gates, whose first gates the
 loop's other changed registers share. On the placement's wires these paths
-read down to -194 ps before repair. One gate on the frozen data net of a
+read down to -174.4 ps before repair (eco-19). One gate on the frozen data net of a
 loop register, fed by new nets, does not help here, since those nets are
 copies of the same late terms (run eco19-t1).
 
@@ -260,8 +260,8 @@ Timing repair then sizes the new cells, swaps their threshold voltage and
 rebuilds the copied cones, with area priced low against period because the
 ECO counts cells and not area, and adds buffers only after that (section
 5, step 7). The update's copies keep the worst path of the revision, at
-``u_update.event_code[2]``, where the final stage reads @SETUP@ ps, which
-is an open item (signoff/pending, eco-final-setup-slow).
+``u_update.event_code[2]``, with +1.6 ps of setup at the slow corner in the
+final stage of eco-19.
 
 5. Database Patch
 =================
@@ -338,9 +338,8 @@ follows.
    stitched into a chain just ahead of the nearest ``clk`` flip-flop on its
    own leaf net, or of the nearest on any leaf where its leaf has none. The
    frozen chains keep a leaf's flip-flops together, so both new shift hops
-   then stay on one leaf: with the nearest flip-flop on any leaf, the new
-   hops of eco-13 read hold down to +2.1 ps at the fast corner; in eco-14
-   all 25 new flip-flops found a neighbour on their own leaf. The 16 chains
+   then stay on one leaf, where the clock skew between them is small. In
+   eco-19 all 25 new flip-flops found a neighbour on their own leaf. The 16 chains
    hold 1,919 or 1,920 flip-flops in the routed netlist, so 25 more keep them
    within the 10% balance. No clock cell is added.
 6. Routing is incremental. Every net whose pins changed in any way (a load
@@ -369,15 +368,12 @@ follows.
 
    The ECO's session loads both corners and reads the SDC before any
    parasitics, so the port budgets' reference register, which the SDC picks
-   as it is read, is picked across both corners. Sign-off reads the SDC on
-   extracted wires at one corner at a time. On final-9 such a session reads
-   the egress ready input's paths at -23.1 ps, where the slow corner alone
-   gives +2.8 ps. No edit reaches a port, so the session leaves port paths
-   out of its setup view (a false path there, in that session only); the
-   final stage's report and sign-off time them as ever. Up to eco-11 the
-   repair spent 14 buffers on those frozen paths, and a rule put a buffer
-   beside each weak frozen driver of a far new load (13 in eco-11); with the
-   true view the repair buffers only what timing needs (run eco-12).
+   as it is read, is picked across both corners, and port paths read far
+   worse than in sign-off, which reads one corner at a time (final-9's
+   egress ready input: -23.1 ps against +2.8 ps). No edit reaches a port,
+   so the session leaves port paths out of its setup view (a false path
+   there, in that session only); the final stage's report and sign-off time
+   them as ever.
 8. After the last route the session times the routed wires, and every new
    cell on a path that ends less than 15 ps above zero takes the SLVT cell
    of its function and size. Both cells have the same pins and
@@ -481,27 +477,20 @@ not removed by it.
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
-- The ECO layout on final-12 adds 289 cells against the limit of 150 (run
-  eco-18). It met the limit on final-10 (149, eco-14) and on final-9 (147,
-  eco-12), and missed it on final-11 (158, eco-17). Its edit list copies
-  the patched synthesis wherever the frozen netlist has no equal net, so its
-  size follows how far two syntheses of nearly the same RTL differ: on
-  final-12 the event code's data net is copied whole (44 cells) and its new
-  paths need 105 repair buffers. Its final stage reads -1.2 ps of setup at
-  ``u_update.event_code[2]``, on a path whose new cells are SLVT already.
-  The late-source and OR-group rewrites, which held the event code's and
-  ``u_update.u5_state[1]``'s setup on final-11, find nothing to rewrite on
-  final-12.
-- The ECO keeps every clock buffer in place and size, so a new flip-flop
-  placed far from its leaf's driver loads that leaf with its wire. On
-  final-12 the new ``u_update.u_send_fifo.g_entry[11].value_n[74]`` joins
-  its leaf 36.3 um from the driver, and the leaf's 24 clock pins read up to
-  78.7 ps at the slow corner against the 75 ps limit (run eco18-checks).
+- The ECO layout on final-12 adds 248 cells against the limit of 150
+  (eco-19). Its edit list copies the patched synthesis wherever the frozen
+  netlist has no equal net, so its size follows how far two syntheses of
+  nearly the same RTL differ. On final-12 the event code's data net is
+  copied whole (44 cells), because it now depends on the loop's late
+  compare terms and the frozen netlist holds no net of them alone, and its
+  paths need 71 repair cells.
+- The event code's path through that copy ends 1.6 ps above zero at the
+  slow corner in the ECO's final stage, the revision's worst.
 - The edit list's proof treats the register, macro and port values as free
   inputs, so it proves more than the revision needs: a patch that is right
-  only for the reachable states is not found.
-- The frozen check's except list names the 24 flip-flops (25 on final-10) that the new
+  only for the reachable states, such as one that keeps the event code's
+  frozen value where no valid event is written, is not found.
+- The frozen check's except list names the 23 flip-flops that the new
   flip-flops are stitched ahead of. A change of the ECO's placement or of
   the frozen chains can change them, and the list must then be written
-  again (eco-14, eco-16 and eco-18 needed it written anew for final-10's,
-  final-11's and final-12's chains).
+  again.

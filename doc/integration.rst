@@ -22,20 +22,16 @@ repeated short last fragments (commit 44a0f80). Two revisions of the block
 are described here. ``reasm`` is the frozen design, whose layout final-12
 main builds from a clean checkout byte for byte (release 1.1 was final-11,
 release 1.0 final-9). ``reasm_eco`` is the ECN revision, made by the ECO on
-the frozen routed database (eco-18 on final-12). Its edit list is proved
-equal to the patched synthesis; on final-12 it adds 289 cells against the
-specification's 150, an open item, where on final-11 it added 158 (eco-17)
-and on final-10 149 (eco-14) (README and runs eco-8 to eco-18). The
-sign-off state of each revision is given in the README's status table, with
-its run.
+the frozen routed database (eco-19 on final-12). Its edit list is proved
+equal to the patched synthesis; on final-12 it adds 248 cells against the
+specification's 150, an open item (README and run eco-19). The sign-off
+state of each revision is given in the README's status table, with its run.
 
 Figures marked (L) are measured on a layout and change when a layout is
-rebuilt. Each names its run. Runs views-7 and views-eco-8 are the views of
-``reasm`` on final-12 and of ``reasm_eco`` on eco-18, built in the clean
-clone of CI trial ci-10 at 80d4eb9, whose final DEF is final-12's byte for
-byte. Runs views-6 and views-eco-7 are the same on final-11 and eco-17
-(release 1.1), views-5 and views-eco-5 on final-10 and eco-14, and views-4
-and views-eco-4 on final-9 and eco-12 (release 1.0).
+rebuilt. Each names its run. Run views-7 is the views of ``reasm`` on
+final-12, built in the clean clone of CI trial ci-10 at 80d4eb9, whose final
+DEF is final-12's byte for byte, and views-eco-9 those of ``reasm_eco`` on
+eco-19, built in the same clone with the ECO scripts of 8fde3a7.
 
 2. Outline
 ==========
@@ -155,7 +151,7 @@ take the block's clock pin as a sink with that insertion delay, so that the
 neighbours' registers and the block's are clocked together. The arrivals
 behind each clock pin are given in the table below, measured in views-7 on
 final-12 with an ideal edge at the pin and one corner in each session (L).
-views-eco-8 gives the same figures within 0.2 ps, with 25 more ``clk``
+views-eco-9 gives the same figures within 0.4 ps, with 25 more ``clk``
 registers (30,708).
 
 ============================================  ===============  ===============
@@ -182,20 +178,18 @@ each clock pin a minimum period. Their figures, for the rising edge at zero
 input slew, are given in the table below (L).
 
 =================================  ================  ==================  ================
-Clock pin figure (ps)              Slow, views-7     Slow, views-eco-8   Fast, both
+Clock pin figure (ps)              Slow, views-7     Slow, views-eco-9   Fast, both
 =================================  ================  ==================  ================
-``clk``, insertion delay           312.5 to 471.8    312.5 to 471.9      185.9 to 255.3
-``clk``, minimum period            731.8             **741.9**           536.0
+``clk``, insertion delay           312.5 to 471.8    312.5 to 472.2      185.9 to 255.3
+``clk``, minimum period            731.8             739.1               536.0
 ``reg_clk``, insertion delay       109.8 to 120.5    109.8 to 120.5      62.4 to 72.8
 ``reg_clk``, minimum period        922.1             922.1               524.2
 =================================  ================  ==================  ================
 
-The ``reasm_eco`` model's minimum ``clk`` period at the slow corner is 1.2 ps
-longer than the specification's 740.7 ps. It comes from the ECO's final
-stage, which reads -1.2 ps at ``u_update.event_code[2]`` on the router's
-extraction, where sign-off reads that path at +13.7 ps (run eco18-slack).
-A chip that times the block from its Liberty model at the slow corner sees
-that miss (README, open items).
+Both models' minimum ``clk`` periods at the slow corner are within the
+specification's 740.7 ps. The ``reasm_eco`` model's comes from the ECO's
+worst path, at ``u_update.event_code[2]``, which the ECO's final stage
+reads at +1.6 ps (eco-19).
 
 6.2 Resets
 ----------
@@ -220,9 +214,9 @@ on with its traffic and serves the next access once ``reg_clk`` runs again.
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
 from its final folder, and ``make views views-check`` took 14 minutes for
-each revision at 2 threads in views-4 (15 minutes at 3 threads in views-7),
+each revision at 2 threads in views-4 (14 to 15 minutes at 3 threads in views-7 and views-eco-9),
 most of it in the read-back. The files are listed in the table below, with
-their sizes in views-6 (L). Those of views-7 and views-eco-8 are within 2%
+their sizes in views-6 (L). Those of views-7 and views-eco-9 are within 2%
 of them.
 
 ============================  ====================================  =========
@@ -269,18 +263,18 @@ rest on the following:
 
 ``make views-check`` reads each mode's SDC back in OpenSTA, on the hand-off
 netlist and SPEF, at each corner, and fails on any warning or error while
-the SDC is read. Every session of views-7 and views-eco-8 read its SDC
+the SDC is read. Every session of views-7 and views-eco-9 read its SDC
 without a warning, the shift SDC's exception on the synchronizers' data pins
 included. The slacks are given in the table below (L).
 
 =========  ======  ====================  ====================
 Mode       Corner  ``reasm`` (views-7)   ``reasm_eco``
-                   setup, hold (ps)      (views-eco-8)
+                   setup, hold (ps)      (views-eco-9)
 =========  ======  ====================  ====================
-``func``   slow    +9.8, +16.6           +3.9, +16.6
-``func``   fast    +160.6, +10.1         +161.5, +7.9
-``shift``  slow    +446.0, +23.3         +446.0, +23.3
-``shift``  fast    +581.0, +10.4         +581.0, +10.4
+``func``   slow    +9.8, +16.6           +6.6, +16.8
+``func``   fast    +160.6, +10.1         +161.0, +10.2
+``shift``  slow    +446.0, +23.3         +445.9, +23.3
+``shift``  fast    +581.0, +10.4         +580.9, +10.4
 =========  ======  ====================  ====================
 
 These are read with an ideal edge at the clock pins. In the shift mode the
@@ -317,7 +311,7 @@ The ECN revision keeps the outline, the pins, the supply straps, the macros
 and the clock tree, so a chip placed with the frozen design's LEF takes the
 ECN revision without moving anything. Its LEF abstract differs from the
 frozen design's only in obstruction shapes of the block's own routing. Its
-netlist has 289 cells more and 15 fewer (eco-18), 25 of them flip-flops on
+netlist has 248 cells more and 15 fewer (eco-19), 25 of them flip-flops on
 existing clock leaves and scan chains, so its models and SPEF differ, and the
 chip's timing must be run again with them. The register map and the ports
 are unchanged. The behaviour that changes is given in the interface
@@ -346,12 +340,9 @@ than the 6 ps that sign-off must show. Release 1.0 (final-9, eco-12) kept 2 ps a
 
 The mode SDCs carry the specification's 75 ps limit on clock-path
 transitions. final-12 meets it at every pin of the tree, at most 64.9 ps at
-the slow corner (the project's clock slew check, margin 10.1 ps); final-11
-read at most 70.4 ps, and final-9 and eco-12 67.0 ps. eco-18 does not meet
-it: the 24 clock pins of the leaf net of
-``u_update.u_send_fifo.g_entry[11]``, which one of the ECO's new flip-flops
-joins far from the leaf's driver, read up to 78.7 ps at the slow corner, an
-open item (README).
+the slow corner (the project's clock slew check, margin 10.1 ps), and eco-19
+with a margin of 10.0 ps (eco19-checks): each new flip-flop stands beside
+the sink of its leaf nearest to the leaf's driver.
 
 10. Not Checked
 ===============

@@ -20,7 +20,7 @@ from eco_netlist import (BUFFER, SEQUENTIAL, EcoError, Patch, database_name,  # 
 
 def read_arrivals(path):
     """The frozen layout's arrival at each gate output, as
-    flow/eco_arrivals.tcl writes them: INSTANCE PIN PS."""
+    eco_arrivals.tcl beside this file writes them: INSTANCE PIN PS."""
     arrivals = {}
     try:
         with open(path) as lines:

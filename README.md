@@ -232,6 +232,7 @@ instance name; release 1.1 addresses both.
 | constraints/ | SDC for the functional and scan-shift modes, and the layout's own |
 | flow/ | Floorplan, power grid, placement, scan, clock tree, routing, final-stage, hand-off view and ECO scripts |
 | eco/ | The ECN revision's RTL, model and testbench changes as patches on a copy of the frozen tree ([doc/eco.rst](doc/eco.rst)) |
+| eco/retired/ | The ECO edit script's late-source and OR-group rewrites, their arrival script and their tests, outside the build and CI; they ran in the build at c40f9e3 (eco-17 on final-11), and their tests run there with `python3 -m pytest eco/retired` |
 | doc/ | Specification, interface, design review, integration notes and the ECO's plan |
 | tools/ | Everything specific to the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | scripts/ | The project's own checks, the cycle-match script and the CI driver |
@@ -256,7 +257,7 @@ OpenROAD-flow-scripts with the ASAP7 platform.
 | `make views [REVISION=reasm_eco]` | The hand-off views of a revision's final layout in build/views/REVISION/ ([doc/integration.rst](doc/integration.rst)) |
 | `make views-check` | Each mode's hand-off SDC read back on the hand-off netlist and SPEF in OpenSTA, at both corners |
 | `make eco-src`, `make eco-model-test` | The ECN revision's tree in build/eco/src, every eco/ patch applied; its model tests ([doc/eco.rst](doc/eco.rst)) |
-| `make eco`, `make eco-check` | The ECN revision as an ECO on the frozen routed database, into build/reasm_eco/final, with its edit list proved against the patched synthesis, and its own limits (cells added and moved, macros, clock tree, clock leaves, chains) |
+| `make eco`, `make eco-check` | The ECN revision as an ECO on the frozen routed database, into build/reasm_eco/final, with its edit list proved against the patched synthesis, and its own limits (cells added and moved, macros, clock tree, clock leaves, chains); `make eco-final` fails on negative setup or hold in the ECO's final stage that `signoff/pending` does not list (rows `eco-final-setup-slow` and so on) |
 | `make hold-report [HOLD_STAGE=cts\|grt]` | Hold buffers by the class of pin that they delay, in the final layout or after the clock tree or global route |
 | `make eco-lint`, `make eco-synth`, `make eco-registers` | Lint and synthesis of the ECN revision's RTL, and its registers against the frozen synthesis; `signoff/reasm_eco.toml` is its sign-off configuration |
 | `python3 scripts/cycle_match.py --base REV` | Compares the working tree with a revision, every output in every cycle of the sustained run |
