@@ -213,9 +213,9 @@ on with its traffic and serves the next access once ``reg_clk`` runs again.
 ========
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``
-from its final folder, and ``make views views-check`` took 14 minutes for
-each revision at 2 threads in views-4 (14 to 15 minutes at 3 threads in views-7 and views-eco-9),
-most of it in the read-back. The files are listed in the table below, with
+from its final folder, and ``make views views-check`` took 14 to 15 minutes
+for each revision at 3 threads in views-7 and views-eco-9, most of it in the
+read-back. The files are listed in the table below, with
 their sizes in views-6 (L). Those of views-7 and views-eco-9 are within 2%
 of them.
 

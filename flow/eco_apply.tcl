@@ -43,10 +43,10 @@ set_propagated_clock [all_clocks]
 # SDC picks when it is read, here before any parasitics and with both corners
 # loaded. Sign-off reads it on extracted wires, one corner at a time. On the
 # frozen final layout the egress ready input reads 23 ps late in such a
-# session (-23.1 ps, against +2.8 ps with the slow corner alone), and eco-11's
-# repair spent 14 buffers on those frozen paths. No edit reaches a port, so
-# this session leaves port paths out of setup; the final report and sign-off
-# time them as ever.
+# session (-23.1 ps, against +2.8 ps with the slow corner alone), and the
+# repair would buffer those frozen paths. No edit reaches a port, so this
+# session leaves port paths out of setup; the final report and sign-off time
+# them as ever.
 set_false_path -setup -from [all_inputs -no_clocks]
 set_false_path -setup -to [all_outputs]
 set report [open $out/eco_apply.txt w]
@@ -445,10 +445,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # New cells, for the repair and the route. Weak frozen drivers of new loads
-# get no buffer by rule: up to eco-11 each load over 20 um from an xp33 to x1
-# driver got one (13 in eco-11), but the setup repair, with the port paths
-# out of its view, buffers only the nets that timing needs (eco-12), and the
-# final report finds no slew or load limit broken.
+# get no buffer by rule: the setup repair buffers the nets that timing needs,
+# and the final report finds no slew or load limit broken.
 set is_new {}
 foreach inst $new {
   dict set is_new [$inst getName] 1
@@ -469,7 +467,7 @@ check_placement
 # the nearest frozen scan flip-flop on the new flip-flop's own leaf net, or
 # the nearest on clk where the leaf has none. The frozen chains keep the
 # flip-flops of a leaf together (flow/scan_order.tcl), so both new shift hops
-# then stay on one leaf: with the nearest flip-flop on any leaf, the new
+# then stay on one leaf, where their clocks are close; across leaves, new
 # hops read hold down to +2.1 ps at the fast corner (run eco-13).
 set stitched {}
 foreach entry $flops {
