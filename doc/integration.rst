@@ -281,10 +281,10 @@ These are read with an ideal edge at the clock pins. In the shift mode the
 worst setup is now chain 0's hop from its lockup latch to the first ``clk``
 flip-flop, which the exception between the clocks no longer covers. The
 final stage, with the BUFx4 driver on the clock pins, reports +8.9 ps of
-setup at the slow corner for ``reasm`` and -1.2 ps for ``reasm_eco``, and
-+10.1 ps and +7.8 ps of hold at the fast corner (final-12, eco-18).
-Sign-off reads hold +7.3 ps on ``reasm`` (signoff-8) and +7.0 ps on
-``reasm_eco`` (whole-eco-5).
+setup at the slow corner for ``reasm`` and +1.6 ps for ``reasm_eco``, and
++10.1 ps of hold at the fast corner on both (final-12, eco-19). Sign-off
+reads hold +7.3 ps on ``reasm`` (signoff-9-r) and on ``reasm_eco``
+(eco19-slack).
 
 8. Revisions
 ============
@@ -324,15 +324,13 @@ The chip's flat timing reads the block's netlist and each corner's SPEF
 under the block's instance (``read_spef -path``). The sign-off command's
 notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
-recommend leaving that margin in the block. Release 1.1 keeps it: every
-repair of the flow holds 10 ps of hold slack at the fast corner, and
-sign-off reads +7.3 ps on ``reasm`` (signoff-8) and +7.0 ps on
-``reasm_eco`` (whole-eco-5), both modes, so flat timing 4 to 6 ps worse
-still meets hold on ``reasm``. The final stage reads +10.1 ps on ``reasm``
-(final-12) and +7.8 ps on ``reasm_eco`` (eco-18), under the flow's 10 ps
-margin, and the views' read-back
-+10.1 and +7.9 ps in the functional mode and +10.4 ps in scan shift
-(views-7, views-eco-8). Sign-off's timing
+recommend leaving that margin in the block. The flow keeps it: every
+repair holds 10 ps of hold slack at the fast corner, and sign-off reads
++7.3 ps on ``reasm`` (signoff-9-r, both modes) and on ``reasm_eco``
+(eco19-slack), so flat timing 4 to 6 ps worse still meets hold. The final
+stage reads +10.1 ps on both (final-12, eco-19), and the views' read-back
++10.1 and +10.2 ps in the functional mode and +10.4 ps in scan shift
+(views-7, views-eco-9). Sign-off's timing
 read shift hops between flip-flops of different leaves up to 3.8 ps worse
 than the router's own timing (signoff-6), which is why the flow keeps more
 than the 6 ps that sign-off must show. Release 1.0 (final-9, eco-12) kept 2 ps and read
