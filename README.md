@@ -24,10 +24,13 @@ by the ECN revision against the specification's 150 (row `eco-cells` in `signoff
 the command, whatever the sign-off runs give. `reasm` on final-12 ended in SIGNOFF PASS with 27 checks (signoff-9-r,
 116 minutes, [runs/signoff-9.txt](runs/signoff-9.txt)), and every own check of both revisions passes except the ECO
 check. The whole sign-off of `reasm_eco` on eco-19 began at 12:52 and had not ended when main landed, so this README
-gives no sign-off verdict for it; its slack and electrical checks passed on the same layout (eco19-slack). The lock
+gives no sign-off verdict for it; by then its size, placement, design, structure, frozen, equiv, grid and lvs checks
+had passed, and its slack and electrical checks passed on the same layout in eco19-slack. The lock
 check is not applicable in a clean clone, which has no locked limits beside it; the working copy at the same commit
 passed it for both configurations (lock-1). The commits after 8fde3a7 change documents, records and comments of the
-ECO script only; the ECO rebuilt with the later script gives the same DEF (md5 488f8db0...).
+ECO script only; the ECO rebuilt with the later script gives the same DEF (md5 488f8db0...). A clean clone of main at
+218fe5c ran `.ci/run` with an empty HOME beside that sign-off (ci-11): 16 of 16 steps passed in 26.7 minutes, and it
+rebuilt final-12 byte for byte.
 
 Main builds the frozen layout final-12 (RTL freeze at 44a0f80, with the merge loop's mend for repeated short last
 fragments) and the ECN revision's layout eco-19, made as an ECO on final-12's routed database
