@@ -115,19 +115,19 @@ Below M9 the grid has an M8 mesh of the same pitch, M7 straps on a
 macros. The block's static drop was measured with ideal supplies at bump
 points on a 40 um pitch for each rail, the rails half a pitch apart, each
 point a 16 um pad over the M9 straps of its rail (216 points on ``VDD``, 192
-on ``VSS``). The results are given in the table below, from signoff-8 on
-final-12 (signoff-7 on final-11 gave the same drop and 451.3 mW).
+on ``VSS``). The results are given in the table below, from signoff-10-r on
+final-12; signoff-10-e on eco-19 gave the same drop and 451.7 mW.
 
-==============================  ==========  ==============  ===============
+==============================  ==========  ==============  ================
 Figure                          Limit       Measured        Run
-==============================  ==========  ==============  ===============
-Static drop, ``VDD``            3%          2.64%           signoff-8 (L)
-Static drop, ``VSS``            3%          2.70%           signoff-8 (L)
-Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-8 (L)
-Worst place                                 key tags        signoff-8 (L)
-Block power, sustained run                  451.6 mW        signoff-8 (L)
-Of which macros                             362.7 mW        signoff-8 (L)
-==============================  ==========  ==============  ===============
+==============================  ==========  ==============  ================
+Static drop, ``VDD``            3%          2.64%           signoff-10-r (L)
+Static drop, ``VSS``            3%          2.70%           signoff-10-r (L)
+Static drop, ``VDD``, ``VSS``               18.4, 18.9 mV   signoff-10-r (L)
+Worst place                                 key tags        signoff-10-r (L)
+Block power, sustained run                  451.6 mW        signoff-10-r (L)
+Of which macros                             362.7 mW        signoff-10-r (L)
+==============================  ==========  ==============  ================
 
 The macro powers that the specification gives for the drop are 6 mW for
 each 256x256, 3 mW for each 256x128 and 64x256, 2 mW for each two-port
@@ -135,8 +135,7 @@ each 256x256, 3 mW for each 256x128 and 64x256, 2 mW for each two-port
 only with bumps at those points or closer. The drop of the package and the
 chip's own grid down to the bumps adds to the block's. A chip that holds the
 whole path to 3% therefore has 0.36% (``VDD``) and 0.30% (``VSS``) left for
-its own share, on signoff-8's figures. The ECN revision's drop is that of
-its sign-off run (README).
+its own share, on signoff-10-r's figures.
 
 6. Clocks and Resets
 ====================
@@ -283,8 +282,8 @@ flip-flop, which the exception between the clocks no longer covers. The
 final stage, with the BUFx4 driver on the clock pins, reports +8.9 ps of
 setup at the slow corner for ``reasm`` and +1.6 ps for ``reasm_eco``, and
 +10.1 ps of hold at the fast corner on both (final-12, eco-19). Sign-off
-reads hold +7.3 ps on ``reasm`` (signoff-9-r) and on ``reasm_eco``
-(eco19-slack).
+reads hold +7.3 ps on ``reasm`` (signoff-10-r) and on ``reasm_eco``
+(signoff-10-e).
 
 8. Revisions
 ============
@@ -326,8 +325,8 @@ notes on closing (section "asap7, at 20,000 cells and more") found hold
 inside a block 4 to 6 ps worse in flat timing than in the block alone, and
 recommend leaving that margin in the block. The flow keeps it: every
 repair holds 10 ps of hold slack at the fast corner, and sign-off reads
-+7.3 ps on ``reasm`` (signoff-9-r, both modes) and on ``reasm_eco``
-(eco19-slack), so flat timing 4 to 6 ps worse still meets hold. The final
++7.3 ps on ``reasm`` (signoff-10-r, both modes) and on ``reasm_eco``
+(signoff-10-e), so flat timing 4 to 6 ps worse still meets hold. The final
 stage reads +10.1 ps on both (final-12, eco-19), and the views' read-back
 +10.1 and +10.2 ps in the functional mode and +10.4 ps in scan shift
 (views-7, views-eco-9). Sign-off's timing
@@ -345,7 +344,8 @@ the sink of its leaf nearest to the leaf's driver.
 10. Not Checked
 ===============
 
-The following was not run or not checked in views-4 and views-eco-4.
+The following was not run or not checked for the views of final-12 and
+eco-19 (views-7, views-eco-9).
 
 - No chip reads these views yet. The Liberty models have not been compared
   with flat timing at a top, and the LEF has not been checked against the

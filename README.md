@@ -15,48 +15,43 @@ The picture is final-12, the layout of `reasm` that main builds, as `make doc/im
 
 ## Status
 
-### Current layouts: final-12 and eco-19 (run signoff-9, `make signoff` at commit 8fde3a7)
+### Current layouts: final-12 and eco-19 (run signoff-10, `make signoff` at commit 3b567c8)
 
 **The block is not signed off.** `make signoff SIGNOFF_ARGS=--record` ran as one command in a clean clone of main at
-8fde3a7 (run signoff-9, from 10:41). It rebuilt final-12 and eco-19 byte for byte as the trials had built them (final
-DEF md5 b0c6a98f..., ECO DEF md5 488f8db0...), and its side job failed: the project's ECO check counts 248 cells added
-by the ECN revision against the specification's 150 (row `eco-cells` in `signoff/pending`). A failed side job fails
-the command, whatever the sign-off runs give. `reasm` on final-12 ended in SIGNOFF PASS with 27 checks (signoff-9-r,
-116 minutes, [runs/signoff-9.txt](runs/signoff-9.txt)), and every own check of both revisions passes except the ECO
-check. The whole sign-off of `reasm_eco` on eco-19 began at 12:52 and had not ended when main landed, so this README
-gives no sign-off verdict for it; by then its size, placement, design, structure, frozen, equiv, grid and lvs checks
-had passed, and its slack and electrical checks passed on the same layout in eco19-slack. The lock
-check is not applicable in a clean clone, which has no locked limits beside it; the working copy at the same commit
-passed it for both configurations (lock-1). The commits after 8fde3a7 change documents, records and comments of the
-ECO script only; the ECO rebuilt with the later script gives the same DEF (md5 488f8db0...). A clean clone of main at
-218fe5c ran `.ci/run` with an empty HOME beside that sign-off (ci-11): 16 of 16 steps passed in 26.7 minutes, and it
-rebuilt final-12 byte for byte.
+3b567c8 (run signoff-10, 3 h 41 min). It rebuilt final-12 and eco-19 byte for byte (final DEF md5 b0c6a98f..., ECO
+DEF md5 488f8db0...). The sign-off command passed both revisions: SIGNOFF PASS for `reasm` with 27 checks and for
+`reasm_eco` with 28 ([runs/signoff-10.txt](runs/signoff-10.txt)). The command itself fails, because the project's
+ECO check counts 248 cells added by the ECN revision against the specification's 150 (row `eco-cells` in
+`signoff/pending`); every other own check of both revisions passes. The lock check is not applicable in a clean
+clone, which has no locked limits beside it; the working copy at 3b567c8 passed it for both configurations (lock-2).
+The commits after 3b567c8 change documents and run records only.
 
 Main builds the frozen layout final-12 (RTL freeze at 44a0f80, with the merge loop's mend for repeated short last
 fragments) and the ECN revision's layout eco-19, made as an ECO on final-12's routed database
 ([doc/eco.rst](doc/eco.rst)). Every figure below names its run in [runs/README.rst](runs/README.rst), sections
-"final-12, eco-18 and the short last fragment" and "eco-19: the ECN revision on final-12 again".
+"final-12, eco-18 and the short last fragment", "eco-19: the ECN revision on final-12 again" and "signoff-10:
+make signoff on final-12 and eco-19".
 
 | Target | Limit | `reasm` (final-12) | `reasm_eco` (eco-19) | Runs |
 |---|---|---|---|---|
-| `make signoff` | passes as one command | **fails**: the ECO check of `reasm_eco` (below) | | signoff-9 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | not ended at landing (signoff-9-e); slack and electrical pass | signoff-9-r, eco19-slack |
-| Setup, slow corner, sign-off | at least 0 | +16.7 ps | +15.8 ps | signoff-9-r, eco19-slack |
-| Hold, fast corner, sign-off, both modes | at least +6.0 ps | +7.3 ps | +7.3 ps | signoff-9-r, eco19-slack |
-| Setup and hold, final stage | at least 0 | +8.9 ps, +10.1 ps | +1.6 ps, +10.1 ps | final-12, eco-19 (signoff-9's builds) |
-| Port skew | at most 37.0 ps | 27.9 ps | not measured on eco-19 | signoff-9-r |
-| Static drop | at most 3% | 2.64% VDD, 2.70% VSS | not measured on eco-19 | signoff-9-r |
-| Power, sustained run | (no limit) | 451.6 mW | not measured on eco-19 | signoff-9-r |
-| Cell area | (lower) | 18,579 um² | not measured on eco-19 | signoff-9-r |
+| `make signoff` | passes as one command | **fails**: the ECO check of `reasm_eco` (below) | | signoff-10 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks | signoff-10-r, signoff-10-e |
+| Setup, slow corner, sign-off | at least 0 | +16.7 ps | +15.8 ps | signoff-10-r, signoff-10-e |
+| Hold, fast corner, sign-off, both modes | at least +6.0 ps | +7.3 ps | +7.3 ps | signoff-10-r, signoff-10-e |
+| Setup and hold, final stage | at least 0 | +8.9 ps, +10.1 ps | +1.6 ps, +10.1 ps | final-12, eco-19 (signoff-10's builds) |
+| Port skew | at most 37.0 ps | 27.9 ps | 27.8 ps | signoff-10-r, signoff-10-e |
+| Static drop | at most 3% | 2.64% VDD, 2.70% VSS | 2.64% VDD, 2.70% VSS | signoff-10-r, signoff-10-e |
+| Power, sustained run | (no limit) | 451.6 mW | 451.7 mW | signoff-10-r, signoff-10-e |
+| Cell area | (lower) | 18,579 um² | 18,608 um² | signoff-10-r, signoff-10-e |
 | Hold buffers | at most 2,000 on scan inputs, 6,500 in all | 590 and 3,845 | none added | final-12 (`make hold-report`), eco-19 |
-| Clock-path slew | at most 75 ps | margin 10.1 ps (64.9 ps) | margin 10.0 ps | signoff-9 (own checks) |
-| SLVT share | at most 28% | 9.55% | 9.61% | signoff-9 (own checks) |
-| Scan | 16 chains within 10%, shifted through | 1,919 to 1,920, scan shift passes | 1,919 to 1,929, scan shift passes | signoff-9 (own checks) |
-| Four-state simulation, RTL and netlist | pass | pass | pass | signoff-9 (own checks) |
+| Clock-path slew | at most 75 ps | margin 10.1 ps (64.9 ps) | margin 10.0 ps | signoff-10 (own checks) |
+| SLVT share | at most 28% | 9.55% | 9.61% | signoff-10 (own checks) |
+| Scan | 16 chains within 10%, shifted through | 1,919 to 1,920, scan shift passes | 1,919 to 1,929, scan shift passes | signoff-10 (own checks) |
+| Four-state simulation, RTL and netlist | pass | pass | pass | signoff-10 (own checks) |
 | Starting utilisation | 62% within 0.5 points | 62.14% | as `reasm` | final-12 |
-| ECO cells added | at most 150 | \- | **248, over the limit** (177 proved edits, 71 by setup repair); 2 frozen instances moved, 0 resized | signoff-9 (`make eco-check`) |
-| ECO function | equal to the patched synthesis | \- | edit list proved at 753 endpoints; eco-verify 0 differ on two draws | eco-19, signoff-9 |
-| Bench, coverage, mutants, gate level | all pass | 16 of 16, coverage, mutants, gate-level 24 of 24 | not run on eco-19 | signoff-9-r |
+| ECO cells added | at most 150 | \- | **248, over the limit** (177 proved edits, 71 by setup repair); 2 frozen instances moved, 0 resized | signoff-10 (`make eco-check`) |
+| ECO function | equal to the patched synthesis | \- | edit list proved at 753 endpoints; eco-verify 0 differ on two draws; sign-off's equiv and rtl checks pass | eco-19, signoff-10, signoff-10-e |
+| Bench, coverage, mutants, gate level | all pass | 16 of 16, coverage, mutants (96.7%, 95.0%), gate-level 24 of 24 | 16 of 16, coverage, mutants (96.7%, 95.0%), gate-level 24 of 24 | signoff-10-r, signoff-10-e |
 | Hand-off views, read back | both corners, `clk` period 740.7 ps | setup +9.8 ps, hold +10.1 ps; `clk` minimum period 731.8 ps | setup +6.6 ps, hold +10.2 ps; `clk` minimum period 739.1 ps | views-7, views-eco-9 |
 
 Open on main:
@@ -69,8 +64,6 @@ Open on main:
   missed after them.
 - The ECO's worst path, at `u_update.event_code[2]`, ends 1.6 ps above zero in the ECO's final stage; the slow Liberty
   model of `reasm_eco` gives `clk` a minimum period of 739.1 ps, 1.6 ps inside the period (views-eco-9).
-- The whole sign-off of `reasm_eco` on eco-19 (signoff-9-e) had not ended at landing; its bench, mutants, DRC,
-  power and the rest are unrecorded for eco-19, and `runs/signoff.csv` keeps whole-eco-5's figures (eco-18) for it.
 
 ### Releases
 
@@ -108,7 +101,7 @@ OpenROAD-flow-scripts with the ASAP7 platform.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: in one lane the model tests, `signoff run --only lock,design,bench`, the four-state simulation, coverage and mutants; beside it the flow from synthesis to GDS with the floorplan check, the early check, the router violation and slack gates, equivalence of the final netlist, the layout, scan shift, netlist and SLVT checks |
-| `make signoff` | Both revisions from a clean checkout to GDS and every check on each: the frozen layout, then the whole `signoff run` of `reasm` while the ECO layout and the project's own checks of both revisions are built beside it, then the whole `signoff run` of `reasm_eco` (`SIGNOFF_ARGS=--record` or `--release` passes through); the side jobs' log is `build/signoff-side.log` |
+| `make signoff` | passes as one command | **fails**: the ECO check of `reasm_eco` (below) | | signoff-10 |
 | `make function`, `make mutants` | Sign-off's design and bench checks; its coverage and mutant checks |
 | `make synth place cts grt route clock-route final` | The flow stage by stage; each starts from the database that the one before saved (`grt` is global route, `route` detailed route). `route` and `clock-route` fail on any router violation, also after their repairs, and `final` on negative setup or hold at either corner that `signoff/pending` does not list (its header gives the rows) |
 | `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
