@@ -101,7 +101,7 @@ OpenROAD-flow-scripts with the ASAP7 platform.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: in one lane the model tests, `signoff run --only lock,design,bench`, the four-state simulation, coverage and mutants; beside it the flow from synthesis to GDS with the floorplan check, the early check, the router violation and slack gates, equivalence of the final netlist, the layout, scan shift, netlist and SLVT checks |
-| `make signoff` | passes as one command | **fails**: the ECO check of `reasm_eco` (below) | | signoff-10 |
+| `make signoff` | Both revisions from a clean checkout to GDS and every check on each: the frozen layout, then the whole `signoff run` of `reasm` while the ECO layout and the project's own checks of both revisions are built beside it, then the whole `signoff run` of `reasm_eco` (`SIGNOFF_ARGS=--record` or `--release` passes through); the side jobs' log is `build/signoff-side.log` |
 | `make function`, `make mutants` | Sign-off's design and bench checks; its coverage and mutant checks |
 | `make synth place cts grt route clock-route final` | The flow stage by stage; each starts from the database that the one before saved (`grt` is global route, `route` detailed route). `route` and `clock-route` fail on any router violation, also after their repairs, and `final` on negative setup or hold at either corner that `signoff/pending` does not list (its header gives the rows) |
 | `make check-floorplan`, `make check-layout` | Utilisation, keep-out, pin sides, macro orientation, layers and chains of the placed or routed design |
