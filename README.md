@@ -24,7 +24,8 @@ DEF md5 488f8db0...). The sign-off command passed both revisions: SIGNOFF PASS f
 ECO check counts 248 cells added by the ECN revision against the specification's 150 (row `eco-cells` in
 `signoff/pending`); every other own check of both revisions passes. The lock check is not applicable in a clean
 clone, which has no locked limits beside it; the working copy at 3b567c8 passed it for both configurations (lock-2).
-The commits after 3b567c8 change documents and run records only.
+The commits after 3b567c8 change documents and run records only. A clean clone of main at 28b51fb ran `.ci/run`
+with an empty HOME (ci-12): 16 of 16 steps passed in 24.6 minutes, and final-12 was rebuilt byte for byte.
 
 Main builds the frozen layout final-12 (RTL freeze at 44a0f80, with the merge loop's mend for repeated short last
 fragments) and the ECN revision's layout eco-19, made as an ECO on final-12's routed database
