@@ -472,8 +472,9 @@ not removed by it.
   fragment's codepoint, so an end system that gives the two different
   meanings loses the other one.
 - The drop cause registers carry the codepoint for fragments that are not
-  dropped, so they toggle more than in the frozen design. No power figure of
-  the revision has been made.
+  dropped, so they toggle more than in the frozen design. On the sustained
+  run the revision's power is 451.7 mW against the frozen design's 451.6 mW
+  (signoff-10-e, signoff-10-r).
 - No testbench case combines a mix with ``NO_CELLS``, which needs the cell
   buffer run dry in mid-datagram. The rank of the mix below ``NO_CELLS`` rests
   on the model tests and the RTL's cause order.
